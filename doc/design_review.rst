@@ -1,0 +1,228 @@
+=============================
+Event scheduler design review
+=============================
+
+The architecture was reviewed before design work by working concrete cases
+through it, and each fault found was fixed in the architecture. A second
+review worked six more cases through the revised design (rows a to f). Each
+row gives the failing case, its severity, the fix or the reason for none, and
+the testbench run, assertion or project check that covers it. The testbench
+runs are described in the specification (*Event scheduler specification*,
+section Verification figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 17 10
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - 1
+     - A queue sits at its limit, and the releases that would lower its count,
+       with a config write that would raise the limit, wait at ingress behind
+       a new event for that queue. Nothing moves again.
+     - serious
+     - Releases, the release halves of forwards and config packets take their
+       own paths at ingress and never wait behind enqueues.
+     - run ``deadlock``
+     - not run yet
+   * - 2
+     - Releases share the partition's one transfer per cycle. Rated traffic
+       needs 3.57 G transfers/s, so enqueues stop near 2.38 G/s.
+     - serious
+     - A separate release lane carries one release per partition per cycle.
+     - run ``capacity``
+     - not run yet
+   * - 3
+     - A forward names only its new queue, so the source queue's count never
+       falls and a first stage closes after as many frames as its limit.
+     - serious
+     - A queue's count is the events in its ring. Events held by consumers
+       count against their windows.
+     - run ``limits``
+     - not run yet
+   * - 4
+     - The enqueue half of a forward arriving after its release half is
+       released again (window underflow, flow count wrapping) or credited (a
+       pool growing by one).
+     - serious
+     - Forwards are split at ingress. Op new is credited, op forward is not,
+       and an enqueue never carries a release.
+     - scoreboard assertion that pools and windows are conserved at the end
+       of every run
+     - not run yet
+   * - 5
+     - Sixteen atomic queues dispatching every cycle leave the flow table no
+       slot for releases, and its release queue overflows with no way to
+       refuse one. Lost releases leave flows pinned.
+     - serious
+     - The release lane is credit controlled, and decrements take the table
+       once four of the eight queue entries are used. Rated traffic uses two
+       table cycles in three.
+     - run ``atomic``
+     - not run yet
+   * - 6
+     - The flow-table macro is never cleared. After power-up or a
+       checkerboard run, random bytes pin flows to random consumers with
+       counts that wrap.
+     - serious
+     - The table is written to zero after every core reset and every MBIST
+       run, with ``prod_ready`` low until that is done.
+     - four-state reset simulation, run ``mbist``
+     - not run yet
+   * - 7
+     - New-event room ignores ring space, so a limit above the ring depth
+       lets an event overwrite a ring.
+     - moderate
+     - The limit is clamped to the ring depth, and both room bits count the
+       enqueues in flight.
+     - run ``limits``
+     - not run yet
+   * - 8
+     - The TAP and the reset synchronizers need asynchronous resets, which no
+       ASAP7 scan flop has.
+     - moderate
+     - These flops are ``DFFASRHQNx1`` behind a scan mux, with their resets
+       inactive in shift.
+     - scan shift simulation, four-state reset simulation with ``tck``
+       stopped
+     - not run yet
+   * - 9
+     - A start bit held high reruns MBIST after a core reset, while
+       ``prod_ready`` rises with the macros on the test side. MBIST entered in
+       mid-traffic corrupts live queues.
+     - moderate
+     - A controller starts on a rising edge only. ``prod_ready`` is low and the
+       event state is cleared while any controller runs.
+     - runs ``resets`` and ``mbist``
+     - not run yet
+   * - 10
+     - ``tdo`` changes on the falling edge, so a 2.5 ns output delay at the
+       5 ns scan clock leaves no time in shift and capture.
+     - moderate
+     - TAP pins are budgeted at 40% of the ``tck`` period, 8 ns at 50 MHz and
+       2 ns in the scan modes.
+     - sign-off timing (shift, capture)
+     - not run yet
+   * - 11
+     - With a window of 32 the 5-bit flow count wraps and unpins a flow that
+       still has 32 events out.
+     - moderate
+     - Windows are at most 31, and a bind that finds a count of 31 waits.
+     - run ``atomic``
+     - not run yet
+   * - 12
+     - The consumer of a pinned flow is known five cycles after the pick, so
+       one pinned flow fills the dispatch buffer and blocks the partition.
+     - serious
+     - A two-entry output queue per consumer, an eight-entry hold buffer, and
+       no pick from a queue that has a held event.
+     - run ``atomic``
+     - not run yet
+   * - 13
+     - The ring bypass covers only an empty queue. An event written in the
+       cycle its slot is read dispatches a stale word, and the event is lost.
+     - serious
+     - Every read whose slot matches a write in flight is bypassed, on the
+       rings and on the ingress macros.
+     - run ``bypass``
+     - not run yet
+   * - 14
+     - A two-entry consumer buffer behind a registered room bit overflows when
+       a consumer stalls, or starves the port under a safe rule.
+     - serious
+     - The top grants consumer ports, counting grants in flight against its
+       own buffer, and the partition sends only after a grant.
+     - run ``egress``
+     - not run yet
+   * - 15
+     - One head register per ingress queue lets a port deliver one event
+       every two cycles to one group, below a 400GbE port at minimum frames
+       into a single group.
+     - moderate
+     - None. A second head register per virtual queue would double the
+       largest flop group of the top. The interface states the per-group rate
+       of a port.
+     - run ``limits``
+     - not run yet
+   * - 16
+     - The eight ingress macros need 224 um in one column, and the die was
+       208 um tall.
+     - serious
+     - Partitions of about 70 x 106 um give a die of about 176 x 248 um.
+     - floorplan check in CI
+     - not run yet
+   * - 17
+     - Random traffic reaches 0.955 to 0.991 of capacity in a model, below the
+       99.94% that 3.57 G events/s needs.
+     - serious
+     - Capacity is measured on saturated traffic whose targets rotate over the
+       groups. Random traffic is reported as its own figure.
+     - runs ``capacity`` and ``workload``
+     - not run yet
+   * - 18
+     - The top's named flops alone (4,152) take 93% of the cell area planned
+       for all 16,000 top cells.
+     - moderate
+     - The top's area is derived from its flop count.
+     - first synthesis and placement of the top
+     - not run yet
+   * - 19
+     - About 4,000 macro inputs need hold buffers at the fast corner (58 ps
+       against 50 ps in the model), which the estimate left out.
+     - moderate
+     - The buffers are counted in the cell estimate, with room left beside
+       the macro pins.
+     - placed and routed timing at the fast corner
+     - not run yet
+   * - a
+     - A full event queue holds ``prod_ready`` low, so releases wait at the
+       producer port and the scheduler hangs.
+     - serious
+     - Each path has its own room bit. A release needs only release room, and
+       a transfer without room is dropped and counted.
+     - run ``deadlock``
+     - not run yet
+   * - b
+     - Forwards wait behind blocked new events in the same virtual output
+       queue.
+     - serious
+     - Each port has a forward virtual queue per group with its own head
+       register, and forwards beat new events.
+     - run ``deadlock``
+     - not run yet
+   * - c
+     - An atomic event waiting in the hold buffer has not raised its flow's
+       count, so the next event of the flow binds to another consumer.
+     - serious
+     - The bind raises the count before the event can be held.
+     - run ``atomic``
+     - not run yet
+   * - d
+     - A late release of an event dispatched before a reset lowers the count
+       of an event dispatched after it.
+     - moderate
+     - Interface rule. The DPU discards events dispatched before a core reset
+       or an MBIST run and sends no release for them. Counts saturate at zero,
+       with no promise.
+     - interface rule, no test beyond run ``resets``
+     - not run yet
+   * - e
+     - A forward frees its atomic flow before its enqueue half is written, so
+       a later event of the flow passes it.
+     - serious
+     - The release half of a forward leaves the flow count alone, and the
+       enqueue half lowers it once written into its new ring.
+     - run ``atomic``
+     - not run yet
+   * - f
+     - A queue with an inflight limit below five never shows free room and
+       never accepts a new event.
+     - serious
+     - A "room for one" bit per queue with a short history of grants. A
+       queue with limit 2 accepts one event and another five cycles later.
+     - run ``limits``
+     - not run yet

@@ -1,0 +1,800 @@
+=========================
+Event scheduler interface
+=========================
+
+This document specifies what is seen at the ports of ``evsched`` and of its
+partition ``qgroup``: the ports, the event and packet formats, the
+configuration registers, the TAP, the rules that the DPU must follow, and the
+outcome wherever two requests meet on one address or resource. Sizes are the
+package constants of the specification (*Event scheduler specification*,
+section Parameters). A cycle is a cycle of ``clk``. A transfer happens in a
+cycle in which valid and ready are both high.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 9 10 54
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock, 893 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - core reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer (taken straight in ``test_mode``)
+   * - ``prod_valid``
+     - in
+     - 8
+     - west
+     - port p offers an event (bit p)
+   * - ``prod_ready``
+     - out
+     - 8
+     - west
+     - port p accepts transfers (bit p). Registered. Low during the core
+       reset, while the flow tables are cleared and while any MBIST
+       controller runs.
+   * - ``prod_event``
+     - in
+     - 512
+     - west
+     - port p uses bits 64p+63 to 64p
+   * - ``prod_room_new``
+     - out
+     - 32
+     - west
+     - port p's new-event virtual queue for group g has a free entry (bit
+       4p+g). Registered.
+   * - ``prod_room_forward``
+     - out
+     - 32
+     - west
+     - port p's forward virtual queue for group g has a free entry (bit
+       4p+g). Registered.
+   * - ``prod_room_release``
+     - out
+     - 8
+     - west
+     - port p's release queue has a free entry (bit p). Registered.
+   * - ``prod_room_config``
+     - out
+     - 1
+     - west
+     - port 0's config queue has a free entry. Registered.
+   * - ``cons_valid``
+     - out
+     - 8
+     - east
+     - consumer port k presents an event (bit k). Registered.
+   * - ``cons_ready``
+     - in
+     - 8
+     - east
+     - consumer k takes the presented event (bit k)
+   * - ``cons_event``
+     - out
+     - 512
+     - east
+     - port k uses bits 64k+63 to 64k. Registered.
+   * - ``tck``
+     - in
+     - 1
+     - south
+     - test clock, 50 MHz, asynchronous to ``clk``
+   * - ``tms``, ``tdi``
+     - in
+     - 1 each
+     - south
+     - TAP mode select and data in, sampled on the rising edge of ``tck``
+   * - ``tdo``
+     - out
+     - 1
+     - south
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``trst_n``
+     - in
+     - 1
+     - south
+     - TAP reset, active low, asynchronous
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - 1 in scan shift and capture, 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - 1 in scan shift
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS_TOP``
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS_TOP``
+     - south
+     - scan chain outputs, tied to 0 in the RTL and connected when the
+       chains are stitched
+
+.. list-table:: Port timing
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - modes
+     - input and output delay
+   * - ``prod_*``, ``cons_*``
+     - func, mbist
+     - 500 ps, against the mean clock arrival
+   * - ``tms``, ``tdi``, ``tdo``
+     - func, mbist
+     - 40% of the ``tck`` period (8 ns), against the pin
+   * - ``scan_*``
+     - every mode
+     - 2.5 ns, against the pin
+   * - every port
+     - shift, capture
+     - 2.5 ns, against the pin (``tms``, ``tdi``, ``tdo``: 2 ns)
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+``rst_n`` and ``trst_n`` are asynchronous, and ``test_mode`` is static.
+
+Event format
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - ``op``
+     - 0 new, 1 forward, 2 release, 3 config
+   * - 61:60
+     - ``group``
+     - queue group, which is the partition
+   * - 59:54
+     - ``queue``
+     - queue within the group, below ``QUEUES``
+   * - 53:44
+     - ``flow``
+     - flow, used by atomic queues
+   * - 43:41
+     - ``consumer``
+     - set on dispatch, echoed by releases and forwards
+   * - 40
+     - ``atomic``
+     - set on dispatch from an atomic queue, echoed
+   * - 39:0
+     - ``payload``
+     - carried unchanged
+
+.. list-table:: Fields used by each op from a producer
+   :header-rows: 1
+   :widths: 14 86
+
+   * - op
+     - fields
+   * - new
+     - ``group``, ``queue``, ``flow``, ``payload``. ``consumer`` and
+       ``atomic`` are ignored.
+   * - forward
+     - ``group`` and ``consumer`` of the dispatched event, the new ``queue``
+       in the same group, ``flow`` and ``atomic`` of the dispatched event,
+       ``payload``
+   * - release
+     - ``group``, ``consumer``, ``flow`` and ``atomic`` of the dispatched
+       event. ``queue`` and ``payload`` are ignored.
+
+A dispatched event leaves consumer port k with ``op`` as it was enqueued (new
+or forward), ``group`` set to its partition, ``queue`` set to its source
+queue, ``consumer`` set to k, ``atomic`` set to its queue's atomic flag at the
+pick, and ``flow`` and ``payload`` unchanged.
+
+Config packet and read response
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - ``op``
+     - 3
+   * - 61
+     - ``write``
+     - 1 write, 0 read
+   * - 60:58
+     - ``target``
+     - 0 to 3 partition, 4 top. Targets 5 to 7 map no register.
+   * - 57:48
+     - ``address``
+     - register address
+   * - 47:40
+     - ``tag``
+     - returned with the response
+   * - 39:32
+     -
+     - zero
+   * - 31:0
+     - ``data``
+     - write data, ignored for a read
+
+A config packet is accepted on producer port 0 only. Every read returns one
+response on consumer port 0 with ``op`` 3, bit 61 at 0, the same target,
+address and tag, bits 39:32 at zero and the register's value in bits 31:0.
+Writes get no response. The top handles one packet at a time in the order
+received, so responses leave in the order of their reads, and a read returns
+only after every earlier write has been applied.
+
+Producer ports
+==============
+
+Producer p offers an event by raising ``prod_valid[p]`` with the event on its
+bits of ``prod_event``. It offers an event only while ``prod_ready[p]`` and the
+room bit of the event's path are high.
+
+.. list-table:: Path and room bit of each op
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - op
+     - path
+     - room bit
+   * - new
+     - new-event virtual queue of (p, ``group``)
+     - ``prod_room_new[4p+group]``
+   * - forward
+     - release half to the release queue, enqueue half to the forward
+       virtual queue of (p, ``group``)
+     - ``prod_room_forward[4p+group]`` and ``prod_room_release[p]``
+   * - release
+     - release queue of p
+     - ``prod_room_release[p]``
+   * - config
+     - config queue (port 0 only)
+     - ``prod_room_config``
+
+A room bit in cycle t+1 includes the transfer accepted in cycle t (room is
+``count_next < depth``), so a producer may transfer in every cycle in which
+its room bit is high. A transfer is dropped whole and adds one to
+``drop_count`` when, in the cycle of the transfer, any room bit of its path is
+low, when it is a config packet on a port other than 0, or when it is a new
+event or forward whose ``queue`` is ``QUEUES`` or above. A dropped forward
+leaves neither half. Transfers while ``prod_ready[p]`` is low do not happen.
+
+A new-event virtual queue delivers at most one event every two cycles to its
+partition, and so does a forward virtual queue. A port delivers at most one
+enqueue per cycle over all its virtual queues. New events of one port into
+one queue are dispatched in the order they were transferred, and so are its
+forwards into one queue.
+
+Consumer ports
+==============
+
+Consumer port k presents an event with ``cons_valid[k]`` high, and the event
+stays unchanged until it is taken. The consumer may hold ``cons_ready[k]`` low
+for any number of cycles. Events that one partition dispatches to consumer k
+leave port k in the order of dispatch. Events of different partitions and
+config read responses on port 0 leave in an order that is free. Events of one
+queue are dispatched in queue order, and all events of one flow of an atomic
+queue that are out at the same time go to one consumer.
+
+Consumer rules
+--------------
+
+The DPU must follow these rules, and the testbench follows them.
+
+* Consumer k sends the releases and forwards of the events it received
+  through producer port k only, in the order in which it received them from
+  each partition.
+* Every dispatched event is answered by exactly one release or one forward.
+* A release echoes ``group``, ``consumer`` (k), ``flow`` and ``atomic`` of the
+  dispatched event. A forward echoes ``consumer``, ``flow`` and ``atomic`` and
+  carries its new queue in ``queue``, in the same group.
+* A forward is offered only when both its forward room bit and its release
+  room bit are high.
+* Config read responses (``op`` 3) on consumer port 0 are taken like events
+  and answered by nothing.
+* After a core reset or an MBIST run the DPU discards every event dispatched
+  before it, and sends no release or forward for them. The partitions saturate
+  window and flow counts at zero, but no promise is made for such stale
+  releases.
+
+Configuration registers
+=======================
+
+Partition registers (targets 0 to 3) are 32 bits wide. Bits not listed read 0,
+unmapped addresses read 0, and writes to read-only or unmapped addresses are
+ignored. The same holds for the top registers (target 4) and for targets 5 to
+7, which map nothing.
+
+.. list-table:: Partition registers
+   :header-rows: 1
+   :widths: 11 14 22 14 14 25
+
+   * - address
+     - name
+     - bits
+     - reset
+     - range
+     - access and side effects
+   * - 0x000+q
+     - ``queue_config``
+     - [4:0] limit, [10:8] priority, [23:16] weight, [24] atomic
+     - limit ``RING_DEPTH``, priority 0, weight 1, atomic 0
+     - q below ``QUEUES``. Limit 0 to ``RING_DEPTH``, priority 0 to 7
+       (0 highest), weight 0 to 255 (0 acts as 1)
+     - RW. A limit above ``RING_DEPTH`` is stored as ``RING_DEPTH`` and
+       reads back so. A limit of 0 stops new events, forwards still enter.
+   * - 0x100+k
+     - ``window``
+     - [4:0] window
+     - 8
+     - k 0 to 7, window 0 to 31
+     - RW. A window of 0 stops dispatch to k.
+   * - 0x200+q
+     - ``queue_count``
+     - [5:0] count
+     - 0
+     - 0 to ``RING_DEPTH``
+     - RO. Events in the ring plus enqueues received and not yet written.
+   * - 0x300+k
+     - ``window_count``
+     - [4:0] count
+     - 0
+     - 0 to 31
+     - RO. Events dispatched to k and not yet released or forwarded.
+   * - 0x3F0
+     - ``partition_status``
+     - [0] clearing, [1] MBIST running, [2] MBIST done, [3] MBIST fail
+     - 0 once cleared
+     -
+     - RO. Clearing is high while the flow table is written to zero.
+
+.. list-table:: Top registers (target 4)
+   :header-rows: 1
+   :widths: 11 14 22 14 14 25
+
+   * - address
+     - name
+     - bits
+     - reset
+     - range
+     - access and side effects
+   * - 0x000+4p+g
+     - ``pool``
+     - [15:0] credits of producer p for group g
+     - 32
+     - 0 to 65,535
+     - RW. A write wins over a decrement or return in the same cycle.
+   * - 0x040
+     - ``id``
+     - [31:0]
+     - 0x4556_5300 + ``QUEUES`` (0x4556_5320)
+     -
+     - RO
+   * - 0x041
+     - ``drop_count``
+     - [15:0] dropped transfers
+     - 0
+     - 0 to 65,535, saturating
+     - RO, and any write clears it. Adds every drop of a cycle, up to eight.
+   * - 0x042
+     - ``status``
+     - [0] reset clearing, [1] any MBIST running
+     - 0
+     -
+     - RO
+
+A configuration write takes effect for decisions made after it is applied in
+the partition or the top. The room bits at the partition pins reflect a new
+limit as given in Partition ports. A new weight is used at the queue's next deficit
+reload, and a new priority at the next pick. A lowered window stops new
+dispatches to its consumer until the window count falls below it, and
+events already dispatched stay valid. A lowered limit removes no event, and
+new events wait until the room rule allows them again.
+
+Room rule
+=========
+
+A queue's count is the number of events in its ring plus the enqueues that
+have reached the partition's input register and are not yet written. The
+limit is at most ``RING_DEPTH``. Each partition registers four bits per queue
+in every cycle, computed from the count of the next cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - port
+     - set when
+     - used by
+   * - ``room_new[q]``
+     - count + ``ROOM_LAG`` <= limit
+     - new events
+   * - ``room_new_one[q]``
+     - count < limit
+     - new events
+   * - ``room_forward[q]``
+     - count + ``ROOM_LAG`` <= ``RING_DEPTH``
+     - forward enqueues
+   * - ``room_forward_one[q]``
+     - count < ``RING_DEPTH``
+     - forward enqueues
+
+The top allocator decides in cycle t from its registered copies of these
+bits, which reflect every grant up to cycle t-5.
+
+.. list-table:: Boundary timing of a grant in cycle t
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - place of the grant
+   * - t
+     - allocator decision
+   * - t+1
+     - top output register, seen at the ``enq_valid`` pin
+   * - t+2
+     - partition input register
+   * - t+3
+     - count register
+   * - t+4
+     - room output register, seen at the ``room_*`` pins
+   * - t+5
+     - top room input register, used by the allocator
+
+The top grants a new event to queue q of partition g in cycle t only if
+``room_new[q]`` is set, or if ``room_new_one[q]`` is set and the top granted
+(g, q) in none of the cycles t-4 to t-1. Forward enqueues follow the same rule
+with the forward bits. Both kinds of grant count in that history. At most
+``ROOM_LAG`` grants to one queue are unseen, so no ring overflows and no
+limit is exceeded. A queue with limit 2 and nothing in it accepts one event in
+cycle t and a second one in cycle t+5 at the earliest.
+
+Partition ports
+===============
+
+Every ``qgroup`` port is synchronous to ``clk`` and sits on the partition's
+one pin edge. Every input goes to a flop at the pin and every output comes
+from a flop, and the top registers each signal on its side as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 16 53
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, registered copy from the top
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS_QGROUP``
+     - scan chains, ``scan_out`` tied to 0 in the RTL
+   * - ``enq_valid``
+     - in
+     - 1
+     - enqueue
+   * - ``enq_event``
+     - in
+     - 64
+     - event with op new (credited) or forward (uncredited). ``group`` is
+       ignored.
+   * - ``enq_producer``
+     - in
+     - 3
+     - producer port, for the credit return
+   * - ``rel_valid``
+     - in
+     - 1
+     - release
+   * - ``rel_consumer``
+     - in
+     - 3
+     - consumer whose window count falls
+   * - ``rel_flow``
+     - in
+     - 10
+     - flow of an atomic release
+   * - ``rel_atomic``
+     - in
+     - 1
+     - also lower the flow's count (the release of an atomic event only)
+   * - ``rel_credit``
+     - out
+     - 1
+     - one flow-decrement entry freed, returning one release-lane credit
+   * - ``room_new``, ``room_forward``
+     - out
+     - ``QUEUES`` each
+     - free room bits (see Room rule)
+   * - ``room_new_one``, ``room_forward_one``
+     - out
+     - ``QUEUES`` each
+     - room for one (see Room rule)
+   * - ``credit_valid``
+     - out
+     - 1
+     - a credited event left its ring
+   * - ``credit_producer``
+     - out
+     - 3
+     - producer of that event
+   * - ``out_count``
+     - out
+     - 16
+     - events in the output queue of consumer k, 0 to 2 (bits 2k+1 to 2k)
+   * - ``out_grant``
+     - in
+     - 8
+     - the top grants consumer k (bit k, at most one bit set)
+   * - ``deq_valid``
+     - out
+     - 1
+     - dispatched event
+   * - ``deq_event``
+     - out
+     - 64
+     - the dispatched event (``group`` is set by the top)
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1 each
+     - configuration access, at most one per cycle
+   * - ``cfg_addr``
+     - in
+     - 10
+     - register address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_rvalid``
+     - out
+     - 1
+     - read response, one for each read
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data
+   * - ``mbist_start``
+     - in
+     - 1
+     - start level of the partition's controller, in ``core_clk``
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1 each
+     - controller done and sticky fail
+   * - ``busy``
+     - out
+     - 1
+     - registered. High while the flow table is cleared after a reset or an
+       MBIST run, and while the controller runs.
+
+.. list-table:: Pin-to-pin timing of the partition
+   :header-rows: 1
+   :widths: 44 56
+
+   * - input at the pin in cycle t
+     - effect at the pins
+   * - ``enq_valid``
+     - counted in the ``room_*`` pins from cycle t+3
+   * - ``out_grant[k]``
+     - ``deq_valid`` with k's oldest event in cycle t+2, and ``out_count``
+       without it from cycle t+2
+   * - ``cfg_valid`` with ``cfg_write`` 0
+     - ``cfg_rvalid`` in exactly cycle t+2
+   * - ``cfg_valid`` with ``cfg_write`` 1
+     - register written, ``room_*`` pins reflect a new limit from cycle t+3
+   * - ``rel_valid``
+     - window count lowered for dispatch decisions from cycle t+2
+
+The top keeps these rules at the partition ports. It sends an enqueue only as
+the room rule allows. It grants consumer k only while ``out_count`` for k,
+less its grants still in flight, is nonzero. It keeps the atomic releases and
+the forward enqueues with the atomic bit that ``rel_credit`` has not yet
+answered at ``DECREMENT_QUEUE_DEPTH`` or fewer. The partition makes no promise
+for inputs that break these rules.
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests that meet
+     - outcome
+   * - a pool's decrement and a return in one cycle
+     - both apply, the pool becomes pool - 1 + 1
+   * - a config write to a pool with a decrement or return in the same cycle
+     - the write wins and the concurrent change is lost
+   * - a new head whose pool is 0
+     - not a candidate, while forwards of that port go on
+   * - a forward and a new event for one queue
+     - one enqueue per partition per cycle, and every forward candidate of a
+       partition beats every new candidate, so the forward enters first. Both
+       kinds count in the room history.
+   * - a forward and a new event of one port for different groups
+     - one enqueue per port per cycle, chosen by round robin. The order is
+       free.
+   * - two releases for one consumer in one partition
+     - one release per partition per cycle, chosen by round robin among the
+       ports. The order is free, and each lowers the window count once.
+   * - a release and a dispatch for one consumer in one cycle
+     - the window count becomes count + 1 - 1, and a release that finds the
+       count at 0 with no dispatch leaves it at 0
+   * - binds and flow decrements in one partition
+     - one read-modify-write of the flow table per cycle, a decrement first
+       once four or more decrements wait, else a bind. At rated traffic the
+       table is busy two cycles in three.
+   * - a bind and a flow decrement for one flow
+     - either order is correct, and each sees the other's result through the
+       bypass
+   * - a bind that finds a flow count of 31
+     - the event is not bound, waits unbound in the hold buffer and retries
+       in a later table cycle that no decrement or bind uses. Its queue is not
+       picked meanwhile. The scheduler stops picking while the hold buffer is
+       full, so the retry is not starved.
+   * - the release half and the enqueue half of one forward
+     - reach the partition in either order. The window falls with the release
+       half and the flow count with the enqueue half.
+   * - a config write to a limit, priority, weight or window while traffic
+       uses it
+     - effective for decisions after the write is applied, as given in
+       Configuration registers. Grants made before the room bits change stand.
+   * - a config write to a queue's atomic flag with events outstanding
+     - the flag is read at the pick. Releases echo the flag that the event
+       carried, so counts stay consistent, but a flow can reach two consumers.
+       Software must not do this.
+   * - a read of an SRAM word written in the same cycle
+     - in functional mode the wrapper returns the new word. In MBIST the read
+       returns the old word.
+   * - a config read of a count that traffic changes in the same cycle
+     - returns the value before or after that change. The order is free.
+   * - a config read and a write of one register
+     - never in the same cycle. A read after a write returns the written
+       value.
+   * - a config read response and an event for consumer port 0
+     - round robin at the top, the order is free
+   * - drops and a write to ``drop_count`` in one cycle
+     - the write wins and the register reads 0
+   * - a flow decrement arriving at a full decrement queue
+     - cannot happen, the release-lane credits prevent it
+   * - an MBIST start during the flow-table clearing
+     - the run starts at once, and the clearing runs again after it
+   * - an MBIST start during a core reset
+     - ignored. A start bit that is high when the reset ends does not start
+       the controller, which needs the bit low and then high.
+
+Resets and MBIST in mid-traffic
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - event
+     - while it acts
+     - first cycle after it ends
+   * - core reset alone (``rst_n``)
+     - Every event in the block is lost. Pools, counts, windows, limits,
+       priorities, weights, atomic flags and ``drop_count`` return to their
+       reset values. ``prod_ready``, every room bit and ``cons_valid`` are low,
+       and ``cons_ready`` is ignored. MBIST controllers stop and clear done and
+       fail. The TAP keeps its state, its instruction and its start bits, and a
+       scan of the ``MBIST`` register captures done and fail as 0.
+     - The room bits show free entries, and ``prod_ready`` stays low while the
+       flow tables are cleared (128 cycles). It rises within 150 cycles of the
+       release of ``rst_n``. A transfer or config packet in the first cycle in
+       which ``prod_ready`` is high is accepted normally, and reads return reset
+       values.
+   * - TAP reset alone (``trst_n`` low, or five ``tck`` cycles with ``tms``
+       high)
+     - The TAP enters Test-Logic-Reset, selects ``IDCODE`` and clears its
+       start bits. Traffic is not affected. A running controller completes its
+       run, and its done and fail stay available.
+     - The first data register scan returns the ``IDCODE`` value. An
+       instruction scan can select ``MBIST`` at once, and writing a start bit
+       to 1 starts its controller.
+   * - MBIST started in mid-traffic
+     - ``prod_ready`` falls a few cycles after the start bit reaches
+       ``core_clk``. Transfers accepted before it falls are lost with the rest
+       of the block's events, and ``cons_valid`` is low. The top clears its
+       queues and buffers and returns every pool to ``POOL_RESET``. A partition
+       whose controller runs clears its event state. A partition whose
+       controller is not started is held in reset, which also returns its
+       registers to their reset values. The other configuration registers and
+       ``drop_count`` keep their values.
+     - After the run the flow tables are cleared again, and ``prod_ready``
+       rises as after a core reset. The DPU discards every event dispatched
+       before the start and writes again any pool it had changed.
+
+A release of an event dispatched before a core reset or an MBIST run is
+stale. The DPU must not send one. The partitions saturate window and flow
+counts at zero, but no promise is made for stale releases.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 without a boundary scan register. Its instruction
+register has 4 bits and captures 0101.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0001
+     - 32-bit identification, selected after a TAP reset
+   * - ``MBIST``
+     - 1000
+     - 15-bit MBIST register
+   * - ``BYPASS``
+     - 1111
+     - 1-bit bypass, captures 0
+   * - any other code
+     -
+     - acts as ``BYPASS``
+
+The ``IDCODE`` value is 0x10E5_C001: version 0x1 in bits 31:28, part number
+0x0E5C in bits 27:12, manufacturer 0x000 in bits 11:1 (assigned at chip
+integration) and 1 in bit 0.
+
+.. list-table:: MBIST data register (bit 0 nearest ``tdo``)
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - bits
+     - field
+     - meaning
+   * - 4:0
+     - start
+     - a rising edge of bit i starts controller i (0 to 3 the partitions, 4
+       the top)
+   * - 9:5
+     - done
+     - controller i has finished since its last start (bit 5+i)
+   * - 14:10
+     - fail
+     - controller i found an error (bit 10+i, sticky, final before done)
+
+Capture-DR loads the current start bits and the synchronized done and fail
+bits. Update-DR writes bits 4:0 to the start bits, and the bits shifted into
+14:5 are ignored. Start bits reach ``core_clk`` through two-flop
+synchronizers, and done and fail reach ``tck`` the same way. A falling start
+bit does not stop a run. ``tdo`` is driven in every state, so a chip that
+joins several TAPs on one pin provides its own output enable.

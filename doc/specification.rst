@@ -1,0 +1,918 @@
+=============================
+Event scheduler specification
+=============================
+
+Design
+======
+
+The event scheduler ``evsched`` spreads work events from eight producer ports
+over four queue groups and returns scheduled events on eight consumer ports.
+The DPU has one scheduler, which distributes the traffic of its two 400GbE
+ports over the cores. An event is 64 bits wide and carries one of four
+operations. A new event enters a queue of a group. The scheduler admits it
+against a credit pool of its producer and the inflight limit of its queue,
+keeps it in the queue's ring, picks queues by strict priority and weighted
+round robin, pins the flows of atomic queues to one consumer, and dispatches
+the event to a consumer port. The consumer returns every event it receives,
+either as a release or as a forward into another queue of the same group.
+Configuration packets travel on producer port 0, and read responses leave on
+consumer port 0.
+
+The block is built in ASAP7 for 893 MHz as one hardened partition,
+``qgroup``, placed four times (``u_qgroup0`` to ``u_qgroup3``), and the top
+logic around it. Every port, packet format and register is specified in the
+interface document (*Event scheduler interface*).
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 12 50 14 24
+
+   * - level
+     - contents
+     - cells (estimate)
+     - macros
+   * - ``qgroup``
+     - queue rings, queue state, scheduler, atomic flow table, consumer
+       windows, hold buffer, output queues, partition MBIST controller
+     - 24,000
+     - 4 ring and 1 flow-table ``fakeregfile_128x64``
+   * - ``evsched``
+     - ingress virtual queues, release and config queues, credit pools,
+       8x4 and 4x8 allocators, configuration unit, TAP, top MBIST
+       controller, reset
+     - 16,000 (see Flop counts)
+     - 8 ingress ``fakeregfile_64x64``
+
+The block holds 28 macros. The cell estimates include the hold buffers in
+front of the macro inputs, which need about 58 ps of hold at the fast corner
+against 50 ps in the macro model.
+
+Parameters
+----------
+
+The package ``evsched_pkg`` holds every size. ``qgroup`` reads ``QUEUES``
+from the package and is instantiated without a parameter override.
+
+.. list-table:: Package constants
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - name
+     - value
+     - meaning
+   * - ``PRODUCERS``
+     - 8
+     - producer ports
+   * - ``CONSUMERS``
+     - 8
+     - consumer ports
+   * - ``GROUPS``
+     - 4
+     - partitions (queue groups)
+   * - ``QUEUES``
+     - 32
+     - queues per partition, legal 16 to 48 in steps of 4, set after the
+       first synthesis to bring ``qgroup`` nearest 24,000 cells
+   * - ``RING_DEPTH``
+     - 16
+     - ring entries per queue, 16 up to 32 queues, else 512 / ``QUEUES``
+       rounded down
+   * - ``QUEUES_PER_RING``
+     - 8
+     - queues in each ring macro (``QUEUES`` / 4)
+   * - ``FLOWS``
+     - 1024
+     - flow-table entries, 8 bits each, 8 to a word of the 128x64 macro
+   * - ``VQ_DEPTH``
+     - 8
+     - entries of each ingress virtual queue
+   * - ``RELEASE_QUEUE_DEPTH``
+     - 4
+     - release queue per producer port
+   * - ``CONFIG_QUEUE_DEPTH``
+     - 2
+     - config queue of port 0
+   * - ``DECREMENT_QUEUE_DEPTH``
+     - 8
+     - flow-decrement queue of a partition, and the top's release-lane
+       credits for it
+   * - ``ROOM_LAG``
+     - 5
+     - cycles from a top grant to its effect on the room bits that the top
+       allocator sees
+   * - ``OUTPUT_QUEUE_DEPTH``
+     - 2
+     - partition output queue per consumer
+   * - ``HOLD_DEPTH``
+     - 8
+     - partition hold buffer
+   * - ``EGRESS_DEPTH``
+     - 2
+     - top output buffer per consumer port
+   * - ``WINDOW_MAX``
+     - 31
+     - largest consumer window
+   * - ``POOL_RESET``
+     - 32
+     - reset value of each credit pool
+   * - ``SCAN_CHAINS_TOP``, ``SCAN_CHAINS_QGROUP``
+     - set by the flow
+     - scan chains of each level (see Scan chains)
+
+Each ring macro holds ``QUEUES_PER_RING`` queues of ``RING_DEPTH`` words, 128
+words at 32 queues and 120 at 48. The flow table holds 1,024 flows of one byte
+in 128 words of 64 bits. Each ingress macro holds eight virtual queues of eight
+words.
+
+Sizes and margins
+=================
+
+Rates
+-----
+
+A minimum Ethernet frame takes 84 bytes of line time (64 bytes of frame, 8 of
+preamble and 12 of gap), or 672 bits. A 400GbE port therefore carries
+595.2 million frames per second, and the two ports 1,190.5 million. At rated
+traffic every frame passes an atomic first stage and a parallel second stage.
+It brings one new event, one forward and two releases (the release half of the
+forward and the final release). The enqueues add up to 2,381 million per
+second, or 595.2 million per partition when spread evenly over four groups.
+
+The core clock runs at 1.5 times that per-partition enqueue rate, 892.9 MHz,
+rounded to 893 MHz (period 1.1198 ns). A partition accepts one enqueue and
+sends one dequeue per cycle, so the block's capacity is 4 x 893 MHz =
+3.57 G events/s. At rated traffic each partition runs two thirds loaded, which
+leaves the remaining third for uneven spread over the groups and for
+allocation collisions between producers.
+
+.. list-table:: Partition load at rated traffic (per cycle of 893 MHz)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - resource
+     - use per frame
+     - load
+   * - enqueue (one per cycle)
+     - new event and forward
+     - 2/3
+   * - dequeue (one per cycle)
+     - two dispatches
+     - 2/3
+   * - release lane (one per cycle)
+     - two releases
+     - 2/3
+   * - flow table (one read-modify-write per cycle)
+     - one bind and one flow decrement
+     - 2/3
+
+The flow table sees one bind when the first-stage event is dispatched, and one
+flow decrement when its forward is written into the second-stage ring. The
+second stage is parallel and needs neither. A partition serves 297.6 million
+frames per second, so the table is busy 595.2 million cycles of 893 million,
+two cycles in three.
+
+A producer port feeds eight virtual queues (new events and forwards for each
+group), each with a head register that is refilled from the port's macro
+after a pop. One virtual queue gives one event every two cycles, 446.5 million
+per second, and a port gives at most one event per cycle over all its virtual
+queues. A 400GbE port at minimum frames (595.2 million new events per second)
+sending to one group alone exceeds the rate of one virtual queue. Such a
+producer needs to spread its new events over at least two groups. At rated
+traffic spread over four groups a (port, group) pair carries about 149 million
+events per second.
+
+A consumer port is fed through a grant loop. The top grants the port in cycle
+a, the partition sees the grant in cycle a+2 and presents the event in
+cycle a+3, the top registers it and writes it into the port's output
+buffer at the end of cycle a+4, and the consumer can take it in cycle
+a+5. A buffer entry is therefore granted again at the earliest in cycle
+a+6, and a port takes at most ``EGRESS_DEPTH`` events in six cycles. At
+rated traffic each port needs one event in three cycles, which two entries
+carry exactly. The capacity target needs half an event per port per cycle,
+which takes three entries. With two entries the dequeue side reaches at most
+16 events in six cycles over the block, about 2.38 G events/s.
+
+Latency
+-------
+
+An event that reaches an empty queue with an idle consumer leaves within 20
+cycles, counted from its transfer at the producer pins to the cycle in which
+it is valid at the consumer pins. Empty paths are bypassed (an empty virtual
+queue writes into its head register, and an empty queue's event goes to the
+scheduler and ring bypass at once).
+
+.. list-table:: Latency budget
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - segment
+     - from, to
+     - cycles at most
+   * - top ingress
+     - producer transfer to ``enq_valid`` at the partition pin
+     - 5
+   * - partition
+     - ``enq_valid`` pin to ``out_count`` pin, and ``out_grant`` pin to
+       ``deq_valid`` pin
+     - 10
+   * - grant loop (top)
+     - ``out_count`` pin to ``out_grant`` pin
+     - 2
+   * - top egress
+     - ``deq_valid`` pin to ``cons_valid``
+     - 2
+   * - total
+     -
+     - 19
+
+The budget leaves one cycle of the 20. The partition's ten cycles split as
+below, counted from the cycle in which ``enq_valid`` is at the pin.
+
+.. list-table:: Idle path through a partition
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - step
+   * - 0
+     - ``enq_valid`` at the pin
+   * - 1
+     - input register, count raised, ring write issued
+   * - 2
+     - the queue is picked
+   * - 3
+     - ring read issued (wrapper request register)
+   * - 4
+     - macro read, with the bypass from the write in flight
+   * - 5
+     - parallel event: consumer chosen and output queue written. Atomic
+       event: flow-table read issued.
+   * - 6
+     - parallel event: ``out_count`` at the pin
+   * - 7
+     - atomic event: flow bound, consumer chosen and output queue written
+   * - 8
+     - atomic event: ``out_count`` at the pin
+   * - grant + 2
+     - ``deq_valid`` at the pin, two cycles after ``out_grant``
+
+A parallel event thus spends eight partition cycles and an atomic event ten.
+
+Area
+----
+
+A partition holds 24,000 cells at about 0.1 um\ :sup:`2` each, or
+2,400 um\ :sup:`2`. The five macros take 5 x 8.36 x 33.6 = 1,404 um\ :sup:`2`.
+At 52% utilization (cells and macros over core) the partition needs
+7,316 um\ :sup:`2`, and the chosen partition of 70 x 106 um
+(7,420 um\ :sup:`2`) leaves about 1.4%.
+
+The average of 0.1 um\ :sup:`2` per cell is tight. About 4,400 of the cells
+are flops of 0.3645 um\ :sup:`2` each (``SDFHx1`` after the scan swap), which
+leaves about 0.04 um\ :sup:`2` for each other cell, less than an ``INVx1``
+(0.044 um\ :sup:`2`). If the other cells average 0.06 um\ :sup:`2`, the size
+of a ``NAND2xp5``, the cells take about 2,780 um\ :sup:`2` and the partition
+needs about 8,000 um\ :sup:`2` at 52%, 8% more than planned. ``QUEUES``, set
+after the first synthesis, is the means to bring the partition back to its
+area.
+
+Four partitions in a 2x2 array with 12 um channels between them and at the
+die edges give a die of 3 x 12 + 2 x 70 = 176 um by 3 x 12 + 2 x 106 = 248 um,
+or 0.0436 mm\ :sup:`2`. The width is well under twice the height. The
+channels take 43,648 - 4 x 7,420 = 13,968 um\ :sup:`2`.
+
+The eight ingress macros (8.36 x 28 um each) stand in one column in the west
+channel and need 8 x 28 = 224 um of the 248 um height, which leaves 12 um at
+each end. The macros take 1,873 um\ :sup:`2`.
+
+Flop counts
+-----------
+
+The counts below are estimates from the data structures of the fixed design.
+Synthesis gives the final figures.
+
+.. list-table:: Top flops (estimate)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - group
+     - width
+     - flops
+   * - virtual-queue head registers (57 data bits and valid)
+     - 64 x 58
+     - 3,712
+   * - virtual-queue pointers and counts
+     - 64 x 10
+     - 640
+   * - producer pin registers (valid and event)
+     - 8 x 65
+     - 520
+   * - ingress macro request registers
+     - 8 x 78
+     - 624
+   * - release queues
+     - 8 x 70
+     - 560
+   * - config queue
+     - 2 x 64
+     - 128
+   * - credit pools
+     - 32 x 16
+     - 512
+   * - producer room and ready registers
+     -
+     - 81
+   * - registers toward the partitions (enqueue, release, config, grants,
+       start)
+     - 4 x 136
+     - 544
+   * - registers from the partitions (room, credit, release credit,
+       ``out_count``, dequeue, read response, MBIST, busy)
+     - 4 x 250
+     - 1,000
+   * - consumer output buffers
+     - 8 x 130
+     - 1,040
+   * - allocators, room delay lines, credits and grants in flight
+     -
+     - 300
+   * - configuration unit, ``drop_count``, TAP, MBIST controller, reset
+     -
+     - 350
+   * - total
+     -
+     - about 10,000
+
+.. list-table:: Partition flops (estimate)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - group
+     - width
+     - flops
+   * - input registers (enqueue, release, config, grants, start, reset)
+     -
+     - 137
+   * - output registers (room, credit, release credit, ``out_count``,
+       dequeue, read response, MBIST, busy)
+     -
+     - 250
+   * - queue state (pointers, count, limit, priority, weight, deficit,
+       atomic, held)
+     - 32 x 39
+     - 1,248
+   * - windows and window counts
+     - 8 x 10
+     - 80
+   * - output queues
+     - 8 x 2 x 58, pointers
+     - 952
+   * - hold buffer
+     - 8 x 63
+     - 504
+   * - decrement queue
+     - 8 x 11
+     - 88
+   * - macro request registers
+     - 5 x 80
+     - 400
+   * - scheduler, ring read and flow-table pipeline with bypasses
+     -
+     - 600
+   * - MBIST controller, table clearing, configuration access
+     -
+     - 150
+   * - total
+     -
+     - about 4,400
+
+The top's cell estimate of 16,000 assumed about 5,000 flops, with one head
+register per group and port. With a head register for new events and one for
+forwards in each group, and four room bits per queue, the top holds about
+10,000 flops, which take about 3,650 um\ :sup:`2` as scan flops. With its other
+cells the top is expected near 4,300 um\ :sup:`2` of cells, and with the
+ingress macros about 6,200 um\ :sup:`2`, 44% of the channels. The first
+synthesis and placement of the top settle both figures.
+
+Scan chains
+-----------
+
+The block holds about 10,000 + 4 x 4,400 = 27,600 flops. At most 1,000 flops
+per chain needs at least 28 chains through the top pins. Each partition cuts
+its flops into ``SCAN_CHAINS_QGROUP`` = 8 chains of about 550. With
+``SCAN_CHAINS_TOP`` = 32 every top chain passes through exactly one partition
+chain and about 310 top flops, about 860 flops in all, and the top segments are
+sized to keep every chain within 5% of the others. Eight top chains would
+hold about 3,450 flops each. The flow sets both counts after synthesis by the
+same rule.
+
+Routing
+-------
+
+A partition is 106 um tall, which gives 1,656 horizontal M6 tracks at the
+64 nm pitch. A third of them, 552, are left free in horizontal bands, so a
+column of two partitions offers about 1,100 tracks to the top. The ingress
+data (eight macro read ports of 64 bits with their controls, about 550 wires)
+crosses the west partitions to the central channel on these tracks, and the
+egress data (eight ports of 64 bits with valid, about 530 wires) crosses the
+east partitions to the east edge. Each uses about half of its tracks. A
+partition has about 410 pins on its 106 um edge, one for every five M4 tracks.
+
+Data flow and pipeline
+======================
+
+Ingress
+-------
+
+A producer port sorts each transfer by its op into one of three paths. New
+events and the enqueue halves of forwards go into the port's 64x64 macro,
+organized as eight virtual queues of ``VQ_DEPTH`` entries (new events for
+groups 0 to 3 and forwards for groups 0 to 3). Releases and the release halves
+of forwards go into the port's release queue of four entries in flops. Config
+packets (port 0 only) go into the two-entry config queue. Each path reports
+its own room bit to the producer, registered from the occupancy that includes
+the current cycle's transfer. A transfer whose path has no room is dropped
+whole and counted, so a release never waits behind a new event.
+
+Each virtual queue keeps its oldest event in a head register, so the
+allocator sees the new and the forward head of every (port, group) pair
+without a macro read. An event that arrives at an empty virtual queue is
+written straight into the head register. A popped head is refilled from the
+macro, one read per port per cycle, and a read of a word written in the same
+cycle is bypassed in the macro wrapper.
+
+A forward is split at ingress. Its release half goes to the release queue and
+lowers only the consumer's window (``rel_atomic`` = 0). Its enqueue half goes
+to the forward virtual queue of its group and keeps flow, atomic bit and
+queue.
+
+Admission and credits
+---------------------
+
+The top holds 32 credit pools, one for each producer and group, as 16-bit
+counts in flops. Each cycle one 8x4 allocation matches producers to
+partitions, at most one enqueue per partition and one per producer, with
+round-robin priority in both directions. A forward head is a candidate when
+its queue's forward room allows it. A new head is a candidate when its pool is
+nonzero and its queue's new-event room allows it. In each partition every
+forward candidate beats every new candidate.
+
+A granted new event lowers its pool in the cycle of the grant. When a credited
+event leaves its ring, the partition returns one credit for its producer,
+registered at the partition boundary and again at the top, and the pool rises
+by one. A pool therefore changes by at most one decrement and one return per
+cycle, and every pool is updated in one cycle.
+
+Release lane
+------------
+
+Each partition receives at most one release per cycle on its own lane, chosen
+by round robin among the release-queue heads of the ports that carry a release
+for it. A non-atomic release needs no credit. An atomic release and an
+enqueue of a forward with its atomic bit set each take one of the
+partition's ``DECREMENT_QUEUE_DEPTH`` release-lane credits, because both push
+a flow decrement. The partition returns a credit whenever a decrement leaves
+its queue, so no decrement is ever lost.
+
+Partition
+---------
+
+An enqueue is written at the tail of its queue's ring and raises the queue's
+count. The ring word keeps the event with the producer number and a credited
+flag in place of the group and queue fields. A forward enqueue with its atomic
+bit set pushes a flow decrement for its flow, so the flow stays pinned until
+the forward is in its new ring. A release lowers the consumer's window count
+and, when ``rel_atomic`` is set, pushes a flow decrement. Counts saturate at
+zero.
+
+The scheduler picks one queue per cycle among eligible queues. A queue is
+eligible when it is not empty after the picks in flight, has no held event,
+and the hold buffer has more free entries than picks in flight. Priority is
+strict between eight levels (level 0 highest), and queues of one level share
+by weighted round robin. Every pick lowers the queue's deficit by one, and
+when no eligible queue of the level has deficit left, all of them reload from
+their weights (a weight of 0 acts as 1).
+
+The picked queue's head is read from its ring macro. A read whose slot
+matches a ring write still in the pipeline takes the written data. An event of
+an atomic queue then binds its flow in the flow table, one read-modify-write
+per cycle shared with flow decrements, with a bypass from writes still in the
+pipeline. Decrements take the table first once their queue holds four or more
+entries. A flow with a count of zero is pinned to the least-loaded consumer
+with window room and output-queue space (the least-loaded consumer if none has
+both), and a flow with a nonzero count goes to its pinned consumer. The count
+rises at the bind. A flow whose count is 31 is not bound, and the event waits
+unbound in the hold buffer and retries the table, so the count never wraps.
+A parallel event goes to the least-loaded consumer with window room and
+output-queue space.
+
+An event whose consumer has window room and output-queue space is written into
+that consumer's output queue, and the window count rises. Otherwise it goes to
+the hold buffer, with every later pick of the same queue still in flight
+behind it, so that queue order is kept. A held event leaves, oldest first among
+those whose queue has no older held entry, when its consumer (bound) or any
+consumer (parallel) has room. A queue is not picked while it has a held entry.
+
+Egress
+------
+
+Each partition reports the occupancy of its eight output queues on
+``out_count``. The top's 4x8 allocator grants each consumer port to at most
+one partition per cycle by round robin, and each partition at most one grant
+per cycle. A grant needs room in the port's output buffer counting the grants
+in flight, and an output-queue count at the partition above the grants still
+in flight to it. The partition sends the granted consumer's oldest event, the
+top writes the group into it and places it in the port's two-entry output
+buffer. The top's config read responses compete for consumer port 0 as a fifth
+requester.
+
+Configuration
+-------------
+
+The top's configuration unit takes one config packet at a time from the
+config queue. It applies writes to top registers, passes partition accesses on
+the partition's configuration lane, and returns every read on consumer port 0.
+A configuration change takes effect for decisions made after it is applied.
+Because packets are handled in order, a read returns only after every earlier
+write has been applied.
+
+Room and deadlock
+=================
+
+Room rule
+---------
+
+A queue's count is the number of events in its ring plus the enqueues that
+have reached the partition and are not yet written, and its limit is at most
+``RING_DEPTH``. Each partition reports two pairs of room bits per queue, one
+pair against the limit for new events and one against ``RING_DEPTH`` for
+forwards. A "free" bit says that the count can take ``ROOM_LAG`` more events,
+and a "one" bit that it can take one.
+
+``ROOM_LAG`` follows from the boundary registers. A grant decided in cycle t
+is in the top's output register in cycle t+1, in the partition's input
+register in t+2 and in the count register in t+3. The room output register
+reflects it in t+4, because room is computed from the next count, and the
+top's room input register in t+5, where the allocator uses it. A decision in
+cycle t therefore sees every grant up to cycle t-5. The grants of cycles t-4
+to t-1 and the one being made add up to at most five, so ``ROOM_LAG`` = 5 and a
+queue whose free bit is set can always take a grant.
+
+A queue with a limit below ``ROOM_LAG`` never shows its free bit. The top may
+therefore also grant a queue whose "one" bit alone is set, if it granted that
+(partition, queue) in none of the previous ``ROOM_LAG`` - 1 cycles, which a
+short delay line of granted queue numbers per partition tracks. A queue with
+limit 2 and nothing in it accepts one event, and one more five cycles later.
+The exact rule is given in the interface document (*Event scheduler
+interface*, section Room rule).
+
+Deadlock freedom
+----------------
+
+The scheduler stays free of deadlock by four properties of its paths.
+
+* Releases have their own room bit at each producer port, their own queue and
+  their own lane into the partition, and never need ring room. A consumer's
+  window therefore always frees once it releases.
+* Forward enqueues need no credit and beat every new event in their
+  partition, and a forward virtual queue never waits behind a new event.
+* A forward's release half frees the consumer's window as soon as the forward
+  is accepted, before its enqueue half is written.
+* Flow decrements are credit controlled from the top and take the flow table
+  first once their queue is half full, so a release is never refused or lost.
+
+Configuration rules
+-------------------
+
+Software must follow these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rule
+     - reason
+   * - Write a pool only while its producer has no new event for that group
+       in the block.
+     - A write wins over a decrement or a return in the same cycle, and a
+       credit still out would later return into the written value.
+   * - Keep each pool plus its producer's credited events in that group below
+       65,536.
+     - Pools wrap and do not saturate.
+   * - Let forwards go only to queues of a later stage, so that the stages
+       of a group form no cycle.
+     - With a cycle, consumers can hold events for two full rings that each
+       wait for the other's forwards.
+   * - Give a queue that receives forwards a higher priority (lower level)
+       than every queue that forwards into it.
+     - A freed window then goes to the later stage first, and consumers do
+       not fill up with events that wait for ring room.
+   * - Keep a queue that receives forwards parallel (atomic flag 0).
+     - A full atomic queue whose head is pinned to a consumer waits for that
+       consumer's window, while the consumer's events wait to be forwarded
+       into the same full queue.
+   * - Change a queue's atomic flag only while the queue is empty and none of
+       its events is held by a consumer.
+     - The flag is read at the pick, so a change with events outstanding can
+       send one flow's events to two consumers.
+   * - Read a register of a partition after writing it where the order
+       against traffic matters.
+     - Packets are handled in order, so the read response proves the write
+       applied.
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 10 20 54
+
+   * - SDC clock
+     - port
+     - modes
+     - period
+   * - ``core_clk``
+     - ``clk``
+     - func, mbist
+     - 1.1198 ns (893 MHz)
+   * - ``scan_clk``
+     - ``clk``
+     - shift, capture
+     - 5 ns (200 MHz)
+   * - ``tck``
+     - ``tck``
+     - func, mbist
+     - 20 ns (50 MHz), asynchronous to ``core_clk``
+   * - ``scan_tck``
+     - ``tck``
+     - shift, capture
+     - 5 ns, in phase with ``scan_clk``
+
+Setup uncertainty is 34 ps and hold uncertainty 8 ps on every clock. Setup
+and hold close in every mode at the slow corner (SS, 0.63 V, 100 C) and at the
+fast corner (FF, 0.77 V, 0 C), with a derate of 5% on cells and nets and 10%
+on the typical-only macro models. In shift and capture the tester drives ``clk`` and ``tck``
+with the same 200 MHz clock. The block has no clock mux. Crossings between
+``tck`` and ``core_clk`` pass through two-flop synchronizers behind a wrapper.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 18 14 54
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - notes
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - scan chains shift, asynchronous resets held inactive
+   * - capture
+     - 1
+     - 0
+     - capture at the scan clock, core reset straight from ``rst_n``
+   * - mbist
+     - 0
+     - 0
+     - as func, with the memory test muxes on the controllers' side
+
+No port selects the memory test muxes. A controller switches them while it
+runs, and both sides of each mux are timed in func, so the mbist mode is
+timed with the func case analysis.
+
+Resets
+------
+
+``rst_n`` asserts the core reset asynchronously, and a two-stage synchronizer
+releases it. A registered copy goes to each partition, whose flops use a
+synchronous reset. In ``test_mode`` the core reset comes straight from
+``rst_n``. ``trst_n`` resets the TAP asynchronously. The flops with an
+asynchronous reset (the TAP controller and the reset synchronizers) are
+``DFFASRHQNx1`` with a scan mux in front.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - reset
+     - source
+     - acts on
+   * - core
+     - ``rst_n``
+     - every ``core_clk`` flop of the top and, one registered stage later,
+       of the partitions, followed by clearing the flow tables
+   * - TAP
+     - ``trst_n``, or Test-Logic-Reset
+     - the TAP controller, its instruction register and its start bits
+
+A reset of one domain leaves the other domain running. The outcome of each
+reset alone in mid-traffic, and of an access in the first cycle after it, is
+given in the interface document (*Event scheduler interface*, section Resets
+and MBIST in mid-traffic).
+
+Test
+====
+
+The test architecture follows the scheme of *A design-for-testability scheme
+for a low-power system-on-chip* (Computer Engineering, 2014, no. 3): one BIST
+controller per memory group sharing one fail flag, with March and
+checkerboard patterns (section 3.3), BIST control and status through a data
+register of the TAP (sections 3.3 and 3.4), and scan chains of balanced length
+that may cross clock domains (section 3.5). The controllers here run in
+parallel rather than in series, use March C-, and the TAP has no boundary
+scan register.
+
+Scan
+----
+
+Every flop is scanned. Flops are mapped to ``DFFHQNx1`` and swapped to
+``SDFHx1`` after the floorplan, and the chains are stitched by location after
+a first global placement. ``SDFHx1`` has only an inverted output, so the data
+inverts at every flop, and the chain order file gives the polarity of each
+flop. The falling-edge ``tdo`` flop is ``SDFLx1`` at the head of its chain.
+Flops with an asynchronous reset are ``DFFASRHQNx1`` behind a scan mux, and
+their resets stay inactive during shift. A partition's chains use its own
+``scan_in`` and ``scan_out`` ports, and each top chain passes through one
+partition chain. Chains hold at most 1,000 flops and lie within 5% of each
+other in length. A lockup latch (``DLLx1``, clocked by the launching segment's
+clock) goes wherever a chain passes between a partition and the top and
+between ``core_clk`` and ``tck`` flops. Clock gates are ``ICGx1`` behind a
+wrapper with the test enable on ``scan_en``. ``scan_en`` is distributed by a
+buffer tree.
+
+MBIST
+-----
+
+There are five controllers, one in each partition for its five macros and one
+at the top for the eight ingress macros. Each runs March C- (10N) and then a
+checkerboard (4N) on all its macros in parallel and keeps one sticky fail flag,
+which is final before done rises. Done stays high until the next start. A
+controller starts on a rising edge of its start bit, so a start bit left high
+does not rerun the test after a core reset.
+
+A partition run over 128 words takes about 14 x 128 = 1,792 cycles and the
+top run over 64 words about 896, so a run of all five controllers takes about
+1,800 cycles of ``core_clk`` plus the TAP scans around it, far below the
+limit given in Verification figures.
+
+The test muxes sit inside the SRAM wrappers. Every macro input comes from a
+register in the wrapper through that mux alone, and every macro output goes to
+a register through little logic, because the read takes about 240 ps of the
+1,120 ps cycle with the derate of the typical-only model. A wrapper read
+issued in cycle t returns data in cycle t+2 (request register, then macro). In
+functional mode the wrapper bypasses a read of a word written in the same
+cycle. In test mode reads return the old word.
+
+While any controller runs, ``prod_ready`` is low and the block's event state
+is cleared as by a core reset, so events held when the test starts are lost.
+After every run the flow tables are cleared again. The configuration registers
+keep their values, except the pools, which return to ``POOL_RESET``, and the
+registers of a partition whose controller was not started, which is held in
+reset during the run. The outcome is given in the interface document (*Event
+scheduler interface*, section Resets and MBIST in mid-traffic).
+
+TAP
+---
+
+The IEEE 1149.1 TAP has a 4-bit instruction register, ``IDCODE`` (selected
+after reset), ``MBIST`` and ``BYPASS``. The ``MBIST`` data register holds the
+start, done and fail bits of the five controllers. Start bits reach
+``core_clk`` through two-flop synchronizers, and done and fail reach ``tck``
+the same way. ``tdo`` changes on the falling edge of ``tck``. The codes and
+the register layout are given in the interface document (*Event scheduler
+interface*, section TAP).
+
+Floorplan
+=========
+
+The die is about 176 x 248 um. The four partitions sit in a 2x2 array with
+12 um channels between them and at the die edges. Each partition is
+70 x 106 um with all its pins on the vertical edge that faces the central
+channel. The west partitions are placed R0, so their pin edge is the east
+edge of the partition layout, and the east partitions are mirrored (MY).
+
+The ingress macros stand in a column in the west channel, mirrored so that
+their pins face east toward the producer logic. The allocators, head
+registers, pools and crossbars fill the central vertical channel next to
+every partition's pins. The consumer output buffers line the east channel.
+The TAP and the test pins sit at the south end of the central channel, and
+``clk`` and ``rst_n`` enter at its north end.
+
+.. list-table:: Pin edges of the top
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - pins
+   * - west
+     - ``prod_valid``, ``prod_ready``, ``prod_event``, ``prod_room_new``,
+       ``prod_room_forward``, ``prod_room_release``, ``prod_room_config``
+   * - east
+     - ``cons_valid``, ``cons_ready``, ``cons_event``
+   * - south
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+   * - north, centre
+     - ``clk``, ``rst_n``
+
+In a partition the five 128x64 macros (8.36 x 33.6 um, pins on their left
+edge on M4) do not fit one column of 106 um, so they stand in two columns
+along the edge away from the pins, oriented so that their pins face the logic.
+
+Partitions route on M1 to M6 and leave a third of the M6 tracks free in
+horizontal bands for the top's crossbar wires. The top routes on M1 to M7
+with M7 free over the partitions, and M8 and M9 carry power only.
+
+Power
+=====
+
+The block has a single supply. Partitions have M1 and M2 rails and M5 and M6
+straps, with M5 straps over the 128x64 macros, and their supply pins on M6
+clear of the reserved bands. The top adds M7 straps and wide M8 and M9 straps,
+fed from bumps on a 50 um grid over the whole block, VDD and VSS alternating.
+
+The static drop limit is 3% per rail at 1.25 times the full-load power of the
+workload, which is 3 / 1.25 = 2.4% at full load. The drops of the two levels
+add, so the top takes 1.8% and each partition 0.6%. Each SRAM macro counts
+3 mW while active, 84 mW for the 28 macros. At an estimated 140 mW on
+0.044 mm\ :sup:`2` the block runs near 3.2 W/mm\ :sup:`2`, so the grid is
+designed for the drop and not taken from the platform. SLVT cells are at most
+28% of all cells.
+
+Verification figures
+====================
+
+The self-checking testbench drives the top from the interface document and
+prints the figures below. Figures that rest on the typical-only SRAM models
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 46 22
+
+   * - figure
+     - run
+     - target
+   * - ``FIGURE enqueue_gevents_per_s``
+     - ``capacity``: saturated producers whose targets rotate over the
+       groups, forwards circulating through parallel queues, consumers
+       always ready
+     - at least 3.57
+   * - ``FIGURE dequeue_gevents_per_s``
+     - ``capacity``, as above
+     - at least 3.57
+   * - ``FIGURE workload_gevents_per_s``
+     - ``workload``: rated traffic, all producers at rate, random queues and
+       flows, which also gives the activity for power. Events dispatched per
+       second.
+     - reported, 2.38 offered
+   * - ``FIGURE idle_latency_cycles``
+     - ``latency``: one event into an empty queue with an idle consumer,
+       producer pin to consumer pin
+     - at most 20
+   * - ``FIGURE mbist_cycles``
+     - ``mbist``: all controllers started and read through the TAP
+     - under 50,000
+
+Random saturated traffic loses a few percent of capacity to allocation
+collisions between producers, which is why capacity is measured on rotating
+targets. The other runs check behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - checks
+   * - ``resets``
+     - core reset and TAP reset each alone in mid-traffic, an access in the
+       first cycle after each, a core reset after MBIST with the start bits
+       left high
+   * - ``deadlock``
+     - full rings, exhausted pools and stalled consumers together, releases
+       and a config write behind a blocked new event on the same port
+   * - ``limits``
+     - forward chains with limits of 2, a limit written above the ring
+       depth, one producer at full rate into one group
+   * - ``atomic``
+     - all-atomic traffic at saturation with every flow unpinned at the end,
+       one flow filling a window of 31, one pinned flow beside a parallel
+       queue at equal weight
+   * - ``bypass``
+     - back-to-back events into a queue of one
+   * - ``egress``
+     - consumers not ready in random cycles
+   * - ``config``
+     - every register written and read back, concurrent updates of pools,
+       limits, weights and windows
+   * - ``mbist``
+     - MBIST through the TAP, MBIST entered in mid-traffic, traffic after
+       the run
+
+The scoreboard checks every dispatched event against the reference model, and
+at the end of every run it asserts that every pool total and window count is
+conserved.
