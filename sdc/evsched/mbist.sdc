@@ -1,0 +1,3 @@
+# The MBIST controllers switch the memory test muxes themselves and no port marks a memory test, so the
+# mbist mode runs with the functional settings and is timed as func.
+source [file join [file dirname [info script]] func.sdc]

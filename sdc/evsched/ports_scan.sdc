@@ -1,0 +1,15 @@
+# every port in the scan modes, 2.5 ns outside, against the pin
+set core_inputs [get_ports {rst_n prod_valid prod_event cons_ready test_mode scan_en scan_in}]
+set tap_inputs [get_ports {tms tdi trst_n}]
+set core_outputs [get_ports {prod_ready prod_room_new prod_room_forward prod_room_release prod_room_config cons_valid cons_event scan_out}]
+set_input_delay -clock scan_clk -max 2500 -add_delay $core_inputs
+set_input_delay -clock scan_clk -min 0 -add_delay $core_inputs
+set_input_delay -clock scan_tck -max 2500 -add_delay $tap_inputs
+set_input_delay -clock scan_tck -min 0 -add_delay $tap_inputs
+set_output_delay -clock scan_clk -max 2500 -add_delay $core_outputs
+set_output_delay -clock scan_clk -min 0 -add_delay $core_outputs
+
+# tdo leaves on the falling edge of tck. In the scan modes the tester strobes it on the next falling edge,
+# because a rising-edge strobe would leave no time after the 2.5 ns budget.
+set_output_delay -clock scan_tck -clock_fall -max 2500 -add_delay [get_ports tdo]
+set_output_delay -clock scan_tck -clock_fall -min 0 -add_delay [get_ports tdo]

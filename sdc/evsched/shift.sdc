@@ -1,0 +1,12 @@
+set sdc [file dirname [info script]]
+source $sdc/clocks_scan.sdc
+
+# scan shift
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+# The tester holds trst_n high in the scan modes, so the TAP keeps its scan-loaded state. Timed, its release
+# would reach the falling-edge tdo flop with no time left after the 2.5 ns budget.
+set_case_analysis 1 [get_ports trst_n]
+
+source $sdc/../common/environment.sdc
+source $sdc/../common/drivers.sdc
+source $sdc/ports_scan.sdc

@@ -1,0 +1,16 @@
+# The flow's constraints without port drivers, for writing timing views. A view written with a driver counts
+# it into every arc, and the level above adds its own.
+set sdc [file dirname [info script]]
+source $sdc/clocks_func.sdc
+source $sdc/clocks_scan.sdc
+
+# The functional and scan clocks share the clk and tck ports, and never run together.
+set_clock_groups -physically_exclusive -group {core_clk tck} -group {scan_clk scan_tck}
+
+# trst_n stays high in the scan modes and has 12 ns in func, so layout leaves the TAP reset as it is.
+set_case_analysis 1 [get_ports trst_n]
+
+source $sdc/../common/environment.sdc
+source $sdc/ports_event.sdc
+source $sdc/ports_tap.sdc
+source $sdc/ports_scan.sdc
