@@ -1,0 +1,38 @@
+EQUIV_SYNTH := build/qgroup/synth
+EQUIV_DIR := build/qgroup/equiv
+EQUIV_CLOCKS := clk
+
+# The check reads no linked folder and no input beside its job, so it runs in the real folder with its inputs
+# one level below. The scan outputs leave the reference, and become plain wires in a copy of the netlist.
+drop_scan_out = python3 -c 'import re, sys; head, body = open(sys.argv[1]).read().split(");", 1); \
+    head = re.sub(r",\s*scan_out\b", "", head); \
+    body = re.sub(r"\boutput(\s*\[[^]]*\])?\s+scan_out;", r"wire\1 scan_out;", body, count=1); \
+    open(sys.argv[2], "w").write(head + ");" + body)' $(1) $(2)
+
+.PHONY: equiv
+equiv: $(EQUIV_SYNTH)/qgroup.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp -r $(EQUIV_SYNTH)/stages $(EQUIV_DIR)/in/stages
+	$(call drop_scan_out,$(EQUIV_SYNTH)/qgroup.v,$(EQUIV_DIR)/in/qgroup.v)
+	gatesyn ref --top qgroup --threads 4 `sed 's/^/--lib /' $(EQUIV_SYNTH)/liberty.f` --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v `cat $(EQUIV_SYNTH)/rtl.f`
+	cat $(EQUIV_DIR)/in/findings.txt
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/qgroup.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'qgroup'"; \
+	  echo "verilog_design2_top: 'qgroup'"; \
+	  echo "liberty_files: [`sed "s/.*/'&'/" $(EQUIV_SYNTH)/liberty.f | paste -sd, -`]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [`echo $(EQUIV_CLOCKS) | sed 's/ /, /g'`]"; \
+	  $(if $(word 2,$(EQUIV_CLOCKS)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd `realpath $(EQUIV_DIR)` && eqcheck --config job.yaml
