@@ -1,0 +1,322 @@
+module qgroup
+  import evsched_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+  input  logic                          scan_en,
+  input  logic [SCAN_CHAINS_QGROUP-1:0] scan_in,
+  output logic [SCAN_CHAINS_QGROUP-1:0] scan_out,
+  input  logic                          enq_valid,
+  input  logic [63:0]                   enq_event,
+  input  logic [2:0]                    enq_producer,
+  input  logic                          rel_valid,
+  input  logic [2:0]                    rel_consumer,
+  input  logic [9:0]                    rel_flow,
+  input  logic                          rel_atomic,
+  output logic                          rel_credit,
+  output logic [QUEUES-1:0]             room_new,
+  output logic [QUEUES-1:0]             room_forward,
+  output logic [QUEUES-1:0]             room_new_one,
+  output logic [QUEUES-1:0]             room_forward_one,
+  output logic                          credit_valid,
+  output logic [2:0]                    credit_producer,
+  output logic [15:0]                   out_count,
+  input  logic [7:0]                    out_grant,
+  output logic                          deq_valid,
+  output logic [63:0]                   deq_event,
+  input  logic                          cfg_valid,
+  input  logic                          cfg_write,
+  input  logic [9:0]                    cfg_addr,
+  input  logic [31:0]                   cfg_wdata,
+  output logic                          cfg_rvalid,
+  output logic [31:0]                   cfg_rdata,
+  input  logic                          mbist_start,
+  output logic                          mbist_done,
+  output logic                          mbist_fail,
+  output logic                          busy
+);
+
+  localparam int MEMORIES = 5;
+
+  logic                                  core_rst_n;
+  logic                                  state_rst_n;
+  logic                                  enq_valid_q;
+  logic [63:0]                           enq_event_q;
+  logic [2:0]                            enq_producer_q;
+  logic                                  rel_valid_q;
+  logic [2:0]                            rel_consumer_q;
+  logic [9:0]                            rel_flow_q;
+  logic                                  rel_atomic_q;
+  logic                                  cfg_valid_q;
+  logic                                  cfg_write_q;
+  logic [9:0]                            cfg_addr_q;
+  logic [31:0]                           cfg_wdata_q;
+  logic                                  mbist_start_q;
+  logic                                  test_running;
+  logic                                  test_done;
+  logic                                  test_fail;
+  logic                                  test_wen;
+  logic [6:0]                            test_waddr;
+  logic [63:0]                           test_wdata;
+  logic                                  test_ren;
+  logic [6:0]                            test_raddr;
+  logic [3:0][63:0]                      ring_rdata;
+  logic [63:0]                           table_rdata;
+  logic [QUEUES-1:0]                     enqueue_hit;
+  logic [QUEUES-1:0]                     blocked;
+  logic                                  permit;
+  logic                                  pick_valid;
+  logic [QUEUES-1:0]                     pick;
+  logic [QUEUES-1:0][COUNT_BITS-1:0]     limit;
+  logic [QUEUES-1:0][7:0]                level;
+  logic [QUEUES-1:0][7:0]                weight;
+  logic [QUEUES-1:0]                     atomic;
+  logic [CONSUMERS-1:0][COUNT_BITS-1:0]  window;
+  logic [QUEUES-1:0][COUNT_BITS-1:0]     count;
+  logic [CONSUMERS-1:0][COUNT_BITS-1:0]  window_count;
+  logic [CONSUMERS-1:0][1:0]             out_count_array;
+  logic                                  speculate_request;
+  logic [FLOW_BITS-1:0]                  speculate_flow;
+  logic                                  speculate_grant;
+  logic                                  speculate_claim;
+  logic                                  read_valid;
+  logic                                  read_long;
+  logic                                  read_atomic;
+  logic [63:0]                           read_event;
+  logic                                  forward_atomic;
+  logic                                  retry_request;
+  logic [FLOW_BITS-1:0]                  retry_flow;
+  logic [2:0]                            retry_entry;
+  logic                                  retry_grant;
+  logic [CONSUMERS-1:0]                  room_choice;
+  logic                                  room_any;
+  logic [CONSUMERS-1:0]                  load_choice;
+  logic                                  result_bind;
+  logic                                  result_retry;
+  logic [2:0]                            result_entry;
+  logic                                  result_bound;
+  logic [CONSUMER_BITS-1:0]              result_consumer;
+  logic                                  clearing;
+
+  // input registers at the pins; the reset copy drives the local reset tree
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
+  // queue state is also held in reset while the memory test runs
+  always_ff @(posedge clk) begin
+    state_rst_n <= rst_n & ~test_running;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      enq_valid_q <= 1'b0;
+      rel_valid_q <= 1'b0;
+      cfg_valid_q <= 1'b0;
+    end else begin
+      enq_valid_q <= enq_valid;
+      rel_valid_q <= rel_valid;
+      cfg_valid_q <= cfg_valid;
+    end
+  end
+
+  // The start bit is captured without reset, so a bit left set gives no rising edge after a core reset.
+  always_ff @(posedge clk) begin
+    mbist_start_q <= mbist_start;
+  end
+
+  always_ff @(posedge clk) begin
+    enq_event_q <= enq_event;
+    enq_producer_q <= enq_producer;
+    rel_consumer_q <= rel_consumer;
+    rel_flow_q <= rel_flow;
+    rel_atomic_q <= rel_atomic;
+    cfg_write_q <= cfg_write;
+    cfg_addr_q <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata;
+  end
+
+  // memory test
+  mbist_ctrl #(
+    .MEMORIES     (MEMORIES),
+    .ADDRESS_BITS (7),
+    .DATA_BITS    (64)
+  ) u_mbist (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .start      (mbist_start_q),
+    .running    (test_running),
+    .done       (test_done),
+    .fail       (test_fail),
+    .test_wen   (test_wen),
+    .test_waddr (test_waddr),
+    .test_wdata (test_wdata),
+    .test_ren   (test_ren),
+    .test_raddr (test_raddr),
+    .rdata      ({table_rdata, ring_rdata})
+  );
+
+  // queue state, rings and ring read
+  qgroup_queues u_queues (
+    .clk              (clk),
+    .rst_n            (state_rst_n),
+    .test_active      (test_running),
+    .test_wen         (test_wen),
+    .test_waddr       (test_waddr),
+    .test_wdata       (test_wdata),
+    .test_ren         (test_ren),
+    .test_raddr       (test_raddr),
+    .ring_rdata       (ring_rdata),
+    .enq_valid        (enq_valid_q),
+    .enq_event        (enq_event_q),
+    .enq_producer     (enq_producer_q),
+    .pick_valid       (pick_valid),
+    .pick             (pick),
+    .limit            (limit),
+    .atomic           (atomic),
+    .enqueue_hit      (enqueue_hit),
+    .count            (count),
+    .room_new         (room_new),
+    .room_forward     (room_forward),
+    .room_new_one     (room_new_one),
+    .room_forward_one (room_forward_one),
+    .speculate_request (speculate_request),
+    .speculate_flow   (speculate_flow),
+    .speculate_grant  (speculate_grant),
+    .speculate_claim  (speculate_claim),
+    .read_valid       (read_valid),
+    .read_long        (read_long),
+    .read_atomic      (read_atomic),
+    .read_event       (read_event),
+    .credit_valid     (credit_valid),
+    .credit_producer  (credit_producer)
+  );
+
+  // scheduler
+  qgroup_scheduler u_scheduler (
+    .clk         (clk),
+    .rst_n       (state_rst_n),
+    .enqueue_hit (enqueue_hit),
+    .blocked     (blocked),
+    .permit      (permit),
+    .level       (level),
+    .weight      (weight),
+    .pick_valid  (pick_valid),
+    .pick        (pick)
+  );
+
+  // flow table
+  assign forward_atomic = enq_valid_q & (enq_event_q[OP_MSB:OP_LSB] == OP_FORWARD) & enq_event_q[ATOMIC_BIT];
+
+  qgroup_flow_table u_flow_table (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .clear           (test_running),
+    .scan_en         (scan_en),
+    .test_active     (test_running),
+    .test_wen        (test_wen),
+    .test_waddr      (test_waddr),
+    .test_wdata      (test_wdata),
+    .test_ren        (test_ren),
+    .test_raddr      (test_raddr),
+    .table_rdata     (table_rdata),
+    .release_valid   (rel_valid_q & rel_atomic_q),
+    .release_flow    (rel_flow_q),
+    .forward_valid   (forward_atomic),
+    .forward_flow    (enq_event_q[FLOW_MSB:FLOW_LSB]),
+    .bind_request    (read_valid & read_long & read_atomic),
+    .bind_flow       (read_event[FLOW_MSB:FLOW_LSB]),
+    .speculate_request (speculate_request),
+    .speculate_flow  (speculate_flow),
+    .speculate_grant (speculate_grant),
+    .speculate_claim (speculate_claim),
+    .retry_request   (retry_request),
+    .retry_flow      (retry_flow),
+    .retry_entry     (retry_entry),
+    .retry_grant     (retry_grant),
+    .room_choice     (room_choice),
+    .room_any        (room_any),
+    .load_choice     (load_choice),
+    .result_bind     (result_bind),
+    .result_retry    (result_retry),
+    .result_entry    (result_entry),
+    .result_bound    (result_bound),
+    .result_consumer (result_consumer),
+    .rel_credit      (rel_credit),
+    .clearing        (clearing)
+  );
+
+  // dispatch, hold buffer, windows and output queues
+  qgroup_dispatch u_dispatch (
+    .clk              (clk),
+    .rst_n            (state_rst_n),
+    .scan_en          (scan_en),
+    .read_valid       (read_valid),
+    .read_long        (read_long),
+    .read_atomic      (read_atomic),
+    .read_event       (read_event),
+    .result_bind      (result_bind),
+    .result_retry     (result_retry),
+    .result_entry     (result_entry),
+    .result_bound     (result_bound),
+    .result_consumer  (result_consumer),
+    .retry_request    (retry_request),
+    .retry_flow       (retry_flow),
+    .retry_entry      (retry_entry),
+    .retry_grant      (retry_grant),
+    .release_valid    (rel_valid_q),
+    .release_consumer (rel_consumer_q),
+    .out_grant        (out_grant),
+    .window           (window),
+    .pick_valid       (pick_valid),
+    .permit           (permit),
+    .blocked          (blocked),
+    .room_choice      (room_choice),
+    .room_any         (room_any),
+    .load_choice      (load_choice),
+    .window_count     (window_count),
+    .out_count        (out_count_array),
+    .deq_valid        (deq_valid),
+    .deq_event        (deq_event)
+  );
+
+  assign out_count = out_count_array;
+
+  // configuration registers
+  qgroup_config u_config (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .cfg_valid    (cfg_valid_q),
+    .cfg_write    (cfg_write_q),
+    .cfg_addr     (cfg_addr_q),
+    .cfg_wdata    (cfg_wdata_q),
+    .count        (count),
+    .window_count (window_count),
+    .status       ({test_fail, test_done, test_running, clearing}),
+    .limit        (limit),
+    .level        (level),
+    .weight       (weight),
+    .atomic       (atomic),
+    .window       (window),
+    .cfg_rvalid   (cfg_rvalid),
+    .cfg_rdata    (cfg_rdata)
+  );
+
+  // status outputs
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+      busy <= 1'b1;
+    end else begin
+      mbist_done <= test_done;
+      mbist_fail <= test_fail;
+      busy <= clearing | test_running;
+    end
+  end
+
+  // chains are stitched in layout
+  assign scan_out = '0;
+
+endmodule

@@ -1,0 +1,472 @@
+module evsched
+  import evsched_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic [PRODUCERS-1:0]         prod_valid,
+  output logic [PRODUCERS-1:0]         prod_ready,
+  input  logic [64*PRODUCERS-1:0]      prod_event,
+  output logic [GROUPS*PRODUCERS-1:0]  prod_room_new,
+  output logic [GROUPS*PRODUCERS-1:0]  prod_room_forward,
+  output logic [PRODUCERS-1:0]         prod_room_release,
+  output logic                         prod_room_config,
+  output logic [CONSUMERS-1:0]         cons_valid,
+  input  logic [CONSUMERS-1:0]         cons_ready,
+  output logic [64*CONSUMERS-1:0]      cons_event,
+  input  logic                         tck,
+  input  logic                         tms,
+  input  logic                         tdi,
+  output logic                         tdo,
+  input  logic                         trst_n,
+  input  logic                         test_mode,
+  input  logic                         scan_en,
+  input  logic [SCAN_CHAINS_TOP-1:0]   scan_in,
+  output logic [SCAN_CHAINS_TOP-1:0]   scan_out
+);
+
+  localparam int CONTROLLERS = GROUPS + 1;
+  localparam int TOP_CONTROLLER = GROUPS;
+
+  logic                                           core_rst_n;
+  logic                                           ingress_rst_n;
+  logic [GROUPS-1:0]                              partition_rst_n;
+
+  // partition pins
+  logic [GROUPS-1:0]                              enq_valid;
+  logic [GROUPS-1:0][63:0]                        enq_event;
+  logic [GROUPS-1:0][PRODUCER_BITS-1:0]           enq_producer;
+  logic [GROUPS-1:0]                              rel_valid;
+  logic [GROUPS-1:0][CONSUMER_BITS-1:0]           rel_consumer;
+  logic [GROUPS-1:0][FLOW_BITS-1:0]               rel_flow;
+  logic [GROUPS-1:0]                              rel_atomic;
+  logic [GROUPS-1:0]                              rel_credit;
+  logic [GROUPS-1:0][QUEUES-1:0]                  room_new;
+  logic [GROUPS-1:0][QUEUES-1:0]                  room_forward;
+  logic [GROUPS-1:0][QUEUES-1:0]                  room_new_one;
+  logic [GROUPS-1:0][QUEUES-1:0]                  room_forward_one;
+  logic [GROUPS-1:0]                              credit_valid;
+  logic [GROUPS-1:0][PRODUCER_BITS-1:0]           credit_producer;
+  logic [GROUPS-1:0][2*CONSUMERS-1:0]             out_count;
+  logic [GROUPS-1:0][CONSUMERS-1:0]               out_grant;
+  logic [GROUPS-1:0]                              deq_valid;
+  logic [GROUPS-1:0][63:0]                        deq_event;
+  logic [GROUPS-1:0]                              cfg_valid;
+  logic [GROUPS-1:0]                              cfg_write;
+  logic [GROUPS-1:0][9:0]                         cfg_addr;
+  logic [GROUPS-1:0][31:0]                        cfg_wdata;
+  logic [GROUPS-1:0]                              cfg_rvalid;
+  logic [GROUPS-1:0][31:0]                        cfg_rdata;
+  logic [GROUPS-1:0]                              mbist_start;
+  logic [GROUPS-1:0]                              mbist_done;
+  logic [GROUPS-1:0]                              mbist_fail;
+  logic [GROUPS-1:0]                              busy;
+  logic [GROUPS-1:0][SCAN_CHAINS_QGROUP-1:0]      partition_scan_out;
+
+  // input registers at the partitions
+  logic [GROUPS-1:0]                              rel_credit_q;
+  logic [GROUPS-1:0][QUEUES-1:0]                  room_new_q;
+  logic [GROUPS-1:0][QUEUES-1:0]                  room_forward_q;
+  logic [GROUPS-1:0][QUEUES-1:0]                  room_new_one_q;
+  logic [GROUPS-1:0][QUEUES-1:0]                  room_forward_one_q;
+  logic [GROUPS-1:0]                              credit_valid_q;
+  logic [GROUPS-1:0][PRODUCER_BITS-1:0]           credit_producer_q;
+  logic [GROUPS-1:0][2*CONSUMERS-1:0]             out_count_q;
+  logic [GROUPS-1:0]                              deq_valid_q;
+  logic [GROUPS-1:0][63:0]                        deq_event_q;
+  logic [GROUPS-1:0]                              cfg_rvalid_q;
+  logic [GROUPS-1:0][31:0]                        cfg_rdata_q;
+  logic [GROUPS-1:0]                              mbist_done_q;
+  logic [GROUPS-1:0]                              mbist_fail_q;
+  logic [GROUPS-1:0]                              busy_q;
+
+  // ingress
+  logic [PRODUCERS-1:0][GROUPS-1:0]               new_valid;
+  logic [PRODUCERS-1:0][GROUPS-1:0][63:0]         new_head;
+  logic [PRODUCERS-1:0][GROUPS-1:0]               forward_valid;
+  logic [PRODUCERS-1:0][GROUPS-1:0][63:0]         forward_head;
+  logic [PRODUCERS-1:0][GROUPS-1:0]               pop_new;
+  logic [PRODUCERS-1:0][GROUPS-1:0]               pop_forward;
+  logic [PRODUCERS-1:0]                           release_valid;
+  logic [PRODUCERS-1:0][GROUP_BITS-1:0]           release_group;
+  logic [PRODUCERS-1:0][CONSUMER_BITS-1:0]        release_consumer;
+  logic [PRODUCERS-1:0][FLOW_BITS-1:0]            release_flow;
+  logic [PRODUCERS-1:0]                           release_atomic;
+  logic [PRODUCERS-1:0]                           release_pop;
+  logic [PRODUCERS-1:0]                           drop;
+  logic [PRODUCERS-1:0]                           config_valid;
+  logic [PRODUCERS-1:0][63:0]                     config_packet;
+  logic [PRODUCERS-1:0]                           room_config;
+  logic                                           config_pop;
+  logic [PRODUCERS-1:0][63:0]                     test_rdata;
+
+  // allocation, configuration
+  logic [GROUPS-1:0]                              credit_two;
+  logic [GROUPS-1:0]                              credit_take;
+  logic                                           pool_write;
+  logic [4:0]                                     pool_index;
+  logic [POOL_BITS-1:0]                           pool_wdata;
+  logic [PRODUCERS*GROUPS-1:0][POOL_BITS-1:0]     pool;
+  logic [GROUPS-1:0]                              lane_valid;
+  logic                                           lane_write;
+  logic [9:0]                                     lane_addr;
+  logic [31:0]                                    lane_wdata;
+  logic                                           response_request;
+  logic [63:0]                                    response_event;
+  logic                                           response_grant;
+  logic                                           response_written;
+  logic [1:0]                                     status;
+
+  // memory test and tap
+  logic                                           logic_reset;
+  logic                                           mbist_select;
+  logic                                           capture_dr;
+  logic                                           shift_dr;
+  logic                                           update_dr;
+  logic                                           mbist_tdo;
+  logic [CONTROLLERS-1:0]                         start_tck;
+  logic [CONTROLLERS-1:0]                         start_clk;
+  logic [CONTROLLERS-1:0]                         done_clk;
+  logic [CONTROLLERS-1:0]                         fail_clk;
+  logic                                           top_running;
+  logic                                           top_done;
+  logic                                           top_fail;
+  logic                                           test_wen;
+  logic [5:0]                                     test_waddr;
+  logic [63:0]                                    test_wdata;
+  logic                                           test_ren;
+  logic [5:0]                                     test_raddr;
+  logic                                           any_test;
+
+  // reset
+  reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  // the top memory test empties the ingress state
+  always_ff @(posedge clk) begin
+    ingress_rst_n <= core_rst_n & ~top_running;
+    partition_rst_n <= {GROUPS{core_rst_n}};
+  end
+
+  // producer ready
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      prod_ready <= '0;
+    end else begin
+      prod_ready <= {PRODUCERS{~(|busy_q) & ~top_running}};
+    end
+  end
+
+  // a partition is testing while it is busy, its start bit is set and no result is in
+  assign any_test = top_running | (|(start_clk[GROUPS-1:0] & busy_q & ~mbist_done_q));
+  assign status = {any_test, |busy_q};
+
+  // ingress ports
+  for (genvar p = 0; p < PRODUCERS; p++) begin : g_ingress
+    ingress #(
+      .CONFIG_PORT (p == 0)
+    ) u_ingress (
+      .clk              (clk),
+      .rst_n            (ingress_rst_n),
+      .scan_en          (scan_en),
+      .test_active      (top_running),
+      .test_wen         (test_wen),
+      .test_waddr       (test_waddr),
+      .test_wdata       (test_wdata),
+      .test_ren         (test_ren),
+      .test_raddr       (test_raddr),
+      .test_rdata       (test_rdata[p]),
+      .prod_valid       (prod_valid[p]),
+      .prod_ready       (prod_ready[p]),
+      .prod_event       (prod_event[64*p +: 64]),
+      .room_new         (prod_room_new[GROUPS*p +: GROUPS]),
+      .room_forward     (prod_room_forward[GROUPS*p +: GROUPS]),
+      .room_release     (prod_room_release[p]),
+      .room_config      (room_config[p]),
+      .drop             (drop[p]),
+      .new_valid        (new_valid[p]),
+      .new_head         (new_head[p]),
+      .forward_valid    (forward_valid[p]),
+      .forward_head     (forward_head[p]),
+      .pop_new          (pop_new[p]),
+      .pop_forward      (pop_forward[p]),
+      .release_valid    (release_valid[p]),
+      .release_group    (release_group[p]),
+      .release_consumer (release_consumer[p]),
+      .release_flow     (release_flow[p]),
+      .release_atomic   (release_atomic[p]),
+      .release_pop      (release_pop[p]),
+      .config_valid     (config_valid[p]),
+      .config_packet    (config_packet[p]),
+      .config_pop       (p == 0 ? config_pop : 1'b0)
+    );
+  end
+
+  assign prod_room_config = room_config[0];
+
+  // enqueue allocation and credit pools
+  enq_alloc u_enq_alloc (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .partition_clear     (busy_q),
+    .new_valid           (new_valid),
+    .new_head            (new_head),
+    .forward_valid       (forward_valid),
+    .forward_head        (forward_head),
+    .pop_new             (pop_new),
+    .pop_forward         (pop_forward),
+    .room_new            (room_new_q),
+    .room_new_one        (room_new_one_q),
+    .room_forward        (room_forward_q),
+    .room_forward_one    (room_forward_one_q),
+    .credit_valid        (credit_valid_q),
+    .credit_producer     (credit_producer_q),
+    .release_credit_two  (credit_two),
+    .release_credit_take (credit_take),
+    .pool_write          (pool_write),
+    .pool_index          (pool_index),
+    .pool_wdata          (pool_wdata),
+    .pool                (pool),
+    .enq_valid           (enq_valid),
+    .enq_event           (enq_event),
+    .enq_producer        (enq_producer)
+  );
+
+  // release lane
+  release_lane u_release_lane (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .partition_clear  (busy_q),
+    .release_valid    (release_valid),
+    .release_group    (release_group),
+    .release_consumer (release_consumer),
+    .release_flow     (release_flow),
+    .release_atomic   (release_atomic),
+    .release_pop      (release_pop),
+    .credit_return    (rel_credit_q),
+    .enqueue_take     (credit_take),
+    .credit_two       (credit_two),
+    .rel_valid        (rel_valid),
+    .rel_consumer     (rel_consumer),
+    .rel_flow         (rel_flow),
+    .rel_atomic       (rel_atomic)
+  );
+
+  // egress allocation and consumer buffers
+  logic [CONSUMERS-1:0][63:0] cons_event_array;
+
+  egress_alloc u_egress_alloc (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .out_count        (out_count_q),
+    .out_grant        (out_grant),
+    .deq_valid        (deq_valid_q),
+    .deq_event        (deq_event_q),
+    .response_request (response_request),
+    .response_event   (response_event),
+    .response_grant   (response_grant),
+    .response_written (response_written),
+    .cons_ready       (cons_ready),
+    .cons_valid       (cons_valid),
+    .cons_event       (cons_event_array)
+  );
+
+  assign cons_event = cons_event_array;
+
+  // configuration
+  config_unit u_config_unit (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .packet_valid     (config_valid[0]),
+    .packet           (config_packet[0]),
+    .packet_pop       (config_pop),
+    .cfg_valid        (lane_valid),
+    .cfg_write        (lane_write),
+    .cfg_addr         (lane_addr),
+    .cfg_wdata        (lane_wdata),
+    .cfg_rvalid       (cfg_rvalid_q),
+    .cfg_rdata        (cfg_rdata_q),
+    .pool_write       (pool_write),
+    .pool_index       (pool_index),
+    .pool_wdata       (pool_wdata),
+    .pool             (pool),
+    .drop             (drop),
+    .status           (status),
+    .response_request (response_request),
+    .response_event   (response_event),
+    .response_grant   (response_grant),
+    .response_written (response_written)
+  );
+
+  // partitions and their boundary registers
+  for (genvar g = 0; g < GROUPS; g++) begin : g_partition
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        cfg_valid[g] <= 1'b0;
+        mbist_start[g] <= 1'b0;
+        rel_credit_q[g] <= 1'b0;
+        room_new_q[g] <= '0;
+        room_forward_q[g] <= '0;
+        room_new_one_q[g] <= '0;
+        room_forward_one_q[g] <= '0;
+        credit_valid_q[g] <= 1'b0;
+        out_count_q[g] <= '0;
+        deq_valid_q[g] <= 1'b0;
+        cfg_rvalid_q[g] <= 1'b0;
+        mbist_done_q[g] <= 1'b0;
+        mbist_fail_q[g] <= 1'b0;
+        busy_q[g] <= 1'b1;
+      end else begin
+        cfg_valid[g] <= lane_valid[g];
+        mbist_start[g] <= start_clk[g];
+        rel_credit_q[g] <= rel_credit[g];
+        room_new_q[g] <= room_new[g];
+        room_forward_q[g] <= room_forward[g];
+        room_new_one_q[g] <= room_new_one[g];
+        room_forward_one_q[g] <= room_forward_one[g];
+        credit_valid_q[g] <= credit_valid[g];
+        out_count_q[g] <= out_count[g];
+        deq_valid_q[g] <= deq_valid[g];
+        cfg_rvalid_q[g] <= cfg_rvalid[g];
+        mbist_done_q[g] <= mbist_done[g];
+        mbist_fail_q[g] <= mbist_fail[g];
+        busy_q[g] <= busy[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cfg_write[g] <= lane_write;
+      cfg_addr[g] <= lane_addr;
+      cfg_wdata[g] <= lane_wdata;
+      credit_producer_q[g] <= credit_producer[g];
+      cfg_rdata_q[g] <= cfg_rdata[g];
+    end
+
+    logic        deq_gated_clk;
+    logic [63:0] deq_register;
+
+    clock_gate u_deq_gate (
+      .clk         (clk),
+      .enable      (deq_valid[g]),
+      .test_enable (scan_en),
+      .gated_clk   (deq_gated_clk)
+    );
+
+    always_ff @(posedge deq_gated_clk) begin
+      deq_register <= deq_event[g];
+    end
+
+    assign deq_event_q[g] = deq_register;
+
+    qgroup u_qgroup (
+      .clk              (clk),
+      .rst_n            (partition_rst_n[g]),
+      .test_mode        (test_mode),
+      .scan_en          (scan_en),
+      .scan_in          ('0),
+      .scan_out         (partition_scan_out[g]),
+      .enq_valid        (enq_valid[g]),
+      .enq_event        (enq_event[g]),
+      .enq_producer     (enq_producer[g]),
+      .rel_valid        (rel_valid[g]),
+      .rel_consumer     (rel_consumer[g]),
+      .rel_flow         (rel_flow[g]),
+      .rel_atomic       (rel_atomic[g]),
+      .rel_credit       (rel_credit[g]),
+      .room_new         (room_new[g]),
+      .room_forward     (room_forward[g]),
+      .room_new_one     (room_new_one[g]),
+      .room_forward_one (room_forward_one[g]),
+      .credit_valid     (credit_valid[g]),
+      .credit_producer  (credit_producer[g]),
+      .out_count        (out_count[g]),
+      .out_grant        (out_grant[g]),
+      .deq_valid        (deq_valid[g]),
+      .deq_event        (deq_event[g]),
+      .cfg_valid        (cfg_valid[g]),
+      .cfg_write        (cfg_write[g]),
+      .cfg_addr         (cfg_addr[g]),
+      .cfg_wdata        (cfg_wdata[g]),
+      .cfg_rvalid       (cfg_rvalid[g]),
+      .cfg_rdata        (cfg_rdata[g]),
+      .mbist_start      (mbist_start[g]),
+      .mbist_done       (mbist_done[g]),
+      .mbist_fail       (mbist_fail[g]),
+      .busy             (busy[g])
+    );
+  end
+
+  // top memory test over the ingress macros
+  mbist_ctrl #(
+    .MEMORIES     (PRODUCERS),
+    .ADDRESS_BITS (6),
+    .DATA_BITS    (64)
+  ) u_mbist (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .start      (start_clk[TOP_CONTROLLER]),
+    .running    (top_running),
+    .done       (top_done),
+    .fail       (top_fail),
+    .test_wen   (test_wen),
+    .test_waddr (test_waddr),
+    .test_wdata (test_wdata),
+    .test_ren   (test_ren),
+    .test_raddr (test_raddr),
+    .rdata      (test_rdata)
+  );
+
+  // test access port
+  tap_ctrl u_tap_ctrl (
+    .tck          (tck),
+    .trst_n       (trst_n),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .logic_reset  (logic_reset),
+    .mbist_select (mbist_select),
+    .capture_dr   (capture_dr),
+    .shift_dr     (shift_dr),
+    .update_dr    (update_dr),
+    .mbist_tdo    (mbist_tdo)
+  );
+
+  tap_mbist_dr #(
+    .CONTROLLERS (CONTROLLERS)
+  ) u_tap_mbist_dr (
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tdi         (tdi),
+    .logic_reset (logic_reset),
+    .select      (mbist_select),
+    .capture_dr  (capture_dr),
+    .shift_dr    (shift_dr),
+    .update_dr   (update_dr),
+    .done        (done_clk),
+    .fail        (fail_clk),
+    .start       (start_tck),
+    .tdo         (mbist_tdo)
+  );
+
+  // start bits into the core clock
+  for (genvar c = 0; c < CONTROLLERS; c++) begin : g_start_sync
+    sync_2ff u_start_sync (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .d     (start_tck[c]),
+      .q     (start_clk[c])
+    );
+  end
+
+  assign done_clk = {top_done, mbist_done_q};
+  assign fail_clk = {top_fail, mbist_fail_q};
+
+  // chains are stitched in layout
+  assign scan_out = '0;
+
+endmodule

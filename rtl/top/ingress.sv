@@ -1,0 +1,369 @@
+module ingress
+  import evsched_pkg::*;
+#(
+  parameter bit CONFIG_PORT = 1'b0
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        test_active,
+  input  logic                        test_wen,
+  input  logic [5:0]                  test_waddr,
+  input  logic [63:0]                 test_wdata,
+  input  logic                        test_ren,
+  input  logic [5:0]                  test_raddr,
+  output logic [63:0]                 test_rdata,
+  input  logic                        prod_valid,
+  input  logic                        prod_ready,
+  input  logic [63:0]                 prod_event,
+  output logic [GROUPS-1:0]           room_new,
+  output logic [GROUPS-1:0]           room_forward,
+  output logic                        room_release,
+  output logic                        room_config,
+  output logic                        drop,
+  output logic [GROUPS-1:0]           new_valid,
+  output logic [GROUPS-1:0][63:0]     new_head,
+  output logic [GROUPS-1:0]           forward_valid,
+  output logic [GROUPS-1:0][63:0]     forward_head,
+  input  logic [GROUPS-1:0]           pop_new,
+  input  logic [GROUPS-1:0]           pop_forward,
+  output logic                        release_valid,
+  output logic [GROUP_BITS-1:0]       release_group,
+  output logic [CONSUMER_BITS-1:0]    release_consumer,
+  output logic [FLOW_BITS-1:0]        release_flow,
+  output logic                        release_atomic,
+  input  logic                        release_pop,
+  output logic                        config_valid,
+  output logic [63:0]                 config_packet,
+  input  logic                        config_pop
+);
+
+  localparam int VQS = 2 * GROUPS;
+  localparam int SLOT_BITS = 3;
+  localparam int RELEASE_BITS = GROUP_BITS + CONSUMER_BITS + FLOW_BITS + 1;
+
+  logic                          transfer;
+  logic [1:0]                    op;
+  logic [GROUP_BITS-1:0]         group;
+  logic                          is_new;
+  logic                          is_forward;
+  logic                          is_release;
+  logic                          is_config;
+  logic [2:0]                    vq;
+  logic [VQS-1:0]                vq_space;
+  logic                          release_space;
+  logic                          config_space;
+  logic                          accept_vq;
+  logic                          accept_release;
+  logic                          accept_config;
+  logic [VQS-1:0]                arrive;
+  logic [VQS-1:0]                pop;
+  logic [VQS-1:0][3:0]           count;
+  logic [VQS-1:0][3:0]           count_next;
+
+  logic                          event_valid_q;
+  logic [2:0]                    event_vq_q;
+  logic [63:0]                   event_q;
+  logic                          event_gated_clk;
+
+  logic [VQS-1:0]                head_valid;
+  logic [VQS-1:0][63:0]          head;
+  logic [VQS-1:0]                pending;
+  logic [VQS-1:0][SLOT_BITS-1:0] write_slot;
+  logic [VQS-1:0][SLOT_BITS-1:0] read_slot;
+  logic [VQS-1:0][3:0]           stored;
+  logic [VQS-1:0]                head_free;
+  logic [VQS-1:0]                direct;
+  logic [VQS-1:0]                store;
+  logic [VQS-1:0]                refill_need;
+  logic [VQS-1:0]                refill_below;
+  logic [VQS-1:0]                refill;
+  logic [VQS-1:0]                returned;
+  logic [VQS-1:0]                head_load;
+  logic                          macro_wen;
+  logic [5:0]                    macro_waddr;
+  logic                          macro_ren;
+  logic [5:0]                    macro_raddr;
+  logic [63:0]                   macro_rdata;
+  logic [63:0]                   fill;
+  logic                          read_stage1;
+  logic [2:0]                    read_vq_stage1;
+  logic                          read_stage2;
+  logic [2:0]                    read_vq_stage2;
+
+  logic [RELEASE_QUEUE_DEPTH-1:0][RELEASE_BITS-1:0] release_entry;
+  logic [1:0]                    release_write;
+  logic [1:0]                    release_read;
+  logic [2:0]                    release_count;
+  logic [2:0]                    release_count_next;
+  logic [RELEASE_BITS-1:0]       release_word;
+
+  // classify at the pins
+  assign transfer = prod_valid & prod_ready;
+  assign op = prod_event[OP_MSB:OP_LSB];
+  assign group = prod_event[GROUP_MSB:GROUP_LSB];
+  assign is_new = op == OP_NEW;
+  assign is_forward = op == OP_FORWARD;
+  assign is_release = op == OP_RELEASE;
+  assign is_config = op == OP_CONFIG;
+  assign vq = {is_forward, group};
+
+  for (genvar v = 0; v < VQS; v++) begin : g_space
+    assign vq_space[v] = count[v] < 4'(VQ_DEPTH);
+  end
+
+  assign release_space = release_count < 3'(RELEASE_QUEUE_DEPTH);
+  assign accept_vq = transfer & (is_new | (is_forward & release_space)) & vq_space[vq];
+  assign accept_release = transfer & ((is_release & release_space) | (is_forward & release_space & vq_space[vq]));
+  assign accept_config = transfer & is_config & config_space;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop <= 1'b0;
+    end else begin
+      drop <= transfer & ~accept_vq & ~accept_release & ~accept_config;
+    end
+  end
+
+  // occupancy and room
+  assign pop = {pop_forward, pop_new};
+
+  for (genvar v = 0; v < VQS; v++) begin : g_count
+    assign arrive[v] = accept_vq & (vq == 3'(v));
+    assign count_next[v] = count[v] + {3'd0, arrive[v]} - {3'd0, pop[v]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      room_new <= '0;
+      room_forward <= '0;
+    end else begin
+      count <= count_next;
+      for (int g = 0; g < GROUPS; g++) begin
+        room_new[g] <= count_next[g] < 4'(VQ_DEPTH);
+        room_forward[g] <= count_next[GROUPS+g] < 4'(VQ_DEPTH);
+      end
+    end
+  end
+
+  // input register for the virtual queues
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid_q <= 1'b0;
+    end else begin
+      event_valid_q <= accept_vq;
+    end
+  end
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (event_gated_clk)
+  );
+
+  always_ff @(posedge event_gated_clk) begin
+    event_vq_q <= vq;
+    event_q <= prod_event;
+  end
+
+  // virtual queues, each a head register before a slot ring in the macro
+  for (genvar v = 0; v < VQS; v++) begin : g_vq
+    assign head_free[v] = ~head_valid[v] | pop[v];
+    assign direct[v] = event_valid_q & (event_vq_q == 3'(v)) & head_free[v] & ~pending[v] & (stored[v] == 4'd0) & ~read_stage2;
+    assign store[v] = event_valid_q & (event_vq_q == 3'(v)) & ~direct[v];
+    assign refill_need[v] = head_free[v] & ~pending[v] & (stored[v] != 4'd0);
+    assign returned[v] = read_stage2 & (read_vq_stage2 == 3'(v));
+    assign head_load[v] = direct[v] | returned[v];
+  end
+
+  for (genvar v = 0; v < VQS; v++) begin : g_refill
+    localparam logic [VQS-1:0] LOWER = (VQS'(1) << v) - VQS'(1);
+    assign refill_below[v] = |(refill_need & LOWER);
+  end
+
+  assign refill = refill_need & ~refill_below;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+      pending <= '0;
+      write_slot <= '0;
+      read_slot <= '0;
+      stored <= '0;
+    end else begin
+      for (int v = 0; v < VQS; v++) begin
+        head_valid[v] <= head_load[v] | (head_valid[v] & ~pop[v]);
+        pending[v] <= refill[v] | (pending[v] & ~returned[v]);
+        if (store[v]) begin
+          write_slot[v] <= write_slot[v] + 3'd1;
+        end
+        if (refill[v]) begin
+          read_slot[v] <= read_slot[v] + 3'd1;
+        end
+        stored[v] <= stored[v] + {3'd0, store[v]} - {3'd0, refill[v]};
+      end
+    end
+  end
+
+  // head fill
+  // One fill path serves the port, so a returning read keeps the arrival out of the heads for that cycle.
+  assign fill = read_stage2 ? macro_rdata : event_q;
+
+  for (genvar v = 0; v < VQS; v++) begin : g_head
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_load[v]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      head[v] <= fill;
+    end
+  end
+
+  // macro access
+  always_comb begin
+    macro_wen = 1'b0;
+    macro_waddr = '0;
+    macro_ren = 1'b0;
+    macro_raddr = '0;
+    for (int v = 0; v < VQS; v++) begin
+      if (store[v]) begin
+        macro_wen = 1'b1;
+        macro_waddr = {3'(v), write_slot[v]};
+      end
+      if (refill[v]) begin
+        macro_ren = 1'b1;
+        macro_raddr = {3'(v), read_slot[v]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+    end else begin
+      read_stage1 <= macro_ren;
+      read_stage2 <= read_stage1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_vq_stage1 <= macro_raddr[5:3];
+    read_vq_stage2 <= read_vq_stage1;
+  end
+
+  sram_64x64 u_sram (
+    .clk         (clk),
+    .test_active (test_active),
+    .wen         (macro_wen),
+    .waddr       (macro_waddr),
+    .wdata       (event_q),
+    .ren         (macro_ren),
+    .raddr       (macro_raddr),
+    .test_wen    (test_wen),
+    .test_waddr  (test_waddr),
+    .test_wdata  (test_wdata),
+    .test_ren    (test_ren),
+    .test_raddr  (test_raddr),
+    .rdata       (macro_rdata)
+  );
+
+  assign test_rdata = macro_rdata;
+
+  // heads offered to the allocator
+  // A head popped last cycle is gone already.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_offer
+    assign new_valid[g] = head_valid[g] & ~pop[g];
+    assign new_head[g] = head[g];
+    assign forward_valid[g] = head_valid[GROUPS+g] & ~pop[GROUPS+g];
+    assign forward_head[g] = head[GROUPS+g];
+  end
+
+  // release queue
+  // The release half of a forward never decrements a flow.
+  assign release_word = {group, prod_event[CONSUMER_MSB:CONSUMER_LSB], prod_event[FLOW_MSB:FLOW_LSB], is_release & prod_event[ATOMIC_BIT]};
+  assign release_count_next = release_count + {2'd0, accept_release} - {2'd0, release_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_write <= '0;
+      release_read <= '0;
+      release_count <= '0;
+      room_release <= 1'b0;
+    end else begin
+      if (accept_release) begin
+        release_write <= release_write + 2'd1;
+      end
+      if (release_pop) begin
+        release_read <= release_read + 2'd1;
+      end
+      release_count <= release_count_next;
+      room_release <= release_count_next < 3'(RELEASE_QUEUE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin
+      if (accept_release && (release_write == 2'(e))) begin
+        release_entry[e] <= release_word;
+      end
+    end
+  end
+
+  assign release_valid = release_count != 3'd0;
+  assign {release_group, release_consumer, release_flow, release_atomic} = release_entry[release_read];
+
+  // config queue, on the config port only
+  if (CONFIG_PORT) begin : g_config
+    logic [CONFIG_QUEUE_DEPTH-1:0][63:0] config_entry;
+    logic                                config_write;
+    logic                                config_read;
+    logic [1:0]                          config_count;
+    logic [1:0]                          config_count_next;
+
+    assign config_space = config_count < 2'(CONFIG_QUEUE_DEPTH);
+    assign config_count_next = config_count + {1'b0, accept_config} - {1'b0, config_pop};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        config_write <= 1'b0;
+        config_read <= 1'b0;
+        config_count <= '0;
+        room_config <= 1'b0;
+      end else begin
+        if (accept_config) begin
+          config_write <= ~config_write;
+        end
+        if (config_pop) begin
+          config_read <= ~config_read;
+        end
+        config_count <= config_count_next;
+        room_config <= config_count_next < 2'(CONFIG_QUEUE_DEPTH);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < CONFIG_QUEUE_DEPTH; e++) begin
+        if (accept_config && (config_write == 1'(e))) begin
+          config_entry[e] <= prod_event;
+        end
+      end
+    end
+
+    assign config_valid = config_count != 2'd0;
+    assign config_packet = config_entry[config_read];
+  end else begin : g_no_config
+    assign config_space = 1'b0;
+    assign room_config = 1'b0;
+    assign config_valid = 1'b0;
+    assign config_packet = '0;
+  end
+
+endmodule
