@@ -1,0 +1,2044 @@
+`timescale 1ns/1ps
+
+module evsched_tb;
+
+  localparam int PORTS = 8;
+  localparam int GROUPS = 4;
+  localparam int FLOWS = 1024;
+  localparam int MAX_QUEUES = 64;
+  localparam int MAX_EVENTS = 1 << 17;
+  localparam int STREAMS = 4096;
+  localparam int TAGS = 256;
+  localparam int TOP = 4;
+  localparam int CHAINS = 8;
+
+  localparam byte FREE = 0;
+  localparam byte IN_BLOCK = 1;
+  localparam byte AT_CONSUMER = 2;
+  localparam byte DONE = 3;
+  localparam byte LOST = 4;
+  localparam byte POISON = 5;
+  localparam byte DROPPED = 6;
+
+  localparam int OP_NEW = 0;
+  localparam int OP_FORWARD = 1;
+  localparam int OP_RELEASE = 2;
+  localparam int OP_CONFIG = 3;
+
+  // ports
+  logic clk = 0;
+  logic rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+  wire tck;
+  wire tms;
+  wire tdi;
+  wire trst_n;
+  wire tdo;
+  logic [7:0] prod_valid = '0;
+  wire [7:0] prod_ready;
+  logic [511:0] prod_event = '0;
+  wire [31:0] prod_room_new;
+  wire [31:0] prod_room_forward;
+  wire [7:0] prod_room_release;
+  wire prod_room_config;
+  wire [7:0] cons_valid;
+  logic [7:0] cons_ready = '0;
+  wire [511:0] cons_event;
+
+  evsched dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .prod_valid(prod_valid),
+    .prod_ready(prod_ready),
+    .prod_event(prod_event),
+    .prod_room_new(prod_room_new),
+    .prod_room_forward(prod_room_forward),
+    .prod_room_release(prod_room_release),
+    .prod_room_config(prod_room_config),
+    .cons_valid(cons_valid),
+    .cons_ready(cons_ready),
+    .cons_event(cons_event)
+  );
+
+  tap_driver tap (
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo)
+  );
+
+  // expected values from the model
+  logic [31:0] block_case [0:15];
+  logic [31:0] register_case [0:4095];
+  logic [31:0] tap_case [0:15];
+  logic [31:0] schedule_case [0:255];
+  logic [31:0] pool_case [0:15];
+  logic [31:0] limit_case [0:63];
+
+  int queues;
+  int depth;
+
+  // run state
+  string test;
+  real period_ns;
+  int cycle = 0;
+  int errors = 0;
+  int watchdog = 200000;
+  bit engine_on = 0;
+  int reset_cycles = 8;
+  int unsigned random_state = 32'h2545_F491;
+
+  // event records, indexed by the id carried in the payload
+  byte rec_state [MAX_EVENTS];
+  byte rec_group [MAX_EVENTS];
+  byte rec_queue [MAX_EVENTS];
+  byte rec_op [MAX_EVENTS];
+  byte rec_hops [MAX_EVENTS];
+  byte rec_atomic [MAX_EVENTS];
+  byte rec_prev_atomic [MAX_EVENTS];
+  byte rec_consumer [MAX_EVENTS];
+  shortint rec_flow [MAX_EVENTS];
+  shortint rec_stream [MAX_EVENTS];
+  int rec_seq [MAX_EVENTS];
+  int rec_ready [MAX_EVENTS];
+  int rec_stamp [MAX_EVENTS];
+  int rec_born [MAX_EVENTS];
+  int rec_target [MAX_EVENTS];
+  int rec_arrived [MAX_EVENTS];
+  int next_id = 1;
+
+  // ordering state
+  int stream_next [STREAMS];
+  int stream_last [STREAMS * PORTS];
+  int flow_last [int];
+  int chain_last [int];
+  int flow_holder [GROUPS * FLOWS];
+  int flow_holds [GROUPS * FLOWS];
+  int arrival_stamp = 0;
+
+  // consumer side
+  int cons_rate [PORTS];
+  int hold_min [PORTS];
+  int hold_max [PORTS];
+  bit hold_stop [PORTS];
+  int return_gap [PORTS];
+  int return_last [PORTS];
+  int held [PORTS][GROUPS][$];
+  int held_count [GROUPS][PORTS];
+  int return_pointer [PORTS];
+  int fwd_map [GROUPS][MAX_QUEUES];
+  int max_hops = 1;
+
+  // producer side
+  bit gen_on [PORTS];
+  int gen_rate [PORTS];
+  int gen_groups [PORTS];
+  bit gen_rotate [PORTS];
+  int gen_turn [PORTS];
+  int gen_qlo [PORTS];
+  int gen_qhi [PORTS];
+  int gen_flo [PORTS];
+  int gen_fhi [PORTS];
+  int gen_left [PORTS];
+  bit gen_sequential [PORTS];
+  int gen_count [PORTS];
+  int gen_gap = 0;
+  int gen_last = -1000;
+  bit quiet = 0;
+  bit pend_have [PORTS];
+  int pend_id [PORTS];
+  int pend_group [PORTS];
+  int pend_queue [PORTS];
+  int pend_flow [PORTS];
+  bit poison_on [PORTS];
+  int poison_count = 0;
+  logic [63:0] forced [PORTS][$];
+  int first_accept [PORTS];
+
+  // configuration
+  logic [63:0] cfg_out [$];
+  bit tag_busy [TAGS];
+  bit resp_valid [TAGS];
+  logic [63:0] resp_word [TAGS];
+  int tag_target [TAGS];
+  int tag_address [TAGS];
+  int next_tag = 0;
+  bit queue_atomic [GROUPS][MAX_QUEUES];
+  int window_now [GROUPS][PORTS];
+  int window_prev [GROUPS][PORTS];
+  int window_since [GROUPS][PORTS];
+  int pool_expect [PORTS][GROUPS];
+  int drops_expected = 0;
+
+  // counters
+  int live = 0;
+  int accepted = 0;
+  int delivered = 0;
+  int released = 0;
+  int forwarded = 0;
+  int lost = 0;
+  int lost_seen = 0;
+  int lost_grace = 0;
+  int enqueues = 0;
+  int dequeues = 0;
+  int arrivals [GROUPS][MAX_QUEUES];
+  int arrivals_group [GROUPS];
+  int consumer_arrivals [GROUPS][PORTS];
+  int port_accepts [PORTS];
+  int port_forwards [PORTS];
+  int new_arrivals [PORTS][GROUPS];
+  int last_latency = 0;
+  int mbist_watch_from = 0;
+  int mbist_watch_to = 0;
+
+  // TAP constants
+  int ir_bits;
+  logic [31:0] ir_capture;
+  logic [31:0] ir_idcode;
+  logic [31:0] ir_mbist;
+  logic [31:0] ir_bypass;
+  logic [31:0] ir_unused;
+  logic [31:0] idcode;
+  int dr_bits;
+  int start_lsb;
+  int done_lsb;
+  int fail_lsb;
+
+  // bench procedures live in a class so that each is built once
+  class bench;
+
+    // reporting
+    static function automatic void fail(string text);
+      errors++;
+      if (errors <= 40)
+        $display("ERROR %s cycle %0d (%0t): %s", test, cycle, $realtime, text);
+      if (errors == 200) begin
+        $display("stopped after %0d errors", errors);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    static function automatic void note(string text);
+      $display("note %s cycle %0d: %s", test, cycle, text);
+    endfunction
+
+    static function automatic int unsigned random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    static function automatic int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(random32() % unsigned'(high - low + 1));
+    endfunction
+
+    static function automatic bit chance(int permille);
+      return int'(random32() % 1000) < permille;
+    endfunction
+
+    // event fields
+    static function automatic logic [7:0] check_byte(int id);
+      logic [31:0] value = id;
+      return value[7:0] ^ value[15:8] ^ value[23:16] ^ value[31:24] ^ 8'h5A;
+    endfunction
+
+    static function automatic logic [39:0] payload_of(int id);
+      return {check_byte(id), 32'(id)};
+    endfunction
+
+    static function automatic logic [63:0] make_event(int op, int group, int queue, int flow, int consumer, int atomic,
+                                               logic [39:0] payload);
+      logic [63:0] word;
+      word[63:62] = 2'(op);
+      word[61:60] = 2'(group);
+      word[59:54] = 6'(queue);
+      word[53:44] = 10'(flow);
+      word[43:41] = 3'(consumer);
+      word[40] = 1'(atomic);
+      word[39:0] = payload;
+      return word;
+    endfunction
+
+    static function automatic logic [63:0] make_config(bit write, int target, int address, int tag, logic [31:0] data);
+      logic [63:0] word = '0;
+      word[63:62] = 2'(OP_CONFIG);
+      word[61] = write;
+      word[60:58] = 3'(target);
+      word[57:48] = 10'(address);
+      word[47:40] = 8'(tag);
+      word[31:0] = data;
+      return word;
+    endfunction
+
+    static function automatic int stream_of(int path, int producer, int group, int queue);
+      return path << 11 | producer << 8 | group << 6 | queue;
+    endfunction
+
+    static function automatic int window_limit(int g, int k);
+      if (cycle - window_since[g][k] < 200 && window_prev[g][k] > window_now[g][k])
+        return window_prev[g][k];
+      return window_now[g][k];
+    endfunction
+
+    // nothing in the bench relies on the simulator's start values
+    static function automatic void init_state();
+      for (int id = 0; id < MAX_EVENTS; id++) begin
+        rec_state[id] = FREE;
+        rec_group[id] = 0;
+        rec_queue[id] = 0;
+        rec_op[id] = 0;
+        rec_hops[id] = 0;
+        rec_atomic[id] = 0;
+        rec_prev_atomic[id] = 0;
+        rec_consumer[id] = 0;
+        rec_flow[id] = 0;
+        rec_stream[id] = 0;
+        rec_seq[id] = 0;
+        rec_ready[id] = 0;
+        rec_stamp[id] = 0;
+        rec_born[id] = 0;
+        rec_target[id] = -1;
+        rec_arrived[id] = 0;
+      end
+      for (int s = 0; s < STREAMS; s++)
+        stream_next[s] = 0;
+      for (int s = 0; s < STREAMS * PORTS; s++)
+        stream_last[s] = -1;
+      for (int i = 0; i < GROUPS * FLOWS; i++) begin
+        flow_holder[i] = 0;
+        flow_holds[i] = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        cons_rate[p] = 1000;
+        hold_min[p] = 0;
+        hold_max[p] = 0;
+        hold_stop[p] = 0;
+        return_gap[p] = 0;
+        return_last[p] = -1000;
+        return_pointer[p] = 0;
+        gen_on[p] = 0;
+        gen_rate[p] = 0;
+        gen_groups[p] = 0;
+        gen_rotate[p] = 0;
+        gen_turn[p] = 0;
+        gen_qlo[p] = 0;
+        gen_qhi[p] = 0;
+        gen_flo[p] = 0;
+        gen_fhi[p] = 0;
+        gen_left[p] = 0;
+        gen_sequential[p] = 0;
+        gen_count[p] = 0;
+        pend_have[p] = 0;
+        pend_id[p] = 0;
+        pend_group[p] = 0;
+        pend_queue[p] = 0;
+        pend_flow[p] = 0;
+        poison_on[p] = 0;
+        first_accept[p] = -1;
+        port_accepts[p] = 0;
+        port_forwards[p] = 0;
+        for (int g = 0; g < GROUPS; g++) begin
+          held_count[g][p] = 0;
+          consumer_arrivals[g][p] = 0;
+          new_arrivals[p][g] = 0;
+        end
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        arrivals_group[g] = 0;
+        for (int q = 0; q < MAX_QUEUES; q++) begin
+          arrivals[g][q] = 0;
+          fwd_map[g][q] = -1;
+        end
+      end
+      for (int t = 0; t < TAGS; t++) begin
+        tag_busy[t] = 0;
+        resp_valid[t] = 0;
+        resp_word[t] = '0;
+        tag_target[t] = 0;
+        tag_address[t] = 0;
+      end
+    endfunction
+
+    // configuration mirror
+    static function automatic void mirror_reset();
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int q = 0; q < MAX_QUEUES; q++)
+          queue_atomic[g][q] = 0;
+        for (int k = 0; k < PORTS; k++) begin
+          window_now[g][k] = block_case[4];
+          window_prev[g][k] = block_case[4];
+          window_since[g][k] = -1000;
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        for (int g = 0; g < GROUPS; g++)
+          pool_expect[p][g] = block_case[3];
+      drops_expected = 0;
+    endfunction
+
+    static function automatic void mirror_write(int target, int address, logic [31:0] data);
+      if (target == TOP) begin
+        if (address < 32)
+          pool_expect[address / 4][address % 4] = data[15:0];
+        if (address == 'h041)
+          drops_expected = 0;
+        return;
+      end
+      if (address < queues) begin
+        queue_atomic[target][address] = data[24];
+      end else if (address >= 'h100 && address < 'h108) begin
+        window_prev[target][address - 'h100] = window_limit(target, address - 'h100);
+        window_now[target][address - 'h100] = data[4:0];
+        window_since[target][address - 'h100] = cycle;
+      end
+    endfunction
+
+    // consumer side
+    static function automatic void config_response(int k, logic [63:0] word);
+      int tag = word[47:40];
+      if (k != 0)
+        fail($sformatf("config response on consumer port %0d", k));
+      if (!tag_busy[tag] || resp_valid[tag]) begin
+        fail($sformatf("config response with unexpected tag %0d: %h", tag, word));
+        return;
+      end
+      if (word[61] !== 1'b0 || word[60:58] != 3'(tag_target[tag]) || word[57:48] != 10'(tag_address[tag])
+          || word[39:32] !== 8'h00)
+        fail($sformatf("config response %h does not echo target %0d address %h", word, tag_target[tag],
+                       tag_address[tag]));
+      resp_valid[tag] = 1;
+      resp_word[tag] = word;
+    endfunction
+
+    static function automatic void receive(int k, logic [63:0] word);
+      int op = word[63:62];
+      int id;
+      int g;
+      int q;
+      int flow;
+      int stream;
+      int key;
+      if ($isunknown(word)) begin
+        fail($sformatf("unknown bits on consumer port %0d: %h", k, word));
+        return;
+      end
+      if (op == OP_CONFIG) begin
+        config_response(k, word);
+        return;
+      end
+      id = word[31:0];
+      if (word[39:32] != check_byte(id) || id <= 0 || id >= MAX_EVENTS) begin
+        fail($sformatf("consumer %0d: corrupted or unknown event %h", k, word));
+        return;
+      end
+      case (rec_state[id])
+        IN_BLOCK: ;
+        LOST: begin
+          if (cycle <= lost_grace)
+            lost_seen++;
+          else
+            fail($sformatf("consumer %0d: event %0d accepted before a reset or MBIST run was delivered", k, id));
+          return;
+        end
+        POISON: begin
+          fail($sformatf("consumer %0d: event %0d offered while prod_ready was low was accepted", k, id));
+          return;
+        end
+        DROPPED: begin
+          fail($sformatf("consumer %0d: event %0d that had no room was delivered", k, id));
+          return;
+        end
+        default: begin
+          fail($sformatf("consumer %0d: event %0d of queue %0d.%0d delivered again (state %0d), first at consumer %0d in cycle %0d",
+                         k, id, rec_group[id], rec_queue[id], rec_state[id], rec_consumer[id], rec_arrived[id]));
+          return;
+        end
+      endcase
+      g = rec_group[id];
+      q = rec_queue[id];
+      flow = rec_flow[id];
+      if (word[61:60] != 2'(g) || word[59:54] != 6'(q) || word[53:44] != 10'(flow) || word[43:41] != 3'(k)
+          || word[40] != queue_atomic[g][q] || op != rec_op[id])
+        fail($sformatf("consumer %0d: event %0d fields %h, expected op %0d group %0d queue %0d flow %0d atomic %0d",
+                       k, id, word, rec_op[id], g, q, flow, queue_atomic[g][q]));
+
+      stream = rec_stream[id];
+      if (stream_last[stream * PORTS + k] >= rec_seq[id])
+        fail($sformatf("consumer %0d: event %0d of queue %0d.%0d overtook an older one", k, id, g, q));
+      stream_last[stream * PORTS + k] = rec_seq[id];
+      if (queue_atomic[g][q]) begin
+        key = stream << 10 | flow;
+        if (flow_last.exists(key) && flow_last[key] >= rec_seq[id])
+          fail($sformatf("consumer %0d: atomic flow %0d of queue %0d.%0d reordered", k, flow, g, q));
+        flow_last[key] = rec_seq[id];
+        if (rec_op[id] == OP_FORWARD && rec_prev_atomic[id]) begin
+          key = g << 16 | q << 10 | flow;
+          if (chain_last.exists(key) && chain_last[key] >= rec_stamp[id])
+            fail($sformatf("consumer %0d: forwarded atomic flow %0d overtook an older event in queue %0d.%0d", k,
+                           flow, g, q));
+          chain_last[key] = rec_stamp[id];
+        end
+        key = g * FLOWS + flow;
+        if (flow_holds[key] > 0 && flow_holder[key] != k)
+          fail($sformatf("atomic flow %0d.%0d at consumer %0d while consumer %0d holds %0d of it", g, flow, k,
+                         flow_holder[key], flow_holds[key]));
+        flow_holder[key] = k;
+        flow_holds[key]++;
+      end
+
+      held_count[g][k]++;
+      if (held_count[g][k] > window_limit(g, k))
+        fail($sformatf("consumer %0d holds %0d events of partition %0d, window %0d", k, held_count[g][k], g,
+                       window_limit(g, k)));
+
+      arrival_stamp++;
+      rec_stamp[id] = arrival_stamp;
+      rec_state[id] = AT_CONSUMER;
+      rec_consumer[id] = k;
+      rec_arrived[id] = cycle;
+      rec_atomic[id] = queue_atomic[g][q];
+      rec_ready[id] = cycle + range(hold_min[k], hold_max[k]);
+      if (fwd_map[g][q] >= 0 && rec_hops[id] < max_hops)
+        rec_target[id] = fwd_map[g][q];
+      else
+        rec_target[id] = -1;
+      held[k][g].push_back(id);
+      last_latency = cycle - rec_born[id] - 1;
+      delivered++;
+      dequeues++;
+      arrivals[g][q]++;
+      arrivals_group[g]++;
+      consumer_arrivals[g][k]++;
+      if (rec_op[id] == OP_NEW)
+        new_arrivals[stream >> 8 & 7][g]++;
+    endfunction
+
+    static function automatic void give_back(int id, int k);
+      int g = rec_group[id];
+      held_count[g][k]--;
+      if (rec_atomic[id])
+        flow_holds[g * FLOWS + rec_flow[id]]--;
+      return_last[k] = cycle;
+    endfunction
+
+    // producer side
+    static function automatic void make_pending(int p);
+      int choices [$];
+      int g;
+      for (int i = 0; i < GROUPS; i++)
+        if (gen_groups[p][(gen_turn[p] + i) % GROUPS])
+          choices.push_back((gen_turn[p] + i) % GROUPS);
+      if (choices.size() == 0)
+        return;
+      g = gen_rotate[p] ? choices[0] : choices[range(0, choices.size() - 1)];
+      pend_group[p] = g;
+      pend_queue[p] = range(gen_qlo[p], gen_qhi[p]);
+      pend_flow[p] = gen_sequential[p] ? gen_flo[p] + gen_count[p] : range(gen_flo[p], gen_fhi[p]);
+      pend_id[p] = next_id;
+      if (next_id < MAX_EVENTS - 1)
+        next_id++;
+      else
+        fail("out of event ids");
+      pend_have[p] = 1;
+    endfunction
+
+    static function automatic void accept_new(int p);
+      int id = pend_id[p];
+      int stream = stream_of(0, p, pend_group[p], pend_queue[p]);
+      rec_state[id] = IN_BLOCK;
+      rec_group[id] = pend_group[p];
+      rec_queue[id] = pend_queue[p];
+      rec_flow[id] = pend_flow[p];
+      rec_op[id] = OP_NEW;
+      rec_hops[id] = 0;
+      rec_prev_atomic[id] = 0;
+      rec_stream[id] = stream;
+      rec_seq[id] = stream_next[stream]++;
+      rec_born[id] = cycle;
+      pend_have[p] = 0;
+      gen_count[p]++;
+      if (gen_left[p] > 0)
+        gen_left[p]--;
+      if (gen_rotate[p])
+        gen_turn[p] = (pend_group[p] + 1) % GROUPS;
+      live++;
+      accepted++;
+      enqueues++;
+      port_accepts[p]++;
+      if (first_accept[p] < 0)
+        first_accept[p] = cycle;
+    endfunction
+
+    static function automatic bit produce(int p, output logic [63:0] word);
+      word = '0;
+      if (prod_ready[p] !== 1'b1) begin
+        if (poison_on[p]) begin
+          int id = next_id++;
+          rec_state[id] = POISON;
+          poison_count++;
+          word = make_event(OP_NEW, p % GROUPS, 0, 0, 0, 0, payload_of(id));
+          return 1;
+        end
+        return 0;
+      end
+      if (quiet)
+        return 0;
+      if (forced[p].size() > 0) begin
+        word = forced[p].pop_front();
+        return 1;
+      end
+      if (p == 0 && cfg_out.size() > 0 && prod_room_config === 1'b1) begin
+        word = cfg_out.pop_front();
+        return 1;
+      end
+
+      // returns in the order received per partition
+      if (!hold_stop[p] && cycle - return_last[p] >= return_gap[p]) begin
+        for (int i = 0; i < GROUPS; i++) begin
+          int g = (return_pointer[p] + i) % GROUPS;
+          if (held[p][g].size() > 0) begin
+            int id = held[p][g][0];
+            int target = rec_target[id];
+            if (rec_ready[id] <= cycle) begin
+              if (target < 0 && prod_room_release[p] === 1'b1) begin
+                word = make_event(OP_RELEASE, g, rec_queue[id], rec_flow[id], p, rec_atomic[id], payload_of(id));
+                void'(held[p][g].pop_front());
+                give_back(id, p);
+                rec_state[id] = DONE;
+                live--;
+                released++;
+                return_pointer[p] = (g + 1) % GROUPS;
+                return 1;
+              end
+              if (target >= 0 && prod_room_release[p] === 1'b1 && prod_room_forward[4 * p + g] === 1'b1) begin
+                int stream = stream_of(1, p, g, target);
+                word = make_event(OP_FORWARD, g, target, rec_flow[id], p, rec_atomic[id], payload_of(id));
+                void'(held[p][g].pop_front());
+                give_back(id, p);
+                rec_prev_atomic[id] = rec_atomic[id];
+                rec_queue[id] = target;
+                rec_op[id] = OP_FORWARD;
+                rec_hops[id]++;
+                rec_stream[id] = stream;
+                rec_seq[id] = stream_next[stream]++;
+                rec_state[id] = IN_BLOCK;
+                rec_born[id] = cycle;
+                forwarded++;
+                port_forwards[p]++;
+                enqueues++;
+                return_pointer[p] = (g + 1) % GROUPS;
+                return 1;
+              end
+            end
+          end
+        end
+      end
+
+      // new events
+      if (!pend_have[p] && gen_on[p] && gen_left[p] != 0)
+        make_pending(p);
+      if (pend_have[p] && chance(gen_rate[p]) && prod_room_new[4 * p + pend_group[p]] === 1'b1
+          && cycle - gen_last >= gen_gap) begin
+        gen_last = cycle;
+        word = make_event(OP_NEW, pend_group[p], pend_queue[p], pend_flow[p], p, 0, payload_of(pend_id[p]));
+        accept_new(p);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // returns the pin values; the module drives them, so the simulator sees every change of a DUT input
+    static function automatic void engine_step(output logic [7:0] valid, output logic [511:0] words,
+                                               output logic [7:0] readies);
+      valid = '0;
+      words = prod_event;
+      for (int k = 0; k < PORTS; k++) begin
+        bit ready = chance(cons_rate[k]);
+        readies[k] = ready;
+        if (ready && cons_valid[k] === 1'b1)
+          receive(k, cons_event[64 * k +: 64]);
+        else if (cons_valid[k] !== 1'b0 && cons_valid[k] !== 1'b1)
+          fail($sformatf("cons_valid[%0d] unknown", k));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        logic [63:0] word;
+        if (produce(p, word)) begin
+          valid[p] = 1'b1;
+          words[64 * p +: 64] = word;
+        end
+      end
+      if (cycle >= mbist_watch_from && cycle < mbist_watch_to && prod_ready !== 8'h00)
+        fail($sformatf("prod_ready %b while MBIST runs", prod_ready));
+    endfunction
+
+    // waiting
+    static task automatic wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static task automatic wait_ready(int limit);
+      int waited = 0;
+      while (prod_ready !== 8'hFF) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("prod_ready %b still not all high after %0d cycles", prod_ready, limit));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_sent();
+      int waited = 0;
+      while (cfg_out.size() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 5000) begin
+          fail("config packets not taken");
+          return;
+        end
+      end
+      wait_cycles(4);
+    endtask
+
+    // configuration access
+    static task automatic config_write(int target, int address, logic [31:0] data);
+      cfg_out.push_back(make_config(1, target, address, 0, data));
+      mirror_write(target, address, data);
+      wait_sent();
+    endtask
+
+    static task automatic config_write_queue(int g, int q, int limit, int level, int weight, bit atomic);
+      config_write(g, q, 32'(limit) | 32'(level) << 8 | 32'(weight) << 16 | 32'(atomic) << 24);
+    endtask
+
+    static task automatic read_start(int target, int address, output int tag);
+      int waited = 0;
+      while (tag_busy[next_tag]) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 5000) begin
+          fail("no free config tag");
+          break;
+        end
+      end
+      tag = next_tag;
+      next_tag = (next_tag + 1) % TAGS;
+      tag_busy[tag] = 1;
+      resp_valid[tag] = 0;
+      tag_target[tag] = target;
+      tag_address[tag] = address;
+      cfg_out.push_back(make_config(0, target, address, tag, 32'h0));
+    endtask
+
+    static task automatic read_wait(int tag, output logic [31:0] data);
+      int waited = 0;
+      data = 32'hDEAD_BEEF;
+      while (!resp_valid[tag]) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 5000) begin
+          fail($sformatf("no response to the read of %0d.%h", tag_target[tag], tag_address[tag]));
+          tag_busy[tag] = 0;
+          return;
+        end
+      end
+      data = resp_word[tag][31:0];
+      tag_busy[tag] = 0;
+    endtask
+
+    static task automatic config_read(int target, int address, output logic [31:0] data);
+      int tag;
+      read_start(target, address, tag);
+      read_wait(tag, data);
+    endtask
+
+    static task automatic expect_read(int target, int address, logic [31:0] expected, logic [31:0] mask, string what);
+      logic [31:0] data;
+      config_read(target, address, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("%s: read %0d.%h gave %h, expected %h (mask %h)", what, target, address, data, expected,
+                       mask));
+    endtask
+
+    // knobs
+    static task automatic traffic_off();
+      for (int p = 0; p < PORTS; p++)
+        gen_on[p] = 0;
+    endtask
+
+    static task automatic producer(int p, int groups, int qlo, int qhi, int flo, int fhi, int rate, int count,
+                            bit rotate = 0);
+      gen_groups[p] = groups;
+      gen_qlo[p] = qlo;
+      gen_qhi[p] = qhi;
+      gen_flo[p] = flo;
+      gen_fhi[p] = fhi;
+      gen_rate[p] = rate;
+      gen_left[p] = count;
+      gen_rotate[p] = rotate;
+      gen_turn[p] = p % GROUPS;
+      gen_sequential[p] = 0;
+      gen_count[p] = 0;
+      gen_on[p] = 1;
+    endtask
+
+    static task automatic consumers(int rate, int low, int high);
+      for (int k = 0; k < PORTS; k++) begin
+        cons_rate[k] = rate;
+        hold_min[k] = low;
+        hold_max[k] = high;
+        hold_stop[k] = 0;
+        return_gap[k] = 0;
+      end
+    endtask
+
+    static task automatic clear_forwards();
+      for (int g = 0; g < GROUPS; g++)
+        for (int q = 0; q < MAX_QUEUES; q++)
+          fwd_map[g][q] = -1;
+      max_hops = 1;
+    endtask
+
+    // forward targets get the higher priority so that a second stage never backs up into the first
+    static task automatic stage_forwards(int first, int count, int offset, int groups = 4'b1111, bit atomic_first = 0);
+      for (int g = 0; g < GROUPS; g++)
+        if (groups[g])
+          for (int q = first; q < first + count; q++) begin
+            fwd_map[g][q] = q + offset;
+            config_write_queue(g, q, depth, 1, 1, atomic_first);
+            config_write_queue(g, q + offset, depth, 0, 1, 0);
+          end
+    endtask
+
+    // state after a reset or an MBIST run: everything in the block is gone
+    static task automatic lose_all(int grace);
+      for (int id = 1; id < next_id; id++)
+        if (rec_state[id] == IN_BLOCK || rec_state[id] == AT_CONSUMER) begin
+          rec_state[id] = LOST;
+          lost++;
+        end
+      for (int k = 0; k < PORTS; k++)
+        for (int g = 0; g < GROUPS; g++) begin
+          held[k][g].delete();
+          held_count[g][k] = 0;
+        end
+      for (int i = 0; i < GROUPS * FLOWS; i++)
+        flow_holds[i] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        forced[p].delete();
+        pend_have[p] = 0;
+      end
+      cfg_out.delete();
+      for (int t = 0; t < TAGS; t++)
+        tag_busy[t] = 0;
+      live = 0;
+      lost_grace = grace;
+    endtask
+
+    static task automatic core_reset(int low_cycles);
+      quiet = 1;
+      wait_cycles(1);
+      reset_cycles = low_cycles + 3;
+      wait_cycles(4);
+      lose_all(cycle);
+      mirror_reset();
+      while (reset_cycles > 0)
+        @(posedge clk);
+      quiet = 0;
+    endtask
+
+    static task automatic report_state();
+      $display("state %s cycle %0d: live %0d accepted %0d delivered %0d released %0d forwarded %0d lost %0d",
+               test, cycle, live, accepted, delivered, released, forwarded, lost);
+      $display("  prod_ready %b room_release %b room_config %b room_new %h room_forward %h cons_valid %b",
+               prod_ready, prod_room_release, prod_room_config, prod_room_new, prod_room_forward, cons_valid);
+      for (int k = 0; k < PORTS; k++)
+        for (int g = 0; g < GROUPS; g++)
+          if (held[k][g].size() > 0)
+            $display("  consumer %0d partition %0d holds %0d, head event %0d target %0d ready at %0d", k, g,
+                     held[k][g].size(), held[k][g][0], rec_target[held[k][g][0]], rec_ready[held[k][g][0]]);
+      for (int p = 0; p < PORTS; p++)
+        if (pend_have[p])
+          $display("  producer %0d waits to send to %0d.%0d (room_new %b)", p, pend_group[p], pend_queue[p],
+                   prod_room_new[4 * p + pend_group[p]]);
+      begin
+        int shown = 0;
+        for (int id = 1; id < next_id && shown < 8; id++)
+          if (rec_state[id] == IN_BLOCK) begin
+            $display("  event %0d in the block: op %0d queue %0d.%0d flow %0d sent at cycle %0d by port %0d", id,
+                     rec_op[id], rec_group[id], rec_queue[id], rec_flow[id], rec_born[id], rec_stream[id] >> 8 & 7);
+            shown++;
+          end
+      end
+    endtask
+
+    // every accepted event out and returned, then the block is idle
+    static task automatic drain(int limit = 20000);
+      int waited = 0;
+      int busy;
+      int progress = 0;
+      int still = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (gen_left[p] < 0)
+          gen_on[p] = 0;
+      for (int k = 0; k < PORTS; k++) begin
+        hold_stop[k] = 0;
+        if (cons_rate[k] < 500)
+          cons_rate[k] = 500;
+        if (hold_max[k] > 40)
+          hold_max[k] = 40;
+        return_gap[k] = 0;
+      end
+      forever begin
+        busy = live + cfg_out.size();
+        for (int p = 0; p < PORTS; p++)
+          busy += pend_have[p] + forced[p].size() + (gen_on[p] && gen_left[p] > 0);
+        if (busy == 0)
+          break;
+        @(posedge clk);
+        waited++;
+        if (delivered + released + forwarded != progress) begin
+          progress = delivered + released + forwarded;
+          still = 0;
+        end else begin
+          still++;
+        end
+        if (waited > limit || still > 3000) begin
+          fail($sformatf("block did not drain: %0d cycles, the last %0d without progress", waited, still));
+          report_state();
+          break;
+        end
+      end
+      traffic_off();
+      wait_cycles(100);
+    endtask
+
+    // conservation: pools, windows and queue counts back where the model puts them
+    static task automatic final_checks();
+      int tags [$];
+      int expected [$];
+      string names [$];
+      logic [31:0] data;
+      int tag;
+      drain();
+      for (int p = 0; p < PORTS; p++)
+        for (int g = 0; g < GROUPS; g++) begin
+          read_start(TOP, 4 * p + g, tag);
+          tags.push_back(tag);
+          expected.push_back(pool_expect[p][g]);
+          names.push_back($sformatf("pool %0d.%0d", p, g));
+        end
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int k = 0; k < PORTS; k++) begin
+          read_start(g, 'h300 + k, tag);
+          tags.push_back(tag);
+          expected.push_back(0);
+          names.push_back($sformatf("window_count %0d.%0d", g, k));
+        end
+        for (int q = 0; q < queues; q++) begin
+          read_start(g, 'h200 + q, tag);
+          tags.push_back(tag);
+          expected.push_back(0);
+          names.push_back($sformatf("queue_count %0d.%0d", g, q));
+        end
+      end
+      read_start(TOP, 'h041, tag);
+      tags.push_back(tag);
+      expected.push_back(drops_expected);
+      names.push_back("drop_count");
+      for (int i = 0; i < tags.size(); i++) begin
+        read_wait(tags[i], data);
+        if (data !== 32'(expected[i]))
+          fail($sformatf("end of run: %s is %0d, expected %0d", names[i], data, expected[i]));
+      end
+      if (lost_seen > 0)
+        note($sformatf("%0d events from before an MBIST run came out while it ran", lost_seen));
+    endtask
+
+    static task automatic finish_run();
+      $display("FIGURE cycles %0d", cycle);
+      $display("summary %s: accepted %0d delivered %0d forwarded %0d released %0d lost %0d poison %0d errors %0d",
+               test, accepted, delivered, forwarded, released, lost, poison_count, errors);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    static task automatic start_block();
+      mirror_reset();
+      while (reset_cycles > 0)
+        @(posedge clk);
+      wait_cycles(2);
+      engine_on = 1;
+      wait_ready(2000);
+    endtask
+
+    // g < 0: all deliveries; q < 0: a whole partition
+    static function automatic int arrived(int g, int q);
+      if (g < 0)
+        return delivered;
+      if (q < 0)
+        return arrivals_group[g];
+      return arrivals[g][q];
+    endfunction
+
+    static task automatic wait_arrivals(int g, int q, int target, int limit, string what);
+      int waited = 0;
+      while (arrived(g, q) < target) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: %0d of %0d events arrived in %0d cycles", what, arrived(g, q), target, limit));
+          report_state();
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_held(int g, int k, int count, int limit, string what);
+      int waited = 0;
+      while (held_count[g][k] < count) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: consumer %0d holds %0d of partition %0d, expected %0d", what, k, held_count[g][k], g,
+                         count));
+          return;
+        end
+      end
+    endtask
+
+    static function automatic int held_total(int g);
+      int total = 0;
+      for (int k = 0; k < PORTS; k++)
+        total += held_count[g][k];
+      return total;
+    endfunction
+
+    static task automatic load_ir(logic [31:0] code);
+      logic [63:0] captured;
+      tap.shift_ir(64'(code), ir_bits, captured);
+      if (captured[3:0] !== ir_capture[3:0])
+        fail($sformatf("instruction capture %b, expected %b", captured[3:0], ir_capture[3:0]));
+    endtask
+
+    static task automatic read_idcode(string when);
+      logic [63:0] captured;
+      tap.shift_dr(64'h0, 32, captured);
+      if (captured[31:0] !== idcode)
+        fail($sformatf("IDCODE %h %s, expected %h", captured[31:0], when, idcode));
+    endtask
+
+    static task automatic mbist_access(logic [4:0] start, output logic [4:0] start_seen, output logic [4:0] done,
+                                output logic [4:0] failed);
+      logic [63:0] captured;
+      tap.shift_dr(64'(start) << start_lsb, dr_bits, captured);
+      start_seen = captured[start_lsb +: 5];
+      done = captured[done_lsb +: 5];
+      failed = captured[fail_lsb +: 5];
+      if ($isunknown(captured & ((64'h1 << dr_bits) - 1)))
+        fail($sformatf("MBIST register capture has unknown bits: %b", captured[14:0]));
+    endtask
+
+    // start all controllers and poll until all are done; returns the core cycles taken
+    static task automatic mbist_all(output int cycles_taken, input bit in_traffic);
+      logic [4:0] start_seen;
+      logic [4:0] done;
+      logic [4:0] failed;
+      int first = cycle;
+      int polls = 0;
+      load_ir(ir_mbist);
+      mbist_access(5'b11111, start_seen, done, failed);
+      if (!in_traffic && (start_seen !== 5'b0 || done !== 5'b0 || failed !== 5'b0))
+        fail($sformatf("MBIST register before the run: start %b done %b fail %b", start_seen, done, failed));
+      mbist_watch_from = cycle + 40;
+      mbist_watch_to = cycle + 1200;
+      if (in_traffic) begin
+        int waited = 0;
+        while (prod_ready !== 8'h00 && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (prod_ready !== 8'h00)
+          fail($sformatf("prod_ready %b 200 cycles after the MBIST start", prod_ready));
+        wait_cycles(2);
+        lose_all(1 << 30);
+        traffic_off();
+        mirror_reset_windows_only();
+      end
+      do begin
+        mbist_access(5'b11111, start_seen, done, failed);
+        polls++;
+      end while (done !== 5'b11111 && polls < 200);
+      cycles_taken = cycle - first;
+      if (done !== 5'b11111)
+        fail($sformatf("MBIST not done after %0d polls: done %b", polls, done));
+      if (failed !== 5'b0)
+        fail($sformatf("MBIST fail bits %b", failed));
+      if (start_seen !== 5'b11111)
+        fail($sformatf("MBIST start bits read %b", start_seen));
+      wait_ready(3000);
+      if (in_traffic)
+        lost_grace = cycle + 20;
+    endtask
+
+    static function automatic void mirror_reset_windows_only();
+      for (int g = 0; g < GROUPS; g++)
+        for (int k = 0; k < PORTS; k++)
+          window_since[g][k] = -1000;
+    endfunction
+
+    // runs
+    // the id register carries the queue count, so cases written for another count stop the run here
+    static task automatic check_id();
+      logic [31:0] data;
+      config_read(TOP, 'h040, data);
+      if (data !== block_case[2]) begin
+        fail($sformatf("id register %h, the cases expect %h: run the model's generator for this queue count", data,
+                       block_case[2]));
+        finish_run();
+      end
+    endtask
+
+    static task automatic run_capacity();
+      int window = 4000;
+      int enq0;
+      int deq0;
+      real enq_rate;
+      real deq_rate;
+      clear_forwards();
+      stage_forwards(0, queues / 2, queues / 2);
+      consumers(1000, 0, 0);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, queues / 2 - 1, 0, FLOWS - 1, 1000, -1, 1);
+      wait_cycles(1500);
+      enq0 = enqueues;
+      deq0 = dequeues;
+      wait_cycles(window);
+      enq_rate = real'(enqueues - enq0) / (window * period_ns);
+      deq_rate = real'(dequeues - deq0) / (window * period_ns);
+      $display("FIGURE enqueue_gevents_per_s %.3f", enq_rate);
+      $display("FIGURE dequeue_gevents_per_s %.3f", deq_rate);
+      note($sformatf("%0d enqueues and %0d dequeues in %0d cycles", enqueues - enq0, dequeues - deq0, window));
+      final_checks();
+    endtask
+
+    static task automatic make_atomic(int groups, int qlo, int qhi);
+      for (int g = 0; g < GROUPS; g++)
+        if (groups[g])
+          for (int q = qlo; q <= qhi; q++)
+            config_write_queue(g, q, depth, 0, 1, 1);
+    endtask
+
+    static task automatic run_workload();
+      int window = 4000;
+      int deq0;
+      clear_forwards();
+      stage_forwards(0, queues / 2, queues / 2, 4'b1111, 1);
+      consumers(950, 0, 6);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, queues / 2 - 1, 0, FLOWS - 1, 167, -1);
+      wait_cycles(1000);
+      deq0 = dequeues;
+      $display("FIGURE workload_start_ns %.1f", $realtime);
+      wait_cycles(window);
+      $display("FIGURE workload_end_ns %.1f", $realtime);
+      $display("FIGURE workload_gevents_per_s %.3f", real'(dequeues - deq0) / (window * period_ns));
+      final_checks();
+    endtask
+
+    static task automatic run_latency();
+      int worst = 0;
+      clear_forwards();
+      consumers(1000, 0, 0);
+      wait_cycles(50);
+      for (int i = 0; i < 4; i++) begin
+        int mark = delivered;
+        producer(i * 2 + 1, 1 << i, 3 + i, 3 + i, i, i, 1000, 1);
+        wait_arrivals(-1, -1, mark + 1, 200, "latency probe");
+        note($sformatf("probe %0d: partition %0d, %0d cycles", i, i, last_latency));
+        if (last_latency > worst)
+          worst = last_latency;
+        wait_cycles(60);
+      end
+      $display("FIGURE idle_latency_cycles %0d", worst);
+      final_checks();
+    endtask
+
+    // one event for each of count flows from the same atomic queue; with hold set the consumers keep them all
+    static task automatic probe_flows(int g, int q, int count, bit hold, string what);
+      int mark = arrivals[g][q];
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = hold;
+      gen_gap = 6;
+      for (int p = 0; p < PORTS; p++) begin
+        producer(p, 1 << g, q, q, p * (count / PORTS), 0, 1000, count / PORTS);
+        gen_sequential[p] = 1;
+      end
+      wait_arrivals(g, q, mark + count, 3000, what);
+      gen_gap = 0;
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 0;
+      drain();
+    endtask
+
+    // the other consumers hold full windows of parallel events, so every fresh flow must pin to consumer k
+    static task automatic probe_one_consumer(int g, int q, int k, string what);
+      int mark = arrived(g, -1);
+      bit filler_atomic = queue_atomic[g][queues - 1];
+      config_write_queue(g, queues - 1, depth, 0, 1, 0);
+      for (int c = 0; c < PORTS; c++) begin
+        config_write(g, 'h100 + c, c == k ? 0 : 8);
+        hold_stop[c] = c != k;
+      end
+      producer(0, 1 << g, queues - 1, queues - 1, 0, 1023, 1000, 8 * (PORTS - 1));
+      wait_arrivals(g, -1, mark + 8 * (PORTS - 1), 3000, "filling the other consumers");
+      config_write(g, 'h100 + k, 31);
+      mark = consumer_arrivals[g][k];
+      gen_gap = 6;
+      for (int p = 0; p < PORTS; p++) begin
+        producer(p, 1 << g, q, q, p * 8, 0, 1000, 8);
+        gen_sequential[p] = 1;
+      end
+      begin
+        int waited = 0;
+        while (consumer_arrivals[g][k] < mark + 64 && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (consumer_arrivals[g][k] < mark + 64) begin
+          fail($sformatf("%s: %0d of 64 flows reached consumer %0d", what, consumer_arrivals[g][k] - mark, k));
+          report_state();
+        end
+      end
+      gen_gap = 0;
+      for (int c = 0; c < PORTS; c++)
+        hold_stop[c] = 0;
+      drain();
+      for (int c = 0; c < PORTS; c++)
+        config_write(g, 'h100 + c, 8);
+      config_write_queue(g, queues - 1, depth, 0, 1, filler_atomic);
+    endtask
+
+    static task automatic run_mbist();
+      int cycles_taken;
+      logic [4:0] start_seen;
+      logic [4:0] done;
+      logic [4:0] failed;
+      logic [63:0] captured;
+      clear_forwards();
+      consumers(1000, 0, 4);
+      tap.async_reset();
+      tap.idle(2);
+      read_idcode("after TAP reset");
+      mbist_all(cycles_taken, 0);
+      $display("FIGURE mbist_cycles %0d", cycles_taken);
+
+      // traffic after the run: flow tables clear, so new flows spread over all consumers
+      make_atomic(4'b0110, 4, 5);
+      probe_flows(1, 4, 64, 1, "distinct flows after MBIST");
+      probe_one_consumer(2, 5, 3, "flows after MBIST into one open consumer");
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 7, 0, 255, 500, 150);
+      drain();
+
+      // core reset with the start bits left set: no second run
+      core_reset(6);
+      wait_ready(2000);
+      mbist_watch_from = 0;
+      mbist_watch_to = 0;
+      for (int i = 0; i < 2500; i++) begin
+        @(posedge clk);
+        if (prod_ready !== 8'hFF) begin
+          fail($sformatf("prod_ready fell to %b after a core reset with the start bits set", prod_ready));
+          break;
+        end
+      end
+      mbist_access(5'b11111, start_seen, done, failed);
+      if (start_seen !== 5'b11111 || done !== 5'b0 || failed !== 5'b0)
+        fail($sformatf("after core reset: start %b done %b fail %b, expected 11111 00000 00000", start_seen, done,
+                       failed));
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 7, 0, 255, 500, 60);
+      drain();
+
+      // instruction decoding
+      load_ir(ir_bypass);
+      tap.shift_dr(64'h5, 4, captured);
+      if (captured[3:0] !== 4'b1010)
+        fail($sformatf("BYPASS shifted %b, expected 1010", captured[3:0]));
+      load_ir(ir_unused);
+      tap.shift_dr(64'h5, 4, captured);
+      if (captured[3:0] !== 4'b1010)
+        fail($sformatf("unused instruction shifted %b, expected bypass 1010", captured[3:0]));
+
+      load_ir(ir_idcode);
+      read_idcode("with the IDCODE instruction");
+
+      // TAP resets bring IDCODE back
+      load_ir(ir_bypass);
+      tap.async_reset();
+      read_idcode("after trst_n");
+      load_ir(ir_bypass);
+      tap.tms_reset();
+      read_idcode("after five tms ones");
+      final_checks();
+    endtask
+
+    static task automatic run_resets();
+      logic [4:0] start_seen;
+      logic [4:0] done;
+      logic [4:0] failed;
+      logic [31:0] data;
+      int cycles_taken;
+      int mark;
+      int tag;
+      clear_forwards();
+      stage_forwards(0, 8, 8);
+      consumers(900, 0, 20);
+      tap.async_reset();
+      load_ir(ir_mbist);
+      mbist_access(5'b00000, start_seen, done, failed);
+      if ({start_seen, done, failed} !== 15'b0)
+        fail("MBIST register not zero before the runs");
+
+      // core reset alone in traffic; the TAP keeps its instruction
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, -1);
+      wait_cycles(800);
+      for (int p = 0; p < PORTS; p++)
+        poison_on[p] = 1;
+      core_reset(5);
+      traffic_off();
+      for (int p = 0; p < PORTS; p++) begin
+        first_accept[p] = -1;
+        producer(p, 1 << (p % 4), 20, 20, p, p, 1000, 1);
+      end
+      read_start(TOP, 'h040, tag);
+      wait_ready(2000);
+      for (int p = 0; p < PORTS; p++)
+        poison_on[p] = 0;
+      wait_cycles(200);
+      for (int p = 1; p < PORTS; p++)
+        if (first_accept[p] < 0)
+          fail($sformatf("producer %0d: no transfer after the reset", p));
+      read_wait(tag, data);
+      if (data !== block_case[2])
+        fail($sformatf("config read in the first cycle after reset gave %h", data));
+      mbist_access(5'b00000, start_seen, done, failed);
+      if ({start_seen, done, failed} !== 15'b0)
+        fail($sformatf("TAP lost its MBIST instruction in a core reset: captured %b %b %b", failed, done,
+                       start_seen));
+
+      // stale releases after the reset saturate at zero
+      forced[1].push_back(make_event(OP_RELEASE, 1, 3, 7, 1, 1, payload_of(0)));
+      forced[2].push_back(make_event(OP_RELEASE, 2, 3, 9, 2, 0, payload_of(0)));
+      wait_cycles(40);
+      expect_read(1, 'h300 + 1, 0, 32'h1F, "window_count after a stale release");
+      expect_read(2, 'h300 + 2, 0, 32'h1F, "window_count after a stale release");
+      make_atomic(4'b0010, 3, 3);
+      mark = arrivals[1][3];
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b0010, 3, 3, 7, 7, 1000, 4);
+      wait_arrivals(1, 3, mark + 32, 2000, "flow after a stale atomic release");
+      drain();
+
+      // TAP reset alone in traffic: the core carries on
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, -1);
+      wait_cycles(300);
+      tap.async_reset();
+      read_idcode("in the first cycle after trst_n");
+      wait_cycles(300);
+      drain();
+
+      // core reset with tck stopped
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, -1);
+      wait_cycles(300);
+      tap.running = 0;
+      core_reset(5);
+      wait_ready(2000);
+      wait_cycles(300);
+      drain();
+      tap.running = 1;
+
+      // MBIST entered in traffic: events lost, ports closed, then normal work
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, -1);
+      wait_cycles(300);
+      mbist_all(cycles_taken, 1);
+      traffic_off();
+      for (int p = 0; p < PORTS; p++)
+        for (int g = 0; g < GROUPS; g++)
+          config_write(TOP, 4 * p + g, 32);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, 100);
+      drain();
+      final_checks();
+    endtask
+
+    static task automatic run_deadlock();
+      logic [31:0] data;
+      int mark;
+      clear_forwards();
+      consumers(1000, 0, 4);
+
+      // a full queue: releases and a config write behind a blocked new event of the same port
+      config_write_queue(0, 5, 4, 0, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 1;
+      producer(0, 4'b0001, 5, 5, 0, 1023, 1000, -1);
+      producer(1, 4'b0001, 5, 5, 0, 1023, 1000, -1);
+      begin
+        int stuck = 0;
+        int waited = 0;
+        while (stuck < 50 && waited < 4000) begin
+          @(posedge clk);
+          waited++;
+          stuck = (pend_have[0] && prod_room_new[0] !== 1'b1) ? stuck + 1 : 0;
+        end
+        if (stuck < 50)
+          fail("port 0 never blocked behind a full queue");
+      end
+      note($sformatf("queue 0.5 full: %0d events held by consumers", held_total(0)));
+      config_write_queue(0, 5, depth, 0, 1, 0);
+      expect_read(0, 5, depth | 1 << 16, 32'hFFFF_FFFF, "limit raised behind a blocked event");
+      hold_stop[0] = 0;
+      wait_cycles(200);
+      if (held[0][0].size() > 0 && rec_ready[held[0][0][0]] < cycle - 150)
+        fail("consumer 0 releases did not pass the blocked new event");
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 0;
+      drain();
+
+      // forwards behind blocked new events: port 1 has no credit for partition 1
+      config_write(TOP, 4 * 1 + 1, 0);
+      stage_forwards(0, 4, 4, 4'b0010);
+      producer(1, 4'b0010, 0, 3, 0, 1023, 1000, -1);
+      for (int p = 2; p < 6; p++)
+        producer(p, 4'b0010, 0, 3, 0, 1023, 1000, 300);
+      mark = port_forwards[1];
+      wait_cycles(1500);
+      if (new_arrivals[1][1] > 0)
+        fail($sformatf("%0d new events of port 1 passed an empty pool", new_arrivals[1][1]));
+      if (!pend_have[1] || prod_room_new[4 * 1 + 1] === 1'b1)
+        fail("port 1 new events to partition 1 were not blocked");
+      if (port_forwards[1] - mark < 20)
+        fail($sformatf("only %0d forwards of port 1 passed its blocked new events", port_forwards[1] - mark));
+      config_write(TOP, 4 * 1 + 1, 32);
+      drain();
+
+      // full rings, exhausted pools and stalled consumers together
+      clear_forwards();
+      stage_forwards(0, 8, 8);
+      for (int g = 0; g < GROUPS; g++)
+        for (int q = 6; q < 8; q++)
+          config_write_queue(g, q, 2, 1, 1, 0);
+      config_write(TOP, 4 * 2 + 3, 2);
+      config_write(TOP, 4 * 3 + 3, 0);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 7, 0, 1023, 1000, -1);
+      for (int k = 1; k < PORTS; k++)
+        cons_rate[k] = 0;
+      hold_stop[0] = 1;
+      wait_cycles(1500);
+      note($sformatf("stalled: %0d live, %0d held", live, held_total(0) + held_total(1) + held_total(2) + held_total(3)));
+      for (int k = 1; k < PORTS; k++)
+        cons_rate[k] = 300;
+      hold_stop[0] = 0;
+      wait_cycles(1000);
+      config_write(TOP, 4 * 3 + 3, 32);
+      drain();
+      config_write(TOP, 4 * 2 + 3, 32);
+      final_checks();
+    endtask
+
+    static task automatic run_limits();
+      int rows = limit_case[0];
+      int count;
+      int window = 1000;
+      logic [31:0] data;
+      clear_forwards();
+      consumers(1000, 0, 4);
+
+      // limits with all windows closed: the ring holds exactly the limit, clamped to the ring depth
+      for (int g = 0; g < GROUPS; g += 3)
+        for (int k = 0; k < PORTS; k++)
+          config_write(g, 'h100 + k, 0);
+      for (int i = 0; i < rows; i++) begin
+        int limit = limit_case[1 + 3 * i][31:16];
+        int g = limit_case[1 + 3 * i][15:8];
+        int q = limit_case[1 + 3 * i][7:0];
+        config_write(g, q, limit | 1 << 16);
+        producer(q % PORTS, 1 << g, q, q, 0, 1023, 1000, depth + 12);
+      end
+      wait_cycles(600);
+      for (int i = 0; i < rows; i++) begin
+        int g = limit_case[1 + 3 * i][15:8];
+        int q = limit_case[1 + 3 * i][7:0];
+        expect_read(g, q, limit_case[2 + 3 * i] | 1 << 16, 32'hFFFF_FFFF, "limit read back");
+        expect_read(g, 'h200 + q, limit_case[3 + 3 * i], 32'h3F, $sformatf("queue_count at limit %0d",
+                    limit_case[1 + 3 * i][31:16]));
+      end
+      for (int i = 0; i < rows; i++)
+        config_write(limit_case[1 + 3 * i][15:8], limit_case[1 + 3 * i][7:0], depth | 1 << 16);
+      for (int g = 0; g < GROUPS; g += 3)
+        for (int k = 0; k < PORTS; k++)
+          config_write(g, 'h100 + k, 8);
+      drain();
+
+      // an empty queue with limit 2 takes events one at a time
+      config_write(2, 12, 2 | 1 << 16);
+      for (int i = 0; i < 3; i++) begin
+        int mark = arrivals[2][12];
+        producer(5, 4'b0100, 12, 12, i, i, 1000, 1);
+        wait_arrivals(2, 12, mark + 1, 300, "single event into a queue of limit 2");
+      end
+      producer(5, 4'b0100, 12, 12, 0, 1023, 1000, 40);
+      producer(6, 4'b0100, 12, 12, 0, 1023, 1000, 40);
+      drain();
+      config_write(2, 12, depth | 1 << 16);
+
+      // long forward chains through queues of limit 2
+      for (int q = 0; q < 8; q++)
+        config_write_queue(1, q, 2, 7 - q, 1, 0);
+      for (int q = 0; q < 7; q++)
+        fwd_map[1][q] = q + 1;
+      max_hops = 7;
+      consumers(900, 0, 12);
+      for (int p = 0; p < 4; p++)
+        producer(p, 4'b0010, 0, 0, 0, 1023, 1000, 60);
+      drain();
+      if (arrivals[1][7] < 240)
+        fail($sformatf("only %0d events reached the end of the chain", arrivals[1][7]));
+      for (int q = 0; q < 8; q++)
+        config_write(1, q, depth | 1 << 16);
+      clear_forwards();
+
+      // one producer into one group: one event every two cycles
+      consumers(1000, 0, 0);
+      producer(6, 4'b0100, 0, queues - 1, 0, 1023, 1000, -1);
+      wait_cycles(200);
+      count = port_accepts[6];
+      wait_cycles(window);
+      count = port_accepts[6] - count;
+      $display("FIGURE single_group_events_per_cycle %.3f", real'(count) / window);
+      if (count < window / 2 - 4)
+        fail($sformatf("one port into one partition: %0d events in %0d cycles, expected one every two cycles",
+                       count, window));
+      final_checks();
+    endtask
+
+    static task automatic run_atomic();
+      int mark;
+      int start;
+      int flow_consumer;
+      clear_forwards();
+      make_atomic(4'b0011, 0, queues - 1);
+
+      // all-atomic saturation over few flows
+      consumers(1000, 0, 20);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b0011, 0, queues - 1, 0, 63, 1000, -1);
+      wait_cycles(2500);
+      drain();
+
+      // every tested flow unpinned: fresh pins spread evenly, and all pin to the one consumer with room
+      probe_flows(0, 5, 64, 1, "flows after saturation");
+      probe_one_consumer(0, 6, 2, "flows after saturation into one open consumer");
+      probe_one_consumer(1, 7, 6, "flows after saturation into one open consumer");
+
+      // one flow filling a window of 31
+      make_atomic(4'b0100, 2, 2);
+      for (int k = 0; k < PORTS; k++) begin
+        config_write(2, 'h100 + k, 31);
+        hold_stop[k] = 1;
+      end
+      mark = arrivals[2][2];
+      producer(2, 4'b0100, 2, 2, 77, 77, 1000, 40);
+      wait_arrivals(2, 2, mark + 31, 2000, "one flow into a window of 31");
+      wait_cycles(400);
+      if (arrivals[2][2] - mark != 31)
+        fail($sformatf("one flow with window 31: %0d events out, expected 31", arrivals[2][2] - mark));
+      flow_consumer = -1;
+      for (int k = 0; k < PORTS; k++)
+        if (held_count[2][k] == 31)
+          flow_consumer = k;
+      if (flow_consumer < 0)
+        fail("the 31 events of one flow are not all at one consumer");
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 0;
+      drain();
+      for (int k = 0; k < PORTS; k++)
+        config_write(2, 'h100 + k, 8);
+
+      // one pinned flow beside a parallel queue at equal weight
+      make_atomic(4'b1000, 1, 1);
+      consumers(1000, 30, 40);
+      producer(0, 4'b1000, 1, 1, 5, 5, 1000, -1);
+      producer(1, 4'b1000, 2, 2, 0, 1023, 1000, -1);
+      producer(2, 4'b1000, 2, 2, 0, 1023, 1000, -1);
+      wait_cycles(300);
+      mark = arrivals[3][2];
+      start = arrivals[3][1];
+      wait_cycles(2000);
+      note($sformatf("pinned flow %0d, parallel queue %0d in 2000 cycles", arrivals[3][1] - start,
+                     arrivals[3][2] - mark));
+      if (arrivals[3][2] - mark < 500)
+        fail($sformatf("parallel queue beside a pinned flow: %0d events in 2000 cycles", arrivals[3][2] - mark));
+      if (arrivals[3][1] - start < 20)
+        fail($sformatf("pinned flow: %0d events in 2000 cycles", arrivals[3][1] - start));
+      drain();
+
+      // hold buffer: two atomic queues sharing four flows, windows of 1
+      make_atomic(4'b0100, 8, 9);
+      for (int k = 0; k < PORTS; k++)
+        config_write(2, 'h100 + k, 1);
+      consumers(700, 0, 10);
+      producer(4, 4'b0100, 8, 8, 0, 3, 1000, 150);
+      producer(5, 4'b0100, 9, 9, 0, 3, 1000, 150);
+      drain();
+      for (int k = 0; k < PORTS; k++)
+        config_write(2, 'h100 + k, 8);
+
+      // one flow through two atomic stages stays in order
+      config_write_queue(1, 20, depth, 1, 1, 1);
+      config_write_queue(1, 21, depth, 0, 1, 1);
+      fwd_map[1][20] = 21;
+      max_hops = 1;
+      consumers(800, 0, 15);
+      for (int p = 0; p < 4; p++)
+        producer(p, 4'b0010, 20, 20, 300, 300, 700, 50);
+      drain();
+      if (arrivals[1][21] < 200)
+        fail($sformatf("two-stage chain: %0d of 200 events reached the second stage", arrivals[1][21]));
+      clear_forwards();
+      final_checks();
+    endtask
+
+    static task automatic run_bypass();
+      clear_forwards();
+      consumers(1000, 0, 2);
+
+      // a queue holding one event takes back-to-back events at every spacing
+      for (int gap = 0; gap < 14; gap++) begin
+        int g = gap % GROUPS;
+        int q = 2 * gap;
+        int mark = arrivals[g][q];
+        producer(0, 1 << g, q, q, gap, gap, 1000, 1);
+        wait_cycles(gap);
+        for (int p = 1; p < 5; p++)
+          producer(p, 1 << g, q, q, gap, gap, 1000, 1);
+        wait_arrivals(g, q, mark + 5, 400, $sformatf("back-to-back events, spacing %0d", gap));
+        wait_cycles(20);
+      end
+
+      // two ports streaming into one queue keep it near empty
+      producer(2, 4'b0010, 9, 9, 0, 1023, 1000, 300);
+      producer(3, 4'b0010, 9, 9, 0, 1023, 1000, 300);
+      producer(4, 4'b1000, 9, 9, 0, 1023, 600, 300);
+      drain();
+
+      // events into an empty virtual queue, alone and in short trains
+      for (int spacing = 1; spacing < 6; spacing++)
+        for (int p = 0; p < PORTS; p++) begin
+          int g = (p + spacing) % GROUPS;
+          int mark = arrivals[g][p];
+          producer(p, 1 << g, p, p, spacing, spacing, 1000, 1);
+          wait_cycles(spacing);
+          producer(p, 1 << g, p, p, spacing, spacing, 1000, 1);
+          wait_arrivals(g, p, mark + 2, 300, $sformatf("empty virtual queue, spacing %0d", spacing));
+        end
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, queues - 1, 0, 1023, 60, 40);
+      drain();
+      final_checks();
+    endtask
+
+    static task automatic run_egress();
+      int reads = 0;
+      bit done = 0;
+      clear_forwards();
+      stage_forwards(0, 8, 8);
+      for (int k = 0; k < PORTS; k++) begin
+        cons_rate[k] = 300 + 90 * k;
+        hold_min[k] = 0;
+        hold_max[k] = 12;
+        hold_stop[k] = 0;
+        return_gap[k] = 0;
+      end
+      cons_rate[0] = 500;
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 7, 0, 255, 400, -1);
+      fork
+        begin
+          wait_cycles(4000);
+          done = 1;
+        end
+        while (!done) begin
+          logic [31:0] data;
+          int g = reads % GROUPS;
+          int k = (reads / GROUPS) % PORTS;
+          config_read(g, 'h300 + k, data);
+          if (data > 31)
+            fail($sformatf("window_count %0d.%0d read %0d in traffic", g, k, data));
+          config_read(g, 'h200 + k, data);
+          if (data > depth)
+            fail($sformatf("queue_count %0d.%0d read %0d in traffic", g, k, data));
+          reads += 2;
+        end
+      join
+      note($sformatf("%0d config reads competed with traffic on consumer port 0", reads));
+      if (reads < 50)
+        fail($sformatf("only %0d config reads answered in traffic", reads));
+      final_checks();
+    endtask
+
+    static task automatic run_registers();
+      int rows = register_case[0];
+      for (int i = 0; i < rows; i++) begin
+        int action = register_case[1 + 4 * i][31:24];
+        int target = register_case[1 + 4 * i][23:16];
+        int address = register_case[1 + 4 * i][15:0];
+        logic [31:0] data = register_case[2 + 4 * i];
+        logic [31:0] expected = register_case[3 + 4 * i];
+        logic [31:0] mask = register_case[4 + 4 * i];
+        if (action != 1)
+          config_write(target, address, data);
+        if (action != 3)
+          expect_read(target, address, expected, mask, $sformatf("register row %0d", i));
+      end
+    endtask
+
+    static task automatic run_schedule(int base, output int next);
+      int g = schedule_case[base];
+      int count = schedule_case[base + 1];
+      int picks = schedule_case[base + 2];
+      int start [MAX_QUEUES];
+      int seen;
+      int total;
+      clear_forwards();
+      consumers(1000, 0, 0);
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] row = schedule_case[base + 3 + 2 * i];
+        config_write(g, row[31:24], depth | 32'(row[23:16]) << 8 | 32'(row[15:8]) << 16);
+      end
+      // fill every queue with its windows closed, then open them: all queues stay backlogged from then on
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 0);
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] row = schedule_case[base + 3 + 2 * i];
+        for (int p = 0; p < PORTS; p++)
+          if (row[p])
+            producer(p, 1 << g, row[31:24], row[31:24], 0, 1023, 1000, -1);
+      end
+      wait_cycles(300);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 31);
+      wait_arrivals(g, -1, arrivals_group[g] + 150, 3000, "scheduler warm-up");
+      for (int q = 0; q < MAX_QUEUES; q++)
+        start[q] = arrivals[g][q];
+      seen = arrivals_group[g];
+      wait_arrivals(g, -1, seen + picks, 5000, "scheduler shares");
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] row = schedule_case[base + 3 + 2 * i];
+        int q = row[31:24];
+        int weight = row[15:8] == 0 ? 1 : row[15:8];
+        int expected = schedule_case[base + 4 + 2 * i];
+        int got = arrivals[g][q] - start[q];
+        int slack = expected == 0 ? 0 : weight + 3;
+        note($sformatf("partition %0d queue %0d priority %0d weight %0d: %0d of %0d, model %0d", g, q, row[23:16],
+                       row[15:8], got, picks, expected));
+        if (got < expected - slack || got > expected + slack)
+          fail($sformatf("scheduler: queue %0d.%0d got %0d of %0d, model expects %0d", g, q, got, picks, expected));
+      end
+      traffic_off();
+      drain();
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] row = schedule_case[base + 3 + 2 * i];
+        config_write(g, row[31:24], depth | 1 << 16);
+      end
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 8);
+      next = base + 3 + 2 * count;
+    endtask
+
+    static task automatic run_config();
+      logic [31:0] data;
+      int base;
+      int id;
+      int mark;
+      clear_forwards();
+      consumers(1000, 0, 4);
+      check_id();
+      run_registers();
+
+      // drops: a config packet off port 0, and an event without room
+      forced[3].push_back(make_config(0, TOP, 'h040, 9, 0));
+      drops_expected++;
+      config_write(0, 30, 0 | 1 << 16);
+      producer(7, 4'b0001, 30, 30, 0, 0, 1000, 20);
+      begin
+        int waited = 0;
+        while (prod_room_new[28] === 1'b1 && waited < 1000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (prod_room_new[28] === 1'b1)
+          fail("virtual queue of port 7 never filled");
+      end
+      note($sformatf("port 7 sent %0d events into a closed queue before its room bit fell", port_accepts[7]));
+      id = next_id++;
+      rec_state[id] = DROPPED;
+      forced[7].push_back(make_event(OP_NEW, 0, 30, 0, 7, 0, payload_of(id)));
+      drops_expected++;
+      wait_cycles(20);
+      expect_read(TOP, 'h041, drops_expected, 32'hFFFF, "drop_count");
+      config_write(TOP, 'h041, 0);
+      expect_read(TOP, 'h041, 0, 32'hFFFF, "drop_count cleared by a write");
+      config_write(0, 30, depth | 1 << 16);
+      drain();
+
+      // pool written for an idle producer while others run
+      begin
+        int g = pool_case[0];
+        int q = pool_case[1];
+        int p = pool_case[2];
+        for (int o = 0; o < 5; o++)
+          producer(o, 4'b1011, 0, queues - 1, 0, 1023, 500, -1);
+        config_write(TOP, 4 * p + g, pool_case[3]);
+        for (int k = 0; k < PORTS; k++)
+          config_write(g, 'h100 + k, 0);
+        producer(p, 1 << g, q, q, 0, 1023, 1000, pool_case[4]);
+        wait_cycles(400);
+        expect_read(g, 'h200 + q, pool_case[5], 32'h3F, "queue_count behind a written pool");
+        for (int k = 0; k < PORTS; k++)
+          config_write(g, 'h100 + k, 8);
+        drain();
+        expect_read(TOP, 4 * p + g, pool_case[6], 32'hFFFF, "pool after the drain");
+      end
+
+      // window lowered in traffic: the other consumers stay full, so consumer 4 gets what its window allows
+      consumers(1000, 2, 6);
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 1;
+      for (int p = 0; p < 4; p++)
+        producer(p, 4'b1000, 0, queues - 1, 0, 1023, 400, -1);
+      for (int k = 0; k < PORTS; k++)
+        wait_held(3, k, 8, 2000, "window fill");
+      config_write(3, 'h104, 2);
+      wait_cycles(300);
+      if (held_count[3][4] != 8)
+        fail($sformatf("consumer 4 holds %0d after the window fell to 2", held_count[3][4]));
+      mark = consumer_arrivals[3][4];
+      return_gap[4] = 40;
+      hold_stop[4] = 0;
+      wait_cycles(1500);
+      note($sformatf("consumer 4 took %0d events under a window of 2", consumer_arrivals[3][4] - mark));
+      if (consumer_arrivals[3][4] - mark < 10)
+        fail($sformatf("consumer 4 took %0d events after its window fell to 2", consumer_arrivals[3][4] - mark));
+      drain();
+      config_write(3, 'h104, 8);
+
+      // strict priority and weighted shares against the model
+      base = 1;
+      for (int s = 0; s < schedule_case[0]; s++)
+        run_schedule(base, base);
+      final_checks();
+    endtask
+
+    static task automatic run_random();
+      int seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+      void'(random32());
+      clear_forwards();
+      max_hops = 3;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int q = 0; q < queues; q++) begin
+          int level = 7 - q * 8 / queues;
+          int next = (q * 8 / queues + 1) * queues / 8;
+          bit atomic = chance(300);
+          int weight = range(0, 6);
+          int limit = range(1, depth + 2);
+          config_write_queue(g, q, limit, level, weight, atomic);
+          if (next < queues && chance(400))
+            fwd_map[g][q] = range(next, queues - 1);
+        end
+        for (int k = 0; k < PORTS; k++)
+          config_write(g, 'h100 + k, range(1, 31));
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        cons_rate[k] = range(400, 1000);
+        hold_min[k] = 0;
+        hold_max[k] = range(0, 40);
+        hold_stop[k] = 0;
+        return_gap[k] = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        bit rotate = chance(500);
+        int rate = range(100, 1000);
+        int flows = range(0, 1023);
+        int groups = range(1, 15);
+        producer(p, groups, 0, queues - 1, 0, flows, rate, -1, rotate);
+      end
+      for (int phase = 0; phase < 6; phase++) begin
+        wait_cycles(800);
+        for (int k = 0; k < PORTS; k++)
+          if (chance(200))
+            hold_stop[k] = !hold_stop[k];
+        if (chance(500)) begin
+          int g = range(0, 3);
+          int k = range(0, 7);
+          config_write(g, 'h100 + k, range(1, 31));
+        end
+      end
+      for (int g = 0; g < GROUPS; g++)
+        for (int q = 0; q < queues; q++)
+          config_write_queue(g, q, depth, 0, 1, queue_atomic[g][q]);
+      final_checks();
+    endtask
+
+  endclass
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(negedge clk)
+    if (engine_on) begin
+      logic [7:0] valid;
+      logic [511:0] words;
+      logic [7:0] readies;
+      bench::engine_step(valid, words, readies);
+      prod_valid = valid;
+      prod_event = words;
+      cons_ready = readies;
+    end
+
+  // core reset: asserted between clock edges, held for reset_cycles edges, released between edges
+  initial begin
+    rst_n = 0;
+    forever begin
+      @(posedge clk);
+      if (reset_cycles > 0) begin
+        #(period_ns * 0.37);
+        rst_n = 0;
+        while (reset_cycles > 0) begin
+          @(posedge clk);
+          reset_cycles--;
+        end
+        #(period_ns * 0.21);
+        rst_n = 1;
+      end
+    end
+  end
+
+  // clocks and watchdog
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.1198;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk)
+    if (cycle == watchdog) begin
+      bench::fail($sformatf("watchdog after %0d cycles", watchdog));
+      bench::report_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // setup
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test))
+      test = "none";
+    $readmemh("tests/cases/block.hex", block_case);
+    $readmemh("tests/cases/registers.hex", register_case);
+    $readmemh("tests/cases/tap.hex", tap_case);
+    $readmemh("tests/cases/schedule.hex", schedule_case);
+    $readmemh("tests/cases/pools.hex", pool_case);
+    $readmemh("tests/cases/limits.hex", limit_case);
+    queues = block_case[0];
+    depth = block_case[1];
+    ir_bits = tap_case[0];
+    ir_capture = tap_case[1];
+    ir_idcode = tap_case[2];
+    ir_mbist = tap_case[3];
+    ir_bypass = tap_case[4];
+    ir_unused = tap_case[5];
+    idcode = tap_case[6];
+    dr_bits = tap_case[7];
+    start_lsb = tap_case[8];
+    done_lsb = tap_case[9];
+    fail_lsb = tap_case[10];
+    if ($isunknown(block_case[0]) || $isunknown(tap_case[10]) || $isunknown(limit_case[0]))
+      begin
+        $display("ERROR expected values missing: run the model's generator");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    if (queues < 16 || queues > 48) begin
+      $display("ERROR cases written for %0d queues: run the model's generator", queues);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    bench::init_state();
+    bench::clear_forwards();
+    bench::consumers(1000, 0, 0);
+
+    case (test)
+      "capacity": watchdog = 30000;
+      "workload": watchdog = 30000;
+      "latency": watchdog = 10000;
+      "mbist": watchdog = 60000;
+      "resets": watchdog = 60000;
+      default: watchdog = 50000;
+    endcase
+
+    bench::start_block();
+    bench::check_id();
+    case (test)
+      "capacity": bench::run_capacity();
+      "workload": bench::run_workload();
+      "latency": bench::run_latency();
+      "mbist": bench::run_mbist();
+      "resets": bench::run_resets();
+      "deadlock": bench::run_deadlock();
+      "limits": bench::run_limits();
+      "atomic": bench::run_atomic();
+      "bypass": bench::run_bypass();
+      "egress": bench::run_egress();
+      "config": bench::run_config();
+      "random": bench::run_random();
+      default: bench::fail($sformatf("unknown test '%s'", test));
+    endcase
+    bench::finish_run();
+  end
+
+endmodule

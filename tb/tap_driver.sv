@@ -1,0 +1,115 @@
+`timescale 1ns/1ps
+
+module tap_driver (
+  output logic tck,
+  output logic tms,
+  output logic tdi,
+  output logic trst_n,
+  input logic tdo
+);
+
+  realtime half = 10.0;
+  bit running = 1;
+
+  // the pins change only in the processes below; the tasks leave requests for them
+  bit tms_next = 1;
+  bit tdi_next = 0;
+  bit reset_request = 0;
+
+  // free-running tck, offset from clk so the two stay unrelated
+  initial begin
+    tck = 0;
+    #3.7;
+    forever begin
+      #(half);
+      tck = running ? ~tck : 1'b0;
+    end
+  end
+
+  initial begin
+    tms = 1;
+    tdi = 0;
+    forever begin
+      @(negedge tck);
+      tms = tms_next;
+      tdi = tdi_next;
+    end
+  end
+
+  // trst_n low from time zero, then on request between tck edges
+  initial begin
+    trst_n = 0;
+    #53.7;
+    trst_n = 1;
+    forever begin
+      @(negedge tck);
+      if (reset_request) begin
+        #2.3;
+        trst_n = 0;
+        #47.0;
+        trst_n = 1;
+        reset_request = 0;
+      end
+    end
+  end
+
+  task automatic step(input bit mode, input bit data, output bit seen);
+    tms_next = mode;
+    tdi_next = data;
+    @(negedge tck);
+    @(posedge tck);
+    seen = tdo;
+  endtask
+
+  task automatic idle(input int count);
+    bit seen;
+    for (int i = 0; i < count; i++)
+      step(0, 0, seen);
+  endtask
+
+  task automatic async_reset();
+    tms_next = 1;
+    reset_request = 1;
+    while (reset_request)
+      @(posedge tck);
+    idle(1);
+  endtask
+
+  task automatic tms_reset();
+    bit seen;
+    for (int i = 0; i < 5; i++)
+      step(1, 0, seen);
+    step(0, 0, seen);
+  endtask
+
+  // from run-test/idle back to run-test/idle
+  task automatic shift_ir(input logic [63:0] code, input int bits, output logic [63:0] captured);
+    bit seen;
+    captured = '0;
+    step(1, 0, seen);
+    step(1, 0, seen);
+    step(0, 0, seen);
+    step(0, 0, seen);
+    for (int i = 0; i < bits; i++) begin
+      step(i == bits - 1, code[i], seen);
+      captured[i] = seen;
+    end
+    step(1, 0, seen);
+    step(0, 0, seen);
+  endtask
+
+  task automatic shift_dr(input logic [63:0] data, input int bits, output logic [63:0] captured);
+    bit seen;
+    captured = '0;
+    step(1, 0, seen);
+    step(0, 0, seen);
+    step(0, 0, seen);
+    for (int i = 0; i < bits; i++) begin
+      step(i == bits - 1, data[i], seen);
+      captured[i] = seen;
+    end
+    step(1, 0, seen);
+    step(0, 0, seen);
+  endtask
+
+endmodule
