@@ -19,3 +19,8 @@ sim: sim-bench
 # build is a link to the shared cache, so empty it and keep the link
 clean:
 	rm -rf build/*
+
+# the checks of every landing; the README names this target
+.PHONY: ci
+ci:
+	python3 scripts/ci.py

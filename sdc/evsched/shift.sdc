@@ -1,7 +1,7 @@
 set sdc [file dirname [info script]]
 source $sdc/clocks_scan.sdc
 
-# scan shift
+# scan shift holds test mode and scan enable high
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 # The tester holds trst_n high in the scan modes, so the TAP keeps its scan-loaded state. Timed, its release
 # would reach the falling-edge tdo flop with no time left after the 2.5 ns budget.

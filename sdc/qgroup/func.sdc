@@ -1,7 +1,7 @@
 set sdc [file dirname [info script]]
 source $sdc/clocks_func.sdc
 
-# functional mode
+# functional mode holds test and scan controls low
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 source $sdc/../common/environment.sdc
