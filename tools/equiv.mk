@@ -1,5 +1,6 @@
 EQUIV_SYNTH := build/qgroup/synth
 EQUIV_DIR := build/qgroup/equiv
+EQUIV_NETLIST ?= $(EQUIV_SYNTH)/qgroup.v
 EQUIV_CLOCKS := clk
 
 # The check reads no linked folder and no input beside its job, so it runs in the real folder with its inputs
@@ -10,11 +11,11 @@ drop_scan_out = python3 -c 'import re, sys; head, body = open(sys.argv[1]).read(
     open(sys.argv[2], "w").write(head + ");" + body)' $(1) $(2)
 
 .PHONY: equiv
-equiv: $(EQUIV_SYNTH)/qgroup.v
+equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -r $(EQUIV_SYNTH)/stages $(EQUIV_DIR)/in/stages
-	$(call drop_scan_out,$(EQUIV_SYNTH)/qgroup.v,$(EQUIV_DIR)/in/qgroup.v)
+	$(call drop_scan_out,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/qgroup.v)
 	gatesyn ref --top qgroup --threads 4 `sed 's/^/--lib /' $(EQUIV_SYNTH)/liberty.f` --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v `cat $(EQUIV_SYNTH)/rtl.f`
 	cat $(EQUIV_DIR)/in/findings.txt
