@@ -39,6 +39,7 @@
       "rtl/top/enq_alloc.sv",
       "rtl/top/evsched.sv",
       "rtl/top/ingress.sv",
+      "rtl/top/match_alloc.sv",
       "rtl/top/release_lane.sv",
       "rtl/top/rr_arbiter.sv",
       "rtl/top/tap_ctrl.sv",

@@ -19,12 +19,12 @@ package evsched_pkg;
   localparam int ROOM_LAG = 5;
   localparam int OUTPUT_QUEUE_DEPTH = 2;
   localparam int HOLD_DEPTH = 8;
-  localparam int EGRESS_DEPTH = 2;
+  localparam int EGRESS_DEPTH = 4;
   localparam int WINDOW_MAX = 31;
   localparam int POOL_RESET = 32;
 
   // scan
-  localparam int SCAN_CHAINS_TOP = 8;
+  localparam int SCAN_CHAINS_TOP = 40;
   localparam int SCAN_CHAINS_QGROUP = 8;
 
   // field widths

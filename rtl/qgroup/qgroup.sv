@@ -34,7 +34,8 @@ module qgroup
   input  logic                          mbist_start,
   output logic                          mbist_done,
   output logic                          mbist_fail,
-  output logic                          busy
+  output logic                          busy,
+  input  logic                          flush
 );
 
   localparam int MEMORIES = 5;
@@ -53,6 +54,8 @@ module qgroup
   logic [9:0]                            cfg_addr_q;
   logic [31:0]                           cfg_wdata_q;
   logic                                  mbist_start_q;
+  logic                                  flush_q;
+  logic                                  clear;
   logic                                  test_running;
   logic                                  test_done;
   logic                                  test_fail;
@@ -91,7 +94,6 @@ module qgroup
   logic                                  retry_grant;
   logic [CONSUMERS-1:0]                  room_choice;
   logic                                  room_any;
-  logic [CONSUMERS-1:0]                  load_choice;
   logic                                  result_bind;
   logic                                  result_retry;
   logic [2:0]                            result_entry;
@@ -104,20 +106,24 @@ module qgroup
     core_rst_n <= rst_n;
   end
 
-  // queue state is also held in reset while the memory test runs
+  // queue state is also held in reset while the memory test runs or the top flushes the partition
   always_ff @(posedge clk) begin
-    state_rst_n <= rst_n & ~test_running;
+    state_rst_n <= rst_n & ~test_running & ~flush_q;
   end
+
+  assign clear = test_running | flush_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       enq_valid_q <= 1'b0;
       rel_valid_q <= 1'b0;
       cfg_valid_q <= 1'b0;
+      flush_q <= 1'b0;
     end else begin
       enq_valid_q <= enq_valid;
       rel_valid_q <= rel_valid;
       cfg_valid_q <= cfg_valid;
+      flush_q <= flush;
     end
   end
 
@@ -212,7 +218,7 @@ module qgroup
   qgroup_flow_table u_flow_table (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .clear           (test_running),
+    .clear           (clear),
     .scan_en         (scan_en),
     .test_active     (test_running),
     .test_wen        (test_wen),
@@ -237,7 +243,6 @@ module qgroup
     .retry_grant     (retry_grant),
     .room_choice     (room_choice),
     .room_any        (room_any),
-    .load_choice     (load_choice),
     .result_bind     (result_bind),
     .result_retry    (result_retry),
     .result_entry    (result_entry),
@@ -274,7 +279,6 @@ module qgroup
     .blocked          (blocked),
     .room_choice      (room_choice),
     .room_any         (room_any),
-    .load_choice      (load_choice),
     .window_count     (window_count),
     .out_count        (out_count_array),
     .deq_valid        (deq_valid),
@@ -312,7 +316,7 @@ module qgroup
     end else begin
       mbist_done <= test_done;
       mbist_fail <= test_fail;
-      busy <= clearing | test_running;
+      busy <= clearing | clear;
     end
   end
 

@@ -26,7 +26,6 @@ module qgroup_dispatch
   output logic [QUEUES-1:0]                         blocked,
   output logic [CONSUMERS-1:0]                      room_choice,
   output logic                                      room_any,
-  output logic [CONSUMERS-1:0]                      load_choice,
   output logic [CONSUMERS-1:0][COUNT_BITS-1:0]      window_count,
   output logic [CONSUMERS-1:0][1:0]                 out_count,
   output logic                                      deq_valid,
@@ -91,6 +90,7 @@ module qgroup_dispatch
   logic [CONSUMERS-1:0]              room;
   logic [CONSUMERS-1:0]              room_next;
   logic [CONSUMERS-1:0][CONSUMERS-1:0] less;
+  logic [CONSUMER_BITS-1:0]          tie_first;
   logic [CONSUMERS-1:0]              push;
   logic [CONSUMERS-1:0]              pop;
   logic [CONSUMERS-1:0]              release_hit;
@@ -497,11 +497,21 @@ module qgroup_dispatch
   end
 
   // load order, from the window counts of the previous cycle
+  // Equal loads are ordered from a rotating first consumer, so that ties do not always favour consumer 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tie_first <= '0;
+    end else begin
+      tie_first <= tie_first + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
       for (int other = 0; other < CONSUMERS; other++) begin
         less[consumer][other] <= (window_count[consumer] < window_count[other])
-                               | ((window_count[consumer] == window_count[other]) & (consumer < other));
+                               | ((window_count[consumer] == window_count[other])
+                                  & ((CONSUMER_BITS'(consumer) - tie_first) < (CONSUMER_BITS'(other) - tie_first)));
       end
     end
   end
@@ -509,11 +519,9 @@ module qgroup_dispatch
   always_comb begin
     for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
       room_choice[consumer] = room[consumer];
-      load_choice[consumer] = 1'b1;
       for (int other = 0; other < CONSUMERS; other++) begin
         if (other != consumer) begin
           room_choice[consumer] = room_choice[consumer] & (less[consumer][other] | ~room[other]);
-          load_choice[consumer] = load_choice[consumer] & less[consumer][other];
         end
       end
     end

@@ -28,7 +28,6 @@ module qgroup_flow_table
   output logic                     retry_grant,
   input  logic [CONSUMERS-1:0]     room_choice,
   input  logic                     room_any,
-  input  logic [CONSUMERS-1:0]     load_choice,
   output logic                     result_bind,
   output logic                     result_retry,
   output logic [2:0]               result_entry,
@@ -86,10 +85,10 @@ module qgroup_flow_table
   logic [7:0]                   current_entry;
   logic [4:0]                   current_count;
   logic [CONSUMER_BITS-1:0]     current_consumer;
-  logic [CONSUMERS-1:0]         chosen;
   logic [CONSUMER_BITS-1:0]     chosen_consumer;
   logic                         binding;
   logic                         saturated;
+  logic                         unplaced;
   logic [7:0]                   new_entry;
   logic                         update;
   logic [63:0]                  update_word;
@@ -241,12 +240,15 @@ module qgroup_flow_table
   assign current_consumer = current_entry[7:5];
   assign binding = stage_three_bind | stage_three_retry;
   assign saturated = (current_count == COUNT_MAX);
-  assign chosen = room_any ? room_choice : load_choice;
+
+  // A fresh flow binds only to a consumer with room, since a pin to a closed window might never drain; it
+  // stays unbound and retries.
+  assign unplaced = (current_count == 5'd0) & ~room_any;
 
   always_comb begin
     chosen_consumer = '0;
     for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
-      chosen_consumer = chosen_consumer | (CONSUMER_BITS'(consumer) & {CONSUMER_BITS{chosen[consumer]}});
+      chosen_consumer = chosen_consumer | (CONSUMER_BITS'(consumer) & {CONSUMER_BITS{room_choice[consumer]}});
     end
   end
 
@@ -260,7 +262,7 @@ module qgroup_flow_table
     end
   end
 
-  assign update = stage_three_decrement | (binding & ~saturated);
+  assign update = stage_three_decrement | (binding & ~saturated & ~unplaced);
 
   always_comb begin
     for (int byte_index = 0; byte_index < 8; byte_index++) begin
@@ -270,7 +272,7 @@ module qgroup_flow_table
 
   assign result_bind = stage_three_bind;
   assign result_retry = stage_three_retry;
-  assign result_bound = ~saturated;
+  assign result_bound = ~saturated & ~unplaced;
   assign result_consumer = new_entry[7:5];
 
   // clearing after reset and after a memory test

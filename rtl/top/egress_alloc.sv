@@ -21,7 +21,6 @@ module egress_alloc
   // the decision, and its event is in the input register three cycles after.
   localparam int COUNT_LAG = 2;
   localparam int DEQ_LAG = 3;
-  localparam int SOURCES = GROUPS + 1;
   localparam logic [2:0] RESPONSE_SOURCE = 3'(GROUPS);
 
   logic [DEQ_LAG-1:0][CONSUMERS-1:0]       stage_valid;
@@ -36,12 +35,11 @@ module egress_alloc
   logic [CONSUMERS-1:0]                    room_hint;
   logic [CONSUMERS-1:0]                    room;
   logic [GROUPS-1:0][CONSUMERS-1:0]        available;
-  logic [CONSUMERS-1:0][SOURCES-1:0]       consumer_request;
-  logic [CONSUMERS-1:0][SOURCES-1:0]       consumer_pick;
   logic [GROUPS-1:0][CONSUMERS-1:0]        partition_request;
-  logic [GROUPS-1:0][CONSUMERS-1:0]        partition_pick;
+  logic [GROUPS-1:0][CONSUMERS-1:0]        match_grant;
   logic [GROUPS-1:0][CONSUMERS-1:0]        grant;
-  logic [CONSUMERS-1:0]                    consumer_granted;
+  logic [GROUPS-1:0]                       used;
+  logic                                    response_take;
   logic [CONSUMERS-1:0]                    decided;
   logic [CONSUMERS-1:0][2:0]               decided_source;
   logic [CONSUMERS-1:0]                    write;
@@ -82,47 +80,31 @@ module egress_alloc
     end
   end
 
-  // consumers pick a source, then partitions pick a consumer
-  for (genvar k = 0; k < CONSUMERS; k++) begin : g_consumer_pick
-    for (genvar g = 0; g < GROUPS; g++) begin : g_source
-      assign consumer_request[k][g] = available[g][k] & room_hint[k];
-    end
-
-    if (k == 0) begin : g_response
-      assign consumer_request[k][GROUPS] = response_request & room_hint[k];
-    end else begin : g_no_response
-      assign consumer_request[k][GROUPS] = 1'b0;
-    end
-
-    rr_arbiter #(
-      .N (SOURCES)
-    ) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (consumer_request[k]),
-      .advance (consumer_granted[k]),
-      .grant   (consumer_pick[k])
-    );
-  end
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_partition_pick
+  // one match of partitions to consumers
+  // A waiting config response takes port 0 ahead of every partition, which bounds its delay under traffic.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_request
     for (genvar k = 0; k < CONSUMERS; k++) begin : g_consumer
-      assign partition_request[g][k] = consumer_pick[k][g];
-      assign grant[g][k] = partition_pick[g][k] & room[k];
+      assign partition_request[g][k] = available[g][k] & room_hint[k];
+      assign grant[g][k] = match_grant[g][k] & room[k];
     end
 
-    rr_arbiter #(
-      .N (CONSUMERS)
-    ) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (partition_request[g]),
-      .advance (|grant[g]),
-      .grant   (partition_pick[g])
-    );
+    assign used[g] = |grant[g];
   end
 
-  assign response_grant = consumer_pick[0][GROUPS] & room[0];
+  assign response_take = response_request & room_hint[0];
+  assign response_grant = response_request & room[0];
+
+  match_alloc #(
+    .ROWS    (GROUPS),
+    .COLUMNS (CONSUMERS)
+  ) u_match (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (partition_request),
+    .taken   ({{(CONSUMERS - 1){1'b0}}, response_take}),
+    .advance (used),
+    .grant   (match_grant)
+  );
 
   always_comb begin
     for (int k = 0; k < CONSUMERS; k++) begin
@@ -136,7 +118,6 @@ module egress_alloc
         decided[k] = decided[k] | response_grant;
         decided_source[k] = decided_source[k] | ({3{response_grant}} & RESPONSE_SOURCE);
       end
-      consumer_granted[k] = decided[k];
     end
   end
 

@@ -60,6 +60,7 @@ module evsched
   logic [GROUPS-1:0]                              mbist_done;
   logic [GROUPS-1:0]                              mbist_fail;
   logic [GROUPS-1:0]                              busy;
+  logic [GROUPS-1:0]                              flush;
   logic [GROUPS-1:0][SCAN_CHAINS_QGROUP-1:0]      partition_scan_out;
 
   // input registers at the partitions
@@ -135,7 +136,10 @@ module evsched
   logic [63:0]                                    test_wdata;
   logic                                           test_ren;
   logic [5:0]                                     test_raddr;
-  logic                                           any_test;
+  logic [GROUPS-1:0]                              start_seen;
+  logic [GROUPS-1:0]                              done_seen;
+  logic [GROUPS-1:0]                              partition_running;
+  logic                                           any_running;
 
   // reset
   reset_sync u_reset_sync (
@@ -145,10 +149,41 @@ module evsched
     .rst_n_out (core_rst_n)
   );
 
-  // the top memory test empties the ingress state
+  // partition memory tests, tracked from the start edge the partition sees to its done edge
+  // The edge register resets to one like the controller's, so a start bit left set through a core reset
+  // counts as no test.
   always_ff @(posedge clk) begin
-    ingress_rst_n <= core_rst_n & ~top_running;
+    if (!core_rst_n) begin
+      start_seen <= '1;
+      done_seen <= '0;
+      partition_running <= '0;
+    end else begin
+      start_seen <= mbist_start;
+      done_seen <= mbist_done_q;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (mbist_start[g] && !start_seen[g]) begin
+          partition_running[g] <= 1'b1;
+        end else if (mbist_done_q[g] && !done_seen[g]) begin
+          partition_running[g] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign any_running = top_running | (|partition_running);
+
+  // any memory test empties the ingress state and flushes the partitions that are not testing
+  always_ff @(posedge clk) begin
+    ingress_rst_n <= core_rst_n & ~any_running;
     partition_rst_n <= {GROUPS{core_rst_n}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flush <= '0;
+    end else begin
+      flush <= {GROUPS{any_running}} & ~partition_running;
+    end
   end
 
   // producer ready
@@ -156,13 +191,11 @@ module evsched
     if (!core_rst_n) begin
       prod_ready <= '0;
     end else begin
-      prod_ready <= {PRODUCERS{~(|busy_q) & ~top_running}};
+      prod_ready <= {PRODUCERS{~(|busy_q) & ~any_running}};
     end
   end
 
-  // a partition is testing while it is busy, its start bit is set and no result is in
-  assign any_test = top_running | (|(start_clk[GROUPS-1:0] & busy_q & ~mbist_done_q));
-  assign status = {any_test, |busy_q};
+  assign status = {any_running, |busy_q};
 
   // ingress ports
   for (genvar p = 0; p < PRODUCERS; p++) begin : g_ingress
@@ -308,7 +341,6 @@ module evsched
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         cfg_valid[g] <= 1'b0;
-        mbist_start[g] <= 1'b0;
         rel_credit_q[g] <= 1'b0;
         room_new_q[g] <= '0;
         room_forward_q[g] <= '0;
@@ -323,7 +355,6 @@ module evsched
         busy_q[g] <= 1'b1;
       end else begin
         cfg_valid[g] <= lane_valid[g];
-        mbist_start[g] <= start_clk[g];
         rel_credit_q[g] <= rel_credit[g];
         room_new_q[g] <= room_new[g];
         room_forward_q[g] <= room_forward[g];
@@ -339,7 +370,9 @@ module evsched
       end
     end
 
+    // The start bit passes a core reset unchanged, so a bit left set gives the partition no edge.
     always_ff @(posedge clk) begin
+      mbist_start[g] <= start_clk[g];
       cfg_write[g] <= lane_write;
       cfg_addr[g] <= lane_addr;
       cfg_wdata[g] <= lane_wdata;
@@ -397,7 +430,8 @@ module evsched
       .mbist_start      (mbist_start[g]),
       .mbist_done       (mbist_done[g]),
       .mbist_fail       (mbist_fail[g]),
-      .busy             (busy[g])
+      .busy             (busy[g]),
+      .flush            (flush[g])
     );
   end
 

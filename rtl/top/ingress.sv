@@ -49,6 +49,7 @@ module ingress
   logic                          is_forward;
   logic                          is_release;
   logic                          is_config;
+  logic                          in_range;
   logic [2:0]                    vq;
   logic [VQS-1:0]                vq_space;
   logic                          release_space;
@@ -68,17 +69,20 @@ module ingress
 
   logic [VQS-1:0]                head_valid;
   logic [VQS-1:0][63:0]          head;
-  logic [VQS-1:0]                pending;
   logic [VQS-1:0][SLOT_BITS-1:0] write_slot;
   logic [VQS-1:0][SLOT_BITS-1:0] read_slot;
   logic [VQS-1:0][3:0]           stored;
   logic [VQS-1:0]                head_free;
   logic [VQS-1:0]                direct;
   logic [VQS-1:0]                store;
-  logic [VQS-1:0]                refill_need;
-  logic [VQS-1:0]                refill_below;
-  logic [VQS-1:0]                refill;
   logic [VQS-1:0]                returned;
+  logic [VQS-1:0]                consume;
+  logic [VQS-1:0]                in_flight;
+  logic [VQS-1:0]                read_wanted;
+  logic [VQS-1:0]                read_urgent;
+  logic [VQS-1:0]                urgent_below;
+  logic [VQS-1:0]                wanted_below;
+  logic [VQS-1:0]                refill;
   logic [VQS-1:0]                head_load;
   logic                          macro_wen;
   logic [5:0]                    macro_waddr;
@@ -107,14 +111,15 @@ module ingress
   assign is_release = op == OP_RELEASE;
   assign is_config = op == OP_CONFIG;
   assign vq = {is_forward, group};
+  assign in_range = prod_event[QUEUE_MSB:QUEUE_LSB] < 6'(QUEUES);
 
   for (genvar v = 0; v < VQS; v++) begin : g_space
     assign vq_space[v] = count[v] < 4'(VQ_DEPTH);
   end
 
   assign release_space = release_count < 3'(RELEASE_QUEUE_DEPTH);
-  assign accept_vq = transfer & (is_new | (is_forward & release_space)) & vq_space[vq];
-  assign accept_release = transfer & ((is_release & release_space) | (is_forward & release_space & vq_space[vq]));
+  assign accept_vq = transfer & (is_new | (is_forward & release_space)) & in_range & vq_space[vq];
+  assign accept_release = transfer & ((is_release & release_space) | (is_forward & release_space & in_range & vq_space[vq]));
   assign accept_config = transfer & is_config & config_space;
 
   always_ff @(posedge clk) begin
@@ -169,47 +174,53 @@ module ingress
   end
 
   // virtual queues, each a head register before a slot ring in the macro
+  // A queue's next word is read ahead while its head still waits. The word is taken if the head is free when
+  // it returns, else it is dropped and read again, so a head can refill every second cycle.
   for (genvar v = 0; v < VQS; v++) begin : g_vq
     assign head_free[v] = ~head_valid[v] | pop[v];
-    assign direct[v] = event_valid_q & (event_vq_q == 3'(v)) & head_free[v] & ~pending[v] & (stored[v] == 4'd0) & ~read_stage2;
-    assign store[v] = event_valid_q & (event_vq_q == 3'(v)) & ~direct[v];
-    assign refill_need[v] = head_free[v] & ~pending[v] & (stored[v] != 4'd0);
     assign returned[v] = read_stage2 & (read_vq_stage2 == 3'(v));
-    assign head_load[v] = direct[v] | returned[v];
+    assign consume[v] = returned[v] & head_free[v];
+    assign direct[v] = event_valid_q & (event_vq_q == 3'(v)) & head_free[v] & (stored[v] == 4'd0) & ~(|consume);
+    assign store[v] = event_valid_q & (event_vq_q == 3'(v)) & ~direct[v];
+    assign in_flight[v] = read_stage1 & (read_vq_stage1 == 3'(v));
+    assign read_wanted[v] = (stored[v] != 4'd0) & ~(consume[v] & (stored[v] == 4'd1)) & ~in_flight[v];
+    assign read_urgent[v] = read_wanted[v] & head_free[v] & ~consume[v];
+    assign head_load[v] = direct[v] | consume[v];
   end
 
+  // one read per cycle, an empty head first
   for (genvar v = 0; v < VQS; v++) begin : g_refill
     localparam logic [VQS-1:0] LOWER = (VQS'(1) << v) - VQS'(1);
-    assign refill_below[v] = |(refill_need & LOWER);
+    assign urgent_below[v] = |(read_urgent & LOWER);
+    assign wanted_below[v] = |(read_wanted & LOWER);
   end
 
-  assign refill = refill_need & ~refill_below;
+  assign refill = (|read_urgent) ? (read_urgent & ~urgent_below) : (read_wanted & ~wanted_below);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= '0;
-      pending <= '0;
       write_slot <= '0;
       read_slot <= '0;
       stored <= '0;
     end else begin
       for (int v = 0; v < VQS; v++) begin
         head_valid[v] <= head_load[v] | (head_valid[v] & ~pop[v]);
-        pending[v] <= refill[v] | (pending[v] & ~returned[v]);
         if (store[v]) begin
           write_slot[v] <= write_slot[v] + 3'd1;
         end
-        if (refill[v]) begin
+        if (consume[v]) begin
           read_slot[v] <= read_slot[v] + 3'd1;
         end
-        stored[v] <= stored[v] + {3'd0, store[v]} - {3'd0, refill[v]};
+        stored[v] <= stored[v] + {3'd0, store[v]} - {3'd0, consume[v]};
       end
     end
   end
 
   // head fill
-  // One fill path serves the port, so a returning read keeps the arrival out of the heads for that cycle.
-  assign fill = read_stage2 ? macro_rdata : event_q;
+  // One fill path serves the port, so a word taken from the macro keeps the arrival out of the heads for that
+  // cycle.
+  assign fill = (|consume) ? macro_rdata : event_q;
 
   for (genvar v = 0; v < VQS; v++) begin : g_head
     logic gated_clk;
@@ -239,7 +250,7 @@ module ingress
       end
       if (refill[v]) begin
         macro_ren = 1'b1;
-        macro_raddr = {3'(v), read_slot[v]};
+        macro_raddr = {3'(v), read_slot[v] + {2'd0, consume[v]}};
       end
     end
   end
@@ -309,12 +320,22 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin
-      if (accept_release && (release_write == 2'(e))) begin
-        release_entry[e] <= release_word;
-      end
+  for (genvar e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin : g_release_entry
+    logic                    gated_clk;
+    logic [RELEASE_BITS-1:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept_release & (release_write == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= release_word;
     end
+
+    assign release_entry[e] = word;
   end
 
   assign release_valid = release_count != 3'd0;
@@ -349,12 +370,22 @@ module ingress
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int e = 0; e < CONFIG_QUEUE_DEPTH; e++) begin
-        if (accept_config && (config_write == 1'(e))) begin
-          config_entry[e] <= prod_event;
-        end
+    for (genvar e = 0; e < CONFIG_QUEUE_DEPTH; e++) begin : g_config_entry
+      logic        gated_clk;
+      logic [63:0] word;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (accept_config & (config_write == 1'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        word <= prod_event;
       end
+
+      assign config_entry[e] = word;
     end
 
     assign config_valid = config_count != 2'd0;

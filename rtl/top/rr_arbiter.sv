@@ -23,7 +23,7 @@ module rr_arbiter #(
     localparam logic [N-1:0] LOWER = (N'(1) << i) - N'(1);
     assign masked_below[i] = |(masked & LOWER);
     assign plain_below[i] = |(request & LOWER);
-    assign granted_below[i] = |(grant & (LOWER | (N'(1) << i)));
+    assign granted_below[i] = |(grant & LOWER);
   end
 
   assign masked_first = masked & ~masked_below;
@@ -35,7 +35,7 @@ module rr_arbiter #(
     if (!rst_n) begin
       mask <= '1;
     end else if (advance && (|request)) begin
-      mask <= ~granted_below;
+      mask <= granted_below;
     end
   end
 
