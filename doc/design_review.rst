@@ -4,17 +4,20 @@ Event scheduler design review
 
 The architecture was reviewed before design work by working concrete cases
 through it, and each fault found was fixed in the architecture. A second
-review worked six more cases through the revised design (rows a to f). Each
-row gives the failing case, its severity, the fix or the reason for none, and
-the testbench run, assertion or project check that covers it. The testbench
-runs are described in the specification (*Event scheduler specification*,
-section Verification figures).
+review worked six more cases through the revised design (rows a to f). Rows g
+to k are the faults found while the RTL was built. Each row gives the failing
+case, its severity, the fix or the reason for none, the testbench run,
+assertion or project check that covers it, and where the fix stands (in the
+design as built, in the testbench, a rule for the DPU or its software,
+accepted without a fix, or open). The table records no results of the runs.
+The testbench runs are described in the specification (*Event scheduler
+specification*, section Verification figures).
 
 .. list-table::
    :header-rows: 1
    :widths: 4 30 9 30 17 10
 
-   * - #
+   * - row
      - failing case
      - severity
      - fix or reason for none
@@ -28,14 +31,14 @@ section Verification figures).
      - Releases, the release halves of forwards and config packets take their
        own paths at ingress and never wait behind enqueues.
      - run ``deadlock``
-     - not run yet
+     - in the design
    * - 2
      - Releases share the partition's one transfer per cycle. Rated traffic
        needs 3.57 G transfers/s, so enqueues stop near 2.38 G/s.
      - serious
      - A separate release lane carries one release per partition per cycle.
      - run ``capacity``
-     - not run yet
+     - in the design
    * - 3
      - A forward names only its new queue, so the source queue's count never
        falls and a first stage closes after as many frames as its limit.
@@ -43,7 +46,7 @@ section Verification figures).
      - A queue's count is the events in its ring. Events held by consumers
        count against their windows.
      - run ``limits``
-     - not run yet
+     - in the design
    * - 4
      - The enqueue half of a forward arriving after its release half is
        released again (window underflow, flow count wrapping) or credited (a
@@ -53,7 +56,7 @@ section Verification figures).
        and an enqueue never carries a release.
      - scoreboard assertion that pools and windows are conserved at the end
        of every run
-     - not run yet
+     - in the design
    * - 5
      - Sixteen atomic queues dispatching every cycle leave the flow table no
        slot for releases, and its release queue overflows with no way to
@@ -63,7 +66,7 @@ section Verification figures).
        once four of the eight queue entries are used. Rated traffic uses two
        table cycles in three.
      - run ``atomic``
-     - not run yet
+     - in the design
    * - 6
      - The flow-table macro is never cleared. After power-up or a
        checkerboard run, random bytes pin flows to random consumers with
@@ -72,7 +75,7 @@ section Verification figures).
      - The table is written to zero after every core reset and every MBIST
        run, with ``prod_ready`` low until that is done.
      - four-state reset simulation, run ``mbist``
-     - not run yet
+     - in the design
    * - 7
      - New-event room ignores ring space, so a limit above the ring depth
        lets an event overwrite a ring.
@@ -80,7 +83,7 @@ section Verification figures).
      - The limit is clamped to the ring depth, and both room bits count the
        enqueues in flight.
      - run ``limits``
-     - not run yet
+     - in the design
    * - 8
      - The TAP and the reset synchronizers need asynchronous resets, which no
        ASAP7 scan flop has.
@@ -89,7 +92,7 @@ section Verification figures).
        inactive in shift.
      - scan shift simulation, four-state reset simulation with ``tck``
        stopped
-     - not run yet
+     - in the design
    * - 9
      - A start bit held high reruns MBIST after a core reset, while
        ``prod_ready`` rises with the macros on the test side. MBIST entered in
@@ -98,7 +101,7 @@ section Verification figures).
      - A controller starts on a rising edge only. ``prod_ready`` is low and the
        event state is cleared while any controller runs.
      - runs ``resets`` and ``mbist``
-     - not run yet
+     - in the design
    * - 10
      - ``tdo`` changes on the falling edge, so a 2.5 ns output delay at the
        5 ns scan clock leaves no time in shift and capture.
@@ -106,14 +109,14 @@ section Verification figures).
      - TAP pins are budgeted at 40% of the ``tck`` period, 8 ns at 50 MHz and
        2 ns in the scan modes.
      - sign-off timing (shift, capture)
-     - not run yet
+     - in the design
    * - 11
      - With a window of 32 the 5-bit flow count wraps and unpins a flow that
        still has 32 events out.
      - moderate
      - Windows are at most 31, and a bind that finds a count of 31 waits.
      - run ``atomic``
-     - not run yet
+     - in the design
    * - 12
      - The consumer of a pinned flow is known five cycles after the pick, so
        one pinned flow fills the dispatch buffer and blocks the partition.
@@ -121,15 +124,16 @@ section Verification figures).
      - A two-entry output queue per consumer, an eight-entry hold buffer, and
        no pick from a queue that has a held event.
      - run ``atomic``
-     - not run yet
+     - in the design
    * - 13
      - The ring bypass covers only an empty queue. An event written in the
        cycle its slot is read dispatches a stale word, and the event is lost.
      - serious
-     - Every read whose slot matches a write in flight is bypassed, on the
-       rings and on the ingress macros.
+     - No read is issued before the write of its slot, and the wrapper
+       returns the written word for a read of a word written in the same
+       cycle, on the rings and on the ingress macros.
      - run ``bypass``
-     - not run yet
+     - in the design
    * - 14
      - A two-entry consumer buffer behind a registered room bit overflows when
        a consumer stalls, or starves the port under a safe rule.
@@ -137,7 +141,7 @@ section Verification figures).
      - The top grants consumer ports, counting grants in flight against its
        own buffer, and the partition sends only after a grant.
      - run ``egress``
-     - not run yet
+     - in the design
    * - 15
      - One head register per ingress queue lets a port deliver one event
        every two cycles to one group, below a 400GbE port at minimum frames
@@ -147,14 +151,14 @@ section Verification figures).
        largest flop group of the top. The interface states the per-group rate
        of a port.
      - run ``limits``
-     - not run yet
+     - accepted
    * - 16
      - The eight ingress macros need 224 um in one column, and the die was
        208 um tall.
      - serious
      - Partitions of about 70 x 106 um give a die of about 176 x 248 um.
      - floorplan check in CI
-     - not run yet
+     - in the design
    * - 17
      - Random traffic reaches 0.955 to 0.991 of capacity in a model, below the
        99.94% that 3.57 G events/s needs.
@@ -162,14 +166,14 @@ section Verification figures).
      - Capacity is measured on saturated traffic whose targets rotate over the
        groups. Random traffic is reported as its own figure.
      - runs ``capacity`` and ``workload``
-     - not run yet
+     - in the testbench
    * - 18
      - The top's named flops alone (4,152) take 93% of the cell area planned
        for all 16,000 top cells.
      - moderate
      - The top's area is derived from its flop count.
      - first synthesis and placement of the top
-     - not run yet
+     - open
    * - 19
      - About 4,000 macro inputs need hold buffers at the fast corner (58 ps
        against 50 ps in the model), which the estimate left out.
@@ -177,7 +181,7 @@ section Verification figures).
      - The buffers are counted in the cell estimate, with room left beside
        the macro pins.
      - placed and routed timing at the fast corner
-     - not run yet
+     - open
    * - a
      - A full event queue holds ``prod_ready`` low, so releases wait at the
        producer port and the scheduler hangs.
@@ -185,7 +189,7 @@ section Verification figures).
      - Each path has its own room bit. A release needs only release room, and
        a transfer without room is dropped and counted.
      - run ``deadlock``
-     - not run yet
+     - in the design
    * - b
      - Forwards wait behind blocked new events in the same virtual output
        queue.
@@ -193,14 +197,14 @@ section Verification figures).
      - Each port has a forward virtual queue per group with its own head
        register, and forwards beat new events.
      - run ``deadlock``
-     - not run yet
+     - in the design
    * - c
      - An atomic event waiting in the hold buffer has not raised its flow's
        count, so the next event of the flow binds to another consumer.
      - serious
      - The bind raises the count before the event can be held.
      - run ``atomic``
-     - not run yet
+     - in the design
    * - d
      - A late release of an event dispatched before a reset lowers the count
        of an event dispatched after it.
@@ -209,7 +213,7 @@ section Verification figures).
        or an MBIST run and sends no release for them. Counts saturate at zero,
        with no promise.
      - interface rule, no test beyond run ``resets``
-     - not run yet
+     - interface rule
    * - e
      - A forward frees its atomic flow before its enqueue half is written, so
        a later event of the flow passes it.
@@ -217,12 +221,66 @@ section Verification figures).
      - The release half of a forward leaves the flow count alone, and the
        enqueue half lowers it once written into its new ring.
      - run ``atomic``
-     - not run yet
+     - in the design
    * - f
-     - A queue with an inflight limit below five never shows free room and
-       never accepts a new event.
+     - A queue with an inflight limit below ``ROOM_LAG`` never shows free
+       room and never accepts a new event.
      - serious
      - A "room for one" bit per queue with a short history of grants. A
-       queue with limit 2 accepts one event and another five cycles later.
+       queue with limit 2 accepts one event and another ``ROOM_LAG`` cycles
+       later.
      - run ``limits``
-     - not run yet
+     - in the design
+   * - g
+     - A consumer output buffer of two entries at the top, against the grant
+       loop of six cycles that the design then had, caps a consumer port at
+       two events in six cycles, below the half event per cycle of the
+       capacity target.
+     - serious
+     - ``EGRESS_DEPTH`` is 4. The partition uses ``out_grant`` at its pin and
+       the top counts a departure in its own cycle, so the loop takes four
+       cycles and a port can take one event per cycle.
+     - run ``capacity``
+     - in the design
+   * - h
+     - A separable enqueue allocator, in which each partition picks a
+       producer and each producer then accepts one partition, loses the
+       grant of a partition whose pick went to another partition, although
+       a free producer had a candidate for it.
+     - serious
+     - A maximal matching. Partitions take producers one after another from
+       a first partition that rotates every cycle, each the first free
+       producer it has a candidate from.
+     - run ``capacity``
+     - in the design
+   * - i
+     - An atomic queue that receives forwards of the flows it shares with
+       its feeders deadlocks. Its events of such a flow can go only to the
+       pinned consumer, whose window is full of feeder events that wait to
+       forward into the same queue.
+     - serious
+     - Configuration rule. A queue that receives forwards is parallel and has
+       a higher priority than every queue that forwards into it.
+     - runs ``deadlock`` and ``atomic``
+     - configuration rule
+   * - j
+     - A fresh atomic flow that finds no consumer with room is pinned to the
+       least-loaded consumer, possibly one whose window is 0, and its events
+       never drain.
+     - serious
+     - A fresh flow binds only to a consumer with window room and
+       output-queue space. Otherwise its event waits unbound in the hold
+       buffer and retries the flow table.
+     - run ``atomic``
+     - in the design
+   * - k
+     - On a core reset the top reset its copy of a partition's start bit to
+       0, so a start bit left high gave the partition a false rising edge,
+       and the top took a test as running from the start level. With start
+       bits left high, ``prod_ready`` stayed low after the core reset.
+     - serious
+     - The top's copy of each start bit passes a core reset unchanged, and a
+       partition test counts as running from the start edge that the top
+       passes to the partition to the partition's done edge.
+     - run ``mbist``
+     - in the design

@@ -84,10 +84,12 @@ MBIST through the TAP
 
 MBIST runs in the mbist mode (``test_mode`` 0, ``scan_en`` 0) with ``clk`` at
 893 MHz and ``tck`` at up to 50 MHz. Traffic should be stopped first, because a
-run clears every event of the block and returns the pools to ``POOL_RESET``.
-Starting all five controllers together keeps the other configuration
-registers, while a partition whose controller is not started is held in reset.
-Data registers shift bit 0 first.
+run clears every event in the partitions and the ingress queues and returns the
+pools to ``POOL_RESET``. Events already in the consumer output buffers still
+leave during the run, and the DPU discards them. A run keeps every other
+configuration register, also in a partition whose controller is not started,
+which the top flushes for the duration of the run. Data registers shift bit 0
+first.
 
 .. list-table::
    :header-rows: 1
@@ -156,14 +158,15 @@ Scan
      - 0
      - functional clocks
 
-The block has ``SCAN_CHAINS_TOP`` chains on ``scan_in`` and ``scan_out`` at
-the south edge, each holding at most 1,000 flops with lengths within 5% of
-each other. Each chain passes through one partition chain and through lockup
-latches where it crosses between a partition and the top or between
-``core_clk`` and ``tck`` flops. The scan flops have only an inverted output,
-so data inverts at every flop. The chain order file gives, for every chain,
-its ports, its flops in shift order and the polarity of each. The scan ports
-have 2.5 ns on each side at the 5 ns scan clock, against the pin.
+The block has ``SCAN_CHAINS_TOP`` chains on ``scan_in`` and ``scan_out`` at the
+south edge, each holding at most 1,000 flops with lengths within 5% of each
+other. Of these, 32 pass through one partition chain each, and the others hold
+top flops only. Lockup latches sit where a chain crosses between a partition
+and the top or between ``core_clk`` and ``tck`` flops. The scan flops have only
+an inverted output, so data inverts at every flop. The chain order file gives,
+for every chain, its ports, its flops in shift order and the polarity of each.
+The scan ports have 2.5 ns on each side at the 5 ns scan clock, against the
+pin.
 
 Hand-off views
 ==============

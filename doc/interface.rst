@@ -43,8 +43,8 @@ Top ports
      - 8
      - west
      - port p accepts transfers (bit p). Registered. Low during the core
-       reset, while the flow tables are cleared and while any MBIST
-       controller runs.
+       reset, while any partition is busy (see Partition ports) and while any
+       MBIST controller runs.
    * - ``prod_event``
      - in
      - 512
@@ -224,7 +224,8 @@ Config packet and read response
      - 1 write, 0 read
    * - 60:58
      - ``target``
-     - 0 to 3 partition, 4 top. Targets 5 to 7 map no register.
+     - 0 to 3 partition, 4 top. Targets 5 to 7 map no register, read 0 and
+       ignore writes.
    * - 57:48
      - ``address``
      - register address
@@ -242,8 +243,12 @@ A config packet is accepted on producer port 0 only. Every read returns one
 response on consumer port 0 with ``op`` 3, bit 61 at 0, the same target,
 address and tag, bits 39:32 at zero and the register's value in bits 31:0.
 Writes get no response. The top handles one packet at a time in the order
-received, so responses leave in the order of their reads, and a read returns
-only after every earlier write has been applied.
+received, so responses leave in the order of their reads. A write takes effect
+before the response to any later read is sent, so a read back is a barrier
+for software. A waiting response takes consumer port 0 ahead of every
+partition event. A read is answered within 64 cycles, counted from its
+transfer or from the previous response if that is later, and not counting
+cycles in which consumer port 0 is not ready.
 
 Producer ports
 ==============
@@ -273,19 +278,22 @@ room bit of the event's path are high.
      - config queue (port 0 only)
      - ``prod_room_config``
 
-A room bit in cycle t+1 includes the transfer accepted in cycle t (room is
-``count_next < depth``), so a producer may transfer in every cycle in which
-its room bit is high. A transfer is dropped whole and adds one to
-``drop_count`` when, in the cycle of the transfer, any room bit of its path is
-low, when it is a config packet on a port other than 0, or when it is a new
-event or forward whose ``queue`` is ``QUEUES`` or above. A dropped forward
-leaves neither half. Transfers while ``prod_ready[p]`` is low do not happen.
+A room bit in cycle t+1 includes the transfer accepted in cycle t, so a
+producer may transfer in every cycle in which its room bit is high. It shows
+an entry freed by an enqueue grant one cycle late. A virtual queue holds
+``VQ_DEPTH`` events, its head included. A transfer is dropped whole and adds
+one to ``drop_count`` when, in the cycle of the transfer, any room bit of its
+path is low, when it is a config packet on a port other than 0, or when it is a
+new event or forward whose ``queue`` is ``QUEUES`` or above. A dropped forward
+leaves neither half and counts once. Transfers while ``prod_ready[p]`` is low
+do not happen.
 
 A new-event virtual queue delivers at most one event every two cycles to its
 partition, and so does a forward virtual queue. A port delivers at most one
-enqueue per cycle over all its virtual queues. New events of one port into
-one queue are dispatched in the order they were transferred, and so are its
-forwards into one queue.
+enqueue per cycle over all its virtual queues, and less into one group (*Event
+scheduler specification*, section Rates). New events of one port into one queue
+are dispatched in the order they were transferred, and so are its forwards into
+one queue.
 
 Consumer ports
 ==============
@@ -293,8 +301,9 @@ Consumer ports
 Consumer port k presents an event with ``cons_valid[k]`` high, and the event
 stays unchanged until it is taken. The consumer may hold ``cons_ready[k]`` low
 for any number of cycles. Events that one partition dispatches to consumer k
-leave port k in the order of dispatch. Events of different partitions and
-config read responses on port 0 leave in an order that is free. Events of one
+leave port k in the order of dispatch. Events of different partitions leave
+in an order that is free, and a config read response on port 0 goes ahead of
+every partition event not yet granted the port. Events of one
 queue are dispatched in queue order, and all events of one flow of an atomic
 queue that are out at the same time go to one consumer.
 
@@ -325,7 +334,8 @@ Configuration registers
 Partition registers (targets 0 to 3) are 32 bits wide. Bits not listed read 0,
 unmapped addresses read 0, and writes to read-only or unmapped addresses are
 ignored. The same holds for the top registers (target 4) and for targets 5 to
-7, which map nothing.
+7, which map nothing. A partition keeps its registers through a flush and an
+MBIST run, and a core reset returns them to their reset values.
 
 .. list-table:: Partition registers
    :header-rows: 1
@@ -353,10 +363,10 @@ ignored. The same holds for the top registers (target 4) and for targets 5 to
      - RW. A window of 0 stops dispatch to k.
    * - 0x200+q
      - ``queue_count``
-     - [5:0] count
+     - [4:0] count
      - 0
      - 0 to ``RING_DEPTH``
-     - RO. Events in the ring plus enqueues received and not yet written.
+     - RO. The count of the room rule.
    * - 0x300+k
      - ``window_count``
      - [4:0] count
@@ -368,7 +378,8 @@ ignored. The same holds for the top registers (target 4) and for targets 5 to
      - [0] clearing, [1] MBIST running, [2] MBIST done, [3] MBIST fail
      - 0 once cleared
      -
-     - RO. Clearing is high while the flow table is written to zero.
+     - RO. Clearing is high while the flow table is written to zero, and
+       while the partition is flushed or runs its MBIST.
 
 .. list-table:: Top registers (target 4)
    :header-rows: 1
@@ -385,7 +396,8 @@ ignored. The same holds for the top registers (target 4) and for targets 5 to
      - [15:0] credits of producer p for group g
      - 32
      - 0 to 65,535
-     - RW. A write wins over a decrement or return in the same cycle.
+     - RW. A write wins over a return in the same cycle and over a pending
+       decrement. Wraps. Held at its reset value while partition g is busy.
    * - 0x040
      - ``id``
      - [31:0]
@@ -397,29 +409,32 @@ ignored. The same holds for the top registers (target 4) and for targets 5 to
      - [15:0] dropped transfers
      - 0
      - 0 to 65,535, saturating
-     - RO, and any write clears it. Adds every drop of a cycle, up to eight.
+     - RO, and a write of any data clears it. Adds every drop of a cycle, up
+       to eight, two cycles after the drop.
    * - 0x042
      - ``status``
-     - [0] reset clearing, [1] any MBIST running
-     - 0
+     - [0] any partition busy, [1] any MBIST running
+     - 0 once cleared
      -
      - RO
 
 A configuration write takes effect for decisions made after it is applied in
-the partition or the top. The room bits at the partition pins reflect a new
-limit as given in Partition ports. A new weight is used at the queue's next deficit
-reload, and a new priority at the next pick. A lowered window stops new
-dispatches to its consumer until the window count falls below it, and
-events already dispatched stay valid. A lowered limit removes no event, and
-new events wait until the room rule allows them again.
+the partition or the top, and before the response to any later read is sent.
+The room bits at the partition pins reflect a new limit as given in Partition
+ports. A new weight is used at the queue's next deficit reload, and a new
+priority at the next pick. A lowered window stops new dispatches to its
+consumer until the window count falls below it, and events already dispatched
+stay valid. A lowered limit removes no event, and new events wait until the
+room rule allows them again.
 
 Room rule
 =========
 
-A queue's count is the number of events in its ring plus the enqueues that
-have reached the partition's input register and are not yet written. The
-limit is at most ``RING_DEPTH``. Each partition registers four bits per queue
-in every cycle, computed from the count of the next cycle.
+A queue's count rises in the cycle after its enqueue is written into the ring,
+one cycle after the enqueue reaches the partition's input register, and falls
+in the cycle after its ring read is issued. The limit is at most
+``RING_DEPTH``. Each partition registers four bits per queue in every cycle
+from the count register.
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +457,12 @@ in every cycle, computed from the count of the next cycle.
      - forward enqueues
 
 The top allocator decides in cycle t from its registered copies of these
-bits, which reflect every grant up to cycle t-5.
+bits. A grant passes one register per cycle on its way back to the allocator,
+and ``ROOM_LAG`` is the number of these registers.
 
 .. list-table:: Boundary timing of a grant in cycle t
    :header-rows: 1
-   :widths: 12 88
+   :widths: 22 78
 
    * - cycle
      - place of the grant
@@ -455,28 +471,31 @@ bits, which reflect every grant up to cycle t-5.
    * - t+1
      - top output register, seen at the ``enq_valid`` pin
    * - t+2
-     - partition input register
+     - partition input register, ring write issued
    * - t+3
      - count register
    * - t+4
      - room output register, seen at the ``room_*`` pins
-   * - t+5
+   * - t + ``ROOM_LAG``
      - top room input register, used by the allocator
 
 The top grants a new event to queue q of partition g in cycle t only if
 ``room_new[q]`` is set, or if ``room_new_one[q]`` is set and the top granted
-(g, q) in none of the cycles t-4 to t-1. Forward enqueues follow the same rule
-with the forward bits. Both kinds of grant count in that history. At most
-``ROOM_LAG`` grants to one queue are unseen, so no ring overflows and no
-limit is exceeded. A queue with limit 2 and nothing in it accepts one event in
-cycle t and a second one in cycle t+5 at the earliest.
+(g, q) in none of the ``ROOM_LAG`` - 1 cycles before t. Forward enqueues follow
+the same rule with the forward bits. Both kinds of grant count in that
+history. At most ``ROOM_LAG`` grants to one queue are unseen, so no ring
+overflows and no limit is exceeded. A queue with limit 2 and nothing in it
+accepts one event in cycle t and a second one in cycle t + ``ROOM_LAG`` at the
+earliest.
 
 Partition ports
 ===============
 
 Every ``qgroup`` port is synchronous to ``clk`` and sits on the partition's
-one pin edge. Every input goes to a flop at the pin and every output comes
-from a flop, and the top registers each signal on its side as well.
+one pin edge. Every input except ``out_grant`` goes to a flop at the pin,
+every output comes from a flop, and the top registers each signal on its side
+as well. ``out_grant`` is used at the pin in the cycle it arrives, which keeps
+the grant loop at four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -554,11 +573,13 @@ from a flop, and the top registers each signal on its side as well.
    * - ``out_count``
      - out
      - 16
-     - events in the output queue of consumer k, 0 to 2 (bits 2k+1 to 2k)
+     - events in the output queue of consumer k, 0 to
+       ``OUTPUT_QUEUE_DEPTH`` (bits 2k+1 to 2k)
    * - ``out_grant``
      - in
      - 8
-     - the top grants consumer k (bit k, at most one bit set)
+     - the top grants consumer k (bit k, at most one bit set), used at the
+       pin without a register
    * - ``deq_valid``
      - out
      - 1
@@ -595,11 +616,17 @@ from a flop, and the top registers each signal on its side as well.
      - out
      - 1 each
      - controller done and sticky fail
+   * - ``flush``
+     - in
+     - 1
+     - while high, the partition clears its queue state as during its own
+       MBIST run. When it falls, the partition clears its flow table.
    * - ``busy``
      - out
      - 1
-     - registered. High while the flow table is cleared after a reset or an
-       MBIST run, and while the controller runs.
+     - registered, 1 in reset. High while the flow table is cleared after a
+       reset, a flush or an MBIST run, while ``flush`` is high and while the
+       controller runs.
 
 .. list-table:: Pin-to-pin timing of the partition
    :header-rows: 1
@@ -610,21 +637,32 @@ from a flop, and the top registers each signal on its side as well.
    * - ``enq_valid``
      - counted in the ``room_*`` pins from cycle t+3
    * - ``out_grant[k]``
-     - ``deq_valid`` with k's oldest event in cycle t+2, and ``out_count``
-       without it from cycle t+2
+     - ``deq_valid`` with k's oldest event in cycle t+1, and ``out_count``
+       without it from cycle t+1. Ignored if k's output queue is empty.
    * - ``cfg_valid`` with ``cfg_write`` 0
      - ``cfg_rvalid`` in exactly cycle t+2
    * - ``cfg_valid`` with ``cfg_write`` 1
      - register written, ``room_*`` pins reflect a new limit from cycle t+3
    * - ``rel_valid``
      - window count lowered for dispatch decisions from cycle t+2
+   * - ``rst_n`` low
+     - flops in their reset state from cycle t+2
+   * - ``flush`` high
+     - ``busy`` high from cycle t+2, queue state cleared and ``room_*``
+       pins at 0 from cycle t+3
+   * - ``flush`` falling
+     - flow table cleared in 128 cycles, then ``busy`` low
 
 The top keeps these rules at the partition ports. It sends an enqueue only as
-the room rule allows. It grants consumer k only while ``out_count`` for k,
-less its grants still in flight, is nonzero. It keeps the atomic releases and
-the forward enqueues with the atomic bit that ``rel_credit`` has not yet
-answered at ``DECREMENT_QUEUE_DEPTH`` or fewer. The partition makes no promise
-for inputs that break these rules.
+the room rule allows, and only with a queue number below ``QUEUES``. It grants
+consumer k only while ``out_count`` for k, less its grants still in flight, is
+nonzero. It keeps the atomic releases and the forward enqueues with the atomic
+bit that ``rel_credit`` has not yet answered at ``DECREMENT_QUEUE_DEPTH`` or
+fewer. It sends no enqueue and no release while ``busy`` is high. The
+partition drops an enqueue to a full ring or to a queue number of ``QUEUES``
+or above and returns no credit for it, and an atomic forward still pushes its
+flow decrement. The partition makes no promise for other inputs that break
+these rules.
 
 Concurrent requests
 ===================
@@ -636,36 +674,62 @@ Concurrent requests
    * - requests that meet
      - outcome
    * - a pool's decrement and a return in one cycle
-     - both apply, the pool becomes pool - 1 + 1
-   * - a config write to a pool with a decrement or return in the same cycle
-     - the write wins and the concurrent change is lost
+     - they cancel. A grant's decrement reaches the pool register in the
+       cycle after the grant.
+   * - a grant whose pool still carries the decrement of the previous
+       cycle's grant
+     - allowed only while the pool is 2 or more, so the pool never goes
+       below 0
+   * - a config write to a pool with a return in the same cycle or a
+       decrement pending
+     - the write wins, and the return and the decrement are lost
+   * - a config read of a pool with a decrement pending
+     - may return the value before the decrement
+   * - a config write to a pool while its partition is busy
+     - lost, the pool stays at ``POOL_RESET`` until ``busy`` falls
    * - a new head whose pool is 0
      - not a candidate, while forwards of that port go on
    * - a forward and a new event for one queue
-     - one enqueue per partition per cycle, and every forward candidate of a
-       partition beats every new candidate, so the forward enters first. Both
+     - one enqueue per partition per cycle, and a partition with any forward
+       candidate considers only forwards, so the forward enters first. Both
        kinds count in the room history.
-   * - a forward and a new event of one port for different groups
-     - one enqueue per port per cycle, chosen by round robin. The order is
-       free.
-   * - two releases for one consumer in one partition
+   * - heads of one port for several partitions, or of several ports for one
+       partition
+     - one enqueue per port and one per partition per cycle. The partitions
+       take ports one after another from a first partition that rotates every
+       cycle, each from its own round-robin pointer, and no request is left
+       with its port and its partition both free. The order is free.
+   * - an atomic release and an atomic forward enqueue for the last
+       release-lane credits of a partition
+     - the forward needs two credits and the release one, so the release
+       takes the last credit. The forward's credit is taken in the cycle
+       after its grant.
+   * - two releases for one partition in one cycle
      - one release per partition per cycle, chosen by round robin among the
-       ports. The order is free, and each lowers the window count once.
+       ports. The order is free, and each lowers its window count once.
    * - a release and a dispatch for one consumer in one cycle
      - the window count becomes count + 1 - 1, and a release that finds the
        count at 0 with no dispatch leaves it at 0
-   * - binds and flow decrements in one partition
-     - one read-modify-write of the flow table per cycle, a decrement first
-       once four or more decrements wait, else a bind. At rated traffic the
-       table is busy two cycles in three.
+   * - flow decrements, binds, early reads and retries in one partition
+     - one read-modify-write of the flow table per cycle, given first to a
+       decrement when four or more wait, then to a bind, a decrement, an
+       early read and a retry. At rated traffic the table is busy two cycles
+       in three.
    * - a bind and a flow decrement for one flow
      - either order is correct, and each sees the other's result through the
        bypass
-   * - a bind that finds a flow count of 31
+   * - a bind that finds a flow count of 31, or that loses its table cycle
      - the event is not bound, waits unbound in the hold buffer and retries
-       in a later table cycle that no decrement or bind uses. Its queue is not
-       picked meanwhile. The scheduler stops picking while the hold buffer is
-       full, so the retry is not starved.
+       in a later table cycle that nothing else uses. Its queue is not picked
+       meanwhile.
+   * - a bind of a fresh flow while no consumer has window room and
+       output-queue space
+     - the flow is not pinned. The event waits unbound in the hold buffer and
+       retries until a consumer has room.
+   * - a held event and a new dispatch for one consumer
+     - the held event's consumer is kept for it one cycle ahead, and the new
+       event goes to another consumer or to the hold buffer. At most two
+       events enter the output queues per cycle, for different consumers.
    * - the release half and the enqueue half of one forward
      - reach the partition in either order. The window falls with the release
        half and the flow count with the enqueue half.
@@ -685,14 +749,21 @@ Concurrent requests
    * - a config read and a write of one register
      - never in the same cycle. A read after a write returns the written
        value.
-   * - a config read response and an event for consumer port 0
-     - round robin at the top, the order is free
+   * - a config read response and partition events for consumer port 0
+     - the waiting response takes the next free entry of port 0's output
+       buffer, ahead of every partition
+   * - a grant for an empty output queue
+     - ignored, and the top's entry for it is freed
    * - drops and a write to ``drop_count`` in one cycle
      - the write wins and the register reads 0
+   * - a forward whose queue number is ``QUEUES`` or above
+     - dropped in both halves and counted once
    * - a flow decrement arriving at a full decrement queue
      - cannot happen, the release-lane credits prevent it
    * - an MBIST start during the flow-table clearing
      - the run starts at once, and the clearing runs again after it
+   * - an MBIST start edge while that controller runs
+     - ignored
    * - an MBIST start during a core reset
      - ignored. A start bit that is high when the reset ends does not start
        the controller, which needs the bit low and then high.
@@ -729,16 +800,19 @@ Resets and MBIST in mid-traffic
        to 1 starts its controller.
    * - MBIST started in mid-traffic
      - ``prod_ready`` falls a few cycles after the start bit reaches
-       ``core_clk``. Transfers accepted before it falls are lost with the rest
-       of the block's events, and ``cons_valid`` is low. The top clears its
-       queues and buffers and returns every pool to ``POOL_RESET``. A partition
-       whose controller runs clears its event state. A partition whose
-       controller is not started is held in reset, which also returns its
-       registers to their reset values. The other configuration registers and
-       ``drop_count`` keep their values.
-     - After the run the flow tables are cleared again, and ``prod_ready``
-       rises as after a core reset. The DPU discards every event dispatched
-       before the start and writes again any pool it had changed.
+       ``core_clk`` and stays low while any controller runs. The top clears
+       its virtual, release and config queues, so transfers accepted before
+       ``prod_ready`` falls are lost. It flushes every partition whose
+       controller is not running, and every partition clears its queue state,
+       hold buffer, output queues and window counts, so the events in the
+       partitions are lost too. Every pool returns to ``POOL_RESET``. The
+       configuration registers of the top and the partitions and
+       ``drop_count`` keep their values. Events already in the top's consumer
+       output buffers stay there and leave the consumer ports as usual.
+     - Each partition clears its flow table (128 cycles), and ``prod_ready``
+       rises once no partition is busy. The DPU discards every event
+       dispatched before the start, including those that left the consumer
+       ports during the run, and writes again any pool it had changed.
 
 A release of an event dispatched before a core reset or an MBIST run is
 stale. The DPU must not send one. The partitions saturate window and flow
@@ -748,7 +822,11 @@ TAP
 ===
 
 The TAP follows IEEE 1149.1 without a boundary scan register. Its instruction
-register has 4 bits and captures 0101.
+register has 4 bits, captures 0101 and shifts bit 0 out first. Registers load
+on the rising edge of ``tck`` in Capture and shift on the rising edges in
+Shift. The instruction register and the start bits update on the rising edge
+of ``tck`` that leaves Update-IR or Update-DR. ``tdo`` changes on the falling
+edge of ``tck``, and ``trst_n`` resets the TAP and sets ``tdo`` to 0.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -794,7 +872,9 @@ integration) and 1 in bit 0.
 
 Capture-DR loads the current start bits and the synchronized done and fail
 bits. Update-DR writes bits 4:0 to the start bits, and the bits shifted into
-14:5 are ignored. Start bits reach ``core_clk`` through two-flop
-synchronizers, and done and fail reach ``tck`` the same way. A falling start
-bit does not stop a run. ``tdo`` is driven in every state, so a chip that
-joins several TAPs on one pin provides its own output enable.
+14:5 are ignored. Test-Logic-Reset clears the start bits. Start bits reach
+``core_clk`` through two-flop synchronizers without reset, and done and fail
+reach ``tck`` through two-flop synchronizers reset by ``trst_n``. A falling
+start bit does not stop a run, and a rising one while its controller runs is
+ignored. ``tdo`` is driven in every state, so a chip that joins several TAPs
+on one pin provides its own output enable.

@@ -98,8 +98,8 @@ from the package and is instantiated without a parameter override.
        credits for it
    * - ``ROOM_LAG``
      - 5
-     - cycles from a top grant to its effect on the room bits that the top
-       allocator sees
+     - cycles from an enqueue grant to the first grant that sees it in the
+       room bits (see Room rule)
    * - ``OUTPUT_QUEUE_DEPTH``
      - 2
      - partition output queue per consumer
@@ -107,7 +107,7 @@ from the package and is instantiated without a parameter override.
      - 8
      - partition hold buffer
    * - ``EGRESS_DEPTH``
-     - 2
+     - 4
      - top output buffer per consumer port
    * - ``WINDOW_MAX``
      - 31
@@ -115,14 +115,18 @@ from the package and is instantiated without a parameter override.
    * - ``POOL_RESET``
      - 32
      - reset value of each credit pool
-   * - ``SCAN_CHAINS_TOP``, ``SCAN_CHAINS_QGROUP``
-     - set by the flow
-     - scan chains of each level (see Scan chains)
+   * - ``SCAN_CHAINS_TOP``
+     - 40
+     - scan chains at the top pins (see Scan chains)
+   * - ``SCAN_CHAINS_QGROUP``
+     - 8
+     - scan chains of a partition
 
 Each ring macro holds ``QUEUES_PER_RING`` queues of ``RING_DEPTH`` words, 128
-words at 32 queues and 120 at 48. The flow table holds 1,024 flows of one byte
-in 128 words of 64 bits. Each ingress macro holds eight virtual queues of eight
-words.
+words at 32 queues and 120 at 48. Queue q lies in ring q mod 4, where its
+slot s is at word (q div 4) x ``RING_DEPTH`` + s. The flow table holds 1,024
+flows of one byte in 128 words of 64 bits. Each ingress macro holds eight
+virtual queues of eight words.
 
 Sizes and margins
 =================
@@ -172,49 +176,55 @@ frames per second, so the table is busy 595.2 million cycles of 893 million,
 two cycles in three.
 
 A producer port feeds eight virtual queues (new events and forwards for each
-group), each with a head register that is refilled from the port's macro
-after a pop. One virtual queue gives one event every two cycles, 446.5 million
-per second, and a port gives at most one event per cycle over all its virtual
-queues. A 400GbE port at minimum frames (595.2 million new events per second)
-sending to one group alone exceeds the rate of one virtual queue. Such a
+group), each with a head register that is refilled from the port's macro.
+A macro read takes two cycles, so each virtual queue reads its next word
+ahead while its head still waits. One virtual queue gives one event every two
+cycles, 446.5 million per second, and a port gives at most one event per cycle
+over all its virtual queues. The two virtual queues of one port and group
+share the port's one macro read and one head fill per cycle, so new and
+forward events mixed give that group about 0.58 events per cycle. A 400GbE
+port at minimum frames (595.2 million new events per second) sending to one
+group alone exceeds the rate of one virtual queue. Such a
 producer needs to spread its new events over at least two groups. At rated
 traffic spread over four groups a (port, group) pair carries about 149 million
 events per second.
 
 A consumer port is fed through a grant loop. The top grants the port in cycle
-a, the partition sees the grant in cycle a+2 and presents the event in
-cycle a+3, the top registers it and writes it into the port's output
-buffer at the end of cycle a+4, and the consumer can take it in cycle
-a+5. A buffer entry is therefore granted again at the earliest in cycle
-a+6, and a port takes at most ``EGRESS_DEPTH`` events in six cycles. At
-rated traffic each port needs one event in three cycles, which two entries
-carry exactly. The capacity target needs half an event per port per cycle,
-which takes three entries. With two entries the dequeue side reaches at most
-16 events in six cycles over the block, about 2.38 G events/s.
+a, the grant is at the partition pin in cycle a+1, the partition presents the
+event in cycle a+2, the top registers it and writes it into the port's output
+buffer in cycle a+3, and the consumer can take it in cycle a+4. The top counts
+a departure in the cycle it happens, so a buffer entry is granted again at
+the earliest in cycle a+4, and a port takes at most ``EGRESS_DEPTH`` events in
+four cycles, one per cycle. At rated traffic each port needs one event in
+three cycles, and the capacity target needs half an event per port per cycle.
+Two entries would carry at most two events in four cycles, the target with no
+margin for collisions between partitions, so the buffer has four.
 
 Latency
 -------
 
-An event that reaches an empty queue with an idle consumer leaves within 20
-cycles, counted from its transfer at the producer pins to the cycle in which
-it is valid at the consumer pins. Empty paths are bypassed (an empty virtual
-queue writes into its head register, and an empty queue's event goes to the
-scheduler and ring bypass at once).
+An event that reaches an empty queue with an idle consumer is valid at the
+consumer pins in the cycle given below, counted from the cycle of its transfer
+at the producer pins. The idle latency figure counts the cycles between the
+two, one fewer than the total, against the limit given in Verification
+figures. Empty paths are bypassed. An event that reaches an
+empty virtual queue goes straight into its head register, and an event that
+reaches an empty queue is picked while its ring write is still in flight.
 
-.. list-table:: Latency budget
+.. list-table:: Latency of the idle path
    :header-rows: 1
    :widths: 22 50 28
 
    * - segment
      - from, to
-     - cycles at most
+     - cycles
    * - top ingress
      - producer transfer to ``enq_valid`` at the partition pin
-     - 5
+     - 3
    * - partition
      - ``enq_valid`` pin to ``out_count`` pin, and ``out_grant`` pin to
        ``deq_valid`` pin
-     - 10
+     - 7 + 1
    * - grant loop (top)
      - ``out_count`` pin to ``out_grant`` pin
      - 2
@@ -222,11 +232,11 @@ scheduler and ring bypass at once).
      - ``deq_valid`` pin to ``cons_valid``
      - 2
    * - total
-     -
-     - 19
+     - producer transfer to ``cons_valid``
+     - 15
 
-The budget leaves one cycle of the 20. The partition's ten cycles split as
-below, counted from the cycle in which ``enq_valid`` is at the pin.
+The partition's cycles are counted below from the cycle in which
+``enq_valid`` is at the pin.
 
 .. list-table:: Idle path through a partition
    :header-rows: 1
@@ -237,26 +247,31 @@ below, counted from the cycle in which ``enq_valid`` is at the pin.
    * - 0
      - ``enq_valid`` at the pin
    * - 1
-     - input register, count raised, ring write issued
+     - input register, ring write issued, count raised in the next cycle,
+       scheduler stage one chooses the level
    * - 2
-     - the queue is picked
+     - scheduler stage two picks the queue
    * - 3
-     - ring read issued (wrapper request register)
+     - pick register, head lookup, ring read issued
    * - 4
-     - macro read, with the bypass from the write in flight
+     - wrapper request register, macro read
    * - 5
-     - parallel event: consumer chosen and output queue written. Atomic
-       event: flow-table read issued.
+     - ring data, credit return registered
    * - 6
-     - parallel event: ``out_count`` at the pin
+     - consumer chosen, output queue written, ``out_count`` registered
    * - 7
-     - atomic event: flow bound, consumer chosen and output queue written
-   * - 8
-     - atomic event: ``out_count`` at the pin
-   * - grant + 2
-     - ``deq_valid`` at the pin, two cycles after ``out_grant``
+     - ``out_count`` at the pin
+   * - 9
+     - ``out_grant`` at the pin
+   * - 10
+     - ``deq_valid`` at the pin, one cycle after ``out_grant``
 
-A parallel event thus spends eight partition cycles and an atomic event ten.
+An atomic event that enters an empty queue gets an early flow-table read in
+cycle 2 and takes the path above. Any other atomic event binds its flow in the
+table in cycles 5 to 8 and is written into its output queue in cycle 9, three
+cycles later. A parallel event that is picked within three cycles after such
+an event takes the same three cycles, so that events reach the output queues
+in pick order.
 
 Area
 ----
@@ -298,9 +313,9 @@ Synthesis gives the final figures.
    * - group
      - width
      - flops
-   * - virtual-queue head registers (57 data bits and valid)
-     - 64 x 58
-     - 3,712
+   * - virtual-queue head registers (64 data bits and valid)
+     - 64 x 65
+     - 4,160
    * - virtual-queue pointers and counts
      - 64 x 10
      - 640
@@ -331,8 +346,8 @@ Synthesis gives the final figures.
      - 4 x 250
      - 1,000
    * - consumer output buffers
-     - 8 x 130
-     - 1,040
+     - 8 x 260
+     - 2,080
    * - allocators, room delay lines, credits and grants in flight
      -
      - 300
@@ -341,7 +356,7 @@ Synthesis gives the final figures.
      - 350
    * - total
      -
-     - about 10,000
+     - about 11,500
 
 .. list-table:: Partition flops (estimate)
    :header-rows: 1
@@ -388,23 +403,24 @@ Synthesis gives the final figures.
 
 The top's cell estimate of 16,000 assumed about 5,000 flops, with one head
 register per group and port. With a head register for new events and one for
-forwards in each group, and four room bits per queue, the top holds about
-10,000 flops, which take about 3,650 um\ :sup:`2` as scan flops. With its other
-cells the top is expected near 4,300 um\ :sup:`2` of cells, and with the
-ingress macros about 6,200 um\ :sup:`2`, 44% of the channels. The first
+forwards in each group, four room bits per queue and four entries in each
+consumer output buffer, the top holds about 11,500 flops, which take about
+4,200 um\ :sup:`2` as scan flops. With its other cells the top is expected near
+4,850 um\ :sup:`2` of cells, and with the ingress macros about
+6,700 um\ :sup:`2`, 48% of the channels. The first
 synthesis and placement of the top settle both figures.
 
 Scan chains
 -----------
 
-The block holds about 10,000 + 4 x 4,400 = 27,600 flops. At most 1,000 flops
-per chain needs at least 28 chains through the top pins. Each partition cuts
-its flops into ``SCAN_CHAINS_QGROUP`` = 8 chains of about 550. With
-``SCAN_CHAINS_TOP`` = 32 every top chain passes through exactly one partition
-chain and about 310 top flops, about 860 flops in all, and the top segments are
-sized to keep every chain within 5% of the others. Eight top chains would
-hold about 3,450 flops each. The flow sets both counts after synthesis by the
-same rule.
+The block holds about 11,500 + 4 x 4,400 = 29,100 flops, so chains of at most
+1,000 flops need at least 30 chains. Each partition cuts its flops into
+``SCAN_CHAINS_QGROUP`` chains of about 550. Of the ``SCAN_CHAINS_TOP`` chains at
+the top pins, 32 each continue through one partition chain and the other
+eight hold top flops only. Balanced at about 730 flops, a chain through a
+partition adds about 180 top flops to its 550, and a top chain holds about 730
+top flops, so every chain lies within 5% of the others. The flow sizes the
+top segments after synthesis by the same rule.
 
 Routing
 -------
@@ -428,18 +444,30 @@ A producer port sorts each transfer by its op into one of three paths. New
 events and the enqueue halves of forwards go into the port's 64x64 macro,
 organized as eight virtual queues of ``VQ_DEPTH`` entries (new events for
 groups 0 to 3 and forwards for groups 0 to 3). Releases and the release halves
-of forwards go into the port's release queue of four entries in flops. Config
-packets (port 0 only) go into the two-entry config queue. Each path reports
-its own room bit to the producer, registered from the occupancy that includes
-the current cycle's transfer. A transfer whose path has no room is dropped
-whole and counted, so a release never waits behind a new event.
+of forwards go into the port's release queue of ``RELEASE_QUEUE_DEPTH``
+entries in flops. Config packets (port 0 only) go into the config queue of
+``CONFIG_QUEUE_DEPTH`` entries. The release and config queues are written
+straight from the pins.
 
-Each virtual queue keeps its oldest event in a head register, so the
-allocator sees the new and the forward head of every (port, group) pair
-without a macro read. An event that arrives at an empty virtual queue is
-written straight into the head register. A popped head is refilled from the
-macro, one read per port per cycle, and a read of a word written in the same
-cycle is bypassed in the macro wrapper.
+Each path reports its own room bit to the producer. A room bit is registered
+from the occupancy that includes the transfer accepted in the current cycle
+and the pop of the previous cycle, so it counts a pop one cycle late. A
+transfer whose path has no room is dropped whole and counted, so a release
+never waits behind a new event. A config packet on a port other than 0, and a
+new event or forward whose queue number is ``QUEUES`` or above, are dropped
+and counted as well.
+
+Each virtual queue keeps its oldest event in a head register, so the allocator
+sees the new and the forward head of every (port, group) pair without a macro
+read. The depth of a virtual queue counts its head. An event that arrives at an
+empty virtual queue is written from the input register straight into the head
+register. Other events are written into the macro. A macro read returns its
+word two cycles after it is issued, so each virtual queue reads its next word
+while its head still waits. The word is loaded if the head is free when it
+returns, and read again otherwise. The port issues one macro read per cycle, an
+empty head first, and loads one head per cycle, a word from the macro before an
+arriving event. A read of a word written in the same cycle is bypassed in the
+macro wrapper.
 
 A forward is split at ingress. Its release half goes to the release queue and
 lowers only the consumer's window (``rel_atomic`` = 0). Its enqueue half goes
@@ -450,18 +478,31 @@ Admission and credits
 ---------------------
 
 The top holds 32 credit pools, one for each producer and group, as 16-bit
-counts in flops. Each cycle one 8x4 allocation matches producers to
-partitions, at most one enqueue per partition and one per producer, with
-round-robin priority in both directions. A forward head is a candidate when
-its queue's forward room allows it. A new head is a candidate when its pool is
-nonzero and its queue's new-event room allows it. In each partition every
-forward candidate beats every new candidate.
+counts in flops. A forward head is a candidate when its queue's forward room
+allows it (see Room rule) and, if its atomic bit is set, its partition has two
+release-lane credits. A new head is a candidate when its pool allows it and its
+queue's new-event room allows it. A partition with any forward candidate
+considers only its forward candidates, so every forward beats every new event
+of its partition.
 
-A granted new event lowers its pool in the cycle of the grant. When a credited
+Each cycle the enqueue allocator finds a maximal matching of producers to
+partitions, at most one enqueue per partition and one per producer. The
+partitions take producers one after another, each the first free producer
+that it has a candidate from, counted from its own round-robin pointer. The
+partition that goes first rotates every cycle, and a pointer moves past the
+producer it granted. The granted event goes to the partition in the top's
+output register.
+
+A grant lowers its pool one cycle later, when the registered pop reaches the
+pool register. In the cycle of the grant the pool still shows the previous
+grant's credit, so a pool with a decrement pending must be at least 2 for a
+new head to be a candidate, and any other pool at least 1. When a credited
 event leaves its ring, the partition returns one credit for its producer,
 registered at the partition boundary and again at the top, and the pool rises
-by one. A pool therefore changes by at most one decrement and one return per
-cycle, and every pool is updated in one cycle.
+by one. A decrement and a return in one cycle cancel. Pools wrap and do not
+saturate. A configuration write to a pool wins over a return in the same cycle
+and over a pending decrement, which are both lost, and a configuration read of
+a pool can show it before the decrement of a grant made in the previous cycle.
 
 Release lane
 ------------
@@ -471,60 +512,96 @@ by round robin among the release-queue heads of the ports that carry a release
 for it. A non-atomic release needs no credit. An atomic release and an
 enqueue of a forward with its atomic bit set each take one of the
 partition's ``DECREMENT_QUEUE_DEPTH`` release-lane credits, because both push
-a flow decrement. The partition returns a credit whenever a decrement leaves
-its queue, so no decrement is ever lost.
+a flow decrement. An atomic release needs one credit. An atomic forward needs
+two, so that it never takes the last credit from a release, and its credit is
+taken in the cycle after its grant. The partition returns a credit on
+``rel_credit`` whenever a decrement leaves its queue, so no decrement is ever
+lost.
+
+While a partition is busy (``busy`` high), the top sends it no enqueue and no
+release, returns its pools to ``POOL_RESET`` and its release-lane credits to
+``DECREMENT_QUEUE_DEPTH``, and clears its line of recent grants (see Room
+rule). Releases for it wait in the release queues.
 
 Partition
 ---------
 
-An enqueue is written at the tail of its queue's ring and raises the queue's
-count. The ring word keeps the event with the producer number and a credited
-flag in place of the group and queue fields. A forward enqueue with its atomic
-bit set pushes a flow decrement for its flow, so the flow stays pinned until
-the forward is in its new ring. A release lowers the consumer's window count
-and, when ``rel_atomic`` is set, pushes a flow decrement. Counts saturate at
-zero.
+An enqueue is written at the tail of its queue's ring in the cycle after it
+reaches the pin, and the queue's count rises in the next cycle. The ring word
+keeps the event with the producer number and a credited flag (set for op new)
+in place of the group and queue fields, and with the atomic bit cleared. An
+enqueue to a full ring or to a queue number of ``QUEUES`` or above is dropped
+and returns no credit. Neither happens while the top keeps the room rule and
+drops such queue numbers at ingress. A forward enqueue with its atomic bit set
+pushes a flow decrement for its flow, even when it is dropped, so the flow
+stays pinned until the forward is in its new ring. A release lowers the
+consumer's window count and, when ``rel_atomic`` is set, pushes a flow
+decrement. Counts saturate at zero.
 
-The scheduler picks one queue per cycle among eligible queues. A queue is
-eligible when it is not empty after the picks in flight, has no held event,
-and the hold buffer has more free entries than picks in flight. Priority is
-strict between eight levels (level 0 highest), and queues of one level share
-by weighted round robin. Every pick lowers the queue's deficit by one, and
-when no eligible queue of the level has deficit left, all of them reload from
-their weights (a weight of 0 acts as 1).
+The scheduler picks one queue per cycle in two stages. Stage one chooses the
+highest priority level with an eligible queue, counting an enqueue still in
+the input register. Stage two picks among the eligible queues of that level.
+A queue is eligible when it holds an event not yet picked, has no held event,
+and the held entries plus the picks in flight are at most
+``HOLD_DEPTH`` - 2. Priority is strict between eight levels (level 0
+highest), and queues of one level share by weighted round robin. Each queue has
+a deficit count, which resets to 0. A pick lowers its queue's deficit by one,
+and when no eligible queue of the level has deficit left, every eligible queue
+of the level reloads from its weight (a weight of 0 acts as 1), the picked
+queue with its weight less one. One rotating pointer, shared by all levels,
+starts the search after the last pick.
 
-The picked queue's head is read from its ring macro. A read whose slot
-matches a ring write still in the pipeline takes the written data. An event of
-an atomic queue then binds its flow in the flow table, one read-modify-write
-per cycle shared with flow decrements, with a bypass from writes still in the
-pipeline. Decrements take the table first once their queue holds four or more
-entries. A flow with a count of zero is pinned to the least-loaded consumer
-with window room and output-queue space (the least-loaded consumer if none has
-both), and a flow with a nonzero count goes to its pinned consumer. The count
-rises at the bind. A flow whose count is 31 is not bound, and the event waits
-unbound in the hold buffer and retries the table, so the count never wraps.
-A parallel event goes to the least-loaded consumer with window room and
-output-queue space.
+The pick register reads the queue's head from its ring macro, and the queue's
+count falls in the next cycle. A pick reads its ring at the earliest two
+cycles after the write was issued, and the wrapper's same-cycle bypass covers
+the rest, so a queue of one event takes back-to-back events. The dispatched
+event carries the source queue and the queue's atomic flag at the pick.
+
+An event of an atomic queue binds its flow in the flow table, one
+read-modify-write per cycle, with a bypass from the two writes still in the
+pipeline. The table serves, in this order, flow decrements when four or more
+wait, binds, other flow decrements, early reads for atomic events entering an
+empty queue, and retries from the hold buffer. A flow with a count of zero is
+pinned to the least-loaded consumer with window room and output-queue space,
+and a flow with a nonzero count goes to its pinned consumer. The count rises at
+the bind. A flow whose count is 31 is not bound, and a fresh flow is not bound
+while no consumer has window room and output-queue space, so it never pins to
+a consumer whose window is closed. A bind that loses its table cycle to
+decrements is not bound either. An event that is not bound waits unbound in
+the hold buffer and retries the table. A parallel event goes to the
+least-loaded consumer with window room and output-queue space. Load is the
+window count of the previous cycle, and ties go to a first consumer that
+rotates every cycle.
 
 An event whose consumer has window room and output-queue space is written into
-that consumer's output queue, and the window count rises. Otherwise it goes to
-the hold buffer, with every later pick of the same queue still in flight
-behind it, so that queue order is kept. A held event leaves, oldest first among
-those whose queue has no older held entry, when its consumer (bound) or any
-consumer (parallel) has room. A queue is not picked while it has a held entry.
+that consumer's output queue, and the window count rises with the write.
+Otherwise it goes to the hold buffer, with every later pick of the same queue
+still in flight behind it, so that queue order is kept. A held event leaves,
+oldest first among those whose queue has no older held entry, when its
+consumer (bound) or any consumer (parallel) has room. The release is planned
+one cycle ahead, and the planned consumer is kept for it. Up to two events
+enter the output queues per cycle, one from the hold buffer and one from the
+pipeline, for different consumers.
 
 Egress
 ------
 
-Each partition reports the occupancy of its eight output queues on
-``out_count``. The top's 4x8 allocator grants each consumer port to at most
-one partition per cycle by round robin, and each partition at most one grant
-per cycle. A grant needs room in the port's output buffer counting the grants
-in flight, and an output-queue count at the partition above the grants still
-in flight to it. The partition sends the granted consumer's oldest event, the
-top writes the group into it and places it in the port's two-entry output
-buffer. The top's config read responses compete for consumer port 0 as a fifth
-requester.
+Each partition reports the occupancy of its ``OUTPUT_QUEUE_DEPTH``-entry
+output queues on ``out_count``. The top's egress allocator finds a maximal
+matching of partitions to consumer ports each cycle, with the same structure as
+the enqueue allocator. A partition requests a port while its output queue for
+that port holds more events than the grants it has not yet counted, and while
+the port's output buffer has room, counting the grants in flight and assuming
+the departure of the event on the pins. A grant stands only if that departure
+happens or the buffer had room without it. A config read response that waits
+takes consumer port 0 ahead of every partition.
+
+The partition takes ``out_grant`` at the pin in the cycle it arrives and sends
+the granted consumer's oldest event on ``deq_valid`` in the next cycle, with
+``out_count`` showing the pop in that same cycle. A grant for an empty output
+queue is ignored. The top writes the group into the event and places it in the
+port's output buffer of ``EGRESS_DEPTH`` entries, whose head drives the
+consumer pins from registers.
 
 Configuration
 -------------
@@ -532,9 +609,9 @@ Configuration
 The top's configuration unit takes one config packet at a time from the
 config queue. It applies writes to top registers, passes partition accesses on
 the partition's configuration lane, and returns every read on consumer port 0.
-A configuration change takes effect for decisions made after it is applied.
-Because packets are handled in order, a read returns only after every earlier
-write has been applied.
+A configuration write takes effect before the response to any later read is
+sent, so a read back serves software as a barrier before it relies on a new
+limit, window or pool.
 
 Room and deadlock
 =================
@@ -542,34 +619,37 @@ Room and deadlock
 Room rule
 ---------
 
-A queue's count is the number of events in its ring plus the enqueues that
-have reached the partition and are not yet written, and its limit is at most
-``RING_DEPTH``. Each partition reports two pairs of room bits per queue, one
-pair against the limit for new events and one against ``RING_DEPTH`` for
-forwards. A "free" bit says that the count can take ``ROOM_LAG`` more events,
-and a "one" bit that it can take one.
+A queue's count rises in the cycle after its enqueue is written and falls in
+the cycle after its ring read is issued, and its limit is at most
+``RING_DEPTH``. Each partition reports two pairs of room bits per queue,
+registered from the count register, one pair against the limit for new events
+and one against ``RING_DEPTH`` for forwards. A "free" bit says that the count
+can take ``ROOM_LAG`` more events, and a "one" bit that it can take one.
 
-``ROOM_LAG`` follows from the boundary registers. A grant decided in cycle t
-is in the top's output register in cycle t+1, in the partition's input
-register in t+2 and in the count register in t+3. The room output register
-reflects it in t+4, because room is computed from the next count, and the
-top's room input register in t+5, where the allocator uses it. A decision in
-cycle t therefore sees every grant up to cycle t-5. The grants of cycles t-4
-to t-1 and the one being made add up to at most five, so ``ROOM_LAG`` = 5 and a
-queue whose free bit is set can always take a grant.
+``ROOM_LAG`` is the number of cycles from an enqueue grant to the first grant
+whose room bits count it, and so the largest number of grants to one queue
+that the allocator cannot see. It counts one cycle for each register that a
+grant decided in cycle t passes on this loop. These are the top's output
+register, the partition's input register, the count register, the room output
+register and the top's room input register, which the allocator uses in cycle
+t + ``ROOM_LAG``. The grants of the ``ROOM_LAG`` cycles up to cycle t are thus
+unseen, and a queue whose free bit is set can take each of them. A register
+added on this loop, in the allocator or at a boundary, adds one to
+``ROOM_LAG``.
 
 A queue with a limit below ``ROOM_LAG`` never shows its free bit. The top may
 therefore also grant a queue whose "one" bit alone is set, if it granted that
 (partition, queue) in none of the previous ``ROOM_LAG`` - 1 cycles, which a
-short delay line of granted queue numbers per partition tracks. A queue with
-limit 2 and nothing in it accepts one event, and one more five cycles later.
-The exact rule is given in the interface document (*Event scheduler
-interface*, section Room rule).
+short line of granted queue numbers per partition tracks. Both kinds of grant
+count in that line. A queue with limit 2 and nothing in it accepts one event,
+and one more ``ROOM_LAG`` cycles later. The exact rule is given in the
+interface document (*Event scheduler interface*, section Room rule).
 
 Deadlock freedom
 ----------------
 
-The scheduler stays free of deadlock by four properties of its paths.
+The scheduler stays free of deadlock by these properties of its paths and by
+the configuration rules below.
 
 * Releases have their own room bit at each producer port, their own queue and
   their own lane into the partition, and never need ring room. A consumer's
@@ -579,7 +659,9 @@ The scheduler stays free of deadlock by four properties of its paths.
 * A forward's release half frees the consumer's window as soon as the forward
   is accepted, before its enqueue half is written.
 * Flow decrements are credit controlled from the top and take the flow table
-  first once their queue is half full, so a release is never refused or lost.
+  first once four wait, so a release is never refused or lost.
+* A fresh atomic flow binds only to a consumer with room, so no flow is pinned
+  to a consumer whose window never opens.
 
 Configuration rules
 -------------------
@@ -592,33 +674,35 @@ Software must follow these rules.
 
    * - rule
      - reason
+   * - Let forwards go only to queues of a later stage, so that forwards never
+       loop between queues.
+     - With a loop, consumers can hold events for two full rings that each
+       wait for the other's forwards.
+   * - Make every queue that receives forwards a parallel queue (atomic flag
+       0) with a higher priority (lower level) than every queue that forwards
+       into it.
+     - An atomic queue that receives forwards of the flows it shares with its
+       feeders can send those flows only to their pinned consumer, whose
+       window may be full of feeder events that wait to forward into it. A
+       higher priority gives a freed window to the later stage first.
+   * - Give every consumer a window of at least 1 where atomic flows are in
+       use.
+     - A flow pinned to a consumer waits for that consumer's window.
    * - Write a pool only while its producer has no new event for that group
-       in the block.
-     - A write wins over a decrement or a return in the same cycle, and a
-       credit still out would later return into the written value.
+       in the block, and only after ``prod_ready`` has risen following a core
+       reset or an MBIST run.
+     - A write wins over a decrement or a return, a credit still out would
+       later return into the written value, and pools are held at
+       ``POOL_RESET`` while their partition is busy.
    * - Keep each pool plus its producer's credited events in that group below
        65,536.
      - Pools wrap and do not saturate.
-   * - Let forwards go only to queues of a later stage, so that the stages
-       of a group form no cycle.
-     - With a cycle, consumers can hold events for two full rings that each
-       wait for the other's forwards.
-   * - Give a queue that receives forwards a higher priority (lower level)
-       than every queue that forwards into it.
-     - A freed window then goes to the later stage first, and consumers do
-       not fill up with events that wait for ring room.
-   * - Keep a queue that receives forwards parallel (atomic flag 0).
-     - A full atomic queue whose head is pinned to a consumer waits for that
-       consumer's window, while the consumer's events wait to be forwarded
-       into the same full queue.
    * - Change a queue's atomic flag only while the queue is empty and none of
        its events is held by a consumer.
      - The flag is read at the pick, so a change with events outstanding can
        send one flow's events to two consumers.
-   * - Read a register of a partition after writing it where the order
-       against traffic matters.
-     - Packets are handled in order, so the read response proves the write
-       applied.
+   * - Read a register back after writing it before relying on the new value.
+     - A write takes effect before the response to any later read is sent.
 
 Clocks, resets and modes
 ========================
@@ -648,12 +732,13 @@ Clocks, resets and modes
      - shift, capture
      - 5 ns, in phase with ``scan_clk``
 
-Setup uncertainty is 34 ps and hold uncertainty 8 ps on every clock. Setup
-and hold close in every mode at the slow corner (SS, 0.63 V, 100 C) and at the
-fast corner (FF, 0.77 V, 0 C), with a derate of 5% on cells and nets and 10%
-on the typical-only macro models. In shift and capture the tester drives ``clk`` and ``tck``
-with the same 200 MHz clock. The block has no clock mux. Crossings between
-``tck`` and ``core_clk`` pass through two-flop synchronizers behind a wrapper.
+Setup uncertainty is 34 ps and hold uncertainty 8 ps on every clock. Setup and
+hold close in every mode at the slow corner (SS, 0.63 V, 100 C) and at the fast
+corner (FF, 0.77 V, 0 C), with a derate of 5% on cells and nets and 10% on the
+typical-only macro models. In shift and capture the tester drives ``clk`` and
+``tck`` with the same 200 MHz clock. The block has no clock mux. Crossings
+between ``tck`` and ``core_clk`` pass through two-flop synchronizers behind a
+wrapper.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -688,8 +773,10 @@ Resets
 ------
 
 ``rst_n`` asserts the core reset asynchronously, and a two-stage synchronizer
-releases it. A registered copy goes to each partition, whose flops use a
-synchronous reset. In ``test_mode`` the core reset comes straight from
+releases it. A registered copy goes to each partition, which registers it
+again at its pin and drives its synchronous resets from that copy, so the
+reset acts in a partition one cycle after it reaches the pin. A partition's
+``busy`` output resets to 1. In ``test_mode`` the core reset comes straight from
 ``rst_n``. ``trst_n`` resets the TAP asynchronously. The flops with an
 asynchronous reset (the TAP controller and the reset synchronizers) are
 ``DFFASRHQNx1`` with a scan mux in front.
@@ -703,8 +790,9 @@ asynchronous reset (the TAP controller and the reset synchronizers) are
      - acts on
    * - core
      - ``rst_n``
-     - every ``core_clk`` flop of the top and, one registered stage later,
-       of the partitions, followed by clearing the flow tables
+     - every ``core_clk`` flop of the top and, two registered stages later,
+       of the partitions, followed by clearing the flow tables. The start
+       bits on the ``core_clk`` side keep their values.
    * - TAP
      - ``trst_n``, or Test-Logic-Reset
      - the TAP controller, its instruction register and its start bits
@@ -730,50 +818,62 @@ Scan
 ----
 
 Every flop is scanned. Flops are mapped to ``DFFHQNx1`` and swapped to
-``SDFHx1`` after the floorplan, and the chains are stitched by location after
-a first global placement. ``SDFHx1`` has only an inverted output, so the data
+``SDFHx1`` after the floorplan, and the chains are stitched by location after a
+first global placement. ``SDFHx1`` has only an inverted output, so the data
 inverts at every flop, and the chain order file gives the polarity of each
 flop. The falling-edge ``tdo`` flop is ``SDFLx1`` at the head of its chain.
 Flops with an asynchronous reset are ``DFFASRHQNx1`` behind a scan mux, and
 their resets stay inactive during shift. A partition's chains use its own
-``scan_in`` and ``scan_out`` ports, and each top chain passes through one
-partition chain. Chains hold at most 1,000 flops and lie within 5% of each
-other in length. A lockup latch (``DLLx1``, clocked by the launching segment's
-clock) goes wherever a chain passes between a partition and the top and
-between ``core_clk`` and ``tck`` flops. Clock gates are ``ICGx1`` behind a
-wrapper with the test enable on ``scan_en``. ``scan_en`` is distributed by a
-buffer tree.
+``scan_in`` and ``scan_out`` ports. Of the top chains, 32 each pass through one
+partition chain and the others hold top flops only. Chains hold at most 1,000
+flops and lie within 5% of each other in length. A lockup latch (``DLLx1``,
+clocked by the launching segment's clock) goes wherever a chain passes between
+a partition and the top and between ``core_clk`` and ``tck`` flops. Clock gates
+are ``ICGx1`` behind a wrapper with the test enable on ``scan_en``. ``scan_en``
+is distributed by a buffer tree.
 
 MBIST
 -----
 
 There are five controllers, one in each partition for its five macros and one
 at the top for the eight ingress macros. Each runs March C- (10N) and then a
-checkerboard (4N) on all its macros in parallel and keeps one sticky fail flag,
-which is final before done rises. Done stays high until the next start. A
-controller starts on a rising edge of its start bit, so a start bit left high
-does not rerun the test after a core reset.
+checkerboard (4N) on all its macros in parallel. The checkerboard writes
+0x5555_5555_5555_5555 to even and 0xAAAA_AAAA_AAAA_AAAA to odd addresses,
+reads them, then does the same with the inverse. Each controller keeps one
+sticky fail flag, which is final one cycle before done rises. Done stays high
+until the next start. A controller starts on a rising edge of its start bit
+and ignores an edge while it runs. Its edge register resets to 1, so a start
+bit left high through a core reset does not rerun the test.
 
-A partition run over 128 words takes about 14 x 128 = 1,792 cycles and the
-top run over 64 words about 896, so a run of all five controllers takes about
-1,800 cycles of ``core_clk`` plus the TAP scans around it, far below the
-limit given in Verification figures.
+A run over a macro of 2\ :sup:`A` words takes 14 x 2\ :sup:`A` + 4 cycles,
+1,796 cycles in a partition and 900 at the top. A run of all five controllers
+therefore takes about 1,800 cycles of ``core_clk`` plus the TAP scans around
+it, far below the limit given in Verification figures.
 
-The test muxes sit inside the SRAM wrappers. Every macro input comes from a
-register in the wrapper through that mux alone, and every macro output goes to
-a register through little logic, because the read takes about 240 ps of the
-1,120 ps cycle with the derate of the typical-only model. A wrapper read
-issued in cycle t returns data in cycle t+2 (request register, then macro). In
-functional mode the wrapper bypasses a read of a word written in the same
-cycle. In test mode reads return the old word.
+The test muxes sit inside the SRAM wrappers, in front of the wrapper's one
+set of request registers, so every macro input comes straight from a flop.
+Every macro output goes to a register through little logic, because the read
+takes about 240 ps of the 1,120 ps cycle with the derate of the typical-only
+model. A wrapper read issued in cycle t returns data in cycle t+2 (request
+register, then macro). In functional mode the wrapper bypasses a read of a
+word written in the same cycle, decided from the registered macro inputs. In
+test mode reads return the old word.
 
-While any controller runs, ``prod_ready`` is low and the block's event state
-is cleared as by a core reset, so events held when the test starts are lost.
-After every run the flow tables are cleared again. The configuration registers
-keep their values, except the pools, which return to ``POOL_RESET``, and the
-registers of a partition whose controller was not started, which is held in
-reset during the run. The outcome is given in the interface document (*Event
-scheduler interface*, section Resets and MBIST in mid-traffic).
+The top counts a partition's test as running from the start edge it passes to
+the partition until the partition's done rises, and its own test while its
+controller runs. Its copy of each start bit passes a core reset unchanged, so a
+start bit left high gives no edge after the reset. While any test runs,
+``prod_ready`` is low and the top clears its ingress state. It drives
+``flush`` to every partition whose own controller is not running, and such a
+partition clears its queue state as a testing partition does. Every partition
+is then busy, so the top also returns every pool to ``POOL_RESET`` and every
+release-lane credit count to ``DECREMENT_QUEUE_DEPTH``. The configuration
+registers of the top and the partitions keep their values. After the run,
+each partition clears its flow table, and ``prod_ready`` rises once no
+partition is busy. Events already in the top's consumer output buffers are
+not cleared and leave on the consumer ports during or after the run. The
+outcome is given in the interface document (*Event scheduler interface*,
+section Resets and MBIST in mid-traffic).
 
 TAP
 ---
@@ -781,10 +881,12 @@ TAP
 The IEEE 1149.1 TAP has a 4-bit instruction register, ``IDCODE`` (selected
 after reset), ``MBIST`` and ``BYPASS``. The ``MBIST`` data register holds the
 start, done and fail bits of the five controllers. Start bits reach
-``core_clk`` through two-flop synchronizers, and done and fail reach ``tck``
-the same way. ``tdo`` changes on the falling edge of ``tck``. The codes and
-the register layout are given in the interface document (*Event scheduler
-interface*, section TAP).
+``core_clk`` through two-flop synchronizers without reset, and done and fail
+reach ``tck`` the same way. Registers update on the rising edge of ``tck``
+that leaves Update-DR or Update-IR, and Test-Logic-Reset clears the start
+bits. ``tdo`` changes on the falling edge of ``tck`` and is driven in every
+state. The codes and the register layout are given in the interface document
+(*Event scheduler interface*, section TAP).
 
 Floorplan
 =========
@@ -872,8 +974,14 @@ are estimates.
      - reported, 2.38 offered
    * - ``FIGURE idle_latency_cycles``
      - ``latency``: one event into an empty queue with an idle consumer,
-       producer pin to consumer pin
+       cycles between the transfer at the producer pins and the first cycle
+       valid at the consumer pins
      - at most 20
+   * - ``FIGURE config_read_worst_cycles``
+     - ``config``: cycles from a read's transfer, or from the previous
+       response if later, to its response, less the cycles in which
+       consumer port 0 is not ready
+     - the read bound of the interface document
    * - ``FIGURE mbist_cycles``
      - ``mbist``: all controllers started and read through the TAP
      - under 50,000
@@ -891,27 +999,35 @@ targets. The other runs check behaviour.
    * - ``resets``
      - core reset and TAP reset each alone in mid-traffic, an access in the
        first cycle after each, a core reset after MBIST with the start bits
-       left high
+       left high, one partition's controller in traffic
    * - ``deadlock``
      - full rings, exhausted pools and stalled consumers together, releases
        and a config write behind a blocked new event on the same port
    * - ``limits``
      - forward chains with limits of 2, a limit written above the ring
-       depth, one producer at full rate into one group
+       depth, one producer at full rate into one group with new events alone
+       and with new and forward events mixed (reported as
+       ``FIGURE single_group_events_per_cycle`` and
+       ``FIGURE single_group_mixed_events_per_cycle``)
    * - ``atomic``
      - all-atomic traffic at saturation with every flow unpinned at the end,
        one flow filling a window of 31, one pinned flow beside a parallel
-       queue at equal weight
+       queue at equal weight, a full hold buffer, a fresh flow while no
+       consumer has room and some windows are 0
    * - ``bypass``
      - back-to-back events into a queue of one
    * - ``egress``
      - consumers not ready in random cycles
    * - ``config``
      - every register written and read back, concurrent updates of pools,
-       limits, weights and windows
+       limits, weights and windows, drops of every kind and a saturating
+       ``drop_count``, config reads under traffic
    * - ``mbist``
-     - MBIST through the TAP, MBIST entered in mid-traffic, traffic after
-       the run
+     - MBIST through the TAP, MBIST entered in mid-traffic, the top's
+       controller alone in traffic, traffic after the run, a core reset with
+       the start bits left high, instruction decoding and TAP resets
+   * - ``random``
+     - random traffic and configuration with a core reset in the middle
 
 The scoreboard checks every dispatched event against the reference model, and
 at the end of every run it asserts that every pool total and window count is
