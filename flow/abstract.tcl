@@ -1,5 +1,6 @@
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_stage.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # routing keep-outs of the abstract
 # The block uses every layer up to M6 itself, apart from the M6 bands, which the floorplan left to the
@@ -30,5 +31,8 @@ foreach band [concat [lsort -integer -index 0 $bands] [list [list [$die yMax] [$
   set previous $top
 }
 
-write_abstract_lef $::env(OUT_LEF)
-write_timing_model $::env(OUT_LIB)
+# The session holds one corner, so that the view's delays are all of that corner.
+write_timing_model -library_name $::env(DESIGN)_$::env(CORNERS) $::env(OUT_LIB)
+if {$::env(OUT_LEF) ne ""} {
+  write_abstract_lef $::env(OUT_LEF)
+}

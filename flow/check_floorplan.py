@@ -172,12 +172,17 @@ def overlap(a, b):
 
 
 def read_chains(path):
+    """Each chain's length and members, in shift order; lockup latches left out."""
     chains = []
     with open(path) as file:
         for line in file:
             match = re.match(r"chain (\d+) length (\d+) ", line)
             if match:
-                chains.append(int(match.group(2)))
+                chains.append({"index": int(match.group(1)), "length": int(match.group(2)), "members": []})
+            elif line.startswith("  ") and chains and not line.split()[0] == "lockup":
+                chains[-1]["members"].append(line.split()[0].replace("\\", ""))
+            elif line.strip() and not line.startswith(("#", "  ")):
+                raise Failed(f"unread line in {path}: {line.strip()[:60]}")
     if not chains:
         raise Failed(f"{path} lists no chains")
     return chains
@@ -260,7 +265,8 @@ def check_evsched(design, masters, settings, check):
     block = masters[settings["BLOCK"]]["size"]
     channel = float(settings["CHANNEL"])
     expected = (2 * block[0] + 3 * channel, 2 * block[1] + 3 * channel)
-    check.expect(abs(width - expected[0]) < 0.01 and abs(height - expected[1]) < 0.01,
+    # the north row may stand up to one M4 pitch lower, on the M4 grid
+    check.expect(abs(width - expected[0]) < 0.01 and -0.05 < height - expected[1] < 0.01,
                  f"die {width:.2f} x {height:.2f} um, two partitions and three channels each way")
 
     partitions = [c for c in design["components"] if c["master"] == settings["BLOCK"]]
@@ -343,14 +349,41 @@ def check_pins_clear(design, check):
     check.expect(not hits, "signal pins clear of the supply wires" + (f", not: {hits[:5]}" if hits else ""))
 
 
-def check_chains(chains, design, settings, check):
+def check_chains(chains, design, settings, check, level):
+    lengths = [chain["length"] for chain in chains]
     ports = [p for p in design["pins"] if re.match(r"scan_in\[\d+\]$", p["name"])]
+    expected = int(settings["SCAN_CHAINS"])
+    check.expect(len(chains) == expected, f"{len(chains)} chains, {expected} expected")
     check.expect(len(chains) == len(ports), f"{len(chains)} chains for {len(ports)} scan_in ports")
     limit = int(settings["SCAN_CHAIN_MAX"])
     check.expect(limit <= 1000, f"setting SCAN_CHAIN_MAX {limit} at most 1000")
-    check.expect(max(chains) <= 1000, f"longest chain {max(chains)} flops, at most 1000")
-    spread = (max(chains) - min(chains)) / max(chains)
-    check.expect(spread <= 0.05, f"chains {min(chains)} to {max(chains)} flops, within {100 * spread:.1f}%, at most 5%")
+    check.expect(max(lengths) <= 1000, f"longest chain {max(lengths)} flops, at most 1000")
+    spread = (max(lengths) - min(lengths)) / max(lengths)
+    check.expect(spread <= 0.05, f"chains {min(lengths)} to {max(lengths)} flops, within {100 * spread:.1f}%, at most 5%")
+    if level != "evsched":
+        return
+
+    # at the top, each partition chain is continued by one top chain, and the other top chains hold top flops only
+    partitions = {c["name"].replace("\\", "") for c in design["components"] if c["master"] == settings["BLOCK"]}
+    block_chains = int(settings["BLOCK_SCAN_CHAINS_EACH"])
+    seen = {}
+    crowded = []
+    for chain in chains:
+        inside = [m for m in chain["members"] if m.rsplit("/", 1)[0] in partitions]
+        if len(inside) > 1:
+            crowded.append(chain["index"])
+        for member in inside:
+            seen[member] = seen.get(member, 0) + 1
+    check.expect(not crowded, "every chain passes through one partition chain at most"
+                 + (f", not chains {crowded[:5]}" if crowded else ""))
+    wanted = {f"{name}/{index}" for name in partitions for index in range(block_chains)}
+    missing = sorted(wanted - set(seen))
+    twice = sorted(member for member, count in seen.items() if count > 1)
+    check.expect(not missing and not twice and set(seen) == wanted,
+                 f"{len(seen)} of {len(wanted)} partition chains each continued by one top chain"
+                 + (f", missing {missing[:3]}" if missing else "") + (f", twice {twice[:3]}" if twice else ""))
+    top_only = sum(1 for chain in chains if not any(m.rsplit("/", 1)[0] in partitions for m in chain["members"]))
+    check.expect(top_only == expected - len(wanted), f"{top_only} chains of top flops only, {expected - len(wanted)} expected")
 
 
 def main():
@@ -376,7 +409,7 @@ def main():
         else:
             check_evsched(design, masters, settings, check)
         check_pins_clear(design, check)
-        check_chains(read_chains(args.chains), design, settings, check)
+        check_chains(read_chains(args.chains), design, settings, check, args.level)
     except (Failed, OSError, KeyError, ValueError, IndexError) as error:
         check.expect(False, f"check could not run: {error!r}")
     verdict = "FAIL" if check.failures else "PASS"

@@ -10,7 +10,7 @@ IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STAGE = $(PYTHON) $(FLOW_DIR)/stage.py
 
 LEVELS = qgroup evsched
-STAGES = floorplan scan gpl stitch place report abstract check
+STAGES = floorplan scan gpl stitch place report cts grt route final timing abstract check
 # the top has no parent, so no abstract
 LEVEL_TARGETS = $(filter-out evsched-abstract,$(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))))
 
@@ -37,6 +37,11 @@ SETTINGS = $(FLOW_DIR)/read_libraries.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(ROOT)
 # the constraints' own files and those that they source
 SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc $(ROOT)/sdc/common/*.sdc /opt/signoff/sdc.tcl))
 OPEN = $(SETTINGS) $(FLOW_DIR)/open_stage.tcl $(SDC_FILES)
+ROUTE_CORNERS = slow fast
+VIEW_CORNERS = slow fast typical
+GDS_FILES = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+TIMED = /usr/bin/time -a -o $(REPORTS)/run_times.txt -f "$@ %e s wall %M kB"
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
@@ -48,7 +53,7 @@ floorplan: $(BLOCK_TARGETS)
 	  --inputs $(NETLIST) $(SDC_FILES) $(SETTINGS) $(FLOW_DIR)/$(LEVEL)/floorplan.tcl \
 	  --outputs $(RESULTS)/floorplan.odb -- \
 	  env OUT_DB=$(RESULTS)/floorplan.odb OUT_SOURCES=$(RESULTS)/power_sources.toml \
-	  $(PNR) $(PNR_LOG) $(LOGS)/floorplan.log $(FLOW_DIR)/$(LEVEL)/floorplan.tcl
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/floorplan.log $(FLOW_DIR)/$(LEVEL)/floorplan.tcl
 
 # scan: flops to scan flops
 scan: floorplan
@@ -56,7 +61,7 @@ scan: floorplan
 	  --inputs $(RESULTS)/floorplan.odb $(SETTINGS) $(FLOW_DIR)/scan_swap.tcl \
 	  --outputs $(RESULTS)/scan.odb -- \
 	  env IN_DB=$(RESULTS)/floorplan.odb OUT_DB=$(RESULTS)/scan.odb \
-	  $(PNR) $(PNR_LOG) $(LOGS)/scan.log $(FLOW_DIR)/scan_swap.tcl
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/scan.log $(FLOW_DIR)/scan_swap.tcl
 
 # gpl: first global placement, chains open
 gpl: scan
@@ -64,7 +69,7 @@ gpl: scan
 	  --inputs $(RESULTS)/scan.odb $(OPEN) $(FLOW_DIR)/global_place.tcl \
 	  --outputs $(RESULTS)/gpl.odb -- \
 	  env IN_DB=$(RESULTS)/scan.odb OUT_DB=$(RESULTS)/gpl.odb \
-	  $(PNR) $(PNR_LOG) $(LOGS)/gpl.log $(FLOW_DIR)/global_place.tcl
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/gpl.log $(FLOW_DIR)/global_place.tcl
 
 # stitch: chains by place, lockup latches, scan_en tree
 stitch: gpl
@@ -72,7 +77,7 @@ stitch: gpl
 	  --inputs $(RESULTS)/gpl.odb $(SETTINGS) $(BLOCK_SCAN_CHAINS) $(FLOW_DIR)/scan_stitch.tcl \
 	  --outputs $(RESULTS)/stitch.odb $(RESULTS)/scan_chains.txt -- \
 	  env IN_DB=$(RESULTS)/gpl.odb OUT_DB=$(RESULTS)/stitch.odb OUT_CHAINS=$(RESULTS)/scan_chains.txt \
-	  $(PNR) $(PNR_LOG) $(LOGS)/stitch.log $(FLOW_DIR)/scan_stitch.tcl
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/stitch.log $(FLOW_DIR)/scan_stitch.tcl
 
 # place: timing-driven placement, repair, legal placement
 place: stitch
@@ -80,29 +85,82 @@ place: stitch
 	  --inputs $(RESULTS)/stitch.odb $(OPEN) $(FLOW_DIR)/place.tcl \
 	  --outputs $(RESULTS)/place.odb -- \
 	  env IN_DB=$(RESULTS)/stitch.odb OUT_DB=$(RESULTS)/place.odb \
-	  $(PNR) $(PNR_LOG) $(LOGS)/place.log $(FLOW_DIR)/place.tcl
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/place.log $(FLOW_DIR)/place.tcl
 
 # report: DEF, placed timing at the slow corner, picture
 report: place
 	$(STAGE) --key $(KEYS)/report \
 	  --inputs $(RESULTS)/place.odb $(OPEN) $(FLOW_DIR)/report_place.tcl \
-	  --outputs $(RESULTS)/place.def $(REPORTS)/place_timing.rpt -- \
+	  --outputs $(RESULTS)/place.def $(REPORTS)/place_timing.rpt $(REPORTS)/congestion_place.rpt -- \
 	  env IN_DB=$(RESULTS)/place.odb OUT_DEF=$(RESULTS)/place.def OUT_REPORT=$(REPORTS)/place_timing.rpt \
-	  $(PNR) $(PNR_LOG) $(LOGS)/report.log $(FLOW_DIR)/report_place.tcl
+	  OUT_CONGESTION=$(REPORTS)/congestion_place.rpt \
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/report.log $(FLOW_DIR)/report_place.tcl
 	$(STAGE) --key $(KEYS)/image \
-	  --inputs $(RESULTS)/place.def $(IMAGE_LEFS) $(FLOW_DIR)/save_image.py \
+	  --inputs $(RESULTS)/place.def $(REPORTS)/congestion_place.rpt $(IMAGE_LEFS) $(FLOW_DIR)/save_image.py \
 	  --outputs $(REPORTS)/place.png -- \
-	  $(IMAGE_PYTHON) $(FLOW_DIR)/save_image.py --def $(RESULTS)/place.def \
+	  $(IMAGE_PYTHON) $(FLOW_DIR)/save_image.py --def $(RESULTS)/place.def --markers $(REPORTS)/congestion_place.rpt \
 	  $(addprefix --lef ,$(IMAGE_LEFS)) --out $(REPORTS)/place.png
 
-# abstract: the block's LEF and slow timing view for its parent, from the constraints without port drivers
-abstract: place
+# cts: clock tree, setup and hold repair behind it at both corners
+cts: place
+	$(STAGE) --key $(KEYS)/cts \
+	  --inputs $(RESULTS)/place.odb $(OPEN) $(FLOW_DIR)/cts.tcl \
+	  --outputs $(RESULTS)/cts.odb -- \
+	  env IN_DB=$(RESULTS)/place.odb OUT_DB=$(RESULTS)/cts.odb CORNERS="$(ROUTE_CORNERS)" \
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/cts.log $(FLOW_DIR)/cts.tcl
+
+# grt: global route, repair on its wires
+grt: cts
+	$(STAGE) --key $(KEYS)/grt \
+	  --inputs $(RESULTS)/cts.odb $(OPEN) $(FLOW_DIR)/global_route.tcl \
+	  --outputs $(RESULTS)/grt.odb $(REPORTS)/congestion.rpt -- \
+	  env IN_DB=$(RESULTS)/cts.odb OUT_DB=$(RESULTS)/grt.odb OUT_CONGESTION=$(REPORTS)/congestion.rpt \
+	  CORNERS="$(ROUTE_CORNERS)" \
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/grt.log $(FLOW_DIR)/global_route.tcl
+
+# route: detailed route, antenna check, fillers
+route: grt
+	$(STAGE) --key $(KEYS)/route \
+	  --inputs $(RESULTS)/grt.odb $(OPEN) $(FLOW_DIR)/detail_route.tcl \
+	  --outputs $(RESULTS)/route.odb $(REPORTS)/route_drc.rpt -- \
+	  env IN_DB=$(RESULTS)/grt.odb OUT_DB=$(RESULTS)/route.odb OUT_DRC=$(REPORTS)/route_drc.rpt \
+	  CORNERS="$(ROUTE_CORNERS)" \
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/route.log $(FLOW_DIR)/detail_route.tcl
+
+# final: DEF and GDS for sign-off, routed picture
+final: route
+	@mkdir -p $(RESULTS)/final
+	$(STAGE) --key $(KEYS)/final \
+	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(GDS_FILES) $(GDS_TECH) $(FLOW_DIR)/final.tcl \
+	  --outputs $(RESULTS)/final/$(DESIGN).def $(RESULTS)/final/$(DESIGN).gds -- \
+	  env IN_DB=$(RESULTS)/route.odb OUT_DEF=$(RESULTS)/final/$(DESIGN).def \
+	  OUT_GDS=$(RESULTS)/final/$(DESIGN).gds GDS_FILES="$(GDS_FILES)" GDS_TECH=$(GDS_TECH) \
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/final.log $(FLOW_DIR)/final.tcl
+	$(STAGE) --key $(KEYS)/route_image \
+	  --inputs $(RESULTS)/final/$(DESIGN).def $(IMAGE_LEFS) $(FLOW_DIR)/save_image.py \
+	  --outputs $(REPORTS)/route.png -- \
+	  $(IMAGE_PYTHON) $(FLOW_DIR)/save_image.py --def $(RESULTS)/final/$(DESIGN).def --routed \
+	  $(addprefix --lef ,$(IMAGE_LEFS)) --out $(REPORTS)/route.png
+
+# timing: extracted timing at both corners, clock skew and latency, routing figures
+timing: route
+	$(STAGE) --key $(KEYS)/timing \
+	  --inputs $(RESULTS)/route.odb $(OPEN) $(REPORTS)/route_drc.rpt $(FLOW_DIR)/report_route.tcl \
+	  --outputs $(REPORTS)/route_timing.rpt -- \
+	  env IN_DB=$(RESULTS)/route.odb OUT_REPORT=$(REPORTS)/route_timing.rpt IN_DRC=$(REPORTS)/route_drc.rpt \
+	  IN_TIMES=$(REPORTS)/run_times.txt CORNERS="$(ROUTE_CORNERS)" \
+	  $(PNR) $(PNR_LOG) $(LOGS)/timing.log $(FLOW_DIR)/report_route.tcl
+
+# abstract: the routed block's LEF, and a timing view for each corner, each written in a session of that
+# corner alone from the constraints without port drivers
+VIEW_RUN = env IN_DB=$(RESULTS)/route.odb SDC=$(VIEW_SDC) CORNERS=$(1) \
+  OUT_LEF=$(if $(filter slow,$(1)),$(RESULTS)/$(DESIGN).lef) OUT_LIB=$(RESULTS)/$(DESIGN)_$(1).lib \
+  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/abstract_$(1).log $(FLOW_DIR)/abstract.tcl
+abstract: route
 	$(STAGE) --key $(KEYS)/abstract \
-	  --inputs $(RESULTS)/place.odb $(OPEN) $(VIEW_SDC) $(FLOW_DIR)/abstract.tcl \
-	  --outputs $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(DESIGN)_slow.lib -- \
-	  env IN_DB=$(RESULTS)/place.odb SDC=$(VIEW_SDC) \
-	  OUT_LEF=$(RESULTS)/$(DESIGN).lef OUT_LIB=$(RESULTS)/$(DESIGN)_slow.lib \
-	  $(PNR) $(PNR_LOG) $(LOGS)/abstract.log $(FLOW_DIR)/abstract.tcl
+	  --inputs $(RESULTS)/route.odb $(OPEN) $(VIEW_SDC) $(FLOW_DIR)/abstract.tcl \
+	  --outputs $(RESULTS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib) -- \
+	  sh -ec '$(foreach corner,$(VIEW_CORNERS),$(call VIEW_RUN,$(corner));)'
 
 # check: the placed design against the floorplan and scan targets
 check: report

@@ -12,17 +12,30 @@ foreach view $::env(BLOCK_LEFS) {
   read_lef $view
 }
 
-# slow corner timing; the standard cells go first, since the first library sets the units
-foreach flavor {RVT LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+# timing views by corner, the slow one alone unless CORNERS names more
+# The standard cells go first, since the first library sets the units. The register files have a typical
+# view only, which stands in at every corner; a block's view is the one of the corner in its name.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set codes {slow SS fast FF typical TT}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro $::env(MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach view $::env(BLOCK_LIBS) {
-  read_liberty $view
+foreach corner $corners {
+  set code [dict get $codes $corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavor {RVT LVT SLVT} {
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${code}_nldm_220122.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${code}_nldm_220123.lib
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$scope $platform/lib/NLDM/$macro.lib
+  }
+  foreach view $::env(BLOCK_LIBS) {
+    if {[string match *_$corner.lib $view]} {
+      read_liberty {*}$scope $view
+    }
+  }
 }

@@ -2,7 +2,7 @@ export DESIGN = evsched
 export MACROS = fakeregfile_64x64
 export BLOCK = qgroup
 export BLOCK_LEFS = $(BUILD)/qgroup/qgroup.lef
-export BLOCK_LIBS = $(BUILD)/qgroup/qgroup_slow.lib
+export BLOCK_LIBS = $(foreach corner,slow fast typical,$(BUILD)/qgroup/qgroup_$(corner).lib)
 export BLOCK_SCAN_CHAINS = $(BUILD)/qgroup/scan_chains.txt
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
 BLOCK_TARGETS = qgroup-abstract
@@ -17,6 +17,8 @@ export BUMP_PITCH = 50
 export BUMP_PAD = 16
 
 # scan
+export SCAN_CHAINS = 40
+export BLOCK_SCAN_CHAINS_EACH = 8
 export SCAN_CHAIN_MAX = 1000
 export SCAN_BALANCE = 0.05
 export SCAN_STRIP = 6

@@ -33,8 +33,13 @@ set master [[lindex $partitions 0] getMaster]
 set block_width [microns [$master getWidth]]
 set block_height [microns [$master getHeight]]
 set channel $::env(CHANNEL)
+# The north row stands on the M4 grid, as the south row does, so that the pins of every partition meet the
+# top's M4 tracks; the channel between the rows gives up what that takes.
+set m4_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+set south $channel
+set north [expr {floor((2 * $channel + $block_height) / $m4_pitch + 1e-6) * $m4_pitch}]
 set die_width [expr {2 * $block_width + 3 * $channel}]
-set die_height [expr {2 * $block_height + 3 * $channel}]
+set die_height [expr {$north + $block_height + $channel}]
 if {$die_width > 2 * $die_height} {
   error "floorplan: die $die_width x $die_height um is over twice as wide as tall"
 }
@@ -53,8 +58,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # mirrored, so that every partition's pin edge faces the central channel.
 set west $channel
 set east [expr {2 * $channel + $block_width}]
-set south $channel
-set north [expr {2 * $channel + $block_height}]
 set places [list [list $west $north R0] [list $east $north MY] [list $west $south R0] [list $east $south MY]]
 foreach inst $partitions place $places {
   lassign $place x y orientation
@@ -71,10 +74,19 @@ set master [[lindex $ingress 0] getMaster]
 set macro_height [microns [$master getHeight]]
 set count [llength $ingress]
 set step [expr {([microns [$core dy]] - $macro_height) / ($count - 1)}]
+# the pin edge on an M5 track, as in the partition
+set edge [expr {[microns [$core xMin]] + [microns [$master getWidth]]}]
+foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
+  if {[microns $track] >= $edge - 1e-6} {
+    set edge [microns $track]
+    break
+  }
+}
+set x [expr {$edge - [microns [$master getWidth]]}]
 set index 0
 foreach inst $ingress {
   set y [expr {[microns [$core yMax]] - $macro_height - $index * $step}]
-  place_macro -macro_name [$inst getName] -location [list [microns [$core xMin]] $y] -orientation MY
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   set box [$inst getBBox]
   puts [format "floorplan: %s at %.3f %.3f MY" [$inst getName] [microns [$box xMin]] [microns [$box yMin]]]
   incr index

@@ -19,6 +19,7 @@ export M6_BANDS = 3
 export M6_BAND_SHARE = 0.333
 
 # scan
+export SCAN_CHAINS = 8
 export SCAN_CHAIN_MAX = 1000
 export SCAN_BALANCE = 0.05
 export SCAN_STRIP = 6
@@ -26,7 +27,25 @@ export SCAN_FANOUT = 24
 
 # placement
 export PLACE_DENSITY = 0.62
-export SETUP_MARGIN = 0
+export SETUP_MARGIN = 10
+
+# clock tree and repair behind it
+export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_MAX_SKEW = 20
+export CTS_CLUSTER_SIZE = 24
+export CTS_MACRO_LEAD = 60
+export CTS_MACRO_REACH = 80
+export CTS_MACRO_WIRE_COST = 0.5
+export CTS_MACRO_TRIES = 8
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_R
+export HOLD_MARGIN = 10
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_ITERATIONS = 64
+export ROUTE_TIME_LIMIT = 1800
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # abstract
 export ABSTRACT_PIN_REACH = 0.5

@@ -81,10 +81,22 @@ if {$per_column < 1} {
 set halo $::env(MACRO_HALO)
 set channel $::env(MACRO_CHANNEL)
 set pin_strips {}
+# A register file's pins are 24 nm squares on its pin edge. Each column stands so that this edge lies on an
+# M5 track: the router then drops its vias onto the pins from the channel side, clear of the register file's
+# own M4 supply rails, which end 24 nm short of the pins.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_tracks [lmap track [$m5_grid getGridX] {expr {double($track) / $dbu}}]
 for {set first 0; set column 0} {$first < [llength $macros]} {incr first $per_column; incr column} {
   set members [lrange $macros $first [expr {$first + $per_column - 1}]]
   set count [llength $members]
-  set x [expr {$core_left + $column * ($macro_width + $channel)}]
+  set edge [expr {$core_left + $column * ($macro_width + $channel) + $macro_width}]
+  foreach track $m5_tracks {
+    if {$track >= $edge - 1e-6} {
+      set edge $track
+      break
+    }
+  }
+  set x [expr {$edge - $macro_width}]
   for {set index 0} {$index < $count} {incr index} {
     # a full column stands flush with the core's ends, others sit in the middle of equal slots
     if {$count == $per_column && $count > 1} {
@@ -142,7 +154,7 @@ for {set band 0} {$band < $bands} {incr band} {
 # south as the top's logic lies along that channel: control and configuration, admission (room and enqueue),
 # clock and reset in the middle, credits and releases, egress, then the test ports towards the TAP.
 set pin_groups {
-  {mbist_start mbist_done mbist_fail busy}
+  {mbist_start flush mbist_done mbist_fail busy}
   {cfg_valid cfg_write cfg_addr cfg_wdata cfg_rvalid cfg_rdata}
   {room_new room_new_one room_forward room_forward_one}
   {enq_valid enq_producer enq_event}

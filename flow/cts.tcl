@@ -1,0 +1,170 @@
+source $::env(FLOW_DIR)/open_stage.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# register files off the clock
+# The tree builder would give the register files a tree of their own, clocked well apart from the registers
+# that feed them. Their clock pins leave the net while the tree is built and join the register tree after it.
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] in $::env(MACROS)} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_pins] register file clock pins held off the tree"
+
+# tree
+set_cts_config -buf_list $::env(CTS_BUFFERS)
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+# register files onto the tree
+# Each register file gets a clock buffer of its own beside its clock pins, which keeps their 50 fF off the
+# registers' branches. The buffer hangs on the upright net of the tree, near the register file, whose
+# arrival puts the register file CTS_MACRO_LEAD ahead of the registers' mean at the slow corner. The lead
+# gives the wrapper registers' short paths into the register file part of its 50 ps hold time, and the read
+# data more time; the paths into it start from a register beside it and have time to spare.
+proc tree_nets {net inverted} {
+  set found [list [list $net $inverted]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|CKINV|INV)} $cell] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend found {*}[tree_nets [[$inst findITerm Y] getNet] [expr {$inverted != [regexp {INV} $cell]}]]
+    }
+  }
+  return $found
+}
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+set sources {}
+foreach item [tree_nets $clock_net 0] {
+  lassign $item net inverted
+  if {!$inverted && [driver $net] ne ""} {
+    lappend sources $net
+  }
+}
+if {[llength $sources] == 0} {
+  error "cts: the tree of clk has no upright net behind a buffer"
+}
+
+estimate_parasitics -placement
+set total 0.0
+set registers 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set time [get_property $pin arrival_max_rise]
+  if {![[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock] && abs($time) < 1e6} {
+    set total [expr {$total + $time}]
+    incr registers
+  }
+}
+set target [expr {$total / $registers - $::env(CTS_MACRO_LEAD)}]
+puts [format "cts: registers' mean clock arrival %.1f, register files aimed at %.1f" \
+  [expr {$total / $registers}] $target]
+
+set macros [dict create]
+foreach iterm $macro_pins {
+  dict lappend macros [[$iterm getInst] getName] $iterm
+}
+set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CTS_MACRO_REACH) * $dbu}]
+set count 0
+dict for {name pins} $macros {
+  lassign [centre [[lindex $pins 0] getBBox]] x y
+  set near {}
+  foreach net $sources {
+    lassign [centre [[[driver $net] getInst] getBBox]] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$distance <= $reach} {
+      lappend near [list $distance $net [arrival [driver $net]]]
+    }
+  }
+  if {[llength $near] == 0} {
+    error "cts: no net of the tree within $::env(CTS_MACRO_REACH) um of $name"
+  }
+  set near [lsort -real -index 0 $near]
+
+  set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$count]
+  incr count
+  set net [odb::dbNet_create $block [$buffer getName]_y]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x + 2 * $dbu}] [expr {$y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+
+  # The buffer's delay from a first hookup to the nearest net ranks the nets; the best few are tried.
+  lassign [lindex $near 0] distance source source_arrival
+  [$buffer findITerm A] connect $source
+  estimate_parasitics -placement
+  set delay [expr {[arrival [lindex $pins 0]] - $source_arrival}]
+  # A long wire from a far net is priced, since its delay after routing strays furthest from the estimate.
+  set wire_cost [expr {$::env(CTS_MACRO_WIRE_COST) / $dbu}]
+  set ranked [lsort -real -index 0 [lmap candidate $near {
+    lassign $candidate distance net time
+    list [expr {abs($time + $delay - $target) + $wire_cost * $distance}] $net $distance
+  }]]
+  set best ""
+  foreach candidate [lrange $ranked 0 [expr {$::env(CTS_MACRO_TRIES) - 1}]] {
+    lassign $candidate rank source distance
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    estimate_parasitics -placement
+    set cost [expr {abs([arrival [lindex $pins 0]] - $target) + $wire_cost * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $source]
+    }
+  }
+  set source [lindex $best 1]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $source
+  estimate_parasitics -placement
+  puts [format "cts: %s behind %s on %s, clock at %.1f" $name [$buffer getName] [$source getName] \
+    [arrival [lindex $pins 0]]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# repair behind the tree
+# The constraints are read again with the tree in place, so that the port budgets count from the registers'
+# mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_skew -digits 1
+write_db $::env(OUT_DB)
