@@ -33,9 +33,9 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "qgroup"
-lef = "build/qgroup/final/qgroup.lef"
+lef = "build/qgroup/qgroup.lef"
 gds = "build/qgroup/final/qgroup.gds"
-lib = { slow = "build/qgroup/final/qgroup_slow.lib", typical = "build/qgroup/final/qgroup_typical.lib", fast = "build/qgroup/final/qgroup_fast.lib" }
+lib = { slow = "build/qgroup/qgroup_slow.lib", typical = "build/qgroup/qgroup_typical.lib", fast = "build/qgroup/qgroup_fast.lib" }
 report = "build/signoff/qgroup/report.json"
 
 [[inserted]]
