@@ -5,15 +5,22 @@ CONSUMERS = 8
 GROUPS = 4
 FLOWS = 1024
 VQ_DEPTH = 8
+VQ_REFILL_CYCLES = 4
 RELEASE_QUEUE_DEPTH = 4
 CONFIG_QUEUE_DEPTH = 2
 ROOM_LAG = 5
 HOLD_DEPTH = 8
+EGRESS_DEPTH = 4
 WINDOW_MAX = 31
 WINDOW_RESET = 8
 POOL_RESET = 32
 COUNT_MAX = 31
 LEVELS = 8
+DROP_COUNT_MAX = 0xFFFF
+CONFIG_READ_CYCLES = 64
+CLEAR_CYCLES = 128
+SCAN_CHAINS_TOP = 40
+SCAN_CHAINS_QGROUP = 8
 
 OP_NEW = 0
 OP_FORWARD = 1
@@ -34,6 +41,9 @@ MBIST_DR_BITS = 15
 MBIST_START_LSB = 0
 MBIST_DONE_LSB = 5
 MBIST_FAIL_LSB = 10
+PARTITION_WORDS = 128
+TOP_WORDS = 64
+MARCH_OPERATIONS = 10 + 4
 
 
 def ring_depth(queues):
@@ -79,6 +89,18 @@ def mbist_dr(start=0, done=0, fail=0):
     return (start & 31) << MBIST_START_LSB | (done & 31) << MBIST_DONE_LSB | (fail & 31) << MBIST_FAIL_LSB
 
 
+def mbist_min_cycles(start):
+    """Fewest core cycles prod_ready stays low for a run of the controllers in start: one march step per
+    cycle, then the flow tables cleared."""
+    words = PARTITION_WORDS if start & (1 << GROUPS) - 1 else TOP_WORDS
+    return MARCH_OPERATIONS * words + CLEAR_CYCLES
+
+
+def per_group_rate(paths):
+    """Events per cycle one port gives one group with paths (new, forward) kept busy."""
+    return paths / VQ_REFILL_CYCLES
+
+
 class Registers:
     def __init__(self, queues):
         check_queues(queues)
@@ -96,6 +118,20 @@ class Registers:
         self.window_count = [[0] * CONSUMERS for _ in range(GROUPS)]
         self.pool = [[POOL_RESET] * GROUPS for _ in range(PRODUCERS)]
         self.drop_count = 0
+        self.mbist_done = [0] * (GROUPS + 1)
+
+    def mbist(self, start):
+        """Any controller running flushes every partition and the top's ingress; configuration stays."""
+        for g in range(GROUPS):
+            self.count[g] = [0] * self.queues
+            self.window_count[g] = [0] * CONSUMERS
+        self.pool = [[POOL_RESET] * GROUPS for _ in range(PRODUCERS)]
+        for c in range(GROUPS + 1):
+            if start >> c & 1:
+                self.mbist_done[c] = 1
+
+    def drop(self):
+        self.drop_count = min(self.drop_count + 1, DROP_COUNT_MAX)
 
     def read(self, target, address):
         if target == TARGET_TOP:
@@ -113,7 +149,7 @@ class Registers:
         g = target
         base, index = address & 0x300, address & 0xFF
         if address == 0x3F0:
-            return 0
+            return self.mbist_done[g] << 2
         if base == 0x000 and index < self.queues:
             return (self.limit[g][index] | self.priority[g][index] << 8 | self.weight[g][index] << 16
                     | self.atomic[g][index] << 24)
@@ -231,7 +267,9 @@ class Partition:
             return -1
         if self.flow_count[f] == 0:
             roomy = [k for k in range(CONSUMERS) if self.has_room(k)]
-            self.flow_consumer[f] = self.least_loaded(roomy or list(range(CONSUMERS)))
+            if not roomy:
+                return -1
+            self.flow_consumer[f] = self.least_loaded(roomy)
         self.flow_count[f] += 1
         return self.flow_consumer[f]
 
@@ -298,7 +336,24 @@ class Block:
         self.waiting = [[deque() for _ in range(GROUPS)] for _ in range(PRODUCERS)]
 
     def offer(self, producer, event):
+        """Returns False when ingress drops the event."""
+        if event["op"] in (OP_NEW, OP_FORWARD) and event["queue"] >= self.registers.queues:
+            self.registers.drop()
+            return False
         self.waiting[producer][event["group"]].append(event)
+        return True
+
+    def mbist(self, start):
+        self.registers.mbist(start)
+        for partition in self.partitions:
+            for ring in partition.rings:
+                ring.clear()
+            partition.hold.clear()
+            partition.delivered.clear()
+            partition.flow_count = [0] * FLOWS
+        for line in self.waiting:
+            for group in line:
+                group.clear()
 
     def admit(self):
         progress = False

@@ -126,8 +126,8 @@ def tap_case(queues):
 SCHEDULES = [
     {"group": 2, "picks": 400, "queues": [
         (4, 0, 0, 0b00000001),
-        (5, 0, 2, 0b00000010),
-        (6, 0, 5, 0b00011100),
+        (5, 0, 2, 0b01000010),
+        (6, 0, 5, 0b10011100),
         (7, 3, 1, 0b00100000),
     ]},
     {"group": 1, "picks": 240, "queues": [
@@ -208,6 +208,72 @@ def limit_case(queues):
     return case
 
 
+DROPS = [(2, m.OP_NEW, 1, None), (3, m.OP_NEW, 3, 63), (4, m.OP_FORWARD, 0, None), (5, m.OP_FORWARD, 2, 63)]
+
+
+def drop_case(queues):
+    case = Case("drops.hex", queues)
+    block = m.Block(queues)
+    case.word(len(DROPS), "rows of port, op, group, queue; events with a queue number out of range")
+    for port, op, group, queue in DROPS:
+        queue = queues if queue is None else queue
+        accepted = block.offer(port, {"op": op, "group": group, "queue": queue, "flow": port, "atomic": 0})
+        case.word(port << 24 | op << 16 | group << 8 | queue, f"port {port} op {op} group {group} queue {queue}"
+                  + (" accepted" if accepted else " dropped"))
+    case.word(block.registers.drop_count, "expected drop_count")
+    return case
+
+
+MBIST_RUNS = [("top alone", 0b10000), ("partition 1 alone", 0b00010)]
+
+
+def mbist_case(queues):
+    case = Case("mbist.hex", queues)
+    case.word(len(MBIST_RUNS), "rows of start bits; fewest cycles prod_ready low; done bits; partition_status 0-3;"
+              " pool")
+    for name, start in MBIST_RUNS:
+        block = m.Block(queues)
+        block.registers.write(m.TARGET_TOP, 4 * 2 + 1, 20)
+        block.mbist(start)
+        done = sum(block.registers.mbist_done[c] << c for c in range(m.GROUPS + 1))
+        case.word(start, name)
+        case.word(m.mbist_min_cycles(start), "fewest cycles with prod_ready low")
+        case.word(done, "done bits")
+        for g in range(m.GROUPS):
+            case.word(block.registers.read(g, 0x3F0), f"partition_status {g}")
+        case.word(block.registers.read(m.TARGET_TOP, 4 * 2 + 1), "pool 2.1 written before the run")
+    case.word(m.mbist_min_cycles(0b11111), "all controllers: fewest cycles with prod_ready low")
+    return case
+
+
+def fresh_flow_case(queues):
+    case = Case("flows.hex", queues)
+    group, queue, filler, closed, others, opened, flow = 3, 12, 13, 5, 2, 1, 900
+    block = m.Block(queues)
+    registers = block.registers
+    registers.write(group, queue, registers.depth | 1 << 16 | 1 << 24)
+    for k in range(m.CONSUMERS):
+        registers.write(group, 0x100 + k, 0 if k == closed else others)
+    fill = others * (m.CONSUMERS - 1)
+    for n in range(fill):
+        block.offer(0, {"op": m.OP_NEW, "group": group, "queue": filler, "flow": n, "atomic": 0})
+    block.settle()
+    partition = block.partitions[group]
+    block.offer(1, {"op": m.OP_NEW, "group": group, "queue": queue, "flow": flow, "atomic": 1})
+    block.settle()
+    waiting = len(partition.hold)
+    partition.release(opened, 0, 0)
+    block.settle()
+    consumer, entry = partition.delivered[-1]
+    case.word(group << 16 | queue << 8 | filler, "group, atomic queue, filler queue")
+    case.word(flow, "fresh atomic flow")
+    case.word(closed << 16 | others << 8 | opened, "consumer with window 0, window of the others, consumer freed")
+    case.word(fill, "filler events held by the others")
+    case.word(waiting, "fresh flow events waiting while no consumer has room")
+    case.word(consumer if entry["flow"] == flow else 0xFF, "consumer the fresh flow pins to")
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the bench's expected values")
     parser.add_argument("--queues", type=int, default=32)
@@ -216,7 +282,7 @@ def main():
     args = parser.parse_args()
     m.check_queues(args.queues)
     os.makedirs(args.out, exist_ok=True)
-    cases = [registers_case, tap_case, schedule_case, pool_case, limit_case]
+    cases = [registers_case, tap_case, schedule_case, pool_case, limit_case, drop_case, mbist_case, fresh_flow_case]
     for build in cases:
         build(args.queues).write(args.out)
     header = Case("block.hex", args.queues)
@@ -225,6 +291,14 @@ def main():
     header.word(m.ID_BASE | args.queues, "id register")
     header.word(m.POOL_RESET, "pool reset")
     header.word(m.WINDOW_RESET, "window reset")
+    header.word(m.VQ_DEPTH, "virtual queue depth, head included")
+    header.word(round(1000 * m.per_group_rate(1)), "events per 1000 cycles one port gives one group, new only")
+    header.word(round(1000 * m.per_group_rate(2)), "events per 1000 cycles one port gives one group, mixed")
+    header.word(m.CONFIG_READ_CYCLES, "config read answered within")
+    header.word(m.CLEAR_CYCLES, "fewest cycles prod_ready low after a core reset")
+    header.word(m.SCAN_CHAINS_TOP, "top scan chains")
+    header.word(m.EGRESS_DEPTH, "consumer buffer depth")
+    header.word(m.DROP_COUNT_MAX, "drop_count saturates at")
     header.write(args.out)
 
 

@@ -10,7 +10,7 @@ module evsched_tb;
   localparam int STREAMS = 4096;
   localparam int TAGS = 256;
   localparam int TOP = 4;
-  localparam int CHAINS = 8;
+  localparam int CHAINS = 40;
 
   localparam byte FREE = 0;
   localparam byte IN_BLOCK = 1;
@@ -19,6 +19,15 @@ module evsched_tb;
   localparam byte LOST = 4;
   localparam byte POISON = 5;
   localparam byte DROPPED = 6;
+
+  localparam int NEW_PATH = 0;
+  localparam int FORWARD_PATH = 1;
+
+  // what prod_ready may do next
+  localparam int READY_RESET = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_ARMED = 2;
+  localparam int READY_TEST = 3;
 
   localparam int OP_NEW = 0;
   localparam int OP_FORWARD = 1;
@@ -81,12 +90,15 @@ module evsched_tb;
   );
 
   // expected values from the model
-  logic [31:0] block_case [0:15];
+  logic [31:0] block_case [0:31];
   logic [31:0] register_case [0:4095];
   logic [31:0] tap_case [0:15];
   logic [31:0] schedule_case [0:255];
   logic [31:0] pool_case [0:15];
   logic [31:0] limit_case [0:63];
+  logic [31:0] drop_case [0:31];
+  logic [31:0] mbist_case [0:31];
+  logic [31:0] flow_case [0:7];
 
   int queues;
   int depth;
@@ -158,6 +170,7 @@ module evsched_tb;
   int gen_gap = 0;
   int gen_last = -1000;
   bit quiet = 0;
+  bit drop_flood = 0;
   bit pend_have [PORTS];
   int pend_id [PORTS];
   int pend_group [PORTS];
@@ -201,8 +214,31 @@ module evsched_tb;
   int port_forwards [PORTS];
   int new_arrivals [PORTS][GROUPS];
   int last_latency = 0;
-  int mbist_watch_from = 0;
-  int mbist_watch_to = 0;
+  int group_sent [PORTS][GROUPS];
+
+  // output monitor
+  int ready_state = READY_RESET;
+  int ready_since = 0;
+  int reset_asserted = 0;
+  int reset_released = -1;
+  int armed_deadline = 0;
+  int test_low_min = 0;
+  logic [4:0] start_written = 'x;
+  int vq_count [PORTS][GROUPS][2];
+  int release_last [PORTS];
+  int config_last = -1000;
+  bit stall_valid [PORTS];
+  logic [63:0] stall_word [PORTS];
+  int return_quota [PORTS];
+
+  // config read latency, counted without the cycles consumer port 0 stalls
+  int port0_stalls = 0;
+  int tag_start [TAGS];
+  int tag_stalls [TAGS];
+  bit tag_read [TAGS];
+  int config_done = 0;
+  int read_worst = 0;
+  int reads_open = 0;
 
   // TAP constants
   int ir_bits;
@@ -354,10 +390,17 @@ module evsched_tb;
         first_accept[p] = -1;
         port_accepts[p] = 0;
         port_forwards[p] = 0;
+        release_last[p] = -1000;
+        stall_valid[p] = 0;
+        stall_word[p] = '0;
+        return_quota[p] = -1;
         for (int g = 0; g < GROUPS; g++) begin
           held_count[g][p] = 0;
           consumer_arrivals[g][p] = 0;
           new_arrivals[p][g] = 0;
+          group_sent[p][g] = 0;
+          vq_count[p][g][NEW_PATH] = 0;
+          vq_count[p][g][FORWARD_PATH] = 0;
         end
       end
       for (int g = 0; g < GROUPS; g++) begin
@@ -373,6 +416,9 @@ module evsched_tb;
         resp_word[t] = '0;
         tag_target[t] = 0;
         tag_address[t] = 0;
+        tag_start[t] = 0;
+        tag_stalls[t] = 0;
+        tag_read[t] = 0;
       end
     endfunction
 
@@ -425,6 +471,32 @@ module evsched_tb;
                        tag_address[tag]));
       resp_valid[tag] = 1;
       resp_word[tag] = word;
+      if (tag_read[tag]) begin
+        int start = tag_start[tag] > config_done ? tag_start[tag] : config_done;
+        int latency = cycle - start - (port0_stalls - tag_stalls[tag]);
+        if (latency > read_worst)
+          read_worst = latency;
+        if (latency > int'(block_case[8]))
+          fail($sformatf("config read of %0d.%h answered after %0d cycles, beyond %0d", tag_target[tag],
+                         tag_address[tag], latency, block_case[8]));
+        tag_read[tag] = 0;
+        reads_open--;
+        config_done = cycle;
+      end
+    endfunction
+
+    // a config packet leaves the bench; reads are timed from the later of their transfer and the previous answer
+    static function automatic void config_sent(logic [63:0] word);
+      int tag = word[47:40];
+      config_last = cycle;
+      if (word[61] == 1'b0 && tag_busy[tag]) begin
+        tag_read[tag] = 1;
+        reads_open++;
+        tag_start[tag] = cycle;
+        tag_stalls[tag] = port0_stalls;
+      end else if (config_done < cycle) begin
+        config_done = cycle;
+      end
     endfunction
 
     static function automatic void receive(int k, logic [63:0] word);
@@ -520,6 +592,8 @@ module evsched_tb;
       else
         rec_target[id] = -1;
       held[k][g].push_back(id);
+      if (vq_count[stream >> 8 & 7][g][stream >> 11 & 1] > 0)
+        vq_count[stream >> 8 & 7][g][stream >> 11 & 1]--;
       last_latency = cycle - rec_born[id] - 1;
       delivered++;
       dequeues++;
@@ -582,8 +656,16 @@ module evsched_tb;
       accepted++;
       enqueues++;
       port_accepts[p]++;
+      vq_count[p][pend_group[p]][NEW_PATH]++;
+      group_sent[p][pend_group[p]]++;
       if (first_accept[p] < 0)
         first_accept[p] = cycle;
+    endfunction
+
+    static function automatic void returned(int p);
+      release_last[p] = cycle;
+      if (return_quota[p] > 0)
+        return_quota[p]--;
     endfunction
 
     static function automatic bit produce(int p, output logic [63:0] word);
@@ -600,17 +682,25 @@ module evsched_tb;
       end
       if (quiet)
         return 0;
+      if (drop_flood && p != 0) begin
+        word = make_config(0, TOP, 'h040, 0, 0);
+        drops_expected++;
+        return 1;
+      end
       if (forced[p].size() > 0) begin
         word = forced[p].pop_front();
+        if (word[63:62] == 2'(OP_RELEASE) || word[63:62] == 2'(OP_FORWARD))
+          release_last[p] = cycle;
         return 1;
       end
       if (p == 0 && cfg_out.size() > 0 && prod_room_config === 1'b1) begin
         word = cfg_out.pop_front();
+        config_sent(word);
         return 1;
       end
 
       // returns in the order received per partition
-      if (!hold_stop[p] && cycle - return_last[p] >= return_gap[p]) begin
+      if (!hold_stop[p] && return_quota[p] != 0 && cycle - return_last[p] >= return_gap[p]) begin
         for (int i = 0; i < GROUPS; i++) begin
           int g = (return_pointer[p] + i) % GROUPS;
           if (held[p][g].size() > 0) begin
@@ -625,6 +715,7 @@ module evsched_tb;
                 live--;
                 released++;
                 return_pointer[p] = (g + 1) % GROUPS;
+                returned(p);
                 return 1;
               end
               if (target >= 0 && prod_room_release[p] === 1'b1 && prod_room_forward[4 * p + g] === 1'b1) begin
@@ -644,6 +735,9 @@ module evsched_tb;
                 port_forwards[p]++;
                 enqueues++;
                 return_pointer[p] = (g + 1) % GROUPS;
+                vq_count[p][g][FORWARD_PATH]++;
+                group_sent[p][g]++;
+                returned(p);
                 return 1;
               end
             end
@@ -664,19 +758,148 @@ module evsched_tb;
       return 0;
     endfunction
 
+    // an event waiting at a consumer port that has not taken it yet must be one the block holds
+    static function automatic void peek(int k, logic [63:0] word);
+      int id;
+      int g;
+      int q;
+      if ($isunknown(word)) begin
+        fail($sformatf("unknown bits on consumer port %0d while valid: %h", k, word));
+        return;
+      end
+      if (word[63:62] == 2'(OP_CONFIG)) begin
+        if (k != 0 || !tag_busy[word[47:40]] || resp_valid[word[47:40]])
+          fail($sformatf("consumer %0d offers a config response nobody asked for: %h", k, word));
+        return;
+      end
+      id = word[31:0];
+      if (word[39:32] != check_byte(id) || id <= 0 || id >= MAX_EVENTS) begin
+        fail($sformatf("consumer %0d offers a corrupted or unknown event %h", k, word));
+        return;
+      end
+      if (rec_state[id] == LOST && cycle <= lost_grace)
+        return;
+      if (rec_state[id] != IN_BLOCK) begin
+        fail($sformatf("consumer %0d offers event %0d, which the block does not hold (state %0d)", k, id,
+                       rec_state[id]));
+        return;
+      end
+      g = rec_group[id];
+      q = rec_queue[id];
+      if (word[61:60] != 2'(g) || word[59:54] != 6'(q) || word[53:44] != 10'(rec_flow[id]) || word[43:41] != 3'(k)
+          || word[40] != queue_atomic[g][q] || word[63:62] != 2'(rec_op[id]))
+        fail($sformatf("consumer %0d offers event %0d with fields %h", k, id, word));
+    endfunction
+
+    // every output in every cycle, against what the bench knows for certain
+    static function automatic void monitor(logic [7:0] readies);
+      if ($isunknown({prod_ready, prod_room_new, prod_room_forward, prod_room_release, prod_room_config, cons_valid}))
+        fail($sformatf("unknown output: prod_ready %b room_new %h room_forward %h room_release %b room_config %b cons_valid %b",
+                       prod_ready, prod_room_new, prod_room_forward, prod_room_release, prod_room_config, cons_valid));
+      if ($isunknown(scan_out) && scan_en === 1'b0)
+        fail($sformatf("scan_out %b with scan_en low", scan_out));
+      if ($realtime > 100.0 && $isunknown(tdo))
+        fail("tdo unknown after the TAP reset");
+      if (prod_ready !== 8'h00 && prod_ready !== 8'hFF)
+        fail($sformatf("prod_ready %b: the ports disagree", prod_ready));
+
+      // prod_ready: low through reset and flow-table clearing, then high until the next reset or test
+      case (ready_state)
+        READY_RESET:
+          if (rst_n !== 1'b1) begin
+            if (cycle > reset_asserted && prod_ready !== 8'h00)
+              fail($sformatf("prod_ready %b during reset", prod_ready));
+          end else if (prod_ready === 8'hFF) begin
+            if (cycle - reset_released < int'(block_case[9]))
+              fail($sformatf("prod_ready rose %0d cycles after reset, before the flow tables can be clear",
+                             cycle - reset_released));
+            ready_state = READY_HIGH;
+            ready_since = cycle;
+          end else if (cycle - reset_released == 1000) begin
+            fail("prod_ready still low 1000 cycles after reset");
+          end
+        READY_HIGH:
+          if (prod_ready !== 8'hFF) begin
+            fail($sformatf("prod_ready fell to %b with no reset or memory test", prod_ready));
+            ready_state = READY_TEST;
+            ready_since = cycle;
+            test_low_min = 0;
+          end
+        READY_ARMED:
+          if (prod_ready === 8'h00) begin
+            ready_state = READY_TEST;
+            ready_since = cycle;
+          end else if (armed_deadline > 0 && cycle > armed_deadline) begin
+            fail("prod_ready did not fall after a memory test start");
+            ready_state = READY_HIGH;
+            ready_since = cycle;
+          end
+        READY_TEST:
+          if (prod_ready === 8'hFF) begin
+            if (cycle - ready_since < test_low_min)
+              fail($sformatf("prod_ready low for %0d cycles of a memory test, at least %0d expected",
+                             cycle - ready_since, test_low_min));
+            ready_state = READY_HIGH;
+            ready_since = cycle;
+          end
+        default: ;
+      endcase
+
+      // room bits: a path holding fewer events than its depth has room. A failed path then counts as full until
+      // its events come out, so that one fault reports once.
+      if (ready_state == READY_HIGH && prod_ready === 8'hFF && cycle - ready_since >= 4) begin
+        for (int p = 0; p < PORTS; p++) begin
+          for (int g = 0; g < GROUPS; g++) begin
+            if (vq_count[p][g][NEW_PATH] < int'(block_case[5]) && prod_room_new[4 * p + g] !== 1'b1) begin
+              fail($sformatf("port %0d group %0d: new room low with at most %0d events in its virtual queue", p, g,
+                             vq_count[p][g][NEW_PATH]));
+              vq_count[p][g][NEW_PATH] = block_case[5];
+            end
+            if (vq_count[p][g][FORWARD_PATH] < int'(block_case[5]) && prod_room_forward[4 * p + g] !== 1'b1) begin
+              fail($sformatf("port %0d group %0d: forward room low with at most %0d events in its virtual queue", p,
+                             g, vq_count[p][g][FORWARD_PATH]));
+              vq_count[p][g][FORWARD_PATH] = block_case[5];
+            end
+          end
+          if (cycle - release_last[p] > 128 && prod_room_release[p] !== 1'b1) begin
+            fail($sformatf("port %0d: release room low %0d cycles after its last release", p,
+                           cycle - release_last[p]));
+            release_last[p] = cycle;
+          end
+        end
+        if (reads_open == 0 && cycle - config_last > 64 && prod_room_config !== 1'b1)
+          fail($sformatf("config room low %0d cycles after the last config packet", cycle - config_last));
+      end
+
+      // consumer ports: an offered event is one the block holds, and stays until taken
+      for (int k = 0; k < PORTS; k++) begin
+        bit stalled = stall_valid[k];
+        if (stalled && ready_state == READY_HIGH
+            && (cons_valid[k] !== 1'b1 || cons_event[64 * k +: 64] !== stall_word[k]))
+          fail($sformatf("consumer %0d: offered event %h withdrawn or changed before it was taken", k,
+                         stall_word[k]));
+        stall_valid[k] = cons_valid[k] === 1'b1 && !readies[k];
+        if (stall_valid[k]) begin
+          if (!stalled || cons_event[64 * k +: 64] !== stall_word[k])
+            peek(k, cons_event[64 * k +: 64]);
+          stall_word[k] = cons_event[64 * k +: 64];
+        end
+      end
+      if (stall_valid[0])
+        port0_stalls++;
+    endfunction
+
     // returns the pin values; the module drives them, so the simulator sees every change of a DUT input
     static function automatic void engine_step(output logic [7:0] valid, output logic [511:0] words,
                                                output logic [7:0] readies);
       valid = '0;
       words = prod_event;
-      for (int k = 0; k < PORTS; k++) begin
-        bit ready = chance(cons_rate[k]);
-        readies[k] = ready;
-        if (ready && cons_valid[k] === 1'b1)
+      for (int k = 0; k < PORTS; k++)
+        readies[k] = chance(cons_rate[k]);
+      monitor(readies);
+      for (int k = 0; k < PORTS; k++)
+        if (readies[k] && cons_valid[k] === 1'b1)
           receive(k, cons_event[64 * k +: 64]);
-        else if (cons_valid[k] !== 1'b0 && cons_valid[k] !== 1'b1)
-          fail($sformatf("cons_valid[%0d] unknown", k));
-      end
       for (int p = 0; p < PORTS; p++) begin
         logic [63:0] word;
         if (produce(p, word)) begin
@@ -684,8 +907,6 @@ module evsched_tb;
           words[64 * p +: 64] = word;
         end
       end
-      if (cycle >= mbist_watch_from && cycle < mbist_watch_to && prod_ready !== 8'h00)
-        fail($sformatf("prod_ready %b while MBIST runs", prod_ready));
     endfunction
 
     // waiting
@@ -757,6 +978,9 @@ module evsched_tb;
         if (waited > 5000) begin
           fail($sformatf("no response to the read of %0d.%h", tag_target[tag], tag_address[tag]));
           tag_busy[tag] = 0;
+          if (tag_read[tag])
+            reads_open--;
+          tag_read[tag] = 0;
           return;
         end
       end
@@ -845,10 +1069,18 @@ module evsched_tb;
       for (int p = 0; p < PORTS; p++) begin
         forced[p].delete();
         pend_have[p] = 0;
+        stall_valid[p] = 0;
+        for (int g = 0; g < GROUPS; g++) begin
+          vq_count[p][g][NEW_PATH] = 0;
+          vq_count[p][g][FORWARD_PATH] = 0;
+        end
       end
       cfg_out.delete();
-      for (int t = 0; t < TAGS; t++)
+      for (int t = 0; t < TAGS; t++) begin
         tag_busy[t] = 0;
+        tag_read[t] = 0;
+      end
+      reads_open = 0;
       live = 0;
       lost_grace = grace;
     endtask
@@ -1042,37 +1274,77 @@ module evsched_tb;
         fail($sformatf("instruction capture %b, expected %b", captured[3:0], ir_capture[3:0]));
     endtask
 
-    static task automatic read_idcode(string when);
+    static task automatic read_idcode(string when, int pause = 0);
       logic [63:0] captured;
-      tap.shift_dr(64'h0, 32, captured);
+      logic [7:0] pattern = 8'(random32());
+      if (pause > 0)
+        tap.shift_dr_paused(64'(pattern), 40, pause, captured);
+      else
+        tap.shift_dr(64'(pattern), 40, captured);
       if (captured[31:0] !== idcode)
         fail($sformatf("IDCODE %h %s, expected %h", captured[31:0], when, idcode));
+      if (captured[39:32] !== pattern)
+        fail($sformatf("IDCODE register passed %h through %s, %h shifted in", captured[39:32], when, pattern));
     endtask
 
+    // a bypass register is one flop that captures 0
+    static task automatic check_bypass(string what);
+      logic [63:0] captured;
+      logic [7:0] pattern = 8'(random32());
+      tap.shift_dr(64'(pattern), 9, captured);
+      if (captured[8:0] !== {pattern, 1'b0})
+        fail($sformatf("%s shifted %b from %b, expected one bypass flop", what, captured[8:0], pattern));
+    endtask
+
+    static task automatic tap_reset(bit asynchronous);
+      if (asynchronous)
+        tap.async_reset();
+      else
+        tap.tms_reset();
+      start_written = 'x;
+    endtask
+
+    // five bits more than the register: what was shifted in first comes out behind the capture
     static task automatic mbist_access(logic [4:0] start, output logic [4:0] start_seen, output logic [4:0] done,
                                 output logic [4:0] failed);
       logic [63:0] captured;
-      tap.shift_dr(64'(start) << start_lsb, dr_bits, captured);
+      logic [4:0] pattern = 5'(random32());
+      logic [4:0] rising = start & ~start_written;
+      if ($isunknown(start_written) && start !== 5'b0)
+        fail("bench: start bits written after a TAP reset without clearing them first");
+      if (!$isunknown(rising) && rising != 5'b0) begin
+        ready_state = READY_ARMED;
+        armed_deadline = 0;
+        test_low_min = int'(rising[GROUPS-1:0] != 0 ? mbist_case[1 + 8 * mbist_case[0]] : mbist_case[2]) - 32;
+      end
+      tap.shift_dr((64'(start) << (start_lsb + 5)) | 64'(pattern), dr_bits + 5, captured);
+      start_written = start;
+      if (ready_state == READY_ARMED)
+        armed_deadline = cycle + 60;
       start_seen = captured[start_lsb +: 5];
       done = captured[done_lsb +: 5];
       failed = captured[fail_lsb +: 5];
       if ($isunknown(captured & ((64'h1 << dr_bits) - 1)))
         fail($sformatf("MBIST register capture has unknown bits: %b", captured[14:0]));
+      if (captured[dr_bits +: 5] !== pattern)
+        fail($sformatf("MBIST register passed %b through, %b shifted in", captured[dr_bits +: 5], pattern));
     endtask
 
-    // start all controllers and poll until all are done; returns the core cycles taken
-    static task automatic mbist_all(output int cycles_taken, input bit in_traffic);
+    // start the controllers in start and poll until they are done; returns the core cycles taken
+    static task automatic mbist_run(logic [4:0] start, output int cycles_taken, input bit in_traffic,
+                             input bit first_run = 0);
       logic [4:0] start_seen;
       logic [4:0] done;
       logic [4:0] failed;
-      int first = cycle;
+      int first;
       int polls = 0;
       load_ir(ir_mbist);
-      mbist_access(5'b11111, start_seen, done, failed);
-      if (!in_traffic && (start_seen !== 5'b0 || done !== 5'b0 || failed !== 5'b0))
+      if (start_written !== 5'b0)
+        mbist_access(5'b0, start_seen, done, failed);
+      first = cycle;
+      mbist_access(start, start_seen, done, failed);
+      if (first_run && (start_seen !== 5'b0 || done !== 5'b0 || failed !== 5'b0))
         fail($sformatf("MBIST register before the run: start %b done %b fail %b", start_seen, done, failed));
-      mbist_watch_from = cycle + 40;
-      mbist_watch_to = cycle + 1200;
       if (in_traffic) begin
         int waited = 0;
         while (prod_ready !== 8'h00 && waited < 200) begin
@@ -1084,28 +1356,36 @@ module evsched_tb;
         wait_cycles(2);
         lose_all(1 << 30);
         traffic_off();
-        mirror_reset_windows_only();
       end
+      mirror_test();
       do begin
-        mbist_access(5'b11111, start_seen, done, failed);
+        mbist_access(start, start_seen, done, failed);
         polls++;
-      end while (done !== 5'b11111 && polls < 200);
+      end while ((done & start) !== start && polls < 200);
       cycles_taken = cycle - first;
-      if (done !== 5'b11111)
+      if ((done & start) !== start)
         fail($sformatf("MBIST not done after %0d polls: done %b", polls, done));
       if (failed !== 5'b0)
         fail($sformatf("MBIST fail bits %b", failed));
-      if (start_seen !== 5'b11111)
-        fail($sformatf("MBIST start bits read %b", start_seen));
+      if (start_seen !== start)
+        fail($sformatf("MBIST start bits read %b, written %b", start_seen, start));
       wait_ready(3000);
       if (in_traffic)
         lost_grace = cycle + 20;
     endtask
 
-    static function automatic void mirror_reset_windows_only();
+    static task automatic mbist_all(output int cycles_taken, input bit in_traffic);
+      mbist_run(5'b11111, cycles_taken, in_traffic, !in_traffic);
+    endtask
+
+    // a memory test keeps the configuration, returns the pools to their reset value and empties the queues
+    static function automatic void mirror_test();
       for (int g = 0; g < GROUPS; g++)
         for (int k = 0; k < PORTS; k++)
           window_since[g][k] = -1000;
+      for (int p = 0; p < PORTS; p++)
+        for (int g = 0; g < GROUPS; g++)
+          pool_expect[p][g] = block_case[3];
     endfunction
 
     // runs
@@ -1126,6 +1406,7 @@ module evsched_tb;
       int deq0;
       real enq_rate;
       real deq_rate;
+      int sent [PORTS];
       clear_forwards();
       stage_forwards(0, queues / 2, queues / 2);
       consumers(1000, 0, 0);
@@ -1134,12 +1415,21 @@ module evsched_tb;
       wait_cycles(1500);
       enq0 = enqueues;
       deq0 = dequeues;
+      for (int p = 0; p < PORTS; p++)
+        sent[p] = port_accepts[p];
       wait_cycles(window);
       enq_rate = real'(enqueues - enq0) / (window * period_ns);
       deq_rate = real'(dequeues - deq0) / (window * period_ns);
       $display("FIGURE enqueue_gevents_per_s %.3f", enq_rate);
       $display("FIGURE dequeue_gevents_per_s %.3f", deq_rate);
       note($sformatf("%0d enqueues and %0d dequeues in %0d cycles", enqueues - enq0, dequeues - deq0, window));
+
+      // round robin among producers: no saturated port starves
+      for (int p = 0; p < PORTS; p++)
+        sent[p] = port_accepts[p] - sent[p];
+      for (int p = 0; p < PORTS; p++)
+        if (sent[p] * 4 * PORTS < sent.sum())
+          fail($sformatf("producer %0d: %0d new events of %0d in a symmetric load", p, sent[p], sent.sum()));
       final_checks();
     endtask
 
@@ -1182,6 +1472,8 @@ module evsched_tb;
         wait_cycles(60);
       end
       $display("FIGURE idle_latency_cycles %0d", worst);
+      if (worst > 20)
+        fail($sformatf("idle latency %0d cycles, at most 20", worst));
       final_checks();
     endtask
 
@@ -1240,6 +1532,38 @@ module evsched_tb;
       config_write_queue(g, queues - 1, depth, 0, 1, filler_atomic);
     endtask
 
+    // one or some controllers in traffic: every partition empties, configuration stays, pools return to reset
+    static task automatic mbist_partial(int row, string what);
+      int base = 1 + 8 * row;
+      logic [4:0] start = mbist_case[base][4:0];
+      logic [4:0] start_seen;
+      logic [4:0] done;
+      logic [4:0] failed;
+      int cycles_taken;
+      config_write_queue(1, 9, 5, 2, 3, 1);
+      config_write(2, 'h103, 17);
+      config_write(TOP, 4 * 2 + 1, 20);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, -1);
+      wait_cycles(300);
+      mbist_run(start, cycles_taken, 1);
+      note($sformatf("%s: %0d cycles", what, cycles_taken));
+      mbist_access(start, start_seen, done, failed);
+      if (done !== mbist_case[base + 2][4:0])
+        fail($sformatf("%s: done bits %b, expected %b", what, done, mbist_case[base + 2][4:0]));
+      for (int g = 0; g < GROUPS; g++)
+        expect_read(g, 'h3F0, mbist_case[base + 3 + g], 32'hF, $sformatf("partition_status after %s", what));
+      expect_read(1, 9, 5 | 2 << 8 | 3 << 16 | 1 << 24, 32'hFFFF_FFFF, $sformatf("queue_config kept through %s",
+                                                                                 what));
+      expect_read(2, 'h103, 17, 32'h1F, $sformatf("window kept through %s", what));
+      expect_read(TOP, 4 * 2 + 1, mbist_case[base + 7], 32'hFFFF, $sformatf("pool after %s", what));
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, 100);
+      drain();
+      config_write_queue(1, 9, depth, 0, 1, 0);
+      config_write(2, 'h103, 8);
+    endtask
+
     static task automatic run_mbist();
       int cycles_taken;
       logic [4:0] start_seen;
@@ -1248,11 +1572,14 @@ module evsched_tb;
       logic [63:0] captured;
       clear_forwards();
       consumers(1000, 0, 4);
-      tap.async_reset();
+      tap_reset(1);
       tap.idle(2);
       read_idcode("after TAP reset");
       mbist_all(cycles_taken, 0);
       $display("FIGURE mbist_cycles %0d", cycles_taken);
+      for (int g = 0; g < GROUPS; g++)
+        expect_read(g, 'h3F0, 32'h4, 32'hF, "partition_status after all controllers ran");
+      expect_read(TOP, 'h042, 0, 32'h3, "status after all controllers ran");
 
       // traffic after the run: flow tables clear, so new flows spread over all consumers
       make_atomic(4'b0110, 4, 5);
@@ -1265,8 +1592,6 @@ module evsched_tb;
       // core reset with the start bits left set: no second run
       core_reset(6);
       wait_ready(2000);
-      mbist_watch_from = 0;
-      mbist_watch_to = 0;
       for (int i = 0; i < 2500; i++) begin
         @(posedge clk);
         if (prod_ready !== 8'hFF) begin
@@ -1278,29 +1603,45 @@ module evsched_tb;
       if (start_seen !== 5'b11111 || done !== 5'b0 || failed !== 5'b0)
         fail($sformatf("after core reset: start %b done %b fail %b, expected 11111 00000 00000", start_seen, done,
                        failed));
+      for (int g = 0; g < GROUPS; g++)
+        expect_read(g, 'h3F0, 32'h0, 32'hF, "partition_status after a core reset");
       for (int p = 0; p < PORTS; p++)
         producer(p, 4'b1111, 0, 7, 0, 255, 500, 60);
       drain();
 
-      // instruction decoding
-      load_ir(ir_bypass);
-      tap.shift_dr(64'h5, 4, captured);
-      if (captured[3:0] !== 4'b1010)
-        fail($sformatf("BYPASS shifted %b, expected 1010", captured[3:0]));
-      load_ir(ir_unused);
-      tap.shift_dr(64'h5, 4, captured);
-      if (captured[3:0] !== 4'b1010)
-        fail($sformatf("unused instruction shifted %b, expected bypass 1010", captured[3:0]));
+      // the top's controller alone in traffic flushes every partition
+      mbist_partial(0, "the top's memory test");
 
-      load_ir(ir_idcode);
-      read_idcode("with the IDCODE instruction");
+      // instruction decoding: every code but IDCODE and MBIST selects the bypass flop
+      for (int code = 0; code < 16; code++) begin
+        load_ir(32'(code));
+        if (code == ir_idcode)
+          read_idcode("with the IDCODE instruction");
+        else if (code == ir_mbist)
+          mbist_access(start_written, start_seen, done, failed);
+        else
+          check_bypass($sformatf("instruction %b", 4'(code)));
+      end
+      load_ir(ir_unused);
+      check_bypass("the unused instruction of the cases");
+      begin
+        logic [63:0] code_seen;
+        tap.shift_ir_paused(64'(ir_idcode), ir_bits, 2, code_seen);
+        if (code_seen[3:0] !== ir_capture[3:0])
+          fail($sformatf("instruction capture through Pause-IR %b", code_seen[3:0]));
+      end
+      read_idcode("shifted through Pause-DR", 13);
+      load_ir(ir_bypass);
+      tap.tms_reset_in_shift();
+      start_written = 'x;
+      read_idcode("after five tms ones in Shift-DR");
 
       // TAP resets bring IDCODE back
       load_ir(ir_bypass);
-      tap.async_reset();
+      tap_reset(1);
       read_idcode("after trst_n");
       load_ir(ir_bypass);
-      tap.tms_reset();
+      tap_reset(0);
       read_idcode("after five tms ones");
       final_checks();
     endtask
@@ -1316,7 +1657,7 @@ module evsched_tb;
       clear_forwards();
       stage_forwards(0, 8, 8);
       consumers(900, 0, 20);
-      tap.async_reset();
+      tap_reset(1);
       load_ir(ir_mbist);
       mbist_access(5'b00000, start_seen, done, failed);
       if ({start_seen, done, failed} !== 15'b0)
@@ -1367,7 +1708,7 @@ module evsched_tb;
       for (int p = 0; p < PORTS; p++)
         producer(p, 4'b1111, 0, 15, 0, 63, 600, -1);
       wait_cycles(300);
-      tap.async_reset();
+      tap_reset(1);
       read_idcode("in the first cycle after trst_n");
       wait_cycles(300);
       drain();
@@ -1383,15 +1724,15 @@ module evsched_tb;
       drain();
       tap.running = 1;
 
-      // MBIST entered in traffic: events lost, ports closed, then normal work
+      // one partition's controller in traffic: the others are flushed
+      mbist_partial(1, "partition 1's memory test");
+
+      // MBIST entered in traffic: events lost, ports closed, pools back to reset, then normal work
       for (int p = 0; p < PORTS; p++)
         producer(p, 4'b1111, 0, 15, 0, 63, 600, -1);
       wait_cycles(300);
       mbist_all(cycles_taken, 1);
       traffic_off();
-      for (int p = 0; p < PORTS; p++)
-        for (int g = 0; g < GROUPS; g++)
-          config_write(TOP, 4 * p + g, 32);
       for (int p = 0; p < PORTS; p++)
         producer(p, 4'b1111, 0, 15, 0, 63, 600, 100);
       drain();
@@ -1477,6 +1818,7 @@ module evsched_tb;
     static task automatic run_limits();
       int rows = limit_case[0];
       int count;
+      int mark;
       int window = 1000;
       logic [31:0] data;
       clear_forwards();
@@ -1536,17 +1878,51 @@ module evsched_tb;
         config_write(1, q, depth | 1 << 16);
       clear_forwards();
 
-      // one producer into one group: one event every two cycles
+      // one producer into one group: its new-event virtual queue gives one event every four cycles
       consumers(1000, 0, 0);
       producer(6, 4'b0100, 0, queues - 1, 0, 1023, 1000, -1);
       wait_cycles(200);
-      count = port_accepts[6];
+      count = group_sent[6][2];
       wait_cycles(window);
-      count = port_accepts[6] - count;
+      count = group_sent[6][2] - count;
       $display("FIGURE single_group_events_per_cycle %.3f", real'(count) / window);
-      if (count < window / 2 - 4)
-        fail($sformatf("one port into one partition: %0d events in %0d cycles, expected one every two cycles",
-                       count, window));
+      if (count < window * int'(block_case[6]) / 1000 - 4)
+        fail($sformatf("one port into one partition: %0d new events in %0d cycles, expected %0d per 1000", count,
+                       window, block_case[6]));
+      traffic_off();
+      drain();
+
+      // new and forward events of one port into one group keep both its virtual queues busy. Consumer 6 alone
+      // has a window; it holds 31 events, then forwards them while port 6 sends new events. The forwards leave
+      // first, so no release of port 6 competes with them, four rings take the second stage, and the window
+      // ends before the 31 forwards run out.
+      for (int k = 0; k < PORTS; k++)
+        config_write(2, 'h100 + k, k == 6 ? 31 : 0);
+      for (int q = 0; q < 4; q++)
+        fwd_map[2][q] = q + 20;
+      max_hops = 1;
+      hold_stop[6] = 1;
+      producer(7, 4'b0100, 0, 3, 0, 1023, 1000, 31);
+      wait_held(2, 6, 31, 2000, "consumer 6 filling its window");
+      producer(6, 4'b0100, 24, 27, 0, 1023, 1000, -1);
+      hold_stop[6] = 0;
+      wait_cycles(28);
+      count = group_sent[6][2];
+      mark = port_forwards[6];
+      wait_cycles(64);
+      count = group_sent[6][2] - count;
+      mark = port_forwards[6] - mark;
+      note($sformatf("port 6 into partition 2: %0d new and %0d forward events in 64 cycles", count - mark, mark));
+      $display("FIGURE single_group_mixed_events_per_cycle %.3f", real'(count) / 64);
+      // a tenth is allowed for cycles in which both heads are ready and the port gives only one
+      if (count * 10 < 64 * int'(block_case[7]) * 9 / 1000)
+        fail($sformatf("one port into one partition: %0d new and forward events in 64 cycles, expected %0d per 1000",
+                       count, block_case[7]));
+      traffic_off();
+      drain();
+      for (int k = 0; k < PORTS; k++)
+        config_write(2, 'h100 + k, 8);
+      clear_forwards();
       final_checks();
     endtask
 
@@ -1634,7 +2010,55 @@ module evsched_tb;
       if (arrivals[1][21] < 200)
         fail($sformatf("two-stage chain: %0d of 200 events reached the second stage", arrivals[1][21]));
       clear_forwards();
+      fresh_flow();
       final_checks();
+    endtask
+
+    // a fresh atomic flow with no consumer room waits unbound, never on a consumer whose window is 0
+    static task automatic fresh_flow();
+      int g = flow_case[0][23:16];
+      int q = flow_case[0][15:8];
+      int filler = flow_case[0][7:0];
+      int flow = flow_case[1];
+      int closed = flow_case[2][23:16];
+      int others = flow_case[2][15:8];
+      int opened = flow_case[2][7:0];
+      int mark;
+      config_write_queue(g, q, depth, 0, 1, 1);
+      config_write_queue(g, filler, depth, 0, 1, 0);
+      consumers(1000, 0, 0);
+      for (int k = 0; k < PORTS; k++) begin
+        config_write(g, 'h100 + k, k == closed ? 0 : others);
+        hold_stop[k] = 1;
+      end
+      mark = arrived(g, -1);
+      producer(0, 1 << g, filler, filler, 0, 1023, 1000, flow_case[3]);
+      wait_arrivals(g, -1, mark + flow_case[3], 2000, "filling the consumers with a window");
+      wait_cycles(50);
+      for (int k = 0; k < PORTS; k++)
+        if (held_count[g][k] != (k == closed ? 0 : others))
+          fail($sformatf("consumer %0d holds %0d filler events of partition %0d", k, held_count[g][k], g));
+      mark = arrivals[g][q];
+      producer(1, 1 << g, q, q, flow, flow, 1000, 1);
+      wait_cycles(300);
+      if (arrivals[g][q] != mark)
+        fail("a fresh atomic flow was dispatched while no consumer had room");
+      return_quota[opened] = 1;
+      hold_stop[opened] = 0;
+      wait_arrivals(g, q, mark + 1, 500, "a fresh atomic flow once one consumer has room");
+      if (arrivals[g][q] == mark + 1 && flow_holder[g * FLOWS + flow] != int'(flow_case[5]))
+        fail($sformatf("the fresh atomic flow went to consumer %0d, expected %0d", flow_holder[g * FLOWS + flow],
+                       flow_case[5]));
+      producer(2, 1 << g, q, q, flow, flow, 1000, 3);
+      wait_cycles(100);
+      for (int k = 0; k < PORTS; k++) begin
+        hold_stop[k] = 0;
+        return_quota[k] = -1;
+      end
+      drain();
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 8);
+      config_write_queue(g, q, depth, 0, 1, 0);
     endtask
 
     static task automatic run_bypass();
@@ -1710,6 +2134,7 @@ module evsched_tb;
         end
       join
       note($sformatf("%0d config reads competed with traffic on consumer port 0", reads));
+      $display("FIGURE config_read_worst_cycles %0d", read_worst);
       if (reads < 50)
         fail($sformatf("only %0d config reads answered in traffic", reads));
       final_checks();
@@ -1809,6 +2234,10 @@ module evsched_tb;
           fail("virtual queue of port 7 never filled");
       end
       note($sformatf("port 7 sent %0d events into a closed queue before its room bit fell", port_accepts[7]));
+      wait_cycles(50);
+      if (port_accepts[7] != int'(block_case[5]) || prod_room_new[28] !== 1'b0)
+        fail($sformatf("port 7: %0d events into a closed queue, room bit %b; a virtual queue holds %0d", port_accepts[7],
+                       prod_room_new[28], block_case[5]));
       id = next_id++;
       rec_state[id] = DROPPED;
       forced[7].push_back(make_event(OP_NEW, 0, 30, 0, 7, 0, payload_of(id)));
@@ -1819,6 +2248,20 @@ module evsched_tb;
       expect_read(TOP, 'h041, 0, 32'hFFFF, "drop_count cleared by a write");
       config_write(0, 30, depth | 1 << 16);
       drain();
+
+      // queue numbers out of range are dropped at ingress and counted
+      for (int i = 0; i < drop_case[0]; i++) begin
+        logic [31:0] row = drop_case[1 + i];
+        id = next_id++;
+        rec_state[id] = DROPPED;
+        forced[row[31:24]].push_back(make_event(row[23:16], row[15:8], row[7:0], 5, row[31:24], 0, payload_of(id)));
+      end
+      wait_cycles(40);
+      drops_expected += drop_case[1 + drop_case[0]];
+      expect_read(TOP, 'h041, drops_expected, 32'hFFFF, "drop_count after queue numbers out of range");
+      for (int k = 0; k < PORTS; k++)
+        for (int g = 0; g < GROUPS; g++)
+          expect_read(g, 'h300 + k, 0, 32'h1F, "window_count after forwards out of range");
 
       // pool written for an idle producer while others run
       begin
@@ -1865,6 +2308,22 @@ module evsched_tb;
       base = 1;
       for (int s = 0; s < schedule_case[0]; s++)
         run_schedule(base, base);
+
+      // a pool far from its reset value borrows and carries through every bit
+      config_write(TOP, 4 * 3 + 1, 32'h8000);
+      producer(3, 4'b0010, 0, 7, 0, 1023, 1000, 40);
+      drain();
+
+      // drop_count saturates: config packets off port 0 on seven ports every cycle
+      config_write(TOP, 'h041, 0);
+      drop_flood = 1;
+      while (drops_expected < int'(block_case[12]) + 200)
+        @(posedge clk);
+      drop_flood = 0;
+      wait_cycles(20);
+      expect_read(TOP, 'h041, block_case[12], 32'hFFFF_FFFF, "drop_count at saturation");
+      config_write(TOP, 'h041, 0);
+      expect_read(TOP, 'h041, 0, 32'hFFFF_FFFF, "drop_count cleared after saturation");
       final_checks();
     endtask
 
@@ -1873,6 +2332,37 @@ module evsched_tb;
       void'($value$plusargs("seed=%d", seed));
       random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
       void'(random32());
+      random_setup();
+      for (int phase = 0; phase < 6; phase++) begin
+        wait_cycles(800);
+        for (int k = 0; k < PORTS; k++)
+          if (chance(200))
+            hold_stop[k] = !hold_stop[k];
+        if (chance(500)) begin
+          int g = range(0, 3);
+          int k = range(0, 7);
+          config_write(g, 'h100 + k, range(1, 31));
+        end
+
+        // a core reset in the middle: everything in the block is lost, the configuration returns to reset
+        if (phase == 2) begin
+          for (int p = 0; p < PORTS; p++)
+            poison_on[p] = 1;
+          core_reset(range(1, 6));
+          traffic_off();
+          wait_ready(2000);
+          for (int p = 0; p < PORTS; p++)
+            poison_on[p] = 0;
+          random_setup();
+        end
+      end
+      for (int g = 0; g < GROUPS; g++)
+        for (int q = 0; q < queues; q++)
+          config_write_queue(g, q, depth, 0, 1, queue_atomic[g][q]);
+      final_checks();
+    endtask
+
+    static task automatic random_setup();
       clear_forwards();
       max_hops = 3;
       for (int g = 0; g < GROUPS; g++) begin
@@ -1903,21 +2393,6 @@ module evsched_tb;
         int groups = range(1, 15);
         producer(p, groups, 0, queues - 1, 0, flows, rate, -1, rotate);
       end
-      for (int phase = 0; phase < 6; phase++) begin
-        wait_cycles(800);
-        for (int k = 0; k < PORTS; k++)
-          if (chance(200))
-            hold_stop[k] = !hold_stop[k];
-        if (chance(500)) begin
-          int g = range(0, 3);
-          int k = range(0, 7);
-          config_write(g, 'h100 + k, range(1, 31));
-        end
-      end
-      for (int g = 0; g < GROUPS; g++)
-        for (int q = 0; q < queues; q++)
-          config_write_queue(g, q, depth, 0, 1, queue_atomic[g][q]);
-      final_checks();
     endtask
 
   endclass
@@ -1944,12 +2419,15 @@ module evsched_tb;
       if (reset_cycles > 0) begin
         #(period_ns * 0.37);
         rst_n = 0;
+        ready_state = READY_RESET;
+        reset_asserted = cycle;
         while (reset_cycles > 0) begin
           @(posedge clk);
           reset_cycles--;
         end
         #(period_ns * 0.21);
         rst_n = 1;
+        reset_released = cycle;
       end
     end
   end
@@ -1983,6 +2461,9 @@ module evsched_tb;
     $readmemh("tests/cases/schedule.hex", schedule_case);
     $readmemh("tests/cases/pools.hex", pool_case);
     $readmemh("tests/cases/limits.hex", limit_case);
+    $readmemh("tests/cases/drops.hex", drop_case);
+    $readmemh("tests/cases/mbist.hex", mbist_case);
+    $readmemh("tests/cases/flows.hex", flow_case);
     queues = block_case[0];
     depth = block_case[1];
     ir_bits = tap_case[0];
@@ -1996,12 +2477,19 @@ module evsched_tb;
     start_lsb = tap_case[8];
     done_lsb = tap_case[9];
     fail_lsb = tap_case[10];
-    if ($isunknown(block_case[0]) || $isunknown(tap_case[10]) || $isunknown(limit_case[0]))
+    if ($isunknown(block_case[0]) || $isunknown(block_case[12]) || $isunknown(tap_case[10])
+        || $isunknown(limit_case[0]) || $isunknown(drop_case[0]) || $isunknown(mbist_case[0])
+        || $isunknown(flow_case[5]))
       begin
         $display("ERROR expected values missing: run the model's generator");
         $display("BENCH FAIL");
         $finish;
       end
+    if (block_case[10] != CHAINS) begin
+      $display("ERROR the bench drives %0d scan chains, the cases %0d", CHAINS, block_case[10]);
+      $display("BENCH FAIL");
+      $finish;
+    end
     if (queues < 16 || queues > 48) begin
       $display("ERROR cases written for %0d queues: run the model's generator", queues);
       $display("BENCH FAIL");

@@ -98,6 +98,62 @@ module tap_driver (
     step(0, 0, seen);
   endtask
 
+  // Pause-DR after the first bits, then on through Exit2-DR
+  task automatic shift_dr_paused(input logic [63:0] data, input int bits, input int first,
+                                 output logic [63:0] captured);
+    bit seen;
+    captured = '0;
+    step(1, 0, seen);
+    step(0, 0, seen);
+    step(0, 0, seen);
+    for (int i = 0; i < bits; i++) begin
+      step(i == first - 1 || i == bits - 1, data[i], seen);
+      captured[i] = seen;
+      if (i == first - 1) begin
+        step(0, 0, seen);
+        step(0, 0, seen);
+        step(1, 0, seen);
+        step(0, 0, seen);
+      end
+    end
+    step(1, 0, seen);
+    step(0, 0, seen);
+  endtask
+
+  task automatic shift_ir_paused(input logic [63:0] code, input int bits, input int first,
+                                 output logic [63:0] captured);
+    bit seen;
+    captured = '0;
+    step(1, 0, seen);
+    step(1, 0, seen);
+    step(0, 0, seen);
+    step(0, 0, seen);
+    for (int i = 0; i < bits; i++) begin
+      step(i == first - 1 || i == bits - 1, code[i], seen);
+      captured[i] = seen;
+      if (i == first - 1) begin
+        step(0, 0, seen);
+        step(1, 0, seen);
+        step(0, 0, seen);
+      end
+    end
+    step(1, 0, seen);
+    step(0, 0, seen);
+  endtask
+
+  // five ones from the middle of a data shift reach test-logic-reset
+  task automatic tms_reset_in_shift();
+    bit seen;
+    step(1, 0, seen);
+    step(0, 0, seen);
+    step(0, 0, seen);
+    step(0, 1, seen);
+    step(0, 0, seen);
+    for (int i = 0; i < 5; i++)
+      step(1, 0, seen);
+    step(0, 0, seen);
+  endtask
+
   task automatic shift_dr(input logic [63:0] data, input int bits, output logic [63:0] captured);
     bit seen;
     captured = '0;
