@@ -27,7 +27,7 @@ POPPY ?= poppy
 POPPY_FLAGS ?= sim --timescale 1ns/1ps --threads $(SIM_THREADS) -top $(SIM_TOP) --cache $(SIM_BUILD)/poppy/cache
 POPPY_DIR := $(SIM_BUILD)/poppy
 
-.PHONY: sim-bench sim-cases sim-verilator sim-verilator-build sim-poppy sim-verilator-% sim-poppy-%
+.PHONY: sim-bench sim-cases sim-verilator sim-verilator-build sim-poppy sim-verilator-% sim-poppy-% sim-reset-check
 
 # every run in the four-state simulator, then in the sign-off build
 sim-bench: sim-poppy sim-verilator
@@ -79,3 +79,16 @@ sim-poppy:
 	  $(MAKE) -s -f tools/sim.mk sim-poppy-$$run || status=1; \
 	done; \
 	exit $$status
+
+# four-state power-up: the core reset with tck stopped, then a TAP reset; not one of the bench's runs
+RESET_CHECK_TOP := reset_check_tb
+RESET_CHECK_BENCH := tb/reset_check_tb.sv
+RESET_CHECK_FLAGS ?= sim --timescale 1ns/1ps --threads $(SIM_THREADS) -top $(RESET_CHECK_TOP) --cache $(POPPY_DIR)/reset_cache
+
+sim-reset-check:
+	@mkdir -p $(POPPY_DIR)/reset_cache
+	@start=$$(date +%s.%N); \
+	$(POPPY) $(RESET_CHECK_FLAGS) -v $(SIM_CELLS) $(SIM_RTL) $(RESET_CHECK_BENCH) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(POPPY_DIR)/reset_check.log 2>&1; \
+	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }' > $(POPPY_DIR)/reset_check.log.seconds
+	$(call sim_judge,$(POPPY_DIR)/reset_check.log,reset_check)
