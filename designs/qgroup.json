@@ -6,7 +6,6 @@
     "rtl/common/mbist_ctrl.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_128x64.sv",
-    "rtl/common/sram_64x64.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/qgroup/qgroup.sv",
     "rtl/qgroup/qgroup_config.sv",
@@ -33,6 +32,7 @@
   "bench": {
     "top": "evsched_tb",
     "files": [
+      "rtl/common/sram_64x64.sv",
       "rtl/top/config_unit.sv",
       "rtl/top/egress_alloc.sv",
       "rtl/top/egress_buffer.sv",
