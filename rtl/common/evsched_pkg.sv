@@ -16,7 +16,7 @@ package evsched_pkg;
   localparam int RELEASE_QUEUE_DEPTH = 4;
   localparam int CONFIG_QUEUE_DEPTH = 2;
   localparam int DECREMENT_QUEUE_DEPTH = 8;
-  localparam int ROOM_LAG = 5;
+  localparam int ROOM_LAG = 6;
   localparam int OUTPUT_QUEUE_DEPTH = 2;
   localparam int HOLD_DEPTH = 8;
   localparam int EGRESS_DEPTH = 4;

@@ -102,10 +102,13 @@ module qgroup_dispatch
   logic [CONSUMERS-1:0][COUNT_BITS-1:0] window_next;
   logic [CONSUMERS-1:0][COUNT_BITS-1:0] window_kept;
   logic [CONSUMERS-1:0][COUNT_BITS-1:0] window_pushed;
-  logic [CONSUMERS-1:0][1:0]         count_kept;
-  logic [CONSUMERS-1:0][1:0]         count_pushed;
-  logic [CONSUMERS-1:0]              room_kept;
-  logic [CONSUMERS-1:0]              room_pushed;
+  logic [CONSUMERS-1:0][1:0]         count_granted;
+  logic [CONSUMERS-1:0][1:0]         count_idle;
+  logic [CONSUMERS-1:0]              window_room;
+  logic [CONSUMERS-1:0]              head_load_granted;
+  logic [CONSUMERS-1:0]              head_load_idle;
+  logic [CONSUMERS-1:0]              tail_load_granted;
+  logic [CONSUMERS-1:0]              tail_load_idle;
   logic [63:0]                       deq_next;
   logic                              long_one_clock;
   logic                              long_two_clock;
@@ -416,14 +419,19 @@ module qgroup_dispatch
   // output queues
   assign push = push_pipe | push_hold;
 
+  // Every update is prepared for both values of the grant, which arrives late at the pin and only selects.
+  // A grant to an empty queue pops nothing.
   always_comb begin
     for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
       push_event[consumer] = push_hold[consumer] ? hold_selected : dispatch_event;
       push_event[consumer][CONSUMER_MSB:CONSUMER_LSB] = CONSUMER_BITS'(consumer);
       pop[consumer] = out_grant[consumer] & (out_count[consumer] != 2'd0);
-      head_load[consumer] = push[consumer] ? (out_count[consumer] == 2'd0) | (pop[consumer] & out_count[consumer] == 2'd1) | (pop[consumer] & out_count[consumer] == 2'd2)
-                                           : pop[consumer] & (out_count[consumer] == 2'd2);
-      tail_load[consumer] = push[consumer] & ((out_count[consumer] == 2'd1 & ~pop[consumer]) | (out_count[consumer] == 2'd2 & pop[consumer]));
+      head_load_granted[consumer] = push[consumer] | (out_count[consumer] == 2'd2);
+      head_load_idle[consumer] = push[consumer] & (out_count[consumer] == 2'd0);
+      tail_load_granted[consumer] = push[consumer] & (out_count[consumer] == 2'd2);
+      tail_load_idle[consumer] = push[consumer] & (out_count[consumer] == 2'd1);
+      head_load[consumer] = out_grant[consumer] ? head_load_granted[consumer] : head_load_idle[consumer];
+      tail_load[consumer] = out_grant[consumer] ? tail_load_granted[consumer] : tail_load_idle[consumer];
     end
   end
 
@@ -470,19 +478,18 @@ module qgroup_dispatch
     deq_event <= deq_next;
   end
 
-  // consumer windows; both outcomes of the push are prepared before it is known
+  // consumer windows and output-queue counts; both outcomes of the push are prepared before it is known
   always_comb begin
     for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
       release_hit[consumer] = release_valid & (release_consumer == CONSUMER_BITS'(consumer));
       window_kept[consumer] = window_count[consumer] - {{(COUNT_BITS - 1){1'b0}}, release_hit[consumer] & (window_count[consumer] != '0)};
       window_pushed[consumer] = window_count[consumer] + {{(COUNT_BITS - 1){1'b0}}, ~release_hit[consumer]};
-      count_kept[consumer] = out_count[consumer] - {1'b0, pop[consumer]};
-      count_pushed[consumer] = out_count[consumer] + {1'b0, ~pop[consumer]};
-      room_kept[consumer] = (window_kept[consumer] < window[consumer]) & (count_kept[consumer] != 2'd2);
-      room_pushed[consumer] = (window_pushed[consumer] < window[consumer]) & (count_pushed[consumer] != 2'd2);
+      count_granted[consumer] = push[consumer] ? out_count[consumer] : out_count[consumer] - {1'b0, out_count[consumer] != 2'd0};
+      count_idle[consumer] = push[consumer] ? out_count[consumer] + 2'd1 : out_count[consumer];
       window_next[consumer] = push[consumer] ? window_pushed[consumer] : window_kept[consumer];
-      count_next[consumer] = push[consumer] ? count_pushed[consumer] : count_kept[consumer];
-      room_next[consumer] = push[consumer] ? room_pushed[consumer] : room_kept[consumer];
+      window_room[consumer] = push[consumer] ? (window_pushed[consumer] < window[consumer]) : (window_kept[consumer] < window[consumer]);
+      count_next[consumer] = out_grant[consumer] ? count_granted[consumer] : count_idle[consumer];
+      room_next[consumer] = window_room[consumer] & (out_grant[consumer] ? count_granted[consumer] != 2'd2 : count_idle[consumer] != 2'd2);
     end
   end
 

@@ -193,7 +193,7 @@ module qgroup_queues
     end
   end
 
-  // room
+  // room, from the count that includes the enqueue in the input register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room_new <= '0;
@@ -202,10 +202,10 @@ module qgroup_queues
       room_forward_one <= '0;
     end else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        room_new[queue] <= ({1'b0, count[queue]} + LAG) <= {1'b0, limit[queue]};
-        room_forward[queue] <= ({1'b0, count[queue]} + LAG) <= {1'b0, DEPTH};
-        room_new_one[queue] <= count[queue] < limit[queue];
-        room_forward_one[queue] <= count[queue] < DEPTH;
+        room_new[queue] <= ({1'b0, count_next[queue]} + LAG) <= {1'b0, limit[queue]};
+        room_forward[queue] <= ({1'b0, count_next[queue]} + LAG) <= {1'b0, DEPTH};
+        room_new_one[queue] <= count_next[queue] < limit[queue];
+        room_forward_one[queue] <= count_next[queue] < DEPTH;
       end
     end
   end

@@ -18,6 +18,14 @@ module qgroup_scheduler
   logic [QUEUES-1:0][COUNT_BITS-1:0] available_next;
   logic [QUEUES-1:0]                 available_zero;
   logic [QUEUES-1:0]                 available_one;
+  logic [QUEUES-1:0]                 available_two;
+  logic [QUEUES-1:0]                 effective_one;
+  logic [QUEUES-1:0]                 single;
+  logic [QUEUES-1:0]                 served;
+  logic [QUEUES-1:0]                 served_below;
+  logic                              served_stays;
+  logic [LEVELS-1:0]                 level_served;
+  logic [LEVELS-1:0]                 level_open;
   logic [QUEUES-1:0]                 nonempty;
   logic [QUEUES-1:0]                 eligible;
   logic [LEVELS-1:0][QUEUES-1:0]     member;
@@ -59,6 +67,19 @@ module qgroup_scheduler
   assign eligible_level = (nonempty | enqueue_hit) & ~blocked & {QUEUES{permit}};
 
   // stage one: highest level with an eligible queue
+  // The level served now is passed over when its only queue holds a single event, which this cycle's pick
+  // takes; otherwise the next cycle would find the level empty and pick nothing.
+  assign effective_one = (available_one & ~pick) | (available_two & pick);
+  assign single = candidate & effective_one & ~enqueue_hit;
+  assign served = eligible_level & in_level;
+
+  qgroup_prefix_or #(.WIDTH(QUEUES)) u_served_below (
+    .request (served),
+    .below   (served_below)
+  );
+
+  assign served_stays = (|(served & ~single)) | (|(served & served_below));
+
   always_comb begin
     for (int level_index = 0; level_index < LEVELS; level_index++) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
@@ -68,8 +89,10 @@ module qgroup_scheduler
     end
   end
 
+  assign level_open = level_any & ~(level_served & {LEVELS{~served_stays}});
+
   qgroup_find_first #(.WIDTH(LEVELS)) u_level_first (
-    .request (level_any),
+    .request (level_open),
     .first   (level_first)
   );
 
@@ -82,8 +105,10 @@ module qgroup_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_level <= '0;
+      level_served <= '0;
     end else begin
       in_level <= in_level_next;
+      level_served <= level_first;
     end
   end
 
@@ -198,11 +223,13 @@ module qgroup_scheduler
       available <= '0;
       available_zero <= '1;
       available_one <= '0;
+      available_two <= '0;
     end else begin
       available <= available_next;
       for (int queue = 0; queue < QUEUES; queue++) begin
         available_zero[queue] <= (available_next[queue] == '0);
         available_one[queue] <= (available_next[queue] == {{(COUNT_BITS - 1){1'b0}}, 1'b1});
+        available_two[queue] <= (available_next[queue] == {{(COUNT_BITS - 2){1'b0}}, 2'd2});
       end
     end
   end

@@ -22,14 +22,15 @@ module egress_alloc
   localparam int COUNT_LAG = 2;
   localparam int DEQ_LAG = 3;
   localparam logic [2:0] RESPONSE_SOURCE = 3'(GROUPS);
+  localparam int OCCUPANCY_BITS = $clog2(EGRESS_DEPTH + DEQ_LAG + 1);
 
   logic [DEQ_LAG-1:0][CONSUMERS-1:0]       stage_valid;
   logic [DEQ_LAG-1:0][CONSUMERS-1:0][2:0]  stage_source;
-  localparam int BUFFER_COUNT_BITS = $clog2(EGRESS_DEPTH + 1);
-  localparam int OCCUPANCY_BITS = $clog2(EGRESS_DEPTH + DEQ_LAG + 1);
-
-  logic [CONSUMERS-1:0][BUFFER_COUNT_BITS-1:0] buffer_count;
-  logic [CONSUMERS-1:0][OCCUPANCY_BITS-1:0] occupancy;
+  logic [CONSUMERS-1:0][OCCUPANCY_BITS-1:0] settled;
+  logic [CONSUMERS-1:0]                    below_plain;
+  logic [CONSUMERS-1:0]                    below_plus;
+  logic [CONSUMERS-1:0]                    at_plain;
+  logic [CONSUMERS-1:0]                    at_plus;
   logic [CONSUMERS-1:0]                    below_depth;
   logic [CONSUMERS-1:0]                    at_depth;
   logic [CONSUMERS-1:0]                    room_hint;
@@ -46,17 +47,40 @@ module egress_alloc
   logic [CONSUMERS-1:0][63:0]              write_event;
 
   // buffer room, counting grants in flight
-  // A departure in this cycle frees its slot at once.
+  // The register holds the buffer count plus the grants in flight but the newest, which the stage register
+  // adds by selecting between two prepared flags. So this cycle's grant reaches only the stage register. A
+  // departure in this cycle frees its slot at once. A grant whose event does not come drops out when its
+  // stage ends, as the sum would.
   for (genvar k = 0; k < CONSUMERS; k++) begin : g_room
-    always_comb begin
-      occupancy[k] = OCCUPANCY_BITS'(buffer_count[k]);
-      for (int s = 0; s < DEQ_LAG; s++) begin
-        occupancy[k] = occupancy[k] + OCCUPANCY_BITS'(stage_valid[s][k]);
+    logic                      depart;
+    logic                      missed;
+    logic [OCCUPANCY_BITS-1:0] stay;
+    logic [OCCUPANCY_BITS-1:0] leave;
+
+    // both outcomes of the departure at the pin are prepared
+    assign depart = cons_valid[k] & cons_ready[k];
+    assign missed = stage_valid[DEQ_LAG-1][k] & ~write[k];
+    assign stay = settled[k] + OCCUPANCY_BITS'(stage_valid[0][k]) - OCCUPANCY_BITS'(missed);
+    assign leave = stay - OCCUPANCY_BITS'(1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        settled[k] <= '0;
+        below_plain[k] <= 1'b1;
+        below_plus[k] <= 1'b1;
+        at_plain[k] <= 1'b0;
+        at_plus[k] <= 1'b0;
+      end else begin
+        settled[k] <= depart ? leave : stay;
+        below_plain[k] <= depart ? (leave < OCCUPANCY_BITS'(EGRESS_DEPTH)) : (stay < OCCUPANCY_BITS'(EGRESS_DEPTH));
+        below_plus[k] <= depart ? (stay < OCCUPANCY_BITS'(EGRESS_DEPTH)) : (stay < OCCUPANCY_BITS'(EGRESS_DEPTH - 1));
+        at_plain[k] <= depart ? (leave == OCCUPANCY_BITS'(EGRESS_DEPTH)) : (stay == OCCUPANCY_BITS'(EGRESS_DEPTH));
+        at_plus[k] <= depart ? (stay == OCCUPANCY_BITS'(EGRESS_DEPTH)) : (stay == OCCUPANCY_BITS'(EGRESS_DEPTH - 1));
       end
     end
 
-    assign below_depth[k] = occupancy[k] < OCCUPANCY_BITS'(EGRESS_DEPTH);
-    assign at_depth[k] = occupancy[k] == OCCUPANCY_BITS'(EGRESS_DEPTH);
+    assign below_depth[k] = stage_valid[0][k] ? below_plus[k] : below_plain[k];
+    assign at_depth[k] = stage_valid[0][k] ? at_plus[k] : at_plain[k];
     assign room_hint[k] = below_depth[k] | (at_depth[k] & cons_valid[k]);
     assign room[k] = below_depth[k] | (at_depth[k] & cons_valid[k] & cons_ready[k]);
   end
@@ -172,7 +196,7 @@ module egress_alloc
       .cons_ready  (cons_ready[k]),
       .cons_valid  (cons_valid[k]),
       .cons_event  (cons_event[k]),
-      .count       (buffer_count[k])
+      .count       ()
     );
   end
 

@@ -36,17 +36,19 @@ module egress_buffer #(
   end
 
   // entries
-  // Entry 0 drives the pins, and a departure moves every entry down by one.
+  // Entry 0 drives the pins, and a departure moves every entry down by one. An entry below the count can only
+  // shift and one above it only be written, so the data select comes from the count and the departure from
+  // the pin reaches only the clock enables.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic gated_clk;
 
     if (e < DEPTH - 1) begin : g_shift
-      assign shift[e] = depart & (count > COUNT_BITS'(e + 1));
+      assign shift[e] = count > COUNT_BITS'(e + 1);
     end else begin : g_last
       assign shift[e] = 1'b0;
     end
 
-    assign load[e] = shift[e] | (write & (write_slot == COUNT_BITS'(e)));
+    assign load[e] = (depart & shift[e]) | (write & (write_slot == COUNT_BITS'(e)));
 
     clock_gate u_gate (
       .clk         (clk),

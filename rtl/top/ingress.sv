@@ -45,13 +45,13 @@ module ingress
   logic                          transfer;
   logic [1:0]                    op;
   logic [GROUP_BITS-1:0]         group;
-  logic                          is_new;
   logic                          is_forward;
   logic                          is_release;
   logic                          is_config;
   logic                          in_range;
   logic [2:0]                    vq;
   logic [VQS-1:0]                vq_space;
+  logic [VQS-1:0]                vq_open;
   logic                          release_space;
   logic                          config_space;
   logic                          accept_vq;
@@ -61,6 +61,11 @@ module ingress
   logic [VQS-1:0]                pop;
   logic [VQS-1:0][3:0]           count;
   logic [VQS-1:0][3:0]           count_next;
+  logic [VQS-1:0][3:0]           count_kept;
+  logic [VQS-1:0][3:0]           count_added;
+  logic [VQS-1:0]                room_kept;
+  logic [VQS-1:0]                room_added;
+  logic [VQS-1:0]                room_next;
 
   logic                          event_valid_q;
   logic [2:0]                    event_vq_q;
@@ -77,6 +82,16 @@ module ingress
   logic [VQS-1:0]                store;
   logic [VQS-1:0]                returned;
   logic [VQS-1:0]                consume;
+  logic [VQS-1:0]                fresh;
+  logic [VQS-1:0]                kept;
+  logic [VQS-1:0]                spare_take;
+  logic [VQS-1:0]                keep;
+  logic [VQS-1:0]                waited;
+  logic                          spare_keep;
+  logic                          spare_valid;
+  logic [2:0]                    spare_vq;
+  logic [63:0]                   spare_word;
+  logic                          spare_gated_clk;
   logic [VQS-1:0]                in_flight;
   logic [VQS-1:0]                read_wanted;
   logic [VQS-1:0]                read_urgent;
@@ -100,13 +115,15 @@ module ingress
   logic [1:0]                    release_read;
   logic [2:0]                    release_count;
   logic [2:0]                    release_count_next;
+  logic [2:0]                    release_kept;
+  logic [2:0]                    release_added;
+  logic                          release_room_next;
   logic [RELEASE_BITS-1:0]       release_word;
 
   // classify at the pins
   assign transfer = prod_valid & prod_ready;
   assign op = prod_event[OP_MSB:OP_LSB];
   assign group = prod_event[GROUP_MSB:GROUP_LSB];
-  assign is_new = op == OP_NEW;
   assign is_forward = op == OP_FORWARD;
   assign is_release = op == OP_RELEASE;
   assign is_config = op == OP_CONFIG;
@@ -118,8 +135,17 @@ module ingress
   end
 
   assign release_space = release_count < 3'(RELEASE_QUEUE_DEPTH);
-  assign accept_vq = transfer & (is_new | (is_forward & release_space)) & in_range & vq_space[vq];
-  assign accept_release = transfer & ((is_release & release_space) | (is_forward & release_space & in_range & vq_space[vq]));
+
+  // Each arrival is one product of pin bits and of space held in registers, so the late pins pass few gates.
+  for (genvar v = 0; v < VQS; v++) begin : g_arrive
+    localparam logic [1:0] KIND = (v < GROUPS) ? OP_NEW : OP_FORWARD;
+
+    assign vq_open[v] = prod_ready & vq_space[v] & ((v < GROUPS) | release_space);
+    assign arrive[v] = prod_valid & vq_open[v] & (op == KIND) & (group == GROUP_BITS'(v % GROUPS)) & in_range;
+  end
+
+  assign accept_vq = |arrive;
+  assign accept_release = (transfer & is_release & release_space) | (|arrive[VQS-1:GROUPS]);
   assign accept_config = transfer & is_config & config_space;
 
   always_ff @(posedge clk) begin
@@ -133,9 +159,14 @@ module ingress
   // occupancy and room
   assign pop = {pop_forward, pop_new};
 
+  // Both outcomes of an arrival are prepared from the registers, so the late pins only select.
   for (genvar v = 0; v < VQS; v++) begin : g_count
-    assign arrive[v] = accept_vq & (vq == 3'(v));
-    assign count_next[v] = count[v] + {3'd0, arrive[v]} - {3'd0, pop[v]};
+    assign count_kept[v] = count[v] - {3'd0, pop[v]};
+    assign count_added[v] = count[v] + {3'd0, ~pop[v]};
+    assign count_next[v] = arrive[v] ? count_added[v] : count_kept[v];
+    assign room_kept[v] = count_kept[v] < 4'(VQ_DEPTH);
+    assign room_added[v] = count_added[v] < 4'(VQ_DEPTH);
+    assign room_next[v] = arrive[v] ? room_added[v] : room_kept[v];
   end
 
   always_ff @(posedge clk) begin
@@ -146,8 +177,8 @@ module ingress
     end else begin
       count <= count_next;
       for (int g = 0; g < GROUPS; g++) begin
-        room_new[g] <= count_next[g] < 4'(VQ_DEPTH);
-        room_forward[g] <= count_next[GROUPS+g] < 4'(VQ_DEPTH);
+        room_new[g] <= room_next[g];
+        room_forward[g] <= room_next[GROUPS+g];
       end
     end
   end
@@ -179,11 +210,16 @@ module ingress
   for (genvar v = 0; v < VQS; v++) begin : g_vq
     assign head_free[v] = ~head_valid[v] | pop[v];
     assign returned[v] = read_stage2 & (read_vq_stage2 == 3'(v));
-    assign consume[v] = returned[v] & head_free[v];
+    assign kept[v] = spare_valid & (spare_vq == 3'(v));
+    assign spare_take[v] = kept[v] & head_free[v] & ~in_flight[v] & ~read_stage2;
+    assign keep[v] = returned[v] & ~head_free[v] & (~spare_valid | kept[v]);
+    assign fresh[v] = returned[v] & head_free[v];
+    assign consume[v] = fresh[v] | spare_take[v];
     assign direct[v] = event_valid_q & (event_vq_q == 3'(v)) & head_free[v] & (stored[v] == 4'd0) & ~(|consume);
     assign store[v] = event_valid_q & (event_vq_q == 3'(v)) & ~direct[v];
     assign in_flight[v] = read_stage1 & (read_vq_stage1 == 3'(v));
-    assign read_wanted[v] = (stored[v] != 4'd0) & ~(consume[v] & (stored[v] == 4'd1)) & ~in_flight[v];
+    assign read_wanted[v] = (stored[v] != 4'd0) & ~(consume[v] & (stored[v] == 4'd1)) & ~in_flight[v] & ~keep[v]
+                          & ~(kept[v] & ~consume[v] & ~waited[v]);
     assign read_urgent[v] = read_wanted[v] & head_free[v] & ~consume[v];
     assign head_load[v] = direct[v] | consume[v];
   end
@@ -220,7 +256,44 @@ module ingress
   // head fill
   // One fill path serves the port, so a word taken from the macro keeps the arrival out of the heads for that
   // cycle.
-  assign fill = (|consume) ? macro_rdata : event_q;
+  assign fill = (|fresh) ? macro_rdata : ((|spare_take) ? spare_word : event_q);
+
+  // spare word
+  // A word that returns while its head is still full waits here instead of being dropped, so the head refills
+  // in the cycle of its pop. The spare serves one queue at a time. It is not taken while a read of its queue
+  // is under way, whose word then refills the head and makes it stale, nor while any read returns, which has
+  // the fill path. Its queue is read again only once its free head has waited a cycle for it.
+  assign spare_keep = |keep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waited <= '0;
+    end else begin
+      waited <= kept & head_free & ~consume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (spare_keep) begin
+      spare_valid <= 1'b1;
+    end else if (|(consume & kept)) begin
+      spare_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_keep),
+    .test_enable (scan_en),
+    .gated_clk   (spare_gated_clk)
+  );
+
+  always_ff @(posedge spare_gated_clk) begin
+    spare_vq <= read_vq_stage2;
+    spare_word <= macro_rdata;
+  end
 
   for (genvar v = 0; v < VQS; v++) begin : g_head
     logic gated_clk;
@@ -300,7 +373,10 @@ module ingress
   // release queue
   // The release half of a forward never decrements a flow.
   assign release_word = {group, prod_event[CONSUMER_MSB:CONSUMER_LSB], prod_event[FLOW_MSB:FLOW_LSB], is_release & prod_event[ATOMIC_BIT]};
-  assign release_count_next = release_count + {2'd0, accept_release} - {2'd0, release_pop};
+  assign release_kept = release_count - {2'd0, release_pop};
+  assign release_added = release_count + {2'd0, ~release_pop};
+  assign release_count_next = accept_release ? release_added : release_kept;
+  assign release_room_next = accept_release ? (release_added < 3'(RELEASE_QUEUE_DEPTH)) : (release_kept < 3'(RELEASE_QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,7 +392,7 @@ module ingress
         release_read <= release_read + 2'd1;
       end
       release_count <= release_count_next;
-      room_release <= release_count_next < 3'(RELEASE_QUEUE_DEPTH);
+      room_release <= release_room_next;
     end
   end
 

@@ -12,7 +12,8 @@ module release_lane
   output logic [PRODUCERS-1:0]                  release_pop,
   input  logic [GROUPS-1:0]                     credit_return,
   input  logic [GROUPS-1:0]                     enqueue_take,
-  output logic [GROUPS-1:0]                     credit_two,
+  output logic [GROUPS-1:0]                     credit_two_next,
+  output logic [GROUPS-1:0]                     credit_three_next,
   output logic [GROUPS-1:0]                     rel_valid,
   output logic [GROUPS-1:0][CONSUMER_BITS-1:0]  rel_consumer,
   output logic [GROUPS-1:0][FLOW_BITS-1:0]      rel_flow,
@@ -85,20 +86,28 @@ module release_lane
   end
 
   // decrement-queue credits
-  // An atomic forward enqueue asks for two credits so that it never races a release for the last one.
-  // Its take arrives registered and is subtracted here first.
+  // An atomic forward enqueue asks for two credits so that it never races a release for the last one. Its
+  // take arrives registered and is subtracted here first. The allocator decides on the next cycle's credits,
+  // before its own take of this cycle.
   for (genvar g = 0; g < GROUPS; g++) begin : g_credit
     logic [CREDIT_BITS-1:0] available;
+    logic [CREDIT_BITS-1:0] kept;
+    logic [CREDIT_BITS-1:0] taken;
+    logic [CREDIT_BITS-1:0] credits_next;
 
     assign available = credits[g] - {3'd0, enqueue_take[g]};
     assign credit_one[g] = available != '0;
-    assign credit_two[g] = available[CREDIT_BITS-1:1] != '0;
+    assign kept = available + {3'd0, credit_return[g]};
+    assign taken = available - {3'd0, ~credit_return[g]};
+    assign credits_next = release_take[g] ? taken : kept;
+    assign credit_two_next[g] = credits_next >= CREDIT_BITS'(2);
+    assign credit_three_next[g] = credits_next >= CREDIT_BITS'(3);
 
     always_ff @(posedge clk) begin
       if (!rst_n || partition_clear[g]) begin
         credits[g] <= CREDIT_BITS'(DECREMENT_QUEUE_DEPTH);
       end else begin
-        credits[g] <= available + {3'd0, credit_return[g]} - {3'd0, release_take[g]};
+        credits[g] <= credits_next;
       end
     end
   end
