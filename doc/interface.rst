@@ -288,8 +288,8 @@ new event or forward whose ``queue`` is ``QUEUES`` or above. A dropped forward
 leaves neither half and counts once. Transfers while ``prod_ready[p]`` is low
 do not happen.
 
-A new-event virtual queue delivers at most one event every two cycles to its
-partition, and so does a forward virtual queue. A port delivers at most one
+A new-event virtual queue delivers at most one event every three cycles to
+its partition, and so does a forward virtual queue. A port delivers at most one
 enqueue per cycle over all its virtual queues, and less into one group (*Event
 scheduler specification*, section Rates). New events of one port into one queue
 are dispatched in the order they were transferred, and so are its forwards into
@@ -467,17 +467,20 @@ and ``ROOM_LAG`` is the number of these registers.
    * - cycle
      - place of the grant
    * - t
-     - allocator decision
+     - allocator match decision
    * - t+1
-     - top output register, seen at the ``enq_valid`` pin
+     - top pop register
    * - t+2
-     - partition input register, ring write issued
+     - top enqueue output register, seen at the ``enq_valid`` pin
    * - t+3
-     - count register
+     - partition input register, ring write issued
    * - t+4
-     - room output register, seen at the ``room_*`` pins
+     - room output register, computed from the count and the enqueue in the
+       input register, seen at the ``room_*`` pins
+   * - t+5
+     - top room input register, candidate stage
    * - t + ``ROOM_LAG``
-     - top room input register, used by the allocator
+     - candidate register, used by the match
 
 The top grants a new event to queue q of partition g in cycle t only if
 ``room_new[q]`` is set, or if ``room_new_one[q]`` is set and the top granted

@@ -97,7 +97,7 @@ from the package and is instantiated without a parameter override.
      - flow-decrement queue of a partition, and the top's release-lane
        credits for it
    * - ``ROOM_LAG``
-     - 5
+     - 6
      - cycles from an enqueue grant to the first grant that sees it in the
        room bits (see Room rule)
    * - ``OUTPUT_QUEUE_DEPTH``
@@ -178,11 +178,12 @@ two cycles in three.
 A producer port feeds eight virtual queues (new events and forwards for each
 group), each with a head register that is refilled from the port's macro.
 A macro read takes two cycles, so each virtual queue reads its next word
-ahead while its head still waits. One virtual queue gives one event every two
-cycles, 446.5 million per second, and a port gives at most one event per cycle
-over all its virtual queues. The two virtual queues of one port and group
-share the port's one macro read and one head fill per cycle, so new and
-forward events mixed give that group about 0.58 events per cycle. A 400GbE
+ahead while its head still waits, and each port keeps one spare word for a
+read that returns while its head is still full. One virtual queue gives one
+event every three cycles, 297.7 million per second, and a port gives at most
+one event per cycle over all its virtual queues. The two virtual queues of one
+port and group share the port's one macro read and one head fill per cycle,
+so new and forward events mixed give that group 0.5 events per cycle. A 400GbE
 port at minimum frames (595.2 million new events per second) sending to one
 group alone exceeds the rate of one virtual queue. Such a
 producer needs to spread its new events over at least two groups. At rated
@@ -220,7 +221,7 @@ reaches an empty queue is picked while its ring write is still in flight.
      - cycles
    * - top ingress
      - producer transfer to ``enq_valid`` at the partition pin
-     - 3
+     - 5
    * - partition
      - ``enq_valid`` pin to ``out_count`` pin, and ``out_grant`` pin to
        ``deq_valid`` pin
@@ -233,7 +234,7 @@ reaches an empty queue is picked while its ring write is still in flight.
      - 2
    * - total
      - producer transfer to ``cons_valid``
-     - 15
+     - 17
 
 The partition's cycles are counted below from the cycle in which
 ``enq_valid`` is at the pin.
@@ -464,7 +465,8 @@ empty virtual queue is written from the input register straight into the head
 register. Other events are written into the macro. A macro read returns its
 word two cycles after it is issued, so each virtual queue reads its next word
 while its head still waits. The word is loaded if the head is free when it
-returns, and read again otherwise. The port issues one macro read per cycle, an
+returns, and otherwise kept in the port's spare word register (one per port)
+or read again. The port issues one macro read per cycle, an
 empty head first, and loads one head per cycle, a word from the macro before an
 arriving event. A read of a word written in the same cycle is bypassed in the
 macro wrapper.
@@ -629,10 +631,11 @@ can take ``ROOM_LAG`` more events, and a "one" bit that it can take one.
 ``ROOM_LAG`` is the number of cycles from an enqueue grant to the first grant
 whose room bits count it, and so the largest number of grants to one queue
 that the allocator cannot see. It counts one cycle for each register that a
-grant decided in cycle t passes on this loop. These are the top's output
-register, the partition's input register, the count register, the room output
-register and the top's room input register, which the allocator uses in cycle
-t + ``ROOM_LAG``. The grants of the ``ROOM_LAG`` cycles up to cycle t are thus
+grant decided in cycle t passes on this loop. These are the top's pop
+register, the top's enqueue output register, the partition's input register,
+the room output register (computed from the count together with the enqueue
+in the input register), the top's room input register and the allocator's
+candidate register, from which the match uses it in cycle t + ``ROOM_LAG``. The grants of the ``ROOM_LAG`` cycles up to cycle t are thus
 unseen, and a queue whose free bit is set can take each of them. A register
 added on this loop, in the allocator or at a boundary, adds one to
 ``ROOM_LAG``.
