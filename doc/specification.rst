@@ -487,13 +487,24 @@ queue's new-event room allows it. A partition with any forward candidate
 considers only its forward candidates, so every forward beats every new event
 of its partition.
 
-Each cycle the enqueue allocator finds a maximal matching of producers to
-partitions, at most one enqueue per partition and one per producer. The
-partitions take producers one after another, each the first free producer
-that it has a candidate from, counted from its own round-robin pointer. The
-partition that goes first rotates every cycle, and a pointer moves past the
-producer it granted. The granted event goes to the partition in the top's
-output register.
+The enqueue allocator has three stages. The candidate stage looks up each
+head's room bits, its pool and its release-lane credit, and registers one
+request per (producer, partition) with the grant of the current cycle already
+removed (the popped head, a queue that the grant leaves with no room for one
+more, forwards short of credit). The match stage finds a maximal matching of
+producers to partitions on these registered requests, at most one enqueue per
+partition and one per producer, and writes the pop registers. The crossbar
+stage moves the popped heads into the top's enqueue output registers.
+
+In the match the partitions take producers one after another, each the first
+free producer that it has a request from, counted from its own round-robin
+pointer. The partition that goes first rotates every cycle, and a pointer
+moves past the producer it granted, one cycle after the grant. A partition
+with any forward request considers only forwards, so forwards beat new events,
+and it gets no grant in a cycle in which its forward producers are all taken.
+A new request avoids a producer that another partition's forward request
+wants, where it has another producer to take. No bound on how long such a
+new event can be deferred is proven; the capacity run measures the effect.
 
 A grant lowers its pool one cycle later, when the registered pop reaches the
 pool register. In the cycle of the grant the pool still shows the previous
@@ -515,8 +526,9 @@ for it. A non-atomic release needs no credit. An atomic release and an
 enqueue of a forward with its atomic bit set each take one of the
 partition's ``DECREMENT_QUEUE_DEPTH`` release-lane credits, because both push
 a flow decrement. An atomic release needs one credit. An atomic forward needs
-two, so that it never takes the last credit from a release, and its credit is
-taken in the cycle after its grant. The partition returns a credit on
+two, so that it never takes the last credit from a release, and three while
+another atomic forward of the same partition is among the registered requests.
+Its credit is taken in the cycle after its grant. The partition returns a credit on
 ``rel_credit`` whenever a decrement leaves its queue, so no decrement is ever
 lost.
 
