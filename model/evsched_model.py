@@ -5,10 +5,11 @@ CONSUMERS = 8
 GROUPS = 4
 FLOWS = 1024
 VQ_DEPTH = 8
-VQ_REFILL_CYCLES = 4
+VQ_REFILL_CYCLES = 3
+GROUP_FILL_RATE = 0.5
 RELEASE_QUEUE_DEPTH = 4
 CONFIG_QUEUE_DEPTH = 2
-ROOM_LAG = 5
+ROOM_LAG = 6
 HOLD_DEPTH = 8
 EGRESS_DEPTH = 4
 WINDOW_MAX = 31
@@ -18,6 +19,10 @@ COUNT_MAX = 31
 LEVELS = 8
 DROP_COUNT_MAX = 0xFFFF
 CONFIG_READ_CYCLES = 64
+INGRESS_CYCLES = 5
+PARTITION_CYCLES = 7 + 1
+GRANT_LOOP_CYCLES = 2
+EGRESS_CYCLES = 2
 CLEAR_CYCLES = 128
 SCAN_CHAINS_TOP = 40
 SCAN_CHAINS_QGROUP = 8
@@ -96,9 +101,15 @@ def mbist_min_cycles(start):
     return MARCH_OPERATIONS * words + CLEAR_CYCLES
 
 
+def idle_latency():
+    """Cycles between a transfer into an empty path and the first cycle its event is valid at the consumer pins."""
+    return INGRESS_CYCLES + PARTITION_CYCLES + GRANT_LOOP_CYCLES + EGRESS_CYCLES - 1
+
+
 def per_group_rate(paths):
-    """Events per cycle one port gives one group with paths (new, forward) kept busy."""
-    return paths / VQ_REFILL_CYCLES
+    """Events per cycle one port gives one group with paths (new, forward) kept busy. Both paths of a group
+    share the port's one macro read and one head fill per cycle."""
+    return min(paths / VQ_REFILL_CYCLES, GROUP_FILL_RATE)
 
 
 class Registers:

@@ -62,6 +62,8 @@ def register_rows(queues):
         read(1, address, "unmapped")
     for address in (0x020, 0x03F, 0x043, 0x100, 0x3FF):
         read(m.TARGET_TOP, address, "unmapped top")
+    for target, address in ((5, 0x000), (6, 0x040), (7, 0x103)):
+        read(target, address, "unmapped target")
 
     reset_config = registers.read(1, 3)
     write_read(1, 3, FULL, "queue_config all ones: limit clamped")
@@ -84,6 +86,11 @@ def register_rows(queues):
     write_read(3, 0x300 + 6, 5, "window_count read only")
     write_read(3, 0x3F0, FULL, "partition_status read only", 0xF)
     write_read(0, 0x0FF, FULL, "unmapped write ignored")
+    write_read(5, 0x000, FULL, "write to an unmapped target ignored")
+    read(m.TARGET_TOP, 0x000, "pool 0.0 untouched by target 5")
+    write_read(6, 3, FULL, "write to an unmapped target ignored")
+    read(2, 3, "queue_config 2.3 untouched by target 6")
+    write_read(7, 0x041, FULL, "write to an unmapped target ignored")
 
     write_read(m.TARGET_TOP, 4 * 7 + 3, 0xABCDE, "pool 16 bits")
     write_read(m.TARGET_TOP, 4 * 7 + 3, 0, "pool 0")
@@ -91,6 +98,26 @@ def register_rows(queues):
     read(m.TARGET_TOP, 4 * 7 + 2, "neighbour untouched")
     write_read(m.TARGET_TOP, 0x040, 0, "id read only")
     write_read(m.TARGET_TOP, 0x042, FULL, "status read only", 0x3)
+
+    # every queue and window of every partition written first and read back after, so that a write reaching
+    # another register shows
+    for g in range(m.GROUPS):
+        for q in range(queues):
+            limit = (7 * q + g) % (registers.depth + 1)
+            write(g, q, limit | (q + g) % m.LEVELS << 8 | (37 * q + 11 * g) % 256 << 16 | (q + g) % 2 << 24,
+                  f"queue_config {g}.{q} pattern")
+        for k in range(m.CONSUMERS):
+            write(g, 0x100 + k, (5 * k + 3 * g + 1) % (m.WINDOW_MAX + 1), f"window {g}.{k} pattern")
+    for g in range(m.GROUPS):
+        for q in range(queues):
+            read(g, q, f"queue_config {g}.{q} pattern")
+        for k in range(m.CONSUMERS):
+            read(g, 0x100 + k, f"window {g}.{k} pattern")
+    for g in range(m.GROUPS):
+        for q in range(queues):
+            write(g, q, registers.depth | 1 << 16, f"queue_config {g}.{q} reset value")
+        for k in range(m.CONSUMERS):
+            write(g, 0x100 + k, m.WINDOW_RESET, f"window {g}.{k} reset value")
     return rows
 
 
@@ -134,6 +161,16 @@ SCHEDULES = [
         (10, 2, 1, 0b00000011),
         (11, 2, 3, 0b00111100),
         (12, 5, 4, 0b01000000),
+    ]},
+    {"group": 2, "picks": 240, "queues": [
+        (29, 1, 1, 0b00000011),
+        (30, 1, 2, 0b00001100),
+        (31, 1, 3, 0b11110000),
+    ]},
+    {"group": 0, "picks": 240, "queues": [
+        (26, 4, 2, 0b00000111),
+        (28, 4, 1, 0b00011000),
+        (31, 4, 3, 0b11100000),
     ]},
 ]
 
@@ -299,6 +336,8 @@ def main():
     header.word(m.SCAN_CHAINS_TOP, "top scan chains")
     header.word(m.EGRESS_DEPTH, "consumer buffer depth")
     header.word(m.DROP_COUNT_MAX, "drop_count saturates at")
+    header.word(m.ROOM_LAG, "cycles between two grants to a queue that can take one event")
+    header.word(m.idle_latency(), "idle latency, cycles between transfer and consumer valid")
     header.write(args.out)
 
 

@@ -137,12 +137,14 @@ module evsched_tb;
   int stream_last [STREAMS * PORTS];
   int flow_last [int];
   int chain_last [int];
+  int flow_moves = 0;
   int flow_holder [GROUPS * FLOWS];
   int flow_holds [GROUPS * FLOWS];
   int arrival_stamp = 0;
 
   // consumer side
   int cons_rate [PORTS];
+  int ready_cycles [PORTS];
   int hold_min [PORTS];
   int hold_max [PORTS];
   bit hold_stop [PORTS];
@@ -195,6 +197,9 @@ module evsched_tb;
   int window_since [GROUPS][PORTS];
   int pool_expect [PORTS][GROUPS];
   int drops_expected = 0;
+  int written_target = -1;
+  int written_address = 0;
+  logic [31:0] written_data = '0;
 
   // counters
   int live = 0;
@@ -214,11 +219,16 @@ module evsched_tb;
   int port_forwards [PORTS];
   int new_arrivals [PORTS][GROUPS];
   int last_latency = 0;
+  int watch_group = -1;
+  int watch_queue = 0;
+  int watch_last = 0;
+  int watch_gap = 0;
   int group_sent [PORTS][GROUPS];
 
   // output monitor
   int ready_state = READY_RESET;
   int ready_since = 0;
+  int ready_delay = 0;
   int reset_asserted = 0;
   int reset_released = -1;
   int armed_deadline = 0;
@@ -295,8 +305,17 @@ module evsched_tb;
       return value[7:0] ^ value[15:8] ^ value[23:16] ^ value[31:24] ^ 8'h5A;
     endfunction
 
+    // the id takes the low 17 bits; the bits above it carry a hash of it, so every payload bit toggles
     static function automatic logic [39:0] payload_of(int id);
-      return {check_byte(id), 32'(id)};
+      logic [31:0] hash = 32'(id) * 32'h9E37_79B1;
+      return {check_byte(id), hash[31:17], 17'(id)};
+    endfunction
+
+    static function automatic int id_of(logic [63:0] word);
+      int id = int'(word[16:0]);
+      if (id <= 0 || word[39:0] !== payload_of(id))
+        return -1;
+      return id;
     endfunction
 
     static function automatic logic [63:0] make_event(int op, int group, int queue, int flow, int consumer, int atomic,
@@ -363,6 +382,7 @@ module evsched_tb;
       end
       for (int p = 0; p < PORTS; p++) begin
         cons_rate[p] = 1000;
+        ready_cycles[p] = 0;
         hold_min[p] = 0;
         hold_max[p] = 0;
         hold_stop[p] = 0;
@@ -447,6 +467,8 @@ module evsched_tb;
           drops_expected = 0;
         return;
       end
+      if (target >= GROUPS)
+        return;
       if (address < queues) begin
         queue_atomic[target][address] = data[24];
       end else if (address >= 'h100 && address < 'h108) begin
@@ -515,8 +537,8 @@ module evsched_tb;
         config_response(k, word);
         return;
       end
-      id = word[31:0];
-      if (word[39:32] != check_byte(id) || id <= 0 || id >= MAX_EVENTS) begin
+      id = id_of(word);
+      if (id < 0) begin
         fail($sformatf("consumer %0d: corrupted or unknown event %h", k, word));
         return;
       end
@@ -555,22 +577,30 @@ module evsched_tb;
       if (stream_last[stream * PORTS + k] >= rec_seq[id])
         fail($sformatf("consumer %0d: event %0d of queue %0d.%0d overtook an older one", k, id, g, q));
       stream_last[stream * PORTS + k] = rec_seq[id];
+
+      // forwards of an atomic flow enter their new ring in the flow's order, whichever consumers sent them. An
+      // atomic queue gives them all to one consumer, a parallel queue spreads them and each consumer gets its share
+      // in that order.
+      if (rec_op[id] == OP_FORWARD && rec_prev_atomic[id]) begin
+        key = g << 16 | q << 10 | flow;
+        if (!queue_atomic[g][q])
+          key |= 1 << 21 | k << 18;
+        if (chain_last.exists(key) && chain_last[key] >= rec_stamp[id])
+          fail($sformatf("consumer %0d: forwarded atomic flow %0d overtook an older event in queue %0d.%0d", k,
+                         flow, g, q));
+        chain_last[key] = rec_stamp[id];
+      end
       if (queue_atomic[g][q]) begin
         key = stream << 10 | flow;
         if (flow_last.exists(key) && flow_last[key] >= rec_seq[id])
           fail($sformatf("consumer %0d: atomic flow %0d of queue %0d.%0d reordered", k, flow, g, q));
         flow_last[key] = rec_seq[id];
-        if (rec_op[id] == OP_FORWARD && rec_prev_atomic[id]) begin
-          key = g << 16 | q << 10 | flow;
-          if (chain_last.exists(key) && chain_last[key] >= rec_stamp[id])
-            fail($sformatf("consumer %0d: forwarded atomic flow %0d overtook an older event in queue %0d.%0d", k,
-                           flow, g, q));
-          chain_last[key] = rec_stamp[id];
-        end
         key = g * FLOWS + flow;
         if (flow_holds[key] > 0 && flow_holder[key] != k)
           fail($sformatf("atomic flow %0d.%0d at consumer %0d while consumer %0d holds %0d of it", g, flow, k,
                          flow_holder[key], flow_holds[key]));
+        if (flow_holds[key] == 0 && flow_holder[key] != k)
+          flow_moves++;
         flow_holder[key] = k;
         flow_holds[key]++;
       end
@@ -595,6 +625,11 @@ module evsched_tb;
       if (vq_count[stream >> 8 & 7][g][stream >> 11 & 1] > 0)
         vq_count[stream >> 8 & 7][g][stream >> 11 & 1]--;
       last_latency = cycle - rec_born[id] - 1;
+      if (g == watch_group && q == watch_queue) begin
+        if (cycle - watch_last < watch_gap)
+          watch_gap = cycle - watch_last;
+        watch_last = cycle;
+      end
       delivered++;
       dequeues++;
       arrivals[g][q]++;
@@ -772,8 +807,8 @@ module evsched_tb;
           fail($sformatf("consumer %0d offers a config response nobody asked for: %h", k, word));
         return;
       end
-      id = word[31:0];
-      if (word[39:32] != check_byte(id) || id <= 0 || id >= MAX_EVENTS) begin
+      id = id_of(word);
+      if (id < 0) begin
         fail($sformatf("consumer %0d offers a corrupted or unknown event %h", k, word));
         return;
       end
@@ -813,6 +848,7 @@ module evsched_tb;
             if (cycle - reset_released < int'(block_case[9]))
               fail($sformatf("prod_ready rose %0d cycles after reset, before the flow tables can be clear",
                              cycle - reset_released));
+            ready_delay = cycle - reset_released;
             ready_state = READY_HIGH;
             ready_since = cycle;
           end else if (cycle - reset_released == 1000) begin
@@ -894,8 +930,10 @@ module evsched_tb;
                                                output logic [7:0] readies);
       valid = '0;
       words = prod_event;
-      for (int k = 0; k < PORTS; k++)
+      for (int k = 0; k < PORTS; k++) begin
         readies[k] = chance(cons_rate[k]);
+        ready_cycles[k] += readies[k];
+      end
       monitor(readies);
       for (int k = 0; k < PORTS; k++)
         if (readies[k] && cons_valid[k] === 1'b1)
@@ -943,7 +981,45 @@ module evsched_tb;
     static task automatic config_write(int target, int address, logic [31:0] data);
       cfg_out.push_back(make_config(1, target, address, 0, data));
       mirror_write(target, address, data);
+      written_target = target;
+      written_address = address;
+      written_data = data;
       wait_sent();
+    endtask
+
+    // what a register reads after a write of data; mask 0 where the bench does not know
+    static function automatic void read_back_value(int target, int address, logic [31:0] data,
+                                                   output logic [31:0] value, output logic [31:0] mask);
+      value = '0;
+      mask = '0;
+      if (target == TOP) begin
+        if (address < 32) begin
+          value = {16'h0, data[15:0]};
+          mask = 32'hFFFF_FFFF;
+        end else if (address == 'h041) begin
+          mask = 32'hFFFF_FFFF;
+        end
+      end else if (target >= GROUPS) begin
+        mask = 32'hFFFF_FFFF;
+      end else if (address < queues) begin
+        value = data & 32'h01FF_0700;
+        value[4:0] = data[4:0] > depth ? 5'(depth) : data[4:0];
+        mask = 32'hFFFF_FFFF;
+      end else if (address >= 'h100 && address < 'h108) begin
+        value = {27'h0, data[4:0]};
+        mask = 32'hFFFF_FFFF;
+      end
+    endfunction
+
+    // the bench relies on a written value only after reading it back: a write takes effect before the response
+    // to any later read
+    static task automatic config_barrier();
+      logic [31:0] value;
+      logic [31:0] mask;
+      if (written_target < 0)
+        return;
+      read_back_value(written_target, written_address, written_data, value, mask);
+      expect_read(written_target, written_address, value, mask, "read back after a write");
     endtask
 
     static task automatic config_write_queue(int g, int q, int limit, int level, int weight, bit atomic);
@@ -1010,6 +1086,8 @@ module evsched_tb;
 
     static task automatic producer(int p, int groups, int qlo, int qhi, int flo, int fhi, int rate, int count,
                             bit rotate = 0);
+      if (gen_on[p] && gen_left[p] > 0)
+        fail($sformatf("bench: producer %0d set up again with %0d events of the last setup unsent", p, gen_left[p]));
       gen_groups[p] = groups;
       gen_qlo[p] = qlo;
       gen_qhi[p] = qhi;
@@ -1050,6 +1128,7 @@ module evsched_tb;
             config_write_queue(g, q, depth, 1, 1, atomic_first);
             config_write_queue(g, q + offset, depth, 0, 1, 0);
           end
+      config_barrier();
     endtask
 
     // state after a reset or an MBIST run: everything in the block is gone
@@ -1085,8 +1164,10 @@ module evsched_tb;
       lost_grace = grace;
     endtask
 
-    static task automatic core_reset(int low_cycles);
+    // with direct set, test_mode is high around the reset, so the core reset bypasses its synchronizer
+    static task automatic core_reset(int low_cycles, bit direct = 0);
       quiet = 1;
+      test_mode = direct;
       wait_cycles(1);
       reset_cycles = low_cycles + 3;
       wait_cycles(4);
@@ -1094,6 +1175,8 @@ module evsched_tb;
       mirror_reset();
       while (reset_cycles > 0)
         @(posedge clk);
+      wait_cycles(3);
+      test_mode = 0;
       quiet = 0;
     endtask
 
@@ -1242,6 +1325,18 @@ module evsched_tb;
         if (waited > limit) begin
           fail($sformatf("%s: %0d of %0d events arrived in %0d cycles", what, arrived(g, q), target, limit));
           report_state();
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_accepts(int p, int count, int limit, string what);
+      int waited = 0;
+      while (port_accepts[p] < count) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: port %0d sent %0d new events, expected %0d", what, p, port_accepts[p], count));
           return;
         end
       end
@@ -1438,6 +1533,7 @@ module evsched_tb;
         if (groups[g])
           for (int q = qlo; q <= qhi; q++)
             config_write_queue(g, q, depth, 0, 1, 1);
+      config_barrier();
     endtask
 
     static task automatic run_workload();
@@ -1474,6 +1570,31 @@ module evsched_tb;
       $display("FIGURE idle_latency_cycles %0d", worst);
       if (worst > 20)
         fail($sformatf("idle latency %0d cycles, at most 20", worst));
+      if (worst > int'(block_case[14]))
+        fail($sformatf("idle latency %0d cycles, the pipeline gives %0d", worst, block_case[14]));
+
+      // two atomic events one cycle apart into an empty queue: the first has the early flow-table read, the
+      // second binds in the table and is three cycles later
+      for (int g = 0; g < GROUPS; g++) begin
+        int q = 8 + g;
+        int mark = arrivals[g][q];
+        int sent = port_accepts[2];
+        int first;
+        config_write_queue(g, q, depth, 0, 1, 1);
+        config_barrier();
+        producer(2, 1 << g, q, q, 40 + g, 40 + g, 1000, 1);
+        wait_accepts(2, sent + 1, 100, "first atomic probe");
+        producer(5, 1 << g, q, q, 50 + g, 50 + g, 1000, 1);
+        wait_arrivals(g, q, mark + 1, 200, "first atomic probe");
+        first = last_latency;
+        wait_arrivals(g, q, mark + 2, 200, "second atomic probe");
+        note($sformatf("atomic probes into partition %0d: %0d and %0d cycles", g, first, last_latency));
+        if (first > int'(block_case[14]) || last_latency > int'(block_case[14]) + 3)
+          fail($sformatf("atomic events into an empty queue of partition %0d: %0d and %0d cycles, at most %0d and %0d",
+                         g, first, last_latency, block_case[14], block_case[14] + 3));
+        wait_cycles(60);
+        config_write_queue(g, q, depth, 0, 1, 0);
+      end
       final_checks();
     endtask
 
@@ -1503,9 +1624,11 @@ module evsched_tb;
         config_write(g, 'h100 + c, c == k ? 0 : 8);
         hold_stop[c] = c != k;
       end
+      config_barrier();
       producer(0, 1 << g, queues - 1, queues - 1, 0, 1023, 1000, 8 * (PORTS - 1));
       wait_arrivals(g, -1, mark + 8 * (PORTS - 1), 3000, "filling the other consumers");
       config_write(g, 'h100 + k, 31);
+      config_barrier();
       mark = consumer_arrivals[g][k];
       gen_gap = 6;
       for (int p = 0; p < PORTS; p++) begin
@@ -1540,7 +1663,8 @@ module evsched_tb;
       logic [4:0] done;
       logic [4:0] failed;
       int cycles_taken;
-      config_write_queue(1, 9, 5, 2, 3, 1);
+      // an atomic queue outside the traffic, which may forward into queues 8 to 15
+      config_write_queue(1, queues - 2, 5, 2, 3, 1);
       config_write(2, 'h103, 17);
       config_write(TOP, 4 * 2 + 1, 20);
       for (int p = 0; p < PORTS; p++)
@@ -1553,14 +1677,14 @@ module evsched_tb;
         fail($sformatf("%s: done bits %b, expected %b", what, done, mbist_case[base + 2][4:0]));
       for (int g = 0; g < GROUPS; g++)
         expect_read(g, 'h3F0, mbist_case[base + 3 + g], 32'hF, $sformatf("partition_status after %s", what));
-      expect_read(1, 9, 5 | 2 << 8 | 3 << 16 | 1 << 24, 32'hFFFF_FFFF, $sformatf("queue_config kept through %s",
-                                                                                 what));
+      expect_read(1, queues - 2, 5 | 2 << 8 | 3 << 16 | 1 << 24, 32'hFFFF_FFFF,
+                  $sformatf("queue_config kept through %s", what));
       expect_read(2, 'h103, 17, 32'h1F, $sformatf("window kept through %s", what));
       expect_read(TOP, 4 * 2 + 1, mbist_case[base + 7], 32'hFFFF, $sformatf("pool after %s", what));
       for (int p = 0; p < PORTS; p++)
         producer(p, 4'b1111, 0, 15, 0, 63, 600, 100);
       drain();
-      config_write_queue(1, 9, depth, 0, 1, 0);
+      config_write_queue(1, queues - 2, depth, 0, 1, 0);
       config_write(2, 'h103, 8);
     endtask
 
@@ -1631,6 +1755,17 @@ module evsched_tb;
           fail($sformatf("instruction capture through Pause-IR %b", code_seen[3:0]));
       end
       read_idcode("shifted through Pause-DR", 13);
+
+      // capture straight to update: the instruction register takes its capture value, which selects BYPASS, and
+      // the MBIST register writes back the start bits it captured
+      tap.capture_ir_update();
+      check_bypass("the instruction capture value");
+      load_ir(ir_mbist);
+      tap.capture_dr_update();
+      mbist_access(start_written, start_seen, done, failed);
+      if (start_seen !== start_written)
+        fail($sformatf("MBIST start bits %b after a capture and update with no shift, %b written", start_seen,
+                       start_written));
       load_ir(ir_bypass);
       tap.tms_reset_in_shift();
       start_written = 'x;
@@ -1654,6 +1789,7 @@ module evsched_tb;
       int cycles_taken;
       int mark;
       int tag;
+      int normal_delay;
       clear_forwards();
       stage_forwards(0, 8, 8);
       consumers(900, 0, 20);
@@ -1697,7 +1833,11 @@ module evsched_tb;
       wait_cycles(40);
       expect_read(1, 'h300 + 1, 0, 32'h1F, "window_count after a stale release");
       expect_read(2, 'h300 + 2, 0, 32'h1F, "window_count after a stale release");
-      make_atomic(4'b0010, 3, 3);
+
+      // the reset took the forward stages with it; queue 1.3 stays a first stage
+      stage_forwards(0, 8, 8);
+      config_write_queue(1, 3, depth, 1, 1, 1);
+      config_barrier();
       mark = arrivals[1][3];
       for (int p = 0; p < PORTS; p++)
         producer(p, 4'b0010, 3, 3, 7, 7, 1000, 4);
@@ -1719,10 +1859,30 @@ module evsched_tb;
       wait_cycles(300);
       tap.running = 0;
       core_reset(5);
+      traffic_off();
       wait_ready(2000);
-      wait_cycles(300);
+      normal_delay = ready_delay;
+      stage_forwards(0, 8, 8);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, 60);
       drain();
       tap.running = 1;
+
+      // core reset in test mode: it comes straight from its pin, so prod_ready rises two synchronizer cycles
+      // sooner
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, -1);
+      wait_cycles(300);
+      core_reset(5, 1);
+      traffic_off();
+      wait_ready(2000);
+      if (ready_delay != normal_delay - 2)
+        fail($sformatf("prod_ready rose %0d cycles after a reset in test mode, %0d after a synchronized one",
+                       ready_delay, normal_delay));
+      stage_forwards(0, 8, 8);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1111, 0, 15, 0, 63, 600, 60);
+      drain();
 
       // one partition's controller in traffic: the others are flushed
       mbist_partial(1, "partition 1's memory test");
@@ -1747,6 +1907,7 @@ module evsched_tb;
 
       // a full queue: releases and a config write behind a blocked new event of the same port
       config_write_queue(0, 5, 4, 0, 1, 0);
+      config_barrier();
       for (int k = 0; k < PORTS; k++)
         hold_stop[k] = 1;
       producer(0, 4'b0001, 5, 5, 0, 1023, 1000, -1);
@@ -1798,6 +1959,7 @@ module evsched_tb;
           config_write_queue(g, q, 2, 1, 1, 0);
       config_write(TOP, 4 * 2 + 3, 2);
       config_write(TOP, 4 * 3 + 3, 0);
+      config_barrier();
       for (int p = 0; p < PORTS; p++)
         producer(p, 4'b1111, 0, 7, 0, 1023, 1000, -1);
       for (int k = 1; k < PORTS; k++)
@@ -1812,6 +1974,45 @@ module evsched_tb;
       config_write(TOP, 4 * 3 + 3, 32);
       drain();
       config_write(TOP, 4 * 2 + 3, 32);
+
+      // forwards of every port into one ring that cannot dispatch: the consumers hold full windows of the first
+      // stage, the windows close, and all 64 events are forwarded at once. The ring fills and none is lost.
+      clear_forwards();
+      config_write_queue(3, 16, depth, 1, 1, 0);
+      config_write_queue(3, 17, depth, 0, 1, 0);
+      config_barrier();
+      fwd_map[3][16] = 17;
+      max_hops = 1;
+      consumers(1000, 0, 0);
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 1;
+      mark = arrivals[3][16];
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b1000, 16, 16, 0, 1023, 1000, 8);
+      wait_arrivals(3, 16, mark + 64, 2000, "filling the windows with a first stage");
+      for (int k = 0; k < PORTS; k++)
+        config_write(3, 'h100 + k, 0);
+      config_barrier();
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 0;
+      wait_cycles(400);
+      expect_read(3, 'h200 + 17, depth, 32'h3F, "queue_count of a ring filled by forwards of every port");
+
+      // one consumer with a window of 1 drains the ring slowly, so each departure leaves room for one of the
+      // forwards that all ports still hold
+      config_write(3, 'h100, 1);
+      wait_cycles(300);
+      begin
+        logic [31:0] data;
+        config_read(3, 'h200 + 17, data);
+        if (data < depth - 1 || data > depth)
+          fail($sformatf("queue_count %0d of a ring that drains one event at a time with forwards waiting", data));
+      end
+      for (int k = 0; k < PORTS; k++)
+        config_write(3, 'h100 + k, 8);
+      drain();
+      config_write_queue(3, 16, depth, 0, 1, 0);
+      clear_forwards();
       final_checks();
     endtask
 
@@ -1833,6 +2034,7 @@ module evsched_tb;
         int g = limit_case[1 + 3 * i][15:8];
         int q = limit_case[1 + 3 * i][7:0];
         config_write(g, q, limit | 1 << 16);
+        config_barrier();
         producer(q % PORTS, 1 << g, q, q, 0, 1023, 1000, depth + 12);
       end
       wait_cycles(600);
@@ -1850,21 +2052,34 @@ module evsched_tb;
           config_write(g, 'h100 + k, 8);
       drain();
 
-      // an empty queue with limit 2 takes events one at a time
+      // an empty queue with limit 2 takes events one at a time, ROOM_LAG cycles apart
       config_write(2, 12, 2 | 1 << 16);
+      config_barrier();
       for (int i = 0; i < 3; i++) begin
         int mark = arrivals[2][12];
         producer(5, 4'b0100, 12, 12, i, i, 1000, 1);
         wait_arrivals(2, 12, mark + 1, 300, "single event into a queue of limit 2");
       end
+      watch_group = 2;
+      watch_queue = 12;
+      watch_last = -1000;
+      watch_gap = 1000;
+      mark = arrivals[2][12];
       producer(5, 4'b0100, 12, 12, 0, 1023, 1000, 40);
       producer(6, 4'b0100, 12, 12, 0, 1023, 1000, 40);
+      wait_arrivals(2, 12, mark + 80, 2000, "two ports into a queue of limit 2");
+      watch_group = -1;
+      note($sformatf("queue of limit 2: 80 events %0d cycles apart at least", watch_gap));
+      if (watch_gap < int'(block_case[13]))
+        fail($sformatf("queue of limit 2: events %0d cycles apart, grants at least %0d apart expected", watch_gap,
+                       block_case[13]));
       drain();
       config_write(2, 12, depth | 1 << 16);
 
       // long forward chains through queues of limit 2
       for (int q = 0; q < 8; q++)
         config_write_queue(1, q, 2, 7 - q, 1, 0);
+      config_barrier();
       for (int q = 0; q < 7; q++)
         fwd_map[1][q] = q + 1;
       max_hops = 7;
@@ -1898,8 +2113,11 @@ module evsched_tb;
       // ends before the 31 forwards run out.
       for (int k = 0; k < PORTS; k++)
         config_write(2, 'h100 + k, k == 6 ? 31 : 0);
-      for (int q = 0; q < 4; q++)
+      for (int q = 0; q < 4; q++) begin
+        config_write_queue(2, q, depth, 1, 1, 0);
         fwd_map[2][q] = q + 20;
+      end
+      config_barrier();
       max_hops = 1;
       hold_stop[6] = 1;
       producer(7, 4'b0100, 0, 3, 0, 1023, 1000, 31);
@@ -1922,6 +2140,8 @@ module evsched_tb;
       drain();
       for (int k = 0; k < PORTS; k++)
         config_write(2, 'h100 + k, 8);
+      for (int q = 0; q < 4; q++)
+        config_write_queue(2, q, depth, 0, 1, 0);
       clear_forwards();
       final_checks();
     endtask
@@ -1951,6 +2171,7 @@ module evsched_tb;
         config_write(2, 'h100 + k, 31);
         hold_stop[k] = 1;
       end
+      config_barrier();
       mark = arrivals[2][2];
       producer(2, 4'b0100, 2, 2, 77, 77, 1000, 40);
       wait_arrivals(2, 2, mark + 31, 2000, "one flow into a window of 31");
@@ -1991,6 +2212,7 @@ module evsched_tb;
       make_atomic(4'b0100, 8, 9);
       for (int k = 0; k < PORTS; k++)
         config_write(2, 'h100 + k, 1);
+      config_barrier();
       consumers(700, 0, 10);
       producer(4, 4'b0100, 8, 8, 0, 3, 1000, 150);
       producer(5, 4'b0100, 9, 9, 0, 3, 1000, 150);
@@ -1998,20 +2220,68 @@ module evsched_tb;
       for (int k = 0; k < PORTS; k++)
         config_write(2, 'h100 + k, 8);
 
-      // one flow through two atomic stages stays in order
+      // one flow forwarded from an atomic queue into a parallel queue stays in order. The flow runs dry now and
+      // then, so it is pinned again to other consumers while its last forwards are still on their way.
       config_write_queue(1, 20, depth, 1, 1, 1);
-      config_write_queue(1, 21, depth, 0, 1, 1);
+      config_write_queue(1, 21, depth, 0, 1, 0);
+      config_barrier();
       fwd_map[1][20] = 21;
       max_hops = 1;
       consumers(800, 0, 15);
+      mark = flow_moves;
       for (int p = 0; p < 4; p++)
-        producer(p, 4'b0010, 20, 20, 300, 300, 700, 50);
+        producer(p, 4'b0010, 20, 20, 300, 300, 20, 50);
       drain();
+      note($sformatf("atomic flow into a parallel stage: pinned %0d times to another consumer", flow_moves - mark));
       if (arrivals[1][21] < 200)
-        fail($sformatf("two-stage chain: %0d of 200 events reached the second stage", arrivals[1][21]));
+        fail($sformatf("atomic stage into a parallel stage: %0d of 200 events reached the second stage",
+                       arrivals[1][21]));
+      if (flow_moves - mark < 2)
+        fail("atomic stage into a parallel stage: the flow never moved between consumers");
       clear_forwards();
+      config_write_queue(1, 20, depth, 0, 1, 1);
+      config_write_queue(1, 21, depth, 0, 1, 1);
+      for (int g = 0; g < GROUPS; g++)
+        hold_order(g);
       fresh_flow();
       final_checks();
+    endtask
+
+    // an event held for a full consumer keeps the later events of its queue behind it, even one of the next flow,
+    // which is fresh and which another consumer could take
+    static task automatic hold_order(int g);
+      int q = 24;
+      int pinned = 500 + 2 * g;
+      bit was_atomic = queue_atomic[g][q];
+      int mark;
+      int sent;
+      int k;
+      config_write_queue(g, q, depth, 0, 1, 1);
+      config_barrier();
+      consumers(1000, 0, 0);
+      for (int c = 0; c < PORTS; c++)
+        hold_stop[c] = 1;
+      mark = arrivals[g][q];
+      producer(3, 1 << g, q, q, pinned, pinned, 1000, 1);
+      wait_arrivals(g, q, mark + 1, 300, "pinning a flow");
+      k = flow_holder[g * FLOWS + pinned];
+      config_write(g, 'h100 + k, 1);
+      config_barrier();
+      // one cycle apart into empty paths, so the second is picked before the first is held
+      sent = port_accepts[3];
+      producer(3, 1 << g, q, q, pinned, pinned, 1000, 1);
+      wait_accepts(3, sent + 1, 300, "event of the pinned flow");
+      producer(4, 1 << g, q, q, pinned + 1, pinned + 1, 1000, 1);
+      wait_cycles(300);
+      if (arrivals[g][q] != mark + 1)
+        fail($sformatf("queue %0d.%0d: %0d events passed an older one held for consumer %0d", g, q,
+                       arrivals[g][q] - mark - 1, k));
+      for (int c = 0; c < PORTS; c++)
+        hold_stop[c] = 0;
+      wait_arrivals(g, q, mark + 3, 300, "events behind a held one");
+      drain();
+      config_write(g, 'h100 + k, 8);
+      config_write_queue(g, q, depth, 0, 1, was_atomic);
     endtask
 
     // a fresh atomic flow with no consumer room waits unbound, never on a consumer whose window is 0
@@ -2031,6 +2301,7 @@ module evsched_tb;
         config_write(g, 'h100 + k, k == closed ? 0 : others);
         hold_stop[k] = 1;
       end
+      config_barrier();
       mark = arrived(g, -1);
       producer(0, 1 << g, filler, filler, 0, 1023, 1000, flow_case[3]);
       wait_arrivals(g, -1, mark + flow_case[3], 2000, "filling the consumers with a window");
@@ -2084,13 +2355,16 @@ module evsched_tb;
       producer(4, 4'b1000, 9, 9, 0, 1023, 600, 300);
       drain();
 
-      // events into an empty virtual queue, alone and in short trains
+      // events into an empty virtual queue, alone and in short trains. A release of the port may delay the
+      // first event, so the second is set up only once the first has left.
       for (int spacing = 1; spacing < 6; spacing++)
         for (int p = 0; p < PORTS; p++) begin
           int g = (p + spacing) % GROUPS;
           int mark = arrivals[g][p];
+          int sent = port_accepts[p];
           producer(p, 1 << g, p, p, spacing, spacing, 1000, 1);
-          wait_cycles(spacing);
+          wait_accepts(p, sent + 1, 300, "first event into an empty virtual queue");
+          wait_cycles(spacing - 1);
           producer(p, 1 << g, p, p, spacing, spacing, 1000, 1);
           wait_arrivals(g, p, mark + 2, 300, $sformatf("empty virtual queue, spacing %0d", spacing));
         end
@@ -2137,7 +2411,46 @@ module evsched_tb;
       $display("FIGURE config_read_worst_cycles %0d", read_worst);
       if (reads < 50)
         fail($sformatf("only %0d config reads answered in traffic", reads));
+      traffic_off();
+      drain();
+      single_port();
       final_checks();
+    endtask
+
+    // each consumer port alone: the other windows are closed, so all four partitions serve it. Its buffer counts
+    // a departure in the cycle it happens, so it never runs dry while the consumer stalls now and then.
+    static task automatic single_port();
+      int window = 400;
+      consumers(1000, 0, 0);
+      for (int k = 0; k < PORTS; k++) begin
+        int taken;
+        int ready;
+        for (int g = 0; g < GROUPS; g++)
+          for (int c = 0; c < PORTS; c++)
+            config_write(g, 'h100 + c, c == k ? 31 : 0);
+        config_barrier();
+        cons_rate[k] = 800;
+        for (int p = 0; p < PORTS; p++)
+          producer(p, 4'b1111, 16, 23, 0, 1023, 1000, -1, 1);
+        wait_cycles(200);
+        taken = 0;
+        for (int g = 0; g < GROUPS; g++)
+          taken -= consumer_arrivals[g][k];
+        ready = ready_cycles[k];
+        wait_cycles(window);
+        for (int g = 0; g < GROUPS; g++)
+          taken += consumer_arrivals[g][k];
+        ready = ready_cycles[k] - ready;
+        note($sformatf("consumer %0d alone: %0d events in %0d cycles, ready in %0d", k, taken, window, ready));
+        if (taken < ready - 2)
+          fail($sformatf("consumer %0d alone took %0d events in %0d cycles in which it was ready", k, taken, ready));
+        cons_rate[k] = 1000;
+        traffic_off();
+        drain();
+      end
+      for (int g = 0; g < GROUPS; g++)
+        for (int c = 0; c < PORTS; c++)
+          config_write(g, 'h100 + c, 8);
     endtask
 
     static task automatic run_registers();
@@ -2172,6 +2485,7 @@ module evsched_tb;
       // fill every queue with its windows closed, then open them: all queues stay backlogged from then on
       for (int k = 0; k < PORTS; k++)
         config_write(g, 'h100 + k, 0);
+      config_barrier();
       for (int i = 0; i < count; i++) begin
         logic [31:0] row = schedule_case[base + 3 + 2 * i];
         for (int p = 0; p < PORTS; p++)
@@ -2223,6 +2537,7 @@ module evsched_tb;
       forced[3].push_back(make_config(0, TOP, 'h040, 9, 0));
       drops_expected++;
       config_write(0, 30, 0 | 1 << 16);
+      config_barrier();
       producer(7, 4'b0001, 30, 30, 0, 0, 1000, 20);
       begin
         int waited = 0;
@@ -2273,6 +2588,7 @@ module evsched_tb;
         config_write(TOP, 4 * p + g, pool_case[3]);
         for (int k = 0; k < PORTS; k++)
           config_write(g, 'h100 + k, 0);
+        config_barrier();
         producer(p, 1 << g, q, q, 0, 1023, 1000, pool_case[4]);
         wait_cycles(400);
         expect_read(g, 'h200 + q, pool_case[5], 32'h3F, "queue_count behind a written pool");
@@ -2291,6 +2607,7 @@ module evsched_tb;
       for (int k = 0; k < PORTS; k++)
         wait_held(3, k, 8, 2000, "window fill");
       config_write(3, 'h104, 2);
+      config_barrier();
       wait_cycles(300);
       if (held_count[3][4] != 8)
         fail($sformatf("consumer 4 holds %0d after the window fell to 2", held_count[3][4]));
@@ -2311,6 +2628,7 @@ module evsched_tb;
 
       // a pool far from its reset value borrows and carries through every bit
       config_write(TOP, 4 * 3 + 1, 32'h8000);
+      config_barrier();
       producer(3, 4'b0010, 0, 7, 0, 1023, 1000, 40);
       drain();
 
@@ -2358,27 +2676,36 @@ module evsched_tb;
       end
       for (int g = 0; g < GROUPS; g++)
         for (int q = 0; q < queues; q++)
-          config_write_queue(g, q, depth, 0, 1, queue_atomic[g][q]);
+          config_write_queue(g, q, depth, 7 - q * 8 / queues, 1, queue_atomic[g][q]);
       final_checks();
     endtask
 
     static task automatic random_setup();
       clear_forwards();
       max_hops = 3;
+      // forwards go to a later band of queues, which has a higher priority, and only into parallel queues
       for (int g = 0; g < GROUPS; g++) begin
+        bit receives [MAX_QUEUES];
+        for (int q = 0; q < queues; q++)
+          receives[q] = 0;
+        for (int q = 0; q < queues; q++) begin
+          int next = (q * 8 / queues + 1) * queues / 8;
+          if (next < queues && chance(400)) begin
+            fwd_map[g][q] = range(next, queues - 1);
+            receives[fwd_map[g][q]] = 1;
+          end
+        end
         for (int q = 0; q < queues; q++) begin
           int level = 7 - q * 8 / queues;
-          int next = (q * 8 / queues + 1) * queues / 8;
-          bit atomic = chance(300);
+          bit atomic = !receives[q] && chance(300);
           int weight = range(0, 6);
           int limit = range(1, depth + 2);
           config_write_queue(g, q, limit, level, weight, atomic);
-          if (next < queues && chance(400))
-            fwd_map[g][q] = range(next, queues - 1);
         end
         for (int k = 0; k < PORTS; k++)
           config_write(g, 'h100 + k, range(1, 31));
       end
+      config_barrier();
       for (int k = 0; k < PORTS; k++) begin
         cons_rate[k] = range(400, 1000);
         hold_min[k] = 0;
@@ -2477,7 +2804,7 @@ module evsched_tb;
     start_lsb = tap_case[8];
     done_lsb = tap_case[9];
     fail_lsb = tap_case[10];
-    if ($isunknown(block_case[0]) || $isunknown(block_case[12]) || $isunknown(tap_case[10])
+    if ($isunknown(block_case[0]) || $isunknown(block_case[14]) || $isunknown(tap_case[10])
         || $isunknown(limit_case[0]) || $isunknown(drop_case[0]) || $isunknown(mbist_case[0])
         || $isunknown(flow_case[5]))
       begin

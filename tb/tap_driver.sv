@@ -154,6 +154,26 @@ module tap_driver (
     step(0, 0, seen);
   endtask
 
+  // capture, then exit and update with no shift
+  task automatic capture_dr_update();
+    bit seen;
+    step(1, 0, seen);
+    step(0, 0, seen);
+    step(1, 0, seen);
+    step(1, 0, seen);
+    step(0, 0, seen);
+  endtask
+
+  task automatic capture_ir_update();
+    bit seen;
+    step(1, 0, seen);
+    step(1, 0, seen);
+    step(0, 0, seen);
+    step(1, 0, seen);
+    step(1, 0, seen);
+    step(0, 0, seen);
+  endtask
+
   task automatic shift_dr(input logic [63:0] data, input int bits, output logic [63:0] captured);
     bit seen;
     captured = '0;
