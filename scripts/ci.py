@@ -5,8 +5,8 @@ import sys
 import time
 
 STEPS = [
-    ("signoff qgroup lock design bench", "signoff run signoff/qgroup.toml --only lock,design,bench"),
-    ("signoff evsched lock design bench", "signoff run signoff/evsched.toml --only lock,design,bench"),
+    ("signoff qgroup function", "signoff run signoff/qgroup.toml -j 14 --only lock,design,bench,coverage,mutants"),
+    ("signoff evsched function", "signoff run signoff/evsched.toml -j 14 --only lock,design,bench,coverage,mutants"),
     ("synthesis qgroup", "make synth-qgroup"),
     ("placement qgroup", "make qgroup-place"),
     ("constraints and placement qgroup", "make -f flow/ci.mk LEVEL=qgroup stage-check"),
