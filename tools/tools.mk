@@ -6,3 +6,4 @@ include tools/equiv.mk
 ifeq ($(filter tools/pnr.mk %/tools/pnr.mk,$(MAKEFILE_LIST)),)
 include tools/pnr.mk
 endif
+-include tools/checks.mk

@@ -1,0 +1,125 @@
+CHECKS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+CHECKS_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(CHECKS_MK)))))
+CHECKS_WORK ?= /var/cache/evsched/checks
+CHECKS_THREADS ?= 4
+PYTHON ?= python3
+# no byte-code beside the scripts in the work tree
+export PYTHONDONTWRITEBYTECODE = 1
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= $(CHECKS_ROOT)/build
+
+# sign-off runs that hold each level's final netlist and parasitics
+QGROUP_SIGNOFF ?= $(BUILD)/signoff/qgroup-r3
+EVSCHED_SIGNOFF ?= $(BUILD)/signoff/evsched
+QGROUP_NETLIST ?= $(QGROUP_SIGNOFF)/layout/final.v
+EVSCHED_NETLIST ?= $(EVSCHED_SIGNOFF)/layout/final.v
+QGROUP_PARASITICS ?= $(QGROUP_SIGNOFF)/parasitics
+EVSCHED_PARASITICS ?= $(EVSCHED_SIGNOFF)/parasitics
+QGROUP_SDC ?= $(CHECKS_ROOT)/sdc/qgroup
+EVSCHED_SDC ?= $(CHECKS_ROOT)/sdc/evsched
+QGROUP_CHAINS ?= $(BUILD)/qgroup/scan_chains.txt
+EVSCHED_CHAINS ?= $(BUILD)/evsched/scan_chains.txt
+
+upper = $(subst qgroup,QGROUP,$(subst evsched,EVSCHED,$(1)))
+
+# gate-level simulation
+VERILATOR ?= verilator
+CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v
+MACRO_MODELS ?= $(CHECKS_ROOT)/rtl/macros/*.v
+GATE_SIM_FLAGS ?=
+GATE_SIM_BUILD = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --x-initial unique --x-assign unique -j $(CHECKS_THREADS) $(GATE_SIM_FLAGS) --top-module $(1) --Mdir $(2)/obj
+GATE_SIM_RUN = $(2)/obj/V$(1) +verilator+rand+reset+2
+# the top's flattened netlist takes over an hour to build on four threads
+GATE_SIM_TIMEOUT ?= 10800
+
+SCAN_SHIFT = $(PYTHON) $(CHECKS_ROOT)/checks/scan_shift.py --bench $(CHECKS_ROOT)/tb/scan_shift_tb.sv \
+  --cell-models '$(CELL_MODELS)' --macro-models '$(MACRO_MODELS)' \
+  --compile '$(call GATE_SIM_BUILD,scan_shift_tb,$(CHECKS_WORK)/$(1)/scan)' \
+  --execute '$(call GATE_SIM_RUN,scan_shift_tb,$(CHECKS_WORK)/$(1)/scan)' --work $(CHECKS_WORK)/$(1)/scan \
+  --timeout $(GATE_SIM_TIMEOUT)
+
+.PHONY: checks-qgroup checks-evsched check-scan-qgroup check-scan-evsched
+
+check-scan-qgroup:
+	$(call SCAN_SHIFT,qgroup) --level qgroup --top qgroup --chains $(QGROUP_CHAINS) \
+	  --netlist $(QGROUP_NETLIST)
+
+# the top's chains continue through the partitions' chains, so the partition's netlist comes along
+check-scan-evsched:
+	$(call SCAN_SHIFT,evsched) --level evsched --top evsched --define SCAN_TOP \
+	  --chains $(EVSCHED_CHAINS) --block-chains $(QGROUP_CHAINS) \
+	  --netlist $(EVSCHED_NETLIST) --netlist $(QGROUP_NETLIST)
+
+# flat timing: both levels' final netlists and parasitics, every mode at both corners
+TIMER ?= laypnr -exit -no_splash -threads $(CHECKS_THREADS)
+FLAT_TIMING = env PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(CHECKS_ROOT)/checks/flat_timing.py \
+  --script $(CHECKS_ROOT)/checks/flat_timing.tcl --timer '$(TIMER)' --work $(CHECKS_WORK)/$(1)/timing \
+  --sdc-dir $($(call upper,$(1))_SDC)
+
+.PHONY: check-timing-qgroup check-timing-evsched
+
+check-timing-qgroup:
+	$(call FLAT_TIMING,qgroup) --level qgroup --top qgroup --macros fakeregfile_128x64 \
+	  --netlist $(QGROUP_NETLIST) --parasitics $(QGROUP_PARASITICS)
+
+check-timing-evsched:
+	$(call FLAT_TIMING,evsched) --level evsched --top evsched --macros 'fakeregfile_64x64 fakeregfile_128x64' \
+	  --netlist $(EVSCHED_NETLIST) --netlist $(QGROUP_NETLIST) --parasitics $(EVSCHED_PARASITICS) \
+	  --block qgroup --block-count 4 --block-parasitics $(QGROUP_PARASITICS)
+
+# small targets of the final layout: SLVT share, partition utilization, top channels, clock trees
+SLVT_MAX ?= 28
+# the partition's core utilization, within a point either way
+UTILIZATION ?= 52
+UTILIZATION_TOLERANCE ?= 1
+CHANNEL_MAX ?= 12
+SMALL_TARGETS = env PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(CHECKS_ROOT)/checks/small_targets.py \
+  --scripts $(CHECKS_ROOT)/checks --timer '$(TIMER)' --work $(CHECKS_WORK)/$(1)/targets \
+  --sdc $($(call upper,$(1))_SDC)/func.sdc --slvt-max $(SLVT_MAX) --utilization $(UTILIZATION) \
+  --utilization-tolerance $(UTILIZATION_TOLERANCE) --channel-max $(CHANNEL_MAX) $(addprefix --lef ,$(LAYOUT_VIEWS))
+# the layouts that the sign-off runs read, so that netlists, parasitics and layouts agree
+QGROUP_DATABASE ?= $(QGROUP_SIGNOFF)/layout/final.def
+EVSCHED_DATABASE ?= $(EVSCHED_SIGNOFF)/layout/final.def
+LAYOUT_VIEWS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+QGROUP_VIEW ?= $(BUILD)/qgroup/qgroup.lef
+
+.PHONY: check-targets-qgroup check-targets-evsched
+
+check-targets-qgroup:
+	$(call SMALL_TARGETS,qgroup) --level qgroup --top qgroup --database $(QGROUP_DATABASE) \
+	  --macros fakeregfile_128x64 --netlist $(QGROUP_NETLIST) --parasitics $(QGROUP_PARASITICS)
+
+check-targets-evsched:
+	$(call SMALL_TARGETS,evsched) --level evsched --top evsched --database $(EVSCHED_DATABASE) --lef $(QGROUP_VIEW) \
+	  --macros 'fakeregfile_64x64 fakeregfile_128x64' --netlist $(EVSCHED_NETLIST) --netlist $(QGROUP_NETLIST) \
+	  --parasitics $(EVSCHED_PARASITICS) --block qgroup --block-count 4 \
+	  --block-database $(QGROUP_DATABASE) --block-parasitics $(QGROUP_PARASITICS)
+
+# memory test through the TAP on the top's and the partitions' final netlists
+MBIST_CYCLE_LIMIT ?= 50000
+MBIST_MACROS ?= 28
+
+.PHONY: check-mbist-evsched
+
+check-mbist-evsched:
+	$(PYTHON) $(CHECKS_ROOT)/checks/mbist_gate.py --level evsched --top evsched \
+	  --bench $(CHECKS_ROOT)/tb/tap_driver.sv --bench $(CHECKS_ROOT)/tb/mbist_gate_tb.sv \
+	  --cell-models '$(CELL_MODELS)' --macro-models '$(MACRO_MODELS)' \
+	  --compile '$(call GATE_SIM_BUILD,mbist_gate_tb,$(CHECKS_WORK)/evsched/mbist)' \
+	  --execute '$(call GATE_SIM_RUN,mbist_gate_tb,$(CHECKS_WORK)/evsched/mbist)' \
+	  --work $(CHECKS_WORK)/evsched/mbist --netlist $(EVSCHED_NETLIST) --netlist $(QGROUP_NETLIST) \
+	  --macro-count $(MBIST_MACROS) --cycle-limit $(MBIST_CYCLE_LIMIT) --timeout $(GATE_SIM_TIMEOUT)
+
+# every check of a level runs; the target fails when any of them does
+QGROUP_CHECKS = check-scan-qgroup check-timing-qgroup check-targets-qgroup
+EVSCHED_CHECKS = check-scan-evsched check-mbist-evsched check-timing-evsched check-targets-evsched
+
+checks-qgroup checks-evsched:
+	@status=0; \
+	for check in $(if $(filter checks-qgroup,$@),$(QGROUP_CHECKS),$(EVSCHED_CHECKS)); do \
+	  $(MAKE) -s -f $(CHECKS_MK) $$check || status=1; \
+	done; \
+	exit $$status
