@@ -10,8 +10,18 @@ synth: synth-qgroup synth-evsched
 place: synth
 	$(MAKE) qgroup-place evsched-place
 
-signoff: place
-	$(MAKE) qgroup-signoff evsched-signoff
+# every level from its RTL to GDS, the sign-off command on each, then the project's own checks; the partition
+# goes first, since the top reads its views and its sign-off report
+SIGNOFF_STATUS = build/signoff/status.txt
+signoff: synth
+	@mkdir -p build/signoff
+	@rm -f $(SIGNOFF_STATUS)
+	$(MAKE) -f flow/flow.mk qgroup-final qgroup-abstract qgroup-check
+	signoff run signoff/qgroup.toml -j 8 || echo "qgroup signoff exit $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) -f flow/flow.mk evsched-final evsched-check
+	signoff run signoff/evsched.toml -j 8 || echo "evsched signoff exit $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) -k checks-qgroup checks-evsched sim-reset-check || echo "own checks failed" >> $(SIGNOFF_STATUS)
+	@if [ -s $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 
 # the simulator's make file names the benches
 sim: sim-bench

@@ -1,30 +1,142 @@
 source $::env(FLOW_DIR)/open_stage.tcl
+source $::env(FLOW_DIR)/block_views.tcl
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# register files off the clock
+# register files and partitions off the clock
 # The tree builder would give the register files a tree of their own, clocked well apart from the registers
-# that feed them. Their clock pins leave the net while the tree is built and join the register tree after it.
+# that feed them, and would count a partition's own tree as a leaf's delay deep in the register tree. Their
+# clock pins leave the net while the tree is built and join it after.
 set macro_pins {}
+set block_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] in $::env(MACROS)} {
+  set cell [[[$iterm getInst] getMaster] getName]
+  if {$cell in $::env(MACROS)} {
     lappend macro_pins $iterm
+  } elseif {$cell eq $::env(BLOCK)} {
+    lappend block_pins $iterm
   }
 }
-foreach iterm $macro_pins {
+foreach iterm [concat $macro_pins $block_pins] {
   $iterm disconnect
 }
-puts "cts: [llength $macro_pins] register file clock pins held off the tree"
+puts "cts: [llength $macro_pins] register file and [llength $block_pins] partition clock pins held off the tree"
 
 # tree
 set_cts_config -buf_list $::env(CTS_BUFFERS)
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_ARGS)
+
+proc arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+proc register_mean {} {
+  set total 0.0
+  set registers 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {![[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock] && abs($time) < 1e6} {
+      set total [expr {$total + $time}]
+      incr registers
+    }
+  }
+  return [expr {$total / $registers}]
+}
+
+# partitions onto a tree of their own
+# A partition's registers lie behind its own tree, whose delay the partition's timing view gives as the clock
+# tree path of its clock pin. The partitions get a small tree from the clock port, built for their pins
+# alone, and then the earlier of the two trees is delayed at its root until the partitions' registers see
+# the clock when the top's registers do.
+proc delay_root {root_iterm delay} {
+  # buffers one after another in front of a tree's root, until the root comes delay later
+  set start [arrival $root_iterm]
+  set count 0
+  while {[arrival $root_iterm] - $start < $delay - 8.0 && $count < 40} {
+    set net [$root_iterm getNet]
+    set box [[$root_iterm getInst] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [list [sta::db_to_sta_pin $root_iterm]] \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name clock_delay -net_name clock_delay
+    incr count
+    estimate_parasitics -placement
+  }
+  return $count
+}
+
+if {[llength $block_pins] > 0} {
+  set view ""
+  foreach file $::env(BLOCK_LIBS) {
+    if {[string match *_slow.lib $file]} {
+      set view $file
+    }
+  }
+  set root_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+  set root [odb::dbInst_create $block $root_master clock_partition_root]
+  set net [odb::dbNet_create $block clock_partition_root_y]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $clock_net
+  [$root findITerm Y] connect $net
+  foreach iterm $block_pins {
+    $iterm connect $net
+  }
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  lassign [centre $port_box] x y
+  set core [$block getCoreArea]
+  $root setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$root_master getWidth]))}] \
+    [expr {min($y, [$core yMax] - 3 * [$root_master getHeight])}]
+  $root setPlacementStatus PLACED
+  detailed_placement
+  clock_tree_synthesis -clk_nets clock_partition_root_y -max_skew $::env(CTS_MAX_SKEW)
+  estimate_parasitics -placement
+
+  set registers [register_mean]
+  set partitions {}
+  foreach iterm $block_pins {
+    set pin [sta::db_to_sta_pin $iterm]
+    set slew [get_property $pin slew_max_rise]
+    set inside [view_latency $view clk $slew]
+    lappend partitions [list [arrival $iterm] $inside]
+  }
+  set late 0.0
+  foreach partition $partitions {
+    set late [expr {$late + [tcl::mathop::+ {*}$partition] / [llength $partitions]}]
+  }
+  puts [format "cts: registers' mean clock arrival %.1f, partitions' registers %.1f (pin and view)" \
+    $registers $late]
+  set roots {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+      lappend roots $iterm
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "cts: the clock port drives [llength $roots] cells besides the partitions' tree, not one root"
+  }
+  set first_buffer [lindex $roots 0]
+  if {$late > $registers} {
+    set count [delay_root $first_buffer [expr {$late - $registers}]]
+    puts "cts: register tree delayed by $count buffers"
+  } else {
+    set count [delay_root [$root findITerm A] [expr {$registers - $late}]]
+    puts "cts: partition tree delayed by $count buffers"
+  }
+  estimate_parasitics -placement
+  foreach iterm $block_pins {
+    set pin [sta::db_to_sta_pin $iterm]
+    set time [arrival $iterm]
+    set inside [view_latency $view clk [get_property $pin slew_max_rise]]
+    puts [format "cts: %s clock pin at %.1f, view's tree %.1f, its registers at %.1f" \
+      [[$iterm getInst] getName] $time $inside [expr {$time + $inside}]]
+  }
+}
 
 # register files onto the tree
 # Each register file gets a clock buffer of its own beside its clock pins, which keeps their 50 fF off the
@@ -54,9 +166,6 @@ proc driver {net} {
   }
   return ""
 }
-proc arrival {iterm} {
-  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-}
 set sources {}
 foreach item [tree_nets $clock_net 0] {
   lassign $item net inverted
@@ -69,25 +178,15 @@ if {[llength $sources] == 0} {
 }
 
 estimate_parasitics -placement
-set total 0.0
-set registers 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set time [get_property $pin arrival_max_rise]
-  if {![[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock] && abs($time) < 1e6} {
-    set total [expr {$total + $time}]
-    incr registers
-  }
-}
-set target [expr {$total / $registers - $::env(CTS_MACRO_LEAD)}]
-puts [format "cts: registers' mean clock arrival %.1f, register files aimed at %.1f" \
-  [expr {$total / $registers}] $target]
+set mean [register_mean]
+set target [expr {$mean - $::env(CTS_MACRO_LEAD)}]
+puts [format "cts: registers' mean clock arrival %.1f, register files aimed at %.1f" $mean $target]
 
 set macros [dict create]
 foreach iterm $macro_pins {
   dict lappend macros [[$iterm getInst] getName] $iterm
 }
 set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
-set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(CTS_MACRO_REACH) * $dbu}]
 set count 0
 dict for {name pins} $macros {

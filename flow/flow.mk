@@ -36,23 +36,30 @@ SETTINGS = $(FLOW_DIR)/read_libraries.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(ROOT)
   $(BLOCK_LEFS) $(BLOCK_LIBS)
 # the constraints' own files and those that they source
 SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc $(ROOT)/sdc/common/*.sdc /opt/signoff/sdc.tcl))
-OPEN = $(SETTINGS) $(FLOW_DIR)/open_stage.tcl $(SDC_FILES)
+OPEN = $(SETTINGS) $(FLOW_DIR)/open_stage.tcl $(FLOW_DIR)/block_views.tcl $(SDC_FILES)
 ROUTE_CORNERS = slow fast
 VIEW_CORNERS = slow fast typical
-GDS_FILES = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_FILES = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(BLOCK_GDS)
+GDS_EMPTY ?= $(MACROS)
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 TIMED = /usr/bin/time -a -o $(REPORTS)/run_times.txt -f "$@ %e s wall %M kB"
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
 
+# the level's netlist comes from synthesis when it is missing; synthesis writes under the repository's build
+# folder, so a build elsewhere takes a copy
+$(RESULTS)/synth/$(LEVEL).v:
+	$(MAKE) -C $(ROOT) synth-$(LEVEL)
+	$(if $(filter $(ROOT)/build,$(BUILD)),,mkdir -p $(@D) && cp $(ROOT)/build/$(LEVEL)/synth/$(LEVEL).v $@)
+
 # floorplan: die, macros, pins, taps, grid
-floorplan: $(BLOCK_TARGETS)
+floorplan: $(BLOCK_TARGETS) $(NETLIST)
 	@mkdir -p $(LOGS) $(KEYS) $(REPORTS)
 	$(STAGE) --key $(KEYS)/floorplan \
 	  --inputs $(NETLIST) $(SDC_FILES) $(SETTINGS) $(FLOW_DIR)/$(LEVEL)/floorplan.tcl \
 	  --outputs $(RESULTS)/floorplan.odb -- \
-	  env OUT_DB=$(RESULTS)/floorplan.odb OUT_SOURCES=$(RESULTS)/power_sources.toml \
+	  env OUT_DB=$(RESULTS)/floorplan.odb \
 	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/floorplan.log $(FLOW_DIR)/$(LEVEL)/floorplan.tcl
 
 # scan: flops to scan flops
@@ -127,20 +134,25 @@ route: grt
 	  CORNERS="$(ROUTE_CORNERS)" \
 	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/route.log $(FLOW_DIR)/detail_route.tcl
 
-# final: DEF and GDS for sign-off, routed picture
+# final: DEF and GDS for sign-off, routed picture, and the supply sources of a level with bumps
 final: route
 	@mkdir -p $(RESULTS)/final
 	$(STAGE) --key $(KEYS)/final \
 	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(GDS_FILES) $(GDS_TECH) $(FLOW_DIR)/final.tcl \
 	  --outputs $(RESULTS)/final/$(DESIGN).def $(RESULTS)/final/$(DESIGN).gds -- \
 	  env IN_DB=$(RESULTS)/route.odb OUT_DEF=$(RESULTS)/final/$(DESIGN).def \
-	  OUT_GDS=$(RESULTS)/final/$(DESIGN).gds GDS_FILES="$(GDS_FILES)" GDS_TECH=$(GDS_TECH) \
+	  OUT_GDS=$(RESULTS)/final/$(DESIGN).gds GDS_FILES="$(GDS_FILES)" GDS_EMPTY="$(GDS_EMPTY)" GDS_TECH=$(GDS_TECH) \
 	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/final.log $(FLOW_DIR)/final.tcl
 	$(STAGE) --key $(KEYS)/route_image \
 	  --inputs $(RESULTS)/final/$(DESIGN).def $(IMAGE_LEFS) $(FLOW_DIR)/save_image.py \
 	  --outputs $(REPORTS)/route.png -- \
 	  $(IMAGE_PYTHON) $(FLOW_DIR)/save_image.py --def $(RESULTS)/final/$(DESIGN).def --routed \
 	  $(addprefix --lef ,$(IMAGE_LEFS)) --out $(REPORTS)/route.png
+	$(if $(BUMP_PITCH),$(STAGE) --key $(KEYS)/power_sources \
+	  --inputs $(RESULTS)/final/$(DESIGN).def $(FLOW_DIR)/$(LEVEL)/power_sources.py \
+	  --outputs $(RESULTS)/final/$(DESIGN).power.toml -- \
+	  $(PYTHON) $(FLOW_DIR)/$(LEVEL)/power_sources.py --def $(RESULTS)/final/$(DESIGN).def \
+	  --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --out $(RESULTS)/final/$(DESIGN).power.toml)
 
 # timing: extracted timing at both corners, clock skew and latency, routing figures
 timing: route

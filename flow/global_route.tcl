@@ -3,22 +3,27 @@ source $::env(FLOW_DIR)/open_stage.tcl
 
 # global route
 # The M6 bands are routing obstructions of the floorplan, so the route leaves them to the parent. A route
-# with overflow stops the flow here.
+# with overflow stops the flow here, unless ROUTE_ALLOW_CONGESTION lets a trial go on to the detailed router.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_ADJUSTMENT)
-tee -file $::env(OUT_CONGESTION) {global_route -verbose}
+set congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+tee -file $::env(OUT_CONGESTION) "global_route -verbose $congestion"
 
 # repair on the routes
+# A trial that goes on with congestion skips it: its detours would have the repair chase delays that a
+# routable layout does not have.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-tee -file $::env(OUT_CONGESTION) -append {global_route -end_incremental -verbose}
+if {$congestion eq ""} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  tee -file $::env(OUT_CONGESTION) -append "global_route -end_incremental -verbose"
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -5,6 +5,36 @@ source $::env(FLOW_DIR)/open_stage.tcl
 # tree; the placer goes on from there.
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
+# port buffers
+# Every port that switches meets one buffer of its own, of a named cell, since the smallest buffer that
+# buffer_ports would pick is a hold cell where those are allowed. buffer_ports leaves out the inputs that case
+# analysis holds and those already on a buffer tree, so each port still without one gets it here. Unread
+# inputs stay bare.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set added {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] -buffer_name port_buffer
+  lappend added [$bterm getName]
+}
+puts "place: port buffers by hand on [llength $added] ports: $added"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_stage.tcl
+source $::env(FLOW_DIR)/block_views.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -62,6 +63,21 @@ foreach net [$block getNets] {
   }
 }
 puts $file [format "signal wire %.0f um" [microns $length]]
+
+# ports that meet logic with no buffer between
+set clock_ports [lmap source [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]] {get_full_name $source}]
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] > 1 || ([llength $cells] == 1 && ![regexp {^BUF} [lindex $cells 0]])} {
+    lappend bare [$bterm getName]
+  }
+}
+puts $file "ports without a buffer [llength $bare]: $bare"
 close $file
 
 # timing at each corner
@@ -142,6 +158,21 @@ foreach corner $::env(CORNERS) {
   lassign [clock_arrivals $corner core_clk] registers macros
   puts $file "core_clk registers: [spread $registers]"
   puts $file "core_clk register files: [spread $macros]"
+  foreach view $::env(BLOCK_LIBS) {
+    if {![string match *_$corner.lib $view]} {
+      continue
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $::env(BLOCK)} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin [$inst findITerm clk]]
+      set time [late_arrival $pin $corner core_clk]
+      set inside [view_latency $view clk [get_property $pin slew_max_rise]]
+      puts $file [format "core_clk partition %s: clock pin %.1f ps, view's tree %.1f ps, its registers %.1f ps" \
+        [$inst getName] $time $inside [expr {$time + $inside}]]
+    }
+  }
 }
 close $file
 tee -file $out -append -quiet {report_clock_skew -digits 1}

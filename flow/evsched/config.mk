@@ -5,7 +5,11 @@ export BLOCK_LEFS = $(BUILD)/qgroup/qgroup.lef
 export BLOCK_LIBS = $(foreach corner,slow fast typical,$(BUILD)/qgroup/qgroup_$(corner).lib)
 export BLOCK_SCAN_CHAINS = $(BUILD)/qgroup/scan_chains.txt
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
-BLOCK_TARGETS = qgroup-abstract
+# Every input needs hold padding of the whole tree's latency in the scan modes, which time ports at the pin.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export BLOCK_GDS = $(BUILD)/qgroup/final/qgroup.gds
+BLOCK_TARGETS = qgroup-abstract qgroup-final
 
 # floorplan
 export CHANNEL = 12
@@ -25,5 +29,30 @@ export SCAN_STRIP = 6
 export SCAN_FANOUT = 24
 
 # placement
+export PORT_BUFFER = BUFx3_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
 export SETUP_MARGIN = 0
+
+# clock tree and repair behind it
+# LVT clock buffers take about 100 ps off the top's tree, which every input pays again as hold padding.
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_CLUSTER_SIZE = 24
+# Without the wide rule on the tree's upper levels, the channels keep about 400 more gcell edges in capacity.
+export CTS_ARGS = -apply_ndr none
+export CTS_MACRO_LEAD = 60
+export CTS_MACRO_REACH = 80
+export CTS_MACRO_WIRE_COST = 0.5
+export CTS_MACRO_TRIES = 8
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export HOLD_MARGIN = 15
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_ITERATIONS = 64
+export ROUTE_TIME_LIMIT = 2400
+export GDS_EMPTY = fakeregfile_64x64 fakeregfile_128x64
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -4,7 +4,10 @@ export BLOCK =
 export BLOCK_LEFS =
 export BLOCK_LIBS =
 export BLOCK_SCAN_CHAINS =
+export BLOCK_GDS =
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
+export HOLD_CELLS =
+export BUMP_PITCH =
 
 # floorplan
 export CORE_UTILIZATION = 0.52
@@ -15,8 +18,8 @@ export MACRO_CHANNEL = 8.0
 export PIN_LAYER = M4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export M6_BANDS = 3
-export M6_BAND_SHARE = 0.333
+export M6_BANDS = 6
+export M6_BAND_SHARE = 0.5
 
 # scan
 export SCAN_CHAINS = 8
@@ -26,6 +29,7 @@ export SCAN_STRIP = 6
 export SCAN_FANOUT = 24
 
 # placement
+export PORT_BUFFER = BUFx3_ASAP7_75t_L
 export PLACE_DENSITY = 0.62
 export SETUP_MARGIN = 10
 
@@ -33,6 +37,7 @@ export SETUP_MARGIN = 10
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CTS_MAX_SKEW = 20
 export CTS_CLUSTER_SIZE = 24
+export CTS_ARGS =
 export CTS_MACRO_LEAD = 60
 export CTS_MACRO_REACH = 80
 export CTS_MACRO_WIRE_COST = 0.5
@@ -44,6 +49,7 @@ export HOLD_MARGIN = 10
 export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
 export ROUTE_TIME_LIMIT = 1800
+export GDS_EMPTY = $(MACROS)
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
