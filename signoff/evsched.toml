@@ -1,4 +1,4 @@
-include = "signoff/evsched.limits.toml"
+include = ["signoff/evsched.limits.toml", "signoff/evsched.power.toml"]
 design = "design.json"
 patience = 3
 
