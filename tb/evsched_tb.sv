@@ -1595,7 +1595,45 @@ module evsched_tb;
         wait_cycles(60);
         config_write_queue(g, q, depth, 0, 1, 0);
       end
+
+      // three events at once into every empty queue at the lowest priority: the free room bit lets them in on
+      // consecutive cycles, where the room-for-one rule alone would space them ROOM_LAG cycles apart, and the
+      // level search passes over the seven empty levels above without losing a cycle
+      for (int q = 0; q < queues; q++) begin
+        config_write_queue(0, q, depth, 7, 1, 0);
+        config_barrier();
+        burst_probe(0, q);
+        config_write_queue(0, q, depth, 0, 1, 0);
+      end
       final_checks();
+    endtask
+
+    static task automatic burst_probe(int g, int q);
+      int mark = arrivals[g][q];
+      int first = -1;
+      int first_latency = 0;
+      int waited = 0;
+      for (int p = 0; p < 3; p++)
+        producer(p, 1 << g, q, q, 60 + p, 60 + p, 1000, 1);
+      while (arrivals[g][q] < mark + 3) begin
+        @(posedge clk);
+        waited++;
+        if (first < 0 && arrivals[g][q] > mark) begin
+          first = cycle;
+          first_latency = last_latency;
+        end
+        if (waited > 200) begin
+          fail($sformatf("burst into queue %0d.%0d: %0d of 3 events arrived", g, q, arrivals[g][q] - mark));
+          return;
+        end
+      end
+      if (first_latency > int'(block_case[14]))
+        fail($sformatf("burst into queue %0d.%0d at priority 7: first event after %0d cycles, the pipeline gives %0d",
+                       g, q, first_latency, block_case[14]));
+      if (cycle - first > 4)
+        fail($sformatf("burst into queue %0d.%0d: three events arrived over %0d cycles, at most 4", g, q,
+                       cycle - first));
+      wait_cycles(30);
     endtask
 
     // one event for each of count flows from the same atomic queue; with hold set the consumers keep them all
@@ -2243,8 +2281,41 @@ module evsched_tb;
       config_write_queue(1, 21, depth, 0, 1, 1);
       for (int g = 0; g < GROUPS; g++)
         hold_order(g);
+      held_beside();
       fresh_flow();
       final_checks();
+    endtask
+
+    // an event held for its pinned consumer, alone in the hold buffer, stops its own queue only: a parallel
+    // queue of the same partition still reaches a consumer with room
+    static task automatic held_beside();
+      int g = 2;
+      int mark;
+      int pinned = arrivals[g][1];
+      config_write_queue(g, 1, depth, 0, 1, 1);
+      config_write_queue(g, 5, depth, 0, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, k == 0 ? 1 : 0);
+      config_barrier();
+      consumers(1000, 0, 0);
+      hold_stop[0] = 1;
+      producer(0, 1 << g, 1, 1, 77, 77, 1000, 1);
+      wait_held(g, 0, 1, 500, "pinned flow");
+      producer(1, 1 << g, 1, 1, 77, 77, 1000, 12);
+      wait_cycles(100);
+      config_write(g, 'h101, 8);
+      config_barrier();
+      mark = arrivals[g][5];
+      producer(2, 1 << g, 5, 5, 0, 1023, 1000, 6);
+      wait_arrivals(g, 5, mark + 6, 1000, "parallel queue beside a held event");
+      if (arrivals[g][1] - pinned != 1)
+        fail($sformatf("pinned flow passed its full consumer: %0d events arrived", arrivals[g][1] - pinned));
+      hold_stop[0] = 0;
+      drain();
+      config_write_queue(g, 1, depth, 0, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 8);
+      config_barrier();
     endtask
 
     // an event held for a full consumer keeps the later events of its queue behind it, even one of the next flow,
@@ -2533,6 +2604,20 @@ module evsched_tb;
       check_id();
       run_registers();
 
+      // a read queued right behind a write to the same partition answers with the written value
+      for (int g = 0; g < GROUPS; g++) begin
+        int tag;
+        cfg_out.push_back(make_config(1, g, 'h105, 0, 32'(3 + g)));
+        mirror_write(g, 'h105, 32'(3 + g));
+        read_start(g, 'h105, tag);
+        read_wait(tag, data);
+        if (data !== 32'(3 + g))
+          fail($sformatf("read of window 5 of partition %0d right behind its write gave %h, expected %h", g, data,
+                         3 + g));
+        config_write(g, 'h105, 8);
+      end
+      config_barrier();
+
       // drops: a config packet off port 0, and an event without room
       forced[3].push_back(make_config(0, TOP, 'h040, 9, 0));
       drops_expected++;
@@ -2620,6 +2705,23 @@ module evsched_tb;
         fail($sformatf("consumer 4 took %0d events after its window fell to 2", consumer_arrivals[3][4] - mark));
       drain();
       config_write(3, 'h104, 8);
+
+      // a window above 16 fills to its value while the other consumers stay full at 8
+      config_write(1, 'h102, 20);
+      config_barrier();
+      consumers(1000, 2, 6);
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 1;
+      for (int p = 0; p < 4; p++)
+        producer(p, 4'b0010, 0, queues - 1, 0, 1023, 400, -1);
+      for (int k = 0; k < PORTS; k++)
+        wait_held(1, k, k == 2 ? 20 : 8, 2000, "window fill");
+      wait_cycles(200);
+      if (held_count[1][2] != 20)
+        fail($sformatf("consumer 2 holds %0d under a window of 20", held_count[1][2]));
+      expect_read(1, 'h302, 20, 32'h1F, "window_count at a window of 20");
+      drain();
+      config_write(1, 'h102, 8);
 
       // strict priority and weighted shares against the model
       base = 1;
