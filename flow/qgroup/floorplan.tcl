@@ -234,7 +234,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The macro grid has no halo, so that the core's M5 straps reach the rails in the rows next to a macro.
 define_pdn_grid -name macros -macro -cells $::env(MACROS) -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
