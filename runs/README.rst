@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that decided something; the record beside it gives the cause, the fix and the figures.
+Slack is the worst over the corners that the run timed; "router" means the router's own report on extracted
+parasitics, "sign-off" the sign-off command's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - R01
+     - both, first RTL
+     - synthesis
+     - qgroup -8, top -85 (estimates)
+     - 
+     - 
+     - 
+     - 
+     - qgroup 4,753 um2, top 8,975 um2 of cells
+   * - R02
+     - qgroup, round two
+     - GDS
+     - +73.3 (router)
+     - 0
+     - +10.4 (router)
+     - 0
+     - 0
+     - die 80.9 x 122.0 um, 55.6%
+   * - R03
+     - top, rounds one and two
+     - placement, trial route
+     - -288, then -326
+     - -31,600, then -116,900
+     - 
+     - 19,155, then 484 edges
+     - 
+     - die 201.0 x 284.9, then 197.8 x 280.1 um
+   * - R04
+     - both, three rounds
+     - testbench, synthesis
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - see record
+   * - R05
+     - top, round three
+     - detailed route, stopped
+     - -83.3 (after the tree, placement wires)
+     - 
+     - -58.2
+     - 881 edges
+     - 285,893 (first pass)
+     - die 197.8 x 280.1 um
+   * - R06
+     - qgroup, round three
+     - GDS, sign-off
+     - +47.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - die 81.3 x 122.6 um, 55.8%
