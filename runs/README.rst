@@ -71,3 +71,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 0
      - 0
      - die 81.3 x 122.6 um, 55.8%
+   * - R07
+     - qgroup, round three
+     - GDS, SIGNOFF PASS
+     - +48.5 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - die 81.3 x 122.6 um, 55.8%
