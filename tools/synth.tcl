@@ -54,7 +54,7 @@ if {$level eq "evsched"} {
     set_reset_inputs rst_n
 }
 
-# The constraints source signoff's helper and pieces from beside them.
+# The constraints source the sign-off command's arrival procedures and pieces from beside them.
 set env(DESIGN_HOME) [pwd]
 read_sdc -read_dir /opt/signoff sdc/$level/flow.sdc
 
