@@ -23,15 +23,19 @@ EVSCHED_CHAINS ?= $(BUILD)/evsched/scan_chains.txt
 upper = $(subst qgroup,QGROUP,$(subst evsched,EVSCHED,$(1)))
 
 # gate-level simulation
-VERILATOR ?= verilator
+# poppy elaborates the assembled top in about a second, where Verilator's flat build of it had not finished
+# after an hour
+POPPY ?= poppy
 CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v
 MACRO_MODELS ?= $(CHECKS_ROOT)/rtl/macros/*.v
+# flops and latches power up random and memories unknown; left empty, the flops start unknown too
+GATE_SIM_START ?= -initreg random:1
 GATE_SIM_FLAGS ?=
-GATE_SIM_BUILD = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --x-initial unique --x-assign unique -j $(CHECKS_THREADS) $(GATE_SIM_FLAGS) --top-module $(1) --Mdir $(2)/obj
-GATE_SIM_RUN = $(2)/obj/V$(1) +verilator+rand+reset+2
-# the top's flattened netlist takes over an hour to build on four threads
-GATE_SIM_TIMEOUT ?= 10800
+GATE_SIM_OPTIONS = --timescale 1ns/1ps -nospecify --build-threads $(CHECKS_THREADS) $(GATE_SIM_FLAGS) --top $(1)
+GATE_SIM_BUILD = $(POPPY) elab $(GATE_SIM_OPTIONS)
+GATE_SIM_RUN = $(POPPY) sim $(GATE_SIM_OPTIONS) --threads $(CHECKS_THREADS) $(GATE_SIM_START) \
+  -f $(2)/sources.f
+GATE_SIM_TIMEOUT ?= 1800
 
 SCAN_SHIFT = $(PYTHON) $(CHECKS_ROOT)/checks/scan_shift.py --bench $(CHECKS_ROOT)/tb/scan_shift_tb.sv \
   --cell-models '$(CELL_MODELS)' --macro-models '$(MACRO_MODELS)' \
