@@ -11,6 +11,8 @@ from verdict import CheckError, finish, guard, run  # noqa: E402
 
 WALK = 64
 RANDOM = 64
+# an unknown or floating output never matches a driven bit
+LEVELS = {"0": 0, "1": 1, "x": None, "X": None, "z": None, "Z": None}
 
 
 def patterns(chains):
@@ -42,15 +44,16 @@ def judge(chains, driven, trace_path, cycles):
         raise CheckError(f"trace has {len(lines)} cycles, {cycles} driven")
     width = len(chains)
     for number, line in enumerate(lines):
-        if len(line) != width or set(line) - {"0", "1"}:
+        if len(line) != width or set(line) - set(LEVELS):
             raise CheckError(f"unparsed trace line {number + 1}: {line!r}")
     # the trace prints scan_out[width-1] first
-    seen = [[int(line[width - 1 - chain.index]) for line in lines] for chain in chains]
+    seen = [[LEVELS[line[width - 1 - chain.index]] for line in lines] for chain in chains]
     results = []
     for chain, bits, outputs in zip(chains, driven, seen):
         flip = chain.inversions % 2
         misses = [cycle for cycle, bit in enumerate(bits) if outputs[cycle + chain.length] != bit ^ flip]
-        results.append((chain, misses, best_delay(bits, outputs) if misses else (chain.length, flip)))
+        unknown = sum(1 for cycle in misses if outputs[cycle + chain.length] is None)
+        results.append((chain, misses, unknown, best_delay(bits, outputs) if misses else (chain.length, flip)))
     return results
 
 
@@ -104,12 +107,12 @@ def check(name, arguments):
 
     results = judge(chains, driven, trace, cycles)
     details = []
-    for chain, misses, delay in results:
+    for chain, misses, unknown, delay in results:
         if misses:
             details.append(f"chain {chain.index}: length {chain.length}, {len(misses)} of {len(driven[0])} bits "
-                           f"wrong, first driven in cycle {misses[0]}; best match {delay[0]} cycles after scan_in, "
-                           f"{'inverted' if delay[1] else 'not inverted'}")
-    failed = sum(1 for _, misses, _ in results if misses)
+                           f"wrong ({unknown} unknown), first driven in cycle {misses[0]}; best match {delay[0]} "
+                           f"cycles after scan_in, {'inverted' if delay[1] else 'not inverted'}")
+    failed = sum(1 for _, misses, _, _ in results if misses)
     lengths = sorted({chain.length for chain in chains})
     flops = sum(chain.flops for chain in chains)
     blocks = sum(len(chain.blocks) for chain in chains)

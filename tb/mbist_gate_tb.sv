@@ -74,7 +74,7 @@ module mbist_gate_tb;
     logic [63:0] instruction;
     logic [14:0] captured;
     int first;
-    int polls = 0;
+    int polls;
 
     // core reset, then the flow tables clear
     repeat (20) @(posedge clk);
@@ -95,6 +95,7 @@ module mbist_gate_tb;
                      captured[4:0]));
 
     first = cycle;
+    polls = 0;
     access(ALL, captured);
     do begin
       access(ALL, captured);
