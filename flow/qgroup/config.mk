@@ -11,6 +11,7 @@ export BUMP_PITCH =
 
 # floorplan
 export CORE_UTILIZATION = 0.52
+export CELL_GROWTH = 1.10
 export CORE_ASPECT = 1.514
 export CORE_MARGIN = 0.54
 export MACRO_HALO = 1.0
@@ -34,7 +35,9 @@ export PLACE_DENSITY = 0.62
 export SETUP_MARGIN = 10
 
 # clock tree and repair behind it
-export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# LVT buffers take the tree from 269 to 201 ps at the slow corner; the top's registers balance against it, and
+# every top input pays that latency again as scan-mode hold.
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 20
 export CTS_CLUSTER_SIZE = 24
 export CTS_ARGS =

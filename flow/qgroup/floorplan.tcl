@@ -34,7 +34,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+# The clock tree, hold and port buffers add about a tenth to the cell area after the floorplan; the core
+# allows for them, so that the routed block lands at the target utilization.
+set core_area [expr {($cell_area * $::env(CELL_GROWTH) + $macro_area) / $::env(CORE_UTILIZATION)}]
 set core_width [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set margin $::env(CORE_MARGIN)
