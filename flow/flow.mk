@@ -10,9 +10,8 @@ IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STAGE = $(PYTHON) $(FLOW_DIR)/stage.py
 
 LEVELS = qgroup evsched
-STAGES = floorplan scan gpl stitch place report cts grt route final timing abstract check
-# the top has no parent, so no abstract
-LEVEL_TARGETS = $(filter-out evsched-abstract,$(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))))
+STAGES = floorplan scan gpl stitch place report cts grt route final timing abstract handoff check
+LEVEL_TARGETS = $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 .PHONY: $(LEVEL_TARGETS) $(STAGES)
 
@@ -173,6 +172,15 @@ abstract: route
 	  --inputs $(RESULTS)/route.odb $(OPEN) $(VIEW_SDC) $(FLOW_DIR)/abstract.tcl \
 	  --outputs $(RESULTS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib) -- \
 	  sh -ec '$(foreach corner,$(VIEW_CORNERS),$(call VIEW_RUN,$(corner));)'
+
+# handoff: the final netlist and its parasitics, beside the GDS, the views and the chain order
+handoff: route
+	@mkdir -p $(RESULTS)/final
+	$(STAGE) --key $(KEYS)/handoff \
+	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(FLOW_DIR)/handoff.tcl \
+	  --outputs $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef -- \
+	  env IN_DB=$(RESULTS)/route.odb OUT_NETLIST=$(RESULTS)/final/$(DESIGN).v OUT_SPEF=$(RESULTS)/final/$(DESIGN).spef \
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/handoff.log $(FLOW_DIR)/handoff.tcl
 
 # check: the placed design against the floorplan and scan targets
 check: report
