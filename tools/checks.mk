@@ -9,7 +9,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= $(CHECKS_ROOT)/build
 
 # sign-off runs that hold each level's final netlist and parasitics
-QGROUP_SIGNOFF ?= $(BUILD)/signoff/qgroup-r3
+QGROUP_SIGNOFF ?= $(BUILD)/signoff/qgroup
 EVSCHED_SIGNOFF ?= $(BUILD)/signoff/evsched
 QGROUP_NETLIST ?= $(QGROUP_SIGNOFF)/layout/final.v
 EVSCHED_NETLIST ?= $(EVSCHED_SIGNOFF)/layout/final.v
