@@ -80,3 +80,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 0
      - 0
      - die 81.3 x 122.6 um, 55.8%
+   * - R08
+     - qgroup, round three
+     - GDS, SIGNOFF PASS
+     - +87.4 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - die 84.2 x 126.9 um, 51.7%
