@@ -7,6 +7,7 @@ module reset_sync (
 
   logic meta;
   logic released;
+  logic functional;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,6 +20,19 @@ module reset_sync (
   end
 
   // scan controls the core reset directly from the pin
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  // The select is built from cells so that no consensus term joins the pin to the output: with test_mode
+  // low, the reset then reaches the core only through the two registers.
+  INVx1_ASAP7_75t_R u_functional (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (released),
+    .Y  (rst_n_out)
+  );
 
 endmodule
