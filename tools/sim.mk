@@ -10,8 +10,9 @@ SIM_RTL := $(SIM_PACKAGE) \
   $(sort $(wildcard rtl/qgroup/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv))
 SIM_BENCH := tb/tap_driver.sv tb/evsched_tb.sv
-# the clock gate wrapper instantiates a kit cell, whose model comes from the kit
-SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the clock gate and reset synchronizer wrappers instantiate kit cells, whose models come from the kit
+SIM_CELLS ?= $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,\
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 SIM_CASES := $(sort $(wildcard tests/cases/*.hex))
 
 # one entry per run; plusargs beyond +test go in SIM_ARGS_<run>
@@ -37,7 +38,7 @@ sim-cases:
 
 $(VERILATOR_BIN): $(SIM_RTL) $(SIM_BENCH)
 	mkdir -p $(VERILATOR_DIR)
-	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(VERILATOR_DIR) -v $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) \
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(VERILATOR_DIR) $(addprefix -v ,$(SIM_CELLS)) $(SIM_RTL) $(SIM_BENCH) \
 	  > $(VERILATOR_DIR)/build.log 2>&1 \
 	  || (tail -40 $(VERILATOR_DIR)/build.log; exit 1)
 
@@ -68,7 +69,7 @@ sim-verilator: $(VERILATOR_BIN)
 sim-poppy-%: $(SIM_CASES)
 	@mkdir -p $(POPPY_DIR)/cache
 	@start=$$(date +%s.%N); \
-	$(POPPY) $(POPPY_FLAGS) -v $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) +test=$* $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) \
+	$(POPPY) $(POPPY_FLAGS) $(addprefix -v ,$(SIM_CELLS)) $(SIM_RTL) $(SIM_BENCH) +test=$* $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) \
 	  > $(POPPY_DIR)/$*.log 2>&1; \
 	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }' > $(POPPY_DIR)/$*.log.seconds
 	$(call sim_judge,$(POPPY_DIR)/$*.log,$*)
@@ -88,7 +89,7 @@ RESET_CHECK_FLAGS ?= sim --timescale 1ns/1ps --threads $(SIM_THREADS) -top $(RES
 sim-reset-check:
 	@mkdir -p $(POPPY_DIR)/reset_cache
 	@start=$$(date +%s.%N); \
-	$(POPPY) $(RESET_CHECK_FLAGS) -v $(SIM_CELLS) $(SIM_RTL) $(RESET_CHECK_BENCH) +period_ns=$(SIM_PERIOD_NS) \
+	$(POPPY) $(RESET_CHECK_FLAGS) $(addprefix -v ,$(SIM_CELLS)) $(SIM_RTL) $(RESET_CHECK_BENCH) +period_ns=$(SIM_PERIOD_NS) \
 	  > $(POPPY_DIR)/reset_check.log 2>&1; \
 	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }' > $(POPPY_DIR)/reset_check.log.seconds
 	$(call sim_judge,$(POPPY_DIR)/reset_check.log,reset_check)
