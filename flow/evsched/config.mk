@@ -9,6 +9,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_S
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export BLOCK_GDS = $(BUILD)/qgroup/final/qgroup.gds
+# the top runs on eight threads, its detailed route above all
+PNR_THREADS = 8
 BLOCK_TARGETS = qgroup-abstract qgroup-final
 
 # floorplan
@@ -50,7 +52,9 @@ export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_MARGIN = 15
 
 # routing
-export ROUTING_ADJUSTMENT = 0.25
+# With a quarter of every layer held back, the channels overflowed on 62,000 gcell edges after the clock tree;
+# with none held back, on 600, at 47% of the tracks in use.
+export ROUTING_ADJUSTMENT = 0
 export ROUTE_ITERATIONS = 64
 export ROUTE_TIME_LIMIT = 2400
 export GDS_EMPTY = fakeregfile_64x64 fakeregfile_128x64

@@ -108,6 +108,19 @@ foreach width $widths {
 }
 puts "floorplan: channels west, centre, east, south, middle, north: $widths um"
 
+# The repairs of later stages take out port buffers that gain no slack, and at the top they took out 905;
+# every switching port keeps its own. The setting is stored in the design.
+set_opt_config -keep_port_buffers 1
+
+# The reset synchronizer's select is built of cells so that the reset pin reaches the core through the
+# synchronizer alone in func; repair must not rebuild it.
+foreach inst [$block getInsts] {
+  if {[string match {u_reset_sync.u_*} [string map {\\ ""} [$inst getName]]]} {
+    $inst setDoNotTouch 1
+    puts "floorplan: [$inst getName] kept as it is"
+  }
+}
+
 # tap cells
 set halo $::env(MACRO_HALO)
 tapcell -distance 25 \
