@@ -1,6 +1,8 @@
 include = ["signoff/evsched.limits.toml", "signoff/evsched.power.toml"]
 design = "design.json"
 patience = 3
+# the tester drives clk and tck with one scan clock, in phase
+related_clocks = [["scan_clk", "scan_tck"]]
 
 [files]
 synth = "build/evsched/synth/evsched.v"
@@ -44,6 +46,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are stitched after the first global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between a partition and the top, or between core_clk and tck flops"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap_mbist_dr.start*"]
@@ -51,8 +58,8 @@ reason = "MBIST start bits from the TAP data register enter core_clk through two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["mbist_done*", "mbist_fail*"]
-reason = "MBIST done and fail enter tck through two-flop synchronizers; fail is final before done rises"
+from = ["mbist_done*", "mbist_fail*", "u_mbist.done", "u_mbist.fail"]
+reason = "MBIST done and fail of the partitions and of the top's controller enter tck through two-flop synchronizers; fail is final before done rises"
 
 [[crossing]]
 scheme = "reset"
