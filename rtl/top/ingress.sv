@@ -42,6 +42,10 @@ module ingress
   localparam int SLOT_BITS = 3;
   localparam int RELEASE_BITS = GROUP_BITS + CONSUMER_BITS + FLOW_BITS + 1;
 
+  logic                          input_valid;
+  logic [63:0]                   input_event;
+  logic                          rst_n_q;
+  logic                          ready_q;
   logic                          transfer;
   logic [1:0]                    op;
   logic [GROUP_BITS-1:0]         group;
@@ -49,28 +53,26 @@ module ingress
   logic                          is_release;
   logic                          is_config;
   logic                          in_range;
-  logic [2:0]                    vq;
   logic [VQS-1:0]                vq_space;
   logic [VQS-1:0]                vq_open;
+  logic [VQS-1:0]                vq_open_q;
   logic                          release_space;
-  logic                          config_space;
+  logic                          release_space_q;
   logic                          accept_vq;
   logic                          accept_release;
   logic                          accept_config;
+  logic [VQS-1:0]                lands;
   logic [VQS-1:0]                arrive;
+  logic [VQS-1:0]                event_valid;
   logic [VQS-1:0]                pop;
   logic [VQS-1:0][3:0]           count;
-  logic [VQS-1:0][3:0]           count_next;
   logic [VQS-1:0][3:0]           count_kept;
-  logic [VQS-1:0][3:0]           count_added;
+  logic [VQS-1:0][3:0]           count_kept_q;
   logic [VQS-1:0]                room_kept;
+  logic [VQS-1:0]                room_kept_q;
   logic [VQS-1:0]                room_added;
-  logic [VQS-1:0]                room_next;
-
-  logic                          event_valid_q;
-  logic [2:0]                    event_vq_q;
-  logic [63:0]                   event_q;
-  logic                          event_gated_clk;
+  logic [VQS-1:0]                room_landed_q;
+  logic [VQS-1:0]                room;
 
   logic [VQS-1:0]                head_valid;
   logic [VQS-1:0][63:0]          head;
@@ -111,98 +113,91 @@ module ingress
   logic [2:0]                    read_vq_stage2;
 
   logic [RELEASE_QUEUE_DEPTH-1:0][RELEASE_BITS-1:0] release_entry;
+  logic                          release_taken;
   logic [1:0]                    release_write;
+  logic [1:0]                    release_write_q;
   logic [1:0]                    release_read;
   logic [2:0]                    release_count;
-  logic [2:0]                    release_count_next;
   logic [2:0]                    release_kept;
-  logic [2:0]                    release_added;
-  logic                          release_room_next;
+  logic [2:0]                    release_kept_q;
+  logic                          release_room_kept;
+  logic                          release_room_added;
+  logic                          release_room_kept_q;
+  logic                          release_room_release_q;
+  logic [GROUPS-1:0]             release_room_forward_q;
   logic [RELEASE_BITS-1:0]       release_word;
+  logic                          release_pending;
 
-  // classify at the pins
-  assign transfer = prod_valid & prod_ready;
-  assign op = prod_event[OP_MSB:OP_LSB];
-  assign group = prod_event[GROUP_MSB:GROUP_LSB];
+  // pin registers
+  // The producer pins reach these two plain registers and nothing else, so the layout can clock them early for
+  // the hold at the pins. Every decision on an event is made a cycle later, from them and from registers that
+  // hold the ready, the space and the reset of the cycle the event came in.
+  always_ff @(posedge clk) begin
+    input_valid <= prod_valid;
+    input_event <= prod_event;
+  end
+
+  // Reset cancels the counts and pointers of an arrival but not the write of its word into a queue entry, so
+  // the pin registers have no reset and the registered reset masks the rest.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+    ready_q <= prod_ready;
+    vq_open_q <= vq_open;
+    release_space_q <= release_space;
+  end
+
+  // classify the held event
+  assign transfer = input_valid & ready_q;
+  assign op = input_event[OP_MSB:OP_LSB];
+  assign group = input_event[GROUP_MSB:GROUP_LSB];
   assign is_forward = op == OP_FORWARD;
   assign is_release = op == OP_RELEASE;
   assign is_config = op == OP_CONFIG;
-  assign vq = {is_forward, group};
-  assign in_range = prod_event[QUEUE_MSB:QUEUE_LSB] < 6'(QUEUES);
+  assign in_range = input_event[QUEUE_MSB:QUEUE_LSB] < 6'(QUEUES);
 
-  for (genvar v = 0; v < VQS; v++) begin : g_space
-    assign vq_space[v] = count[v] < 4'(VQ_DEPTH);
-  end
-
-  assign release_space = release_count < 3'(RELEASE_QUEUE_DEPTH);
-
-  // Each arrival is one product of pin bits and of space held in registers, so the late pins pass few gates.
   for (genvar v = 0; v < VQS; v++) begin : g_arrive
     localparam logic [1:0] KIND = (v < GROUPS) ? OP_NEW : OP_FORWARD;
 
+    assign vq_space[v] = count[v] < 4'(VQ_DEPTH);
     assign vq_open[v] = prod_ready & vq_space[v] & ((v < GROUPS) | release_space);
-    assign arrive[v] = prod_valid & vq_open[v] & (op == KIND) & (group == GROUP_BITS'(v % GROUPS)) & in_range;
+    assign lands[v] = input_valid & (op == KIND) & (group == GROUP_BITS'(v % GROUPS)) & in_range;
+    assign arrive[v] = lands[v] & vq_open_q[v];
+    assign event_valid[v] = rst_n_q & arrive[v];
   end
 
   assign accept_vq = |arrive;
-  assign accept_release = (transfer & is_release & release_space) | (|arrive[VQS-1:GROUPS]);
-  assign accept_config = transfer & is_config & config_space;
+  assign accept_release = (transfer & is_release & release_space_q) | (|arrive[VQS-1:GROUPS]);
+  assign release_taken = rst_n_q & accept_release;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop <= 1'b0;
-    end else begin
-      drop <= transfer & ~accept_vq & ~accept_release & ~accept_config;
-    end
-  end
+  assign drop = rst_n_q & transfer & ~accept_vq & ~accept_release & ~accept_config;
 
   // occupancy and room
   assign pop = {pop_forward, pop_new};
 
-  // Both outcomes of an arrival are prepared from the registers, so the late pins only select.
+  // The room that the held event would leave in a queue is registered beside the room without it, so the event
+  // bits only select between the two.
   for (genvar v = 0; v < VQS; v++) begin : g_count
+    assign count[v] = count_kept_q[v] + {3'd0, event_valid[v]};
     assign count_kept[v] = count[v] - {3'd0, pop[v]};
-    assign count_added[v] = count[v] + {3'd0, ~pop[v]};
-    assign count_next[v] = arrive[v] ? count_added[v] : count_kept[v];
     assign room_kept[v] = count_kept[v] < 4'(VQ_DEPTH);
-    assign room_added[v] = count_added[v] < 4'(VQ_DEPTH);
-    assign room_next[v] = arrive[v] ? room_added[v] : room_kept[v];
+    assign room_added[v] = count_kept[v] + 4'd1 < 4'(VQ_DEPTH);
+    assign room[v] = lands[v] ? room_landed_q[v] : room_kept_q[v];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      room_new <= '0;
-      room_forward <= '0;
+      count_kept_q <= '0;
+      room_kept_q <= '0;
+      room_landed_q <= '0;
     end else begin
-      count <= count_next;
-      for (int g = 0; g < GROUPS; g++) begin
-        room_new[g] <= room_next[g];
-        room_forward[g] <= room_next[GROUPS+g];
-      end
+      count_kept_q <= count_kept;
+      room_kept_q <= room_kept;
+      room_landed_q <= vq_open & room_added | ~vq_open & room_kept;
     end
   end
 
-  // input register for the virtual queues
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_valid_q <= 1'b0;
-    end else begin
-      event_valid_q <= accept_vq;
-    end
-  end
-
-  clock_gate u_event_gate (
-    .clk         (clk),
-    .enable      (transfer),
-    .test_enable (scan_en),
-    .gated_clk   (event_gated_clk)
-  );
-
-  always_ff @(posedge event_gated_clk) begin
-    event_vq_q <= vq;
-    event_q <= prod_event;
-  end
+  assign room_new = room[GROUPS-1:0];
+  assign room_forward = room[VQS-1:GROUPS];
 
   // virtual queues, each a head register before a slot ring in the macro
   // A queue's next word is read ahead while its head still waits. The word is taken if the head is free when
@@ -215,8 +210,8 @@ module ingress
     assign keep[v] = returned[v] & ~head_free[v] & (~spare_valid | kept[v]);
     assign fresh[v] = returned[v] & head_free[v];
     assign consume[v] = fresh[v] | spare_take[v];
-    assign direct[v] = event_valid_q & (event_vq_q == 3'(v)) & head_free[v] & (stored[v] == 4'd0) & ~(|consume);
-    assign store[v] = event_valid_q & (event_vq_q == 3'(v)) & ~direct[v];
+    assign direct[v] = event_valid[v] & head_free[v] & (stored[v] == 4'd0) & ~(|consume);
+    assign store[v] = event_valid[v] & ~direct[v];
     assign in_flight[v] = read_stage1 & (read_vq_stage1 == 3'(v));
     assign read_wanted[v] = (stored[v] != 4'd0) & ~(consume[v] & (stored[v] == 4'd1)) & ~in_flight[v] & ~keep[v]
                           & ~(kept[v] & ~consume[v] & ~waited[v]);
@@ -256,7 +251,7 @@ module ingress
   // head fill
   // One fill path serves the port, so a word taken from the macro keeps the arrival out of the heads for that
   // cycle.
-  assign fill = (|fresh) ? macro_rdata : ((|spare_take) ? spare_word : event_q);
+  assign fill = (|fresh) ? macro_rdata : ((|spare_take) ? spare_word : input_event);
 
   // spare word
   // A word that returns while its head is still full waits here instead of being dropped, so the head refills
@@ -348,7 +343,7 @@ module ingress
     .test_active (test_active),
     .wen         (macro_wen),
     .waddr       (macro_waddr),
-    .wdata       (event_q),
+    .wdata       (input_event),
     .ren         (macro_ren),
     .raddr       (macro_raddr),
     .test_wen    (test_wen),
@@ -372,37 +367,50 @@ module ingress
 
   // release queue
   // The release half of a forward never decrements a flow.
-  assign release_word = {group, prod_event[CONSUMER_MSB:CONSUMER_LSB], prod_event[FLOW_MSB:FLOW_LSB], is_release & prod_event[ATOMIC_BIT]};
+  assign release_word = {group, input_event[CONSUMER_MSB:CONSUMER_LSB], input_event[FLOW_MSB:FLOW_LSB], is_release & input_event[ATOMIC_BIT]};
+  assign release_count = release_kept_q + {2'd0, release_taken};
+  assign release_space = release_count < 3'(RELEASE_QUEUE_DEPTH);
   assign release_kept = release_count - {2'd0, release_pop};
-  assign release_added = release_count + {2'd0, ~release_pop};
-  assign release_count_next = accept_release ? release_added : release_kept;
-  assign release_room_next = accept_release ? (release_added < 3'(RELEASE_QUEUE_DEPTH)) : (release_kept < 3'(RELEASE_QUEUE_DEPTH));
+  assign release_room_kept = release_kept < 3'(RELEASE_QUEUE_DEPTH);
+  assign release_room_added = release_kept + 3'd1 < 3'(RELEASE_QUEUE_DEPTH);
+  assign release_write = rst_n_q ? release_write_q + {1'b0, accept_release} : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_write <= '0;
       release_read <= '0;
-      release_count <= '0;
-      room_release <= 1'b0;
+      release_kept_q <= '0;
+      release_room_kept_q <= 1'b0;
+      release_room_release_q <= 1'b0;
+      release_room_forward_q <= '0;
     end else begin
-      if (accept_release) begin
-        release_write <= release_write + 2'd1;
-      end
       if (release_pop) begin
         release_read <= release_read + 2'd1;
       end
-      release_count <= release_count_next;
-      room_release <= release_room_next;
+      release_kept_q <= release_kept;
+      release_room_kept_q <= release_room_kept;
+      release_room_release_q <= (prod_ready & release_space) ? release_room_added : release_room_kept;
+      for (int g = 0; g < GROUPS; g++) begin
+        release_room_forward_q[g] <= vq_open[GROUPS+g] ? release_room_added : release_room_kept;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    release_write_q <= release_write;
+  end
+
+  assign room_release = (input_valid & is_release) ? release_room_release_q
+                      : (input_valid & is_forward & in_range) ? release_room_forward_q[group] : release_room_kept_q;
+
+  // An accepted word reaches its entry a cycle after it is decided, so until then it is read from the event
+  // register.
   for (genvar e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin : g_release_entry
     logic                    gated_clk;
     logic [RELEASE_BITS-1:0] word;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept_release & (release_write == 2'(e))),
+      .enable      (accept_release & (release_write_q == 2'(e))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -414,37 +422,56 @@ module ingress
     assign release_entry[e] = word;
   end
 
+  assign release_pending = accept_release & (release_write_q == release_read);
   assign release_valid = release_count != 3'd0;
-  assign {release_group, release_consumer, release_flow, release_atomic} = release_entry[release_read];
+  assign {release_group, release_consumer, release_flow, release_atomic} = release_pending ? release_word
+                                                                                           : release_entry[release_read];
 
   // config queue, on the config port only
   if (CONFIG_PORT) begin : g_config
     logic [CONFIG_QUEUE_DEPTH-1:0][63:0] config_entry;
+    logic                                config_space;
+    logic                                config_space_q;
+    logic                                config_taken;
     logic                                config_write;
+    logic                                config_write_q;
     logic                                config_read;
     logic [1:0]                          config_count;
-    logic [1:0]                          config_count_next;
+    logic [1:0]                          config_kept;
+    logic [1:0]                          config_kept_q;
+    logic                                config_room_kept_q;
+    logic                                config_room_landed_q;
 
+    assign accept_config = transfer & is_config & config_space_q;
+    assign config_taken = rst_n_q & accept_config;
+    assign config_count = config_kept_q + {1'b0, config_taken};
     assign config_space = config_count < 2'(CONFIG_QUEUE_DEPTH);
-    assign config_count_next = config_count + {1'b0, accept_config} - {1'b0, config_pop};
+    assign config_kept = config_count - {1'b0, config_pop};
+    assign config_write = rst_n_q & (config_write_q ^ accept_config);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        config_write <= 1'b0;
         config_read <= 1'b0;
-        config_count <= '0;
-        room_config <= 1'b0;
+        config_kept_q <= '0;
+        config_room_kept_q <= 1'b0;
+        config_room_landed_q <= 1'b0;
       end else begin
-        if (accept_config) begin
-          config_write <= ~config_write;
-        end
         if (config_pop) begin
           config_read <= ~config_read;
         end
-        config_count <= config_count_next;
-        room_config <= config_count_next < 2'(CONFIG_QUEUE_DEPTH);
+        config_kept_q <= config_kept;
+        config_room_kept_q <= config_kept < 2'(CONFIG_QUEUE_DEPTH);
+        config_room_landed_q <= (prod_ready & config_space) ? config_kept + 2'd1 < 2'(CONFIG_QUEUE_DEPTH)
+                                                            : config_kept < 2'(CONFIG_QUEUE_DEPTH);
       end
     end
+
+    always_ff @(posedge clk) begin
+      config_space_q <= config_space;
+      config_write_q <= config_write;
+    end
+
+    assign room_config = (input_valid & is_config) ? config_room_landed_q : config_room_kept_q;
 
     for (genvar e = 0; e < CONFIG_QUEUE_DEPTH; e++) begin : g_config_entry
       logic        gated_clk;
@@ -452,22 +479,22 @@ module ingress
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (accept_config & (config_write == 1'(e))),
+        .enable      (accept_config & (config_write_q == 1'(e))),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        word <= prod_event;
+        word <= input_event;
       end
 
       assign config_entry[e] = word;
     end
 
     assign config_valid = config_count != 2'd0;
-    assign config_packet = config_entry[config_read];
+    assign config_packet = (accept_config & (config_write_q == config_read)) ? input_event : config_entry[config_read];
   end else begin : g_no_config
-    assign config_space = 1'b0;
+    assign accept_config = 1'b0;
     assign room_config = 1'b0;
     assign config_valid = 1'b0;
     assign config_packet = '0;
