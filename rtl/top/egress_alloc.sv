@@ -24,68 +24,119 @@ module egress_alloc
   localparam logic [2:0] RESPONSE_SOURCE = 3'(GROUPS);
   localparam int OCCUPANCY_BITS = $clog2(EGRESS_DEPTH + DEQ_LAG + 1);
 
-  logic [DEQ_LAG-1:0][CONSUMERS-1:0]       stage_valid;
-  logic [DEQ_LAG-1:0][CONSUMERS-1:0][2:0]  stage_source;
-  logic [CONSUMERS-1:0][OCCUPANCY_BITS-1:0] settled;
-  logic [CONSUMERS-1:0]                    below_plain;
-  logic [CONSUMERS-1:0]                    below_plus;
-  logic [CONSUMERS-1:0]                    at_plain;
-  logic [CONSUMERS-1:0]                    at_plus;
-  logic [CONSUMERS-1:0]                    below_depth;
-  logic [CONSUMERS-1:0]                    at_depth;
-  logic [CONSUMERS-1:0]                    room_hint;
-  logic [CONSUMERS-1:0]                    room;
-  logic [GROUPS-1:0][CONSUMERS-1:0]        available;
-  logic [GROUPS-1:0][CONSUMERS-1:0]        partition_request;
-  logic [GROUPS-1:0][CONSUMERS-1:0]        match_grant;
-  logic [GROUPS-1:0][CONSUMERS-1:0]        grant;
-  logic [GROUPS-1:0]                       used;
-  logic                                    response_take;
-  logic [CONSUMERS-1:0]                    decided;
-  logic [CONSUMERS-1:0][2:0]               decided_source;
-  logic [CONSUMERS-1:0]                    write;
-  logic [CONSUMERS-1:0][63:0]              write_event;
+  logic [CONSUMERS-1:0]                     cons_ready_q;
+  logic [CONSUMERS-1:0]                     cons_valid_q;
+  logic [CONSUMERS-1:0]                     departed;
+  logic [DEQ_LAG-1:0][CONSUMERS-1:0]        stage_valid;
+  logic [DEQ_LAG-1:1][CONSUMERS-1:0]        stage_held;
+  logic [DEQ_LAG-1:0][CONSUMERS-1:0][2:0]   stage_source;
+  logic [CONSUMERS-1:0][OCCUPANCY_BITS-1:0] booked;
+  logic [CONSUMERS-1:0]                     below_less;
+  logic [CONSUMERS-1:0]                     below_even;
+  logic [CONSUMERS-1:0]                     below_more;
+  logic [CONSUMERS-1:0]                     at_less;
+  logic [CONSUMERS-1:0]                     at_even;
+  logic [CONSUMERS-1:0]                     at_more;
+  logic [CONSUMERS-1:0]                     below_depth;
+  logic [CONSUMERS-1:0]                     at_depth;
+  logic [CONSUMERS-1:0]                     room_hint;
+  logic [CONSUMERS-1:0]                     below_q;
+  logic [CONSUMERS-1:0]                     kept;
+  logic [GROUPS-1:0][CONSUMERS-1:0]         available;
+  logic [GROUPS-1:0][CONSUMERS-1:0]         partition_request;
+  logic [GROUPS-1:0][CONSUMERS-1:0]         match_grant;
+  logic [GROUPS-1:0][CONSUMERS-1:0]         match_grant_q;
+  logic [GROUPS-1:0]                        used;
+  logic                                     response_take;
+  logic                                     response_take_q;
+  logic [CONSUMERS-1:0]                     offered;
+  logic [CONSUMERS-1:0][2:0]                offered_source;
+  logic [CONSUMERS-1:0]                     offered_q;
+  logic [CONSUMERS-1:0]                     write;
+  logic [CONSUMERS-1:0][63:0]               write_event;
+
+  // consumer ready pins
+  // Each pin goes straight into a register and every decision on it is made a cycle later, since scan
+  // capture gives an input no hold margin against the clock tree.
+  always_ff @(posedge clk) begin
+    cons_ready_q <= cons_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cons_valid_q <= '0;
+    end else begin
+      cons_valid_q <= cons_valid;
+    end
+  end
+
+  assign departed = cons_valid_q & cons_ready_q;
 
   // buffer room, counting grants in flight
-  // The register holds the buffer count plus the grants in flight but the newest, which the stage register
-  // adds by selecting between two prepared flags. So this cycle's grant reaches only the stage register. A
-  // departure in this cycle frees its slot at once. A grant whose event does not come drops out when its
-  // stage ends, as the sum would.
+  // The register holds the buffer count plus the grants in flight, before the previous cycle's departure and
+  // without the newest grant. Flags for the three net changes are prepared, and the departure and the newest
+  // grant select one. A grant whose event does not come drops out when its stage ends, as the sum would.
   for (genvar k = 0; k < CONSUMERS; k++) begin : g_room
-    logic                      depart;
     logic                      missed;
+    logic [OCCUPANCY_BITS-1:0] settled;
     logic [OCCUPANCY_BITS-1:0] stay;
     logic [OCCUPANCY_BITS-1:0] leave;
 
-    // both outcomes of the departure at the pin are prepared
-    assign depart = cons_valid[k] & cons_ready[k];
     assign missed = stage_valid[DEQ_LAG-1][k] & ~write[k];
-    assign stay = settled[k] + OCCUPANCY_BITS'(stage_valid[0][k]) - OCCUPANCY_BITS'(missed);
+    assign settled = booked[k] - OCCUPANCY_BITS'(departed[k]);
+    assign stay = settled + OCCUPANCY_BITS'(stage_valid[0][k]) - OCCUPANCY_BITS'(missed);
     assign leave = stay - OCCUPANCY_BITS'(1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        settled[k] <= '0;
-        below_plain[k] <= 1'b1;
-        below_plus[k] <= 1'b1;
-        at_plain[k] <= 1'b0;
-        at_plus[k] <= 1'b0;
+        booked[k] <= '0;
+        below_less[k] <= 1'b1;
+        below_even[k] <= 1'b1;
+        below_more[k] <= 1'b1;
+        at_less[k] <= 1'b0;
+        at_even[k] <= 1'b0;
+        at_more[k] <= 1'b0;
       end else begin
-        settled[k] <= depart ? leave : stay;
-        below_plain[k] <= depart ? (leave < OCCUPANCY_BITS'(EGRESS_DEPTH)) : (stay < OCCUPANCY_BITS'(EGRESS_DEPTH));
-        below_plus[k] <= depart ? (stay < OCCUPANCY_BITS'(EGRESS_DEPTH)) : (stay < OCCUPANCY_BITS'(EGRESS_DEPTH - 1));
-        at_plain[k] <= depart ? (leave == OCCUPANCY_BITS'(EGRESS_DEPTH)) : (stay == OCCUPANCY_BITS'(EGRESS_DEPTH));
-        at_plus[k] <= depart ? (stay == OCCUPANCY_BITS'(EGRESS_DEPTH)) : (stay == OCCUPANCY_BITS'(EGRESS_DEPTH - 1));
+        booked[k] <= stay;
+        below_less[k] <= leave < OCCUPANCY_BITS'(EGRESS_DEPTH);
+        below_even[k] <= stay < OCCUPANCY_BITS'(EGRESS_DEPTH);
+        below_more[k] <= stay < OCCUPANCY_BITS'(EGRESS_DEPTH - 1);
+        at_less[k] <= leave == OCCUPANCY_BITS'(EGRESS_DEPTH);
+        at_even[k] <= stay == OCCUPANCY_BITS'(EGRESS_DEPTH);
+        at_more[k] <= stay == OCCUPANCY_BITS'(EGRESS_DEPTH - 1);
       end
     end
 
-    assign below_depth[k] = stage_valid[0][k] ? below_plus[k] : below_plain[k];
-    assign at_depth[k] = stage_valid[0][k] ? at_plus[k] : at_plain[k];
+    // Both values of the ready register are prepared, and it selects last. With the consumer ready, the
+    // previous cycle's offers stood and a valid event left, otherwise only offers to a buffer with room stood.
+    logic below_ready;
+    logic below_idle;
+    logic at_ready;
+    logic at_idle;
+
+    always_comb begin
+      if (offered_q[k] == cons_valid_q[k]) begin
+        below_ready = below_even[k];
+        at_ready = at_even[k];
+      end else if (cons_valid_q[k]) begin
+        below_ready = below_less[k];
+        at_ready = at_less[k];
+      end else begin
+        below_ready = below_more[k];
+        at_ready = at_more[k];
+      end
+    end
+
+    assign below_idle = (offered_q[k] & below_q[k]) ? below_more[k] : below_even[k];
+    assign at_idle = (offered_q[k] & below_q[k]) ? at_more[k] : at_even[k];
+    assign below_depth[k] = cons_ready_q[k] ? below_ready : below_idle;
+    assign at_depth[k] = cons_ready_q[k] ? at_ready : at_idle;
     assign room_hint[k] = below_depth[k] | (at_depth[k] & cons_valid[k]);
-    assign room[k] = below_depth[k] | (at_depth[k] & cons_valid[k] & cons_ready[k]);
   end
 
   // events a partition holds for a consumer, less the grants it has not yet counted
+  // The newest stage holds this partition's grant exactly when its offer stood, so that stage is counted
+  // through the offer and the ready register selects last.
   for (genvar g = 0; g < GROUPS; g++) begin : g_available
     for (genvar k = 0; k < CONSUMERS; k++) begin : g_consumer
       logic [1:0] held;
@@ -95,28 +146,29 @@ module egress_alloc
 
       always_comb begin
         unseen = 2'd0;
-        for (int s = 0; s < COUNT_LAG; s++) begin
+        for (int s = 1; s < COUNT_LAG; s++) begin
           unseen = unseen + {1'b0, stage_valid[s][k] & (stage_source[s][k] == 3'(g))};
         end
       end
 
-      assign available[g][k] = held > unseen;
+      assign available[g][k] = kept[k] ? (held > unseen + {1'b0, match_grant_q[g][k]}) : (held > unseen);
     end
   end
 
   // one match of partitions to consumers
   // A waiting config response takes port 0 ahead of every partition, which bounds its delay under traffic.
+  // The grant reaches the config unit a cycle late, and its request is ignored in that cycle.
   for (genvar g = 0; g < GROUPS; g++) begin : g_request
     for (genvar k = 0; k < CONSUMERS; k++) begin : g_consumer
       assign partition_request[g][k] = available[g][k] & room_hint[k];
-      assign grant[g][k] = match_grant[g][k] & room[k];
     end
 
-    assign used[g] = |grant[g];
+    // The match moves a row's pointer on the grant of the same cycle, so this is the one term that still
+    // takes the pin itself.
+    assign used[g] = |(match_grant[g] & (below_depth | cons_ready));
   end
 
-  assign response_take = response_request & room_hint[0];
-  assign response_grant = response_request & room[0];
+  assign response_take = response_request & ~response_grant & room_hint[0];
 
   match_alloc #(
     .ROWS    (GROUPS),
@@ -132,32 +184,55 @@ module egress_alloc
 
   always_comb begin
     for (int k = 0; k < CONSUMERS; k++) begin
-      decided[k] = 1'b0;
-      decided_source[k] = 3'd0;
+      offered[k] = 1'b0;
+      offered_source[k] = 3'd0;
       for (int g = 0; g < GROUPS; g++) begin
-        decided[k] = decided[k] | grant[g][k];
-        decided_source[k] = decided_source[k] | ({3{grant[g][k]}} & 3'(g));
+        offered[k] = offered[k] | match_grant[g][k];
+        offered_source[k] = offered_source[k] | ({3{match_grant[g][k]}} & 3'(g));
       end
       if (k == 0) begin
-        decided[k] = decided[k] | response_grant;
-        decided_source[k] = decided_source[k] | ({3{response_grant}} & RESPONSE_SOURCE);
+        offered[k] = offered[k] | response_take;
+        offered_source[k] = offered_source[k] | ({3{response_take}} & RESPONSE_SOURCE);
       end
     end
   end
 
-  // grant registers and the in-flight pipeline
+  // grants offered in a cycle stand when the buffer had room without a departure or the consumer was ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_grant <= '0;
-      stage_valid <= '0;
+      match_grant_q <= '0;
+      response_take_q <= 1'b0;
+      offered_q <= '0;
+      below_q <= '0;
     end else begin
-      out_grant <= grant;
-      stage_valid <= {stage_valid[DEQ_LAG-2:0], decided};
+      match_grant_q <= match_grant;
+      response_take_q <= response_take;
+      offered_q <= offered;
+      below_q <= below_depth;
+    end
+  end
+
+  assign kept = below_q | cons_ready_q;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_grant
+    assign out_grant[g] = match_grant_q[g] & kept;
+  end
+
+  assign response_grant = response_take_q & kept[0];
+
+  // in-flight pipeline
+  assign stage_valid = {stage_held, offered_q & kept};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_held <= '0;
+    end else begin
+      stage_held <= stage_valid[DEQ_LAG-2:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_source <= {stage_source[DEQ_LAG-2:0], decided_source};
+    stage_source <= {stage_source[DEQ_LAG-2:0], offered_source};
   end
 
   // the oldest stage meets its event in the input registers
@@ -193,7 +268,7 @@ module egress_alloc
       .scan_en     (scan_en),
       .write       (write[k]),
       .write_event (write_event[k]),
-      .cons_ready  (cons_ready[k]),
+      .departed    (departed[k]),
       .cons_valid  (cons_valid[k]),
       .cons_event  (cons_event[k]),
       .count       ()

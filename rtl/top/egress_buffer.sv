@@ -6,68 +6,73 @@ module egress_buffer #(
   input  logic                         scan_en,
   input  logic                         write,
   input  logic [63:0]                  write_event,
-  input  logic                         cons_ready,
+  input  logic                         departed,
   output logic                         cons_valid,
   output logic [63:0]                  cons_event,
   output logic [$clog2(DEPTH+1)-1:0]   count
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int SLOT_BITS = $clog2(DEPTH);
 
-  logic                            depart;
-  logic [COUNT_BITS-1:0]           count_next;
-  logic [COUNT_BITS-1:0]           write_slot;
+  logic [COUNT_BITS-1:0]           filled;
+  logic [SLOT_BITS-1:0]            head_q;
+  logic [SLOT_BITS-1:0]            head;
+  logic [SLOT_BITS-1:0]            tail;
+  logic [SLOT_BITS-1:0]            shown;
   logic [DEPTH-1:0][63:0]          entry;
-  logic [DEPTH-1:0]                shift;
-  logic [DEPTH-1:0]                load;
 
-  assign depart = cons_valid & cons_ready;
-  assign count_next = count + COUNT_BITS'(write) - COUNT_BITS'(depart);
-  assign write_slot = count - COUNT_BITS'(depart);
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == SLOT_BITS'(DEPTH - 1)) ? '0 : slot + SLOT_BITS'(1);
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] previous_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == '0) ? SLOT_BITS'(DEPTH - 1) : slot - SLOT_BITS'(1);
+  endfunction
+
+  // occupancy and read position
+  // The registers hold the state before the previous cycle's departure, which is applied here, so the
+  // consumer's ready pin is seen only through its own register.
+  assign count = filled - COUNT_BITS'(departed);
+  assign head = departed ? next_slot(head_q) : head_q;
+  assign cons_valid = departed ? (filled != COUNT_BITS'(1)) : (filled != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      cons_valid <= 1'b0;
+      filled <= '0;
+      head_q <= '0;
+      tail <= '0;
     end else begin
-      count <= count_next;
-      cons_valid <= count_next != '0;
+      filled <= count + COUNT_BITS'(write);
+      head_q <= head;
+      if (write) begin
+        tail <= next_slot(tail);
+      end
     end
   end
 
   // entries
-  // Entry 0 drives the pins, and a departure moves every entry down by one. An entry below the count can only
-  // shift and one above it only be written, so the data select comes from the count and the departure from
-  // the pin reaches only the clock enables.
+  // A write goes to the slot after the newest event, so it never waits for the departure. An empty buffer
+  // shows the event that left last, or the last slot after a reset.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic load;
     logic gated_clk;
 
-    if (e < DEPTH - 1) begin : g_shift
-      assign shift[e] = count > COUNT_BITS'(e + 1);
-    end else begin : g_last
-      assign shift[e] = 1'b0;
-    end
-
-    assign load[e] = (depart & shift[e]) | (write & (write_slot == COUNT_BITS'(e)));
+    assign load = write & (tail == SLOT_BITS'(e));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[e]),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    if (e < DEPTH - 1) begin : g_next
-      always_ff @(posedge gated_clk) begin
-        entry[e] <= shift[e] ? entry[e+1] : write_event;
-      end
-    end else begin : g_tail
-      always_ff @(posedge gated_clk) begin
-        entry[e] <= write_event;
-      end
+    always_ff @(posedge gated_clk) begin
+      entry[e] <= write_event;
     end
   end
 
-  assign cons_event = entry[0];
+  assign shown = cons_valid ? head : previous_slot(head);
+  assign cons_event = entry[shown];
 
 endmodule
