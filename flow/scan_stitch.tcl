@@ -385,9 +385,15 @@ while {[llength $loads] > $::env(SCAN_FANOUT)} {
   incr level
 }
 
-# The tree is kept as built: placement's repairs would chain its buffers again.
-foreach object $tree {
-  $object setDoNotTouch 1
+# The tree is kept as built: placement's repairs would chain its buffers again. Over a die as large as the
+# top's, the upper nets span the die, so there only the buffers are kept and repair may add repeaters on
+# the nets.
+set keep_nets [expr {![info exists ::env(SCAN_EN_REPEATERS)] || !$::env(SCAN_EN_REPEATERS)}]
+foreach {buffer net} $tree {
+  $buffer setDoNotTouch 1
+  if {$keep_nets} {
+    $net setDoNotTouch 1
+  }
 }
 puts "scan_stitch: $latches lockup latches, $buffers scan_en buffers in $level levels"
 

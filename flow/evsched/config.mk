@@ -5,9 +5,10 @@ export BLOCK_LEFS = $(BUILD)/qgroup/qgroup.lef
 export BLOCK_LIBS = $(foreach corner,slow fast typical,$(BUILD)/qgroup/qgroup_$(corner).lib)
 export BLOCK_SCAN_CHAINS = $(BUILD)/qgroup/scan_chains.txt
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
-# Every input needs hold padding of the whole tree's latency in the scan modes, which time ports at the pin.
-export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
-  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Every input needs hold padding of the whole tree's latency in the scan modes, which time ports at the pin,
+# and the same path must meet the functional budget at the slow corner. SLVT hold cells slow down least from
+# the fast to the slow corner (1.65 to 1.69 times, against 1.8 to 2.0 for LVT and RVT).
+export HOLD_CELLS = HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
 export BLOCK_GDS = $(BUILD)/qgroup/final/qgroup.gds
 # the top runs on eight threads, its detailed route above all
 PNR_THREADS = 8
@@ -29,6 +30,8 @@ export SCAN_CHAIN_MAX = 1000
 export SCAN_BALANCE = 0.05
 export SCAN_STRIP = 6
 export SCAN_FANOUT = 24
+# the scan_en tree's upper nets cross the die: repair puts repeaters on them (slew was 1.35 ns at the slow corner)
+export SCAN_EN_REPEATERS = 1
 
 # placement
 export PORT_BUFFER = BUFx3_ASAP7_75t_L
@@ -55,6 +58,9 @@ export HOLD_MARGIN = 15
 # With a quarter of every layer held back, the channels overflowed on 62,000 gcell edges after the clock tree;
 # with none held back, on 600, at 47% of the tracks in use.
 export ROUTING_ADJUSTMENT = 0
+# The top's global route still overflows in the central channel; the detailed router takes it on, so that
+# the pass reaches GDS with its violations counted, and the repair on global-route wires is skipped.
+export ROUTE_ALLOW_CONGESTION = 1
 export ROUTE_ITERATIONS = 64
 export ROUTE_TIME_LIMIT = 2400
 export GDS_EMPTY = fakeregfile_64x64 fakeregfile_128x64

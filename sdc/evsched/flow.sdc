@@ -21,8 +21,3 @@ source $sdc/ports_scan.sdc
 # fail by a tree's latency and let hold repair spend the setup slack of every other path down to theirs.
 set_false_path -from [get_ports {scan_en test_mode}]
 
-# Scan-mode hold of the event inputs is out of reach in this netlist: the pin-relative budget asks for a tree's
-# latency of delay at the fast corner, which costs three times as much at the slow corner, more than their
-# functional budget leaves. Their scan-mode hold is left out here, so that hold repair spends no cells on
-# them; the sign-off modes time them as given.
-set_false_path -hold -from [get_ports {prod_valid prod_event cons_ready}] -to [get_clocks scan_clk]
