@@ -17,9 +17,9 @@ signoff: synth
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_STATUS)
 	$(MAKE) -f flow/flow.mk qgroup-final qgroup-abstract qgroup-check
-	signoff run signoff/qgroup.toml -j 8 || echo "qgroup signoff exit $$?" >> $(SIGNOFF_STATUS)
+	signoff run signoff/qgroup.toml -j 8 --record || echo "qgroup signoff exit $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) -f flow/flow.mk evsched-final evsched-check
-	signoff run signoff/evsched.toml -j 8 || echo "evsched signoff exit $$?" >> $(SIGNOFF_STATUS)
+	signoff run signoff/evsched.toml -j 8 --record || echo "evsched signoff exit $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) -k checks-qgroup checks-evsched sim-reset-check || echo "own checks failed" >> $(SIGNOFF_STATUS)
 	@if [ -s $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 
