@@ -89,3 +89,30 @@ parasitics, "sign-off" the sign-off command's run.
      - 0
      - 0
      - die 84.2 x 126.9 um, 51.7%
+   * - R09
+     - top, round three
+     - global route
+     - -9.6 (after the tree)
+     - -117
+     - -417 (scan inputs)
+     - 33,994 then 62,646 edges; 304 tracks with nothing held back
+     - 
+     - die 204.4 x 289.8 um
+   * - R10
+     - top, round three
+     - GDS, sign-off
+     - -275.8 (router)
+     - -47,452
+     - -63.7 (router)
+     - 461 tracks
+     - 42,637 (router)
+     - 10,844 um2 of cells placed
+   * - R11
+     - both, frozen RTL
+     - GDS, make signoff
+     - -158.2 (router)
+     - -7,836
+     - -305.5 (router)
+     - 31 tracks
+     - 8,213 (router)
+     - die 204.4 x 289.8 um
