@@ -13,8 +13,10 @@ STEPS = [
     ("floorplan and scan targets qgroup", "make qgroup-check"),
     ("equivalence qgroup placed netlist", "make equiv EQUIV_NETLIST=build/qgroup/place.v"),
     ("signoff qgroup early", "signoff run signoff/qgroup.toml --early build/qgroup/place.def"),
-    ("synthesis evsched", "make synth-evsched"),
-    ("signoff evsched early", "signoff run signoff/evsched.toml --early build/evsched/synth/evsched.v"),
+    # The top's constraints name the scan ports' paths, which exist only once the chains are stitched, so its
+    # early check reads the placed top.
+    ("placement evsched", "make -f flow/flow.mk evsched-report"),
+    ("signoff evsched early", "signoff run signoff/evsched.toml --early build/evsched/place.def"),
 ]
 
 
