@@ -5,7 +5,8 @@ Event scheduler design review
 The architecture was reviewed before design work by working concrete cases
 through it, and each fault found was fixed in the architecture. A second
 review worked six more cases through the revised design (rows a to f). Rows g
-to k are the faults found while the RTL was built. Each row gives the failing
+to k are the faults found while the RTL was built, and rows l and m those found
+in the first layout of the top. Each row gives the failing
 case, its severity, the fix or the reason for none, the testbench run,
 assertion or project check that covers it, and where the fix stands (in the
 design as built, in the testbench, a rule for the DPU or its software,
@@ -283,4 +284,34 @@ specification*, section Verification figures).
        partition test counts as running from the start edge that the top
        passes to the partition to the partition's done edge.
      - run ``mbist``
+     - in the design
+   * - l
+     - In scan capture every input is timed against the clock pin with a least
+       delay of 0 ns, so a path from ``prod_event`` to its first register
+       needs the top's clock latency (about 250 ps at the fast corner) of
+       delay. In func the same input has 500 ps after the registers' mean
+       clock arrival, about 470 ps of path at the slow corner. With the 5%
+       derates on both sides, padding cells are about twice as slow at the
+       slow corner as at the fast one, the clock tree only 1.3 to 1.7 times,
+       so the padding that closes fast-corner hold overruns the functional
+       budget.
+     - serious
+     - ``prod_valid``, ``prod_event`` and ``cons_ready`` go into plain
+       registers with no logic in front, and every decision on them is made
+       a cycle later with the ports' behaviour unchanged. That leaves only
+       the port buffer and padding on these paths, but at a register with
+       243 ps of clock at the fast corner the padding that closes hold still
+       takes more slow-corner time than the functional budget leaves. A
+       clock tree of under about 150 ps at the fast corner, or event ports
+       timed against the fabric's registers in capture, would close it.
+     - sign-off mode ``capture``; runs R09 to R11
+     - open
+   * - m
+     - Synthesis mapped the reset synchronizer's test-mode select to one
+       complex gate with a consensus term, so that in func the reset pin
+       reached 1,769 registers directly, past the synchronizer.
+     - serious
+     - The select is built of two kit cells inside the wrapper and kept as
+       built through layout.
+     - sign-off check ``crossings``; run R10
      - in the design

@@ -2,7 +2,7 @@
 Event scheduler chip integration notes
 =======================================
 
-``evsched`` is a hard block of about 176 x 248 um in ASAP7 that schedules
+``evsched`` is a hard block of 204.4 x 289.8 um in ASAP7 that schedules
 events between eight producer ports and eight consumer ports of the DPU
 fabric at 893 MHz. It contains four ``qgroup`` partitions and 28 SRAM macros,
 has a single supply, and is tested by full scan and by MBIST through its own
@@ -166,13 +166,17 @@ and the top or between ``core_clk`` and ``tck`` flops. The scan flops have only
 an inverted output, so data inverts at every flop. The chain order file gives,
 for every chain, its ports, its flops in shift order and the polarity of each.
 The scan ports have 2.5 ns on each side at the 5 ns scan clock, against the
-pin.
+pin. In capture every other port is timed the same way. The event pins then
+need about 250 ps of hold beyond the pin at the fast corner, which this layout
+does not provide (*Event scheduler design review*, row l): until it does, the
+chip must hold the event pins of the block steady for that long after the
+capture edge.
 
 Hand-off views
 ==============
 
-The Makefile builds these views for both levels from the final routed
-databases.
+``make handoff`` builds these views for both levels from the final routed
+databases and collects them under ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -185,14 +189,18 @@ databases.
    * - LEF
      - abstracts of ``evsched`` and ``qgroup`` with pins and obstructions
    * - Liberty
-     - timing views of both levels at the slow corner (SS, 0.63 V, 100 C) and
-       the fast corner (FF, 0.77 V, 0 C). Arcs through the SRAM macros rest
-       on typical-only models and are estimates.
+     - timing views of both levels at the slow corner (SS, 0.63 V, 100 C),
+       the typical corner and the fast corner (FF, 0.77 V, 0 C), each written
+       in a session with that corner alone, from constraints without port
+       drivers. Arcs through the SRAM macros rest on typical-only models and
+       are estimates.
    * - netlists
      - synthesized and final netlists of both levels, the final ones with
        scan chains and lockup latches
    * - SPEF
-     - parasitics of the final layout of each level at each corner
+     - parasitics of the final layout of each level, from the kit's one set
+       of extraction rules. The top's is not written while its routed layout
+       holds shorts.
    * - SDC
      - constraints of each level for the modes func, shift, capture and mbist
    * - chain order

@@ -411,6 +411,10 @@ consumer output buffer, the top holds about 11,500 flops, which take about
 6,700 um\ :sup:`2`, 48% of the channels. The first
 synthesis and placement of the top settle both figures.
 
+As built (run R10), the top holds about 13,400 flops and 53,000 cells after
+synthesis, and 10,840 um\ :sup:`2` of cells after placement with the scan
+swap, port and timing buffers, which fill 76% of the channels' free area.
+
 Scan chains
 -----------
 
@@ -906,10 +910,11 @@ state. The codes and the register layout are given in the interface document
 Floorplan
 =========
 
-The die is about 176 x 248 um. The four partitions sit in a 2x2 array with
-12 um channels between them and at the die edges. Each partition is
-70 x 106 um with all its pins on the vertical edge that faces the central
-channel. The west partitions are placed R0, so their pin edge is the east
+The die is 204.4 x 289.8 um (59,220 um\ :sup:`2`). The four partitions sit
+in a 2x2 array with 12 um channels between them and at the die edges. Each
+partition is 84.2 x 126.9 um, sized for 52% utilization with the growth that
+clock tree, hold and port buffers bring, with all its pins on the vertical
+edge that faces the central channel. The west partitions are placed R0, so their pin edge is the east
 edge of the partition layout, and the east partitions are mirrored (MY).
 
 The ingress macros stand in a column in the west channel, mirrored so that
@@ -937,7 +942,7 @@ The TAP and the test pins sit at the south end of the central channel, and
      - ``clk``, ``rst_n``
 
 In a partition the five 128x64 macros (8.36 x 33.6 um, pins on their left
-edge on M4) do not fit one column of 106 um, so they stand in two columns
+edge on M4) do not fit one column of 127 um, so they stand in two columns
 along the edge away from the pins, oriented so that their pins face the logic.
 
 Partitions route on M1 to M6 and leave a third of the M6 tracks free in
