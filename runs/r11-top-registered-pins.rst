@@ -50,3 +50,55 @@ Not closed in this pass and left for the next: the flow's own report counts 593 
 their own although the floorplan stores the setting that keeps them (the sign-off's check of a buffer at each
 switching port passes); the clock spreads over 300 ps after routing; the hand-off stage writes no SPEF of the
 top, since extraction stops on the router's shorts.
+
+The project's checks on the final netlists (``make -f tools/checks.mk`` targets, the same as ``make signoff``
+runs after the sign-off command):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, top with the partitions' chains
+     - PASS: 40 of 40 chains shift exactly their length (889 and 890 cycles, 13,525 scan flops, 32 partition
+       chains)
+   * - MBIST through the TAP on the assembled final netlists
+     - PASS: 2,500 core cycles, 28 macros, fail flags 00000
+   * - flat timing of the assembled block, 8 mode-corners
+     - FAIL: worst setup -138.0 ps (func, slow), worst hold -493.4 ps (shift and capture, slow)
+   * - small targets
+     - PASS: SLVT 1.3% of 178,174 cells, partition utilization 51.7%, widest channel 12.000 um; clock
+       skew over all registers 134.5 ps at the slow corner (top registers 432 to 537 ps, partitions' 402 to
+       421 ps)
+
+``make signoff`` (started on commit ``d9b1076``, layouts as above): the partition gave SIGNOFF PASS again
+(27 groups, 19 minutes at eight jobs). The top's run had reported these groups when this record was written,
+after 75 minutes; ``ir``, ``equiv``, ``rtl``, ``mutants``, ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` had not reported yet, and the run was ended with the session. CI's runs of the same RTL passed
+``bench``, ``coverage`` and ``mutants`` for both levels, and the early run of the placed top passed
+``exceptions``, ``constrained`` and ``sdc``::
+
+   OPEN  size         1 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: 701 shorts
+   FAIL  electrical   13 of 25 items passed
+         fail slew/func/SS: 36 pins over; worst u_tap_ctrl.tdo$_DFF_NN0_/RESETN 0.7203 ns (at most 0.32)
+   FAIL  slack        67 of 84 items passed
+         fail setup/func/SS: -0.13733 ns, g_ingress[0].u_ingress.head[312] to u_enq_alloc.new_request[24]
+         fail hold/func/SS: -0.4692 ns, scan_in[11] to g_ingress[2].u_ingress.head[236]$_DFF_P_/SI
+         fail hold/capture/SS: -0.4933 ns, prod_event[247] to g_ingress[3].u_ingress.input_event[55]
+         fail removal/capture/SS: -0.39286 ns, rst_n to u_reset_sync.meta$_DFF_PN0_/RESETN
+   PASS  power        4 of 4 items passed
+   FAIL  routing      4 of 42 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  drc          3 of 13 items passed
+         note: the deck ran on 122 of the die's 609 windows
+
+The crossings and structure groups pass since R10's fixes. Of the ``drc`` markers, 2,808 of rule M4.W.3 lie
+at the corner of the north-west partition's macro column (13.3, 273.3 um); the partition's own sign-off ran
+the deck on 36 of its 117 windows and did not cover that corner, so the partition's layout has to be checked
+there with other windows before it is taken as clean.
