@@ -71,12 +71,13 @@ runs after the sign-off command):
        skew over all registers 134.5 ps at the slow corner (top registers 432 to 537 ps, partitions' 402 to
        421 ps)
 
-``make signoff`` (started on commit ``d9b1076``, layouts as above): the partition gave SIGNOFF PASS again
-(27 groups, 19 minutes at eight jobs). The top's run had reported these groups when this record was written,
-after 75 minutes; ``ir``, ``equiv``, ``rtl``, ``mutants``, ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` had not reported yet, and the run was ended with the session. CI's runs of the same RTL passed
-``bench``, ``coverage`` and ``mutants`` for both levels, and the early run of the placed top passed
-``exceptions``, ``constrained`` and ``sdc``::
+``make signoff`` (started on commit ``d9b1076``, layouts as above) ran end to end in 105 minutes: the
+partition gave SIGNOFF PASS again (27 groups, 19 minutes at eight jobs), the top SIGNOFF FAIL (18 passed;
+failed: equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical; open: size, goals), and the project's
+checks passed but the top's flat timing. Three of the top's failures were of its configuration: ``equiv``
+and ``rtl`` stopped because the partitions' scan inputs, listed as rewired, match no port of the final
+netlist (the listing is taken back), and ``ir`` stopped because the committed bump points were those of
+R10's straps (the file is now generated from this layout). Excerpt::
 
    OPEN  size         1 of 2 items passed
    PASS  structure    7 of 7 items passed
@@ -97,6 +98,14 @@ after 75 minutes; ``ir``, ``equiv``, ``rtl``, ``mutants``, ``clocks``, ``sdc``, 
    PASS  gatesim      24 of 24 items passed
    FAIL  drc          3 of 13 items passed
          note: the deck ran on 122 of the die's 609 windows
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  33 of 33 items passed
+   FAIL  clocks       28 of 32 items passed
+         fail slew/func/TT: 83.473 ps (at most 60), g_ingress[5].u_ingress.head[508]$_DFF_P_/CLK; 4 of 13558
+   PASS  sdc          39 of 39 items passed
+   SIGNOFF FAIL evsched (not signed off): 18 passed; failed: equiv, rtl, routing, ir, drc, lvs, slack, clocks,
+   electrical; open: size, goals
 
 The crossings and structure groups pass since R10's fixes. Of the ``drc`` markers, 2,808 of rule M4.W.3 lie
 at the corner of the north-west partition's macro column (13.3, 273.3 um); the partition's own sign-off ran

@@ -42,9 +42,9 @@ report = "build/signoff/qgroup/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_qgroup*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are stitched after the first global placement; top chains continue into the partitions' scan inputs"
+reason = "scan flops, lockup latches and chains are stitched after the first global placement"
 
 [[allow]]
 what = "latch"
