@@ -41,7 +41,7 @@ lib = { slow = "build/qgroup/qgroup_slow.lib", typical = "build/qgroup/qgroup_ty
 report = "build/signoff/qgroup/report.json"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "qgroup/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are stitched after the first global placement"
