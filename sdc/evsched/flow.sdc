@@ -7,8 +7,9 @@ source $sdc/clocks_scan.sdc
 # The functional and scan clocks share the clk and tck ports, and never run together.
 set_clock_groups -physically_exclusive -group {core_clk tck} -group {scan_clk scan_tck}
 
-# trst_n stays high in the scan modes and has 12 ns in func, so layout leaves the TAP reset as it is.
-set_case_analysis 1 [get_ports trst_n]
+# trst_n stays high in the scan modes and has 12 ns in func, so its paths are left out. It is not held by
+# case analysis, which would hide its net from the repair of slew (0.72 ns at the TAP's flops in R11).
+set_false_path -from [get_ports trst_n]
 
 source $sdc/../common/environment.sdc
 source $sdc/../common/drivers.sdc
