@@ -116,3 +116,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 31 tracks
      - 8,213 (router)
      - die 204.4 x 289.8 um
+   * - R12
+     - both, frozen RTL
+     - GDS, make signoff
+     - -217.6 (sign-off)
+     - -30,090 (sign-off)
+     - -398.7 (sign-off)
+     - 80 tracks
+     - 36,174 (router)
+     - 11,429 um2 of cells placed

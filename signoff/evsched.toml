@@ -29,13 +29,9 @@ sdc = ["sdc/evsched/mbist.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
-# The partitions' register files lie inside the partition's GDS as empty cells; their LEF gives the pins
-# that the partition's vias land on.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "qgroup"
