@@ -153,8 +153,9 @@ Both repairs after the tree started from about 6,300 endpoints that missed hold 
 registers, mostly the ingress head registers, short by under 30 ps, and 1,000 the port paths of design
 review row l. In R11 the
 repair found the rows packed where 532 of its fixes wanted cells and undid pass after pass; in R12 only 114
-such places stopped it, and it placed 6,315 buffers, 480 um2 more in channels that were full already. Hold
-came out better and routing far worse. R11 stays the best routed database. The next step is to cut the
+such places stopped it, and it placed 6,315 buffers, 480 um2 more in channels that were full already. Read from
+R12's final DEF, 2,032 of its 6,438 hold buffers pad 999 scan hops between registers, two a hop, and 1,293
+stand in front of 172 register data inputs. Hold came out better and routing far worse. R11 stays the best routed database. The next step is to cut the
 hold work at its cause: sort the register-to-register misses into scan hops, which a chain order under
 common clock leaves would avoid, and functional paths, and keep the repair's margin from padding paths that
 already meet hold.
