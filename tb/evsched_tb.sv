@@ -2181,7 +2181,44 @@ module evsched_tb;
       for (int q = 0; q < 4; q++)
         config_write_queue(2, q, depth, 0, 1, 0);
       clear_forwards();
+
+      for (int g = 0; g < GROUPS; g++)
+        forward_full(g, 15, 14);
       final_checks();
+    endtask
+
+    // a forward into a full ring waits at the top until the ring has room
+    static task automatic forward_full(int g, int q, int source);
+      int mark;
+      int sent;
+      consumers(1000, 0, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, k == 0 ? 1 : 0);
+      config_barrier();
+      fwd_map[g][source] = q;
+      max_hops = 1;
+      hold_stop[0] = 1;
+      producer(0, 1 << g, source, source, 0, 1023, 1000, 1);
+      wait_held(g, 0, 1, 500, "event to forward into a full ring");
+
+      // close the last window and fill the ring with new events, some of which the hold buffer takes. Then the
+      // held event returns as a forward.
+      config_write(g, 'h100, 0);
+      config_barrier();
+      mark = arrivals[g][q];
+      sent = port_accepts[1];
+      producer(1, 1 << g, q, q, 0, 1023, 1000, depth + 8);
+      wait_accepts(1, sent + depth + 8, 1000, "filling a ring");
+      wait_cycles(50);
+      hold_stop[0] = 0;
+      wait_cycles(200);
+      expect_read(g, 'h200 + q, depth, 32'h3F, "queue_count of a full ring with a forward waiting");
+
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 8);
+      wait_arrivals(g, q, mark + depth + 9, 1000, $sformatf("forward into the full ring %0d.%0d", g, q));
+      drain();
+      clear_forwards();
     endtask
 
     static task automatic run_atomic();
@@ -2281,38 +2318,45 @@ module evsched_tb;
       config_write_queue(1, 21, depth, 0, 1, 1);
       for (int g = 0; g < GROUPS; g++)
         hold_order(g);
-      held_beside();
+
+      // the window write at several spacings behind the pair
+      for (int spacing = 1; spacing < 7; spacing++)
+        hold_refill(3, spacing);
+
+      // the second pair differs in one bit of the queue number
+      held_beside(2, 1, 5);
+      held_beside(0, 28, 24);
       fresh_flow();
       final_checks();
     endtask
 
     // an event held for its pinned consumer, alone in the hold buffer, stops its own queue only: a parallel
     // queue of the same partition still reaches a consumer with room
-    static task automatic held_beside();
-      int g = 2;
+    static task automatic held_beside(int g, int q, int other);
       int mark;
-      int pinned = arrivals[g][1];
-      config_write_queue(g, 1, depth, 0, 1, 1);
-      config_write_queue(g, 5, depth, 0, 1, 0);
+      int pinned = arrivals[g][q];
+      config_write_queue(g, q, depth, 0, 1, 1);
+      config_write_queue(g, other, depth, 0, 1, 0);
       for (int k = 0; k < PORTS; k++)
         config_write(g, 'h100 + k, k == 0 ? 1 : 0);
       config_barrier();
       consumers(1000, 0, 0);
       hold_stop[0] = 1;
-      producer(0, 1 << g, 1, 1, 77, 77, 1000, 1);
+      producer(0, 1 << g, q, q, 77, 77, 1000, 1);
       wait_held(g, 0, 1, 500, "pinned flow");
-      producer(1, 1 << g, 1, 1, 77, 77, 1000, 12);
+      producer(1, 1 << g, q, q, 77, 77, 1000, 12);
       wait_cycles(100);
       config_write(g, 'h101, 8);
       config_barrier();
-      mark = arrivals[g][5];
-      producer(2, 1 << g, 5, 5, 0, 1023, 1000, 6);
-      wait_arrivals(g, 5, mark + 6, 1000, "parallel queue beside a held event");
-      if (arrivals[g][1] - pinned != 1)
-        fail($sformatf("pinned flow passed its full consumer: %0d events arrived", arrivals[g][1] - pinned));
+      mark = arrivals[g][other];
+      producer(2, 1 << g, other, other, 0, 1023, 1000, 6);
+      wait_arrivals(g, other, mark + 6, 1000, $sformatf("parallel queue %0d.%0d beside a held event of queue %0d", g,
+                                                          other, q));
+      if (arrivals[g][q] - pinned != 1)
+        fail($sformatf("pinned flow passed its full consumer: %0d events arrived", arrivals[g][q] - pinned));
       hold_stop[0] = 0;
       drain();
-      config_write_queue(g, 1, depth, 0, 1, 0);
+      config_write_queue(g, q, depth, 0, 1, 0);
       for (int k = 0; k < PORTS; k++)
         config_write(g, 'h100 + k, 8);
       config_barrier();
@@ -2353,6 +2397,63 @@ module evsched_tb;
       drain();
       config_write(g, 'h100 + k, 8);
       config_write_queue(g, q, depth, 0, 1, was_atomic);
+    endtask
+
+    // an entry of the hold buffer freed between the next two events of one queue takes the younger of them, so
+    // the two lie in the buffer out of age order. The younger one still waits behind the older.
+    static task automatic hold_refill(int g, int spacing);
+      int first = 600;
+      int second = 601;
+      int x;
+      int y;
+      int mark;
+      int sent;
+      for (int q = 16; q < 22; q++)
+        config_write_queue(g, q, depth, 0, 1, 1);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, k < 2 ? 1 : 0);
+      config_barrier();
+      consumers(1000, 0, 0);
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 1;
+
+      // pin one flow to each of the two open consumers, which are then full
+      mark = arrivals[g][16];
+      producer(0, 1 << g, 16, 16, first, first, 1000, 1);
+      wait_arrivals(g, 16, mark + 1, 300, "pinning the first flow");
+      producer(0, 1 << g, 16, 16, second, second, 1000, 1);
+      wait_arrivals(g, 16, mark + 2, 300, "pinning the second flow");
+      x = flow_holder[g * FLOWS + first];
+      y = flow_holder[g * FLOWS + second];
+      if (x == y)
+        fail($sformatf("two fresh flows pinned to consumer %0d, which has a window of 1", x));
+
+      // entries 0 to 3 wait for x, entry 4 for y
+      for (int q = 16; q < 21; q++) begin
+        producer(0, 1 << g, q, q, q < 20 ? first : second, q < 20 ? first : second, 1000, 1);
+        wait_cycles(40);
+      end
+
+      // the pair comes in, first for x, then for y, while y takes entry 4
+      mark = arrivals[g][21];
+      sent = port_accepts[1];
+      producer(1, 1 << g, 21, 21, first, first, 1000, 1);
+      wait_accepts(1, sent + 1, 300, "older event of the pair");
+      producer(2, 1 << g, 21, 21, second, second, 1000, 1);
+      wait_cycles(spacing);
+      cfg_out.push_back(make_config(1, g, 'h100 + y, 0, 2));
+      mirror_write(g, 'h100 + y, 2);
+      wait_cycles(150);
+      config_write(g, 'h100 + y, 3);
+      wait_cycles(150);
+      if (arrivals[g][21] != mark)
+        fail($sformatf("queue %0d.21, spacing %0d: the younger event passed the older one held for consumer %0d", g,
+                       spacing, x));
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 8);
+      drain();
+      for (int q = 16; q < 22; q++)
+        config_write_queue(g, q, depth, 0, 1, 0);
     endtask
 
     // a fresh atomic flow with no consumer room waits unbound, never on a consumer whose window is 0
