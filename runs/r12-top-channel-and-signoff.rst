@@ -159,3 +159,45 @@ stand in front of 172 register data inputs. Hold came out better and routing far
 hold work at its cause: sort the register-to-register misses into scan hops, which a chain order under
 common clock leaves would avoid, and functional paths, and keep the repair's margin from padding paths that
 already meet hold.
+
+Surviving mutants
+-----------------
+
+R12's sign-off drew eight mutants that the testbench did not catch, four at each level, while the mutants
+group passed. Four of them now fail the testbench, shown on a hand-mutated copy of the RTL and on the sign-off
+command's own mutated netlists, and a rerun of ``mutants`` and ``bench`` at each level (``signoff run
+--only``) found the remaining four only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - now
+   * - qgroup 1
+     - a held event of queue 28 blocks queue 24 (one bit of the queue compare)
+     - caught: ``atomic`` holds an event of queue 28 beside traffic of queue 24
+   * - qgroup 92
+     - bit 7 of a queue's deficit stuck at 0
+     - caught: ``config`` schedules weight 130 against weight 1
+   * - top 5
+     - a refilled hold entry ignores an older entry of its queue
+     - caught: ``atomic`` frees an entry between two events of one queue, at six spacings
+   * - top 29
+     - ``room_forward_one`` high only when the ring is full
+     - caught: ``limits`` forwards into a full ring in every partition
+   * - qgroup 8
+     - bit 35 of ring 3's write bypass stuck at 0
+     - equivalent: the rings' write bypass cannot fire
+   * - qgroup 96, top 96
+     - a retry flag set by reset; a load flag forced on a grant with no push
+     - equivalent: neither reaches the ports (the first is cleared while the flow table clears, the second
+       meets a count of 0, which is never granted)
+   * - top 18
+     - consumer port 0's booked count read one too high for a cycle
+     - survives: it delays a grant by a cycle without losing or reordering events, listed in ``tb/pending``
+
+mutants now catch 29 of 30 and 19 of 20 at both levels. ``coverage`` and ``gatesim`` were not rerun with the
+new tests in this record; CI runs coverage. The reasoning behind the survivors and three weaknesses seen on the
+way (a partition's dispatch relies on the top never granting an empty output queue; the testbench's scheduler
+check is loose for heavy queues; the rings' write bypass is logic that cannot act) stand in ``tb/pending``.
