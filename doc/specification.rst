@@ -1025,15 +1025,17 @@ targets. The other runs check behaviour.
        and a config write behind a blocked new event on the same port
    * - ``limits``
      - forward chains with limits of 2, a limit written above the ring
-       depth, one producer at full rate into one group with new events alone
+       depth, a forward into a full ring in every partition, one producer at
+       full rate into one group with new events alone
        and with new and forward events mixed (reported as
        ``FIGURE single_group_events_per_cycle`` and
        ``FIGURE single_group_mixed_events_per_cycle``)
    * - ``atomic``
      - all-atomic traffic at saturation with every flow unpinned at the end,
-       one flow filling a window of 31, one pinned flow beside a parallel
-       queue at equal weight, a full hold buffer, a fresh flow while no
-       consumer has room and some windows are 0
+       one flow filling a window of 31, pinned flows beside parallel queues
+       at equal weight, whose queue numbers differ in one bit, a full hold
+       buffer, a hold entry freed between two events of one queue, a fresh
+       flow while no consumer has room and some windows are 0
    * - ``bypass``
      - back-to-back events into a queue of one
    * - ``egress``
@@ -1041,7 +1043,8 @@ targets. The other runs check behaviour.
    * - ``config``
      - every register written and read back, concurrent updates of pools,
        limits, weights and windows, drops of every kind and a saturating
-       ``drop_count``, config reads under traffic
+       ``drop_count``, config reads under traffic, the shares of weighted
+       round robin against the reference model up to a weight of 130
    * - ``mbist``
      - MBIST through the TAP, MBIST entered in mid-traffic, the top's
        controller alone in traffic, traffic after the run, a core reset with
