@@ -195,9 +195,9 @@ command's own mutated netlists, and a rerun of ``mutants`` and ``bench`` at each
        meets a count of 0, which is never granted)
    * - top 18
      - consumer port 0's booked count read one too high for a cycle
-     - survives: it delays a grant by a cycle without losing or reordering events, listed in ``tb/pending``
+     - survives: it delays a grant by a cycle without losing or reordering events, listed in ``signoff/pending``
 
 mutants now catch 29 of 30 and 19 of 20 at both levels. ``coverage`` and ``gatesim`` were not rerun with the
 new tests in this record; CI runs coverage. The reasoning behind the survivors and three weaknesses seen on the
 way (a partition's dispatch relies on the top never granting an empty output queue; the testbench's scheduler
-check is loose for heavy queues; the rings' write bypass is logic that cannot act) stand in ``tb/pending``.
+check is loose for heavy queues; the rings' write bypass is logic that cannot act) stand in ``signoff/pending``.
