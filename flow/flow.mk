@@ -16,8 +16,12 @@ LEVEL_TARGETS = $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 .PHONY: $(LEVEL_TARGETS) $(STAGES)
 
 # level-stage: run the stage with that level's settings
+# A run of one level starts another (a top its partition) with the settings that this level exported taken
+# out of its environment, so that a setting of the top never reaches the partition's run.
+LEVEL_EXPORTS = $(if $(LEVEL),$(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/$(LEVEL)/config.mk))
 $(LEVEL_TARGETS):
-	$(MAKE) -f $(FLOW_DIR)/flow.mk LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+	env $(addprefix -u ,$(LEVEL_EXPORTS)) \
+	  $(MAKE) -f $(FLOW_DIR)/flow.mk LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
 ifdef LEVEL
 include $(FLOW_DIR)/$(LEVEL)/config.mk
@@ -83,6 +87,7 @@ stitch: gpl
 	  --inputs $(RESULTS)/gpl.odb $(SETTINGS) $(BLOCK_SCAN_CHAINS) $(FLOW_DIR)/scan_stitch.tcl \
 	  --outputs $(RESULTS)/stitch.odb $(RESULTS)/scan_chains.txt -- \
 	  env IN_DB=$(RESULTS)/gpl.odb OUT_DB=$(RESULTS)/stitch.odb OUT_CHAINS=$(RESULTS)/scan_chains.txt \
+	  SCAN_BY_GATE=$(or $(SCAN_BY_GATE),0) \
 	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/stitch.log $(FLOW_DIR)/scan_stitch.tcl
 
 # place: timing-driven placement, repair, legal placement
