@@ -55,6 +55,23 @@ proc clock_source {iterm} {
   error "scan_stitch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock"
 }
 
+# The clock gate, if any, that a clock pin hangs behind, through buffers and inverters
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set source [driver $net]] ne ""} {
+    set inst [$source getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return [$inst getName]
+    } elseif {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
 # scan elements
 # An element is a scan flop (length 1) or, at the top, one chain of a partition (its length from the
 # partition's chain file). Each records its scan input and output pins, clock, edge and place.
@@ -74,7 +91,8 @@ foreach inst [$block getInsts] {
   lassign [clock_source [$inst findITerm CLK]] clock inverted
   set falling [expr {($edge eq "L") != $inverted}]
   lappend elements [dict create name [$inst getName] in $scan_in out [$inst findITerm QN] length 1 \
-    clock $clock falling $falling place [centre [$inst findITerm CLK]] clock_net [[$inst findITerm CLK] getNet]]
+    clock $clock falling $falling place [centre [$inst findITerm CLK]] clock_net [[$inst findITerm CLK] getNet] \
+    gate [clock_gate [$inst findITerm CLK]]]
 }
 set flops [llength $elements]
 
@@ -110,18 +128,66 @@ foreach element $elements {
   dict incr clock_counts [dict get $element clock] [dict get $element length]
 }
 set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_counts] 0]
+# With SCAN_BY_GATE, the flops behind one clock gate keep together: they take their place in the serpentine
+# at the gate's mean place, and among themselves follow it by their own places. A chain then passes from
+# one clock branch to another once a gate, not at every other flop: after routing, the branches of the
+# top's gates arrive up to 100 ps apart, and each such pass needs hold padding.
+set by_gate [expr {[info exists ::env(SCAN_BY_GATE)] && $::env(SCAN_BY_GATE)}]
+set gate_places [dict create]
+if {$by_gate} {
+  set sums [dict create]
+  foreach element $elements {
+    if {[dict exists $element gate] && [dict get $element gate] ne ""} {
+      lassign [dict get $element place] x y
+      dict lappend sums [dict get $element gate] [list $x $y]
+    }
+  }
+  dict for {gate places} $sums {
+    set sx 0
+    set sy 0
+    foreach place $places {
+      incr sx [lindex $place 0]
+      incr sy [lindex $place 1]
+    }
+    dict set gate_places $gate [list [expr {$sx / [llength $places]}] [expr {$sy / [llength $places]}]]
+  }
+}
 set keyed {}
 foreach element $elements {
   lassign [dict get $element place] x y
   set row [expr {$y / $strip}]
   set along [expr {$row % 2 ? -$x : $x}]
+  set gate [expr {$by_gate && [dict exists $element gate] ? [dict get $element gate] : ""}]
+  if {[dict exists $gate_places $gate]} {
+    lassign [dict get $gate_places $gate] gx gy
+  } else {
+    set gx $x
+    set gy $y
+  }
+  set gate_row [expr {$gy / $strip}]
+  set gate_along [expr {$gate_row % 2 ? -$gx : $gx}]
   set group [expr {[dict get $element falling] ? 0 : ([dict get $element clock] eq $main_clock ? 2 : 1)}]
-  lappend keyed [list $group $row $along $element]
+  lappend keyed [list $group $gate_row $gate_along $gate $row $along $element]
 }
+set keyed [lsort -integer -index 5 $keyed]
+set keyed [lsort -integer -index 4 $keyed]
+set keyed [lsort -index 3 $keyed]
 set keyed [lsort -integer -index 2 $keyed]
 set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
-set ordered [lmap item $keyed {lindex $item 3}]
+set ordered [lmap item $keyed {lindex $item 6}]
+
+# hops between clock branches: a hop from one flop to the next whose clock pins hang on different nets
+set branch_hops 0
+set previous ""
+foreach element $ordered {
+  if {$previous ne "" && ![dict exists $element block] && ![dict exists $previous block]
+      && [dict get $element clock_net] ne [dict get $previous clock_net]} {
+    incr branch_hops
+  }
+  set previous $element
+}
+puts "scan_stitch: [dict size $gate_places] clock gates kept together; $branch_hops hops between clock nets in scan order"
 
 # chains of equal length
 # Every chain gets an equal share of the total length. Partition chains go first, one to each chain in the

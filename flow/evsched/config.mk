@@ -30,6 +30,9 @@ export SCAN_CHAIN_MAX = 1000
 export SCAN_BALANCE = 0.05
 export SCAN_STRIP = 6
 export SCAN_FANOUT = 24
+# flops behind one clock gate stay together in a chain (flow/scan_stitch.tcl); a make variable, not
+# exported, so that the partition's run below this level keeps its own default
+SCAN_BY_GATE = 1
 # the scan_en tree's upper nets cross the die: repair puts repeaters on them (slew was 1.35 ns at the slow corner)
 export SCAN_EN_REPEATERS = 1
 
