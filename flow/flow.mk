@@ -87,7 +87,7 @@ stitch: gpl
 	  --inputs $(RESULTS)/gpl.odb $(SETTINGS) $(BLOCK_SCAN_CHAINS) $(FLOW_DIR)/scan_stitch.tcl \
 	  --outputs $(RESULTS)/stitch.odb $(RESULTS)/scan_chains.txt -- \
 	  env IN_DB=$(RESULTS)/gpl.odb OUT_DB=$(RESULTS)/stitch.odb OUT_CHAINS=$(RESULTS)/scan_chains.txt \
-	  SCAN_BY_GATE=$(or $(SCAN_BY_GATE),0) \
+	  SCAN_GATE_BIN=$(or $(SCAN_GATE_BIN),0) \
 	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/stitch.log $(FLOW_DIR)/scan_stitch.tcl
 
 # place: timing-driven placement, repair, legal placement

@@ -128,54 +128,34 @@ foreach element $elements {
   dict incr clock_counts [dict get $element clock] [dict get $element length]
 }
 set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_counts] 0]
-# With SCAN_BY_GATE, the flops behind one clock gate keep together: they take their place in the serpentine
-# at the gate's mean place, and among themselves follow it by their own places. A chain then passes from
-# one clock branch to another once a gate, not at every other flop: after routing, the branches of the
-# top's gates arrive up to 100 ps apart, and each such pass needs hold padding.
-set by_gate [expr {[info exists ::env(SCAN_BY_GATE)] && $::env(SCAN_BY_GATE)}]
-set gate_places [dict create]
-if {$by_gate} {
-  set sums [dict create]
-  foreach element $elements {
-    if {[dict exists $element gate] && [dict get $element gate] ne ""} {
-      lassign [dict get $element place] x y
-      dict lappend sums [dict get $element gate] [list $x $y]
-    }
-  }
-  dict for {gate places} $sums {
-    set sx 0
-    set sy 0
-    foreach place $places {
-      incr sx [lindex $place 0]
-      incr sy [lindex $place 1]
-    }
-    dict set gate_places $gate [list [expr {$sx / [llength $places]}] [expr {$sy / [llength $places]}]]
-  }
-}
+# With SCAN_GATE_BIN (um) over 0, each strip is cut into bins of that length, and within a bin the flops
+# behind one clock gate keep together, each group in the serpentine's direction. A chain then passes from one
+# clock branch to another about once a gate in each bin, not at every other flop, at the cost of a little
+# scan wire: after routing, the branches of the top's gates arrive up to 100 ps apart, and each pass between
+# them needs hold padding. Kept together over the whole die, a gate's flops took 2.5 times the scan wire.
+set bin_length [expr {[info exists ::env(SCAN_GATE_BIN)] ? round($::env(SCAN_GATE_BIN) * $dbu) : 0}]
 set keyed {}
 foreach element $elements {
   lassign [dict get $element place] x y
   set row [expr {$y / $strip}]
   set along [expr {$row % 2 ? -$x : $x}]
-  set gate [expr {$by_gate && [dict exists $element gate] ? [dict get $element gate] : ""}]
-  if {[dict exists $gate_places $gate]} {
-    lassign [dict get $gate_places $gate] gx gy
+  if {$bin_length > 0} {
+    set bin [expr {$x / $bin_length}]
+    set bin_along [expr {$row % 2 ? -$bin : $bin}]
+    set gate [expr {[dict exists $element gate] ? [dict get $element gate] : ""}]
   } else {
-    set gx $x
-    set gy $y
+    set bin_along $along
+    set gate ""
   }
-  set gate_row [expr {$gy / $strip}]
-  set gate_along [expr {$gate_row % 2 ? -$gx : $gx}]
   set group [expr {[dict get $element falling] ? 0 : ([dict get $element clock] eq $main_clock ? 2 : 1)}]
-  lappend keyed [list $group $gate_row $gate_along $gate $row $along $element]
+  lappend keyed [list $group $row $bin_along $gate $along $element]
 }
-set keyed [lsort -integer -index 5 $keyed]
 set keyed [lsort -integer -index 4 $keyed]
 set keyed [lsort -index 3 $keyed]
 set keyed [lsort -integer -index 2 $keyed]
 set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
-set ordered [lmap item $keyed {lindex $item 6}]
+set ordered [lmap item $keyed {lindex $item 5}]
 
 # hops between clock branches: a hop from one flop to the next whose clock pins hang on different nets
 set branch_hops 0
@@ -187,7 +167,18 @@ foreach element $ordered {
   }
   set previous $element
 }
-puts "scan_stitch: [dict size $gate_places] clock gates kept together; $branch_hops hops between clock nets in scan order"
+set scan_wire 0
+set previous ""
+foreach element $ordered {
+  if {$previous ne ""} {
+    lassign [dict get $previous place] x1 y1
+    lassign [dict get $element place] x2 y2
+    incr scan_wire [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
+  set previous $element
+}
+puts [format "scan_stitch: %d hops between clock nets in scan order, %.0f um between consecutive elements" \
+  $branch_hops [expr {double($scan_wire) / $dbu}]]
 
 # chains of equal length
 # Every chain gets an equal share of the total length. Partition chains go first, one to each chain in the

@@ -30,9 +30,10 @@ export SCAN_CHAIN_MAX = 1000
 export SCAN_BALANCE = 0.05
 export SCAN_STRIP = 6
 export SCAN_FANOUT = 24
-# flops behind one clock gate stay together in a chain (flow/scan_stitch.tcl); a make variable, not
-# exported, so that the partition's run below this level keeps its own default
-SCAN_BY_GATE = 1
+# Length of the bins in which the flops behind one clock gate keep together in a chain, in um; 0 keeps the
+# order by place. Bins of 4 and 8 um and whole gates cut the hold work but routed worse (runs/r13). A make
+# variable, not exported, so that the partition's run below this level keeps its own default.
+SCAN_GATE_BIN = 0
 # the scan_en tree's upper nets cross the die: repair puts repeaters on them (slew was 1.35 ns at the slow corner)
 export SCAN_EN_REPEATERS = 1
 
