@@ -125,3 +125,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 80 tracks
      - 36,174 (router)
      - 11,429 um2 of cells placed
+   * - R13
+     - top, frozen RTL
+     - sign-off ``--only ir`` and ``drc`` on R12's layout; E3 to E9 to the clock tree, global or detailed route
+     - -452.9 to -15.2 (after the tree, E3 to E5)
+     - 
+     - -384.6 to -353.1 (after the tree)
+     - 69,660 to 71,716 tracks over 115% (R12: 47,583)
+     - 129,283 to 140,955 (first detailed pass; R12: 103,879); 7,974 (E9 on R11's route)
+     - IR 2.80% (VDD), 2.94% (VSS)
