@@ -215,7 +215,7 @@ Power supply and bumps
 The block has one supply, VDD and VSS, at a nominal 0.7 V (0.63 V at the slow
 corner). It is fed from package bumps on a 50 um grid over the whole block,
 VDD and VSS alternating, which land on the block's M9 straps. The outline
-holds about 15 to 20 bump sites. The block's drop analysis takes a 16 um pad
+holds 24 bump sites (4 by 6). The block's drop analysis takes a 16 um pad
 at each bump, touching the M9 straps of its net under it along its whole
 width; a chip that lands smaller pads, or fewer, should expect more drop. The block's
 full-load power is estimated at about 140 mW, of which the 28 SRAM macros take
