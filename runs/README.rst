@@ -126,8 +126,8 @@ parasitics, "sign-off" the sign-off command's run.
      - 36,174 (router)
      - 11,429 um2 of cells placed
    * - R13
-     - top, frozen RTL
-     - sign-off ``--only ir`` and ``drc`` on R12's layout; E3 to E9 to the clock tree, global or detailed route
+     - both, frozen RTL
+     - GDS, make signoff (top SIGNOFF OPEN); E3 to E9 to the clock tree, global or detailed route
      - -452.9 to -15.2 (after the tree, E3 to E5)
      - 
      - -384.6 to -353.1 (after the tree)

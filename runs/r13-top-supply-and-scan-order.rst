@@ -212,11 +212,33 @@ change that. E9 ran the detailed route alone, with ``set_effort high``, from R11
 R11's its first start ended at 7,974 against 8,213, as E2's off-track routing did, and its second start rose
 again to over 9,000. It was not taken.
 
+make signoff
+------------
+
+``make signoff`` ran from a clean clone of commit ``8fc48fe`` in 131 minutes, with the top back on R12's scan
+order. Every stage of both levels came out as in R12 (the partition's GDS md5 ``b05602d2``, the top's route
+with 36,174 violations), so the two runs differ only where the configuration did::
+
+   SIGNOFF PASS qgroup: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 2.8001 % (at most 1.8), 19.6 mV at u_qgroup0 (54.093, 213.262)
+         fail drop/VSS: 2.9373 % (at most 1.8), 20.6 mV at g_ingress[7].u_ingress.u_sram.u_macro (4.472, 14.208)
+   PASS  electrical   25 of 25 items passed
+   SIGNOFF OPEN evsched (not signed off): 20 passed; open: size, routing, ir, drc, lvs, slack, clocks, goals;
+   not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's verdict is OPEN where R12's was FAIL: every item that fails stands on the open list. Slack, clocks,
+routing, LVS and DRC repeat R12's figures (setup -217.6 ps, hold -398.7 ps, removal -17.3 ps, clock slew
+87.4 ps, 983 shorts, 2,776 markers of M4.W.3). The project's checks passed but the top's flat timing (setup
+-217.0 ps, hold -398.9 ps), so ``make signoff`` ended with "own checks failed", as it did in R12. The lock
+check is not applicable in a clone outside the project's folder.
+
 Outcome
 -------
 
 Landed: the supply sources over the whole pad (the top's drop now reads 2.80% and 2.94%), the partition's run
-kept apart from the top's settings, and the stitch's option and counts, off at both levels. The top's layout is
+kept apart from the top's settings, and the stitch's option and counts, off at both levels; ``make signoff``
+gives SIGNOFF PASS for the partition and SIGNOFF OPEN for the top. The top's layout is
 R12's; its routing, timing, IR drop and the M4.W.3 row stay open with the figures above. The next step for the
 routing is the top's size: 52,564 logic cells and the hold buffers behind them in channels that the
 specification holds to 12 um.
