@@ -5,10 +5,10 @@ Event scheduler design review
 The architecture was reviewed before design work by working concrete cases
 through it, and each fault found was fixed in the architecture. A second
 review worked six more cases through the revised design (rows a to f). Rows g
-to k are the faults found while the RTL was built, and rows l and m those found
-in the first layout of the top. Each row gives the failing
-case, its severity, the fix or the reason for none, the testbench run,
-assertion or project check that covers it, and where the fix stands (in the
+to k are the faults found while the RTL was built, rows l and m those found
+in the first layout of the top, and row n the one found in its static IR
+drop. Each row gives the failing case, its severity, the fix or the reason
+for none, the testbench run, assertion or project check that covers it, and where the fix stands (in the
 design as built, in the testbench, a rule for the DPU or its software,
 accepted without a fix, or open). The table records no results of the runs.
 The testbench runs are described in the specification (*Event scheduler
@@ -314,4 +314,19 @@ specification*, section Verification figures).
      - The select is built of two kit cells inside the wrapper and kept as
        built through layout.
      - sign-off check ``crossings``; run R10
+     - in the design
+   * - n
+     - The 28 register files were clocked on every cycle, and their model
+       takes 1.345 pJ on each edge of each clock pin: 4.8 mW a macro, 250 of
+       the block's 268 mW at the workload with the 3 mW that each counts
+       while active. The top's static drop was 2.80% (VDD) and 2.94% (VSS)
+       against its 1.8%, worst beside the ingress register files, which the
+       workload reads and writes on about 3% of cycles.
+     - serious
+     - Each wrapper gates the macro's read and write clock pins with clock
+       gates enabled by its registered read and write enables, with the test
+       enable on ``scan_en``; the macro's behaviour is unchanged, since it
+       does nothing on an edge whose enable is low.
+     - sign-off checks ``power``, ``ir`` and ``rtl``; runs ``mbist`` and
+       ``workload``; run R14
      - in the design

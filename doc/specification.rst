@@ -876,7 +876,10 @@ takes about 240 ps of the 1,120 ps cycle with the derate of the typical-only
 model. A wrapper read issued in cycle t returns data in cycle t+2 (request
 register, then macro). In functional mode the wrapper bypasses a read of a
 word written in the same cycle, decided from the registered macro inputs. In
-test mode reads return the old word.
+test mode reads return the old word. Each of the macro's two clock pins lies
+behind a clock gate of the wrapper, enabled by the registered read or write
+enable, so the macro is clocked only on the edges that read or write it; the
+gates' test enable is ``scan_en``.
 
 The top counts a partition's test as running from the start edge it passes to
 the partition until the partition's done rises, and its own test while its
@@ -960,7 +963,10 @@ fed from bumps on a 50 um grid over the whole block, VDD and VSS alternating.
 The static drop limit is 3% per rail at 1.25 times the full-load power of the
 workload, which is 3 / 1.25 = 2.4% at full load. The drops of the two levels
 add, so the top takes 1.8% and each partition 0.6%. Each SRAM macro counts
-3 mW while active, 84 mW for the 28 macros. At an estimated 140 mW on
+3 mW while active, 84 mW for the 28 macros. The macros' timing model adds
+1.345 pJ on each edge of each of its two clock pins, 4.8 mW a macro if it were
+clocked on every cycle, so the wrappers gate each clock pin with its access
+enable. At an estimated 140 mW on
 0.044 mm\ :sup:`2` the block runs near 3.2 W/mm\ :sup:`2`, so the grid is
 designed for the drop and not taken from the platform. SLVT cells are at most
 28% of all cells.

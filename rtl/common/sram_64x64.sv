@@ -1,5 +1,6 @@
 module sram_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        test_active,
   input  logic        wen,
   input  logic [5:0]  waddr,
@@ -24,6 +25,8 @@ module sram_64x64 (
   logic        bypass_hit;
   logic        bypass_q;
   logic [63:0] bypass_data_q;
+  logic        read_clock;
+  logic        write_clock;
 
   // test mux, then one request register per macro input
   always_ff @(posedge clk) begin
@@ -35,9 +38,14 @@ module sram_64x64 (
     macro_test <= test_active;
   end
 
+  // The register file's clocks pass only on the edges that read or write it: its clock pins take their
+  // energy on every edge, whether or not the access enable is set.
+  clock_gate u_read_gate (.clk(clk), .enable(macro_ren), .test_enable(scan_en), .gated_clk(read_clock));
+  clock_gate u_write_gate (.clk(clk), .enable(macro_wen), .test_enable(scan_en), .gated_clk(write_clock));
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clock),
+    .wclk      (write_clock),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (macro_rdata),

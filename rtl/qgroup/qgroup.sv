@@ -167,6 +167,7 @@ module qgroup
   qgroup_queues u_queues (
     .clk              (clk),
     .rst_n            (state_rst_n),
+    .scan_en          (scan_en),
     .test_active      (test_running),
     .test_wen         (test_wen),
     .test_waddr       (test_waddr),

@@ -152,6 +152,7 @@ module qgroup_flow_table
   // table macro
   sram_128x64 u_table (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_active (test_active),
     .wen         (write_enable),
     .waddr       (write_address),

@@ -3,6 +3,7 @@ module qgroup_queues
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               test_active,
   input  logic                               test_wen,
   input  logic [6:0]                         test_waddr,
@@ -149,6 +150,7 @@ module qgroup_queues
   for (genvar ring = 0; ring < 4; ring++) begin : g_ring
     sram_128x64 u_ring (
       .clk         (clk),
+      .scan_en     (scan_en),
       .test_active (test_active),
       .wen         (write_enable[ring]),
       .waddr       (write_address),

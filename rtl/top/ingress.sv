@@ -340,6 +340,7 @@ module ingress
 
   sram_64x64 u_sram (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_active (test_active),
     .wen         (macro_wen),
     .waddr       (macro_waddr),
