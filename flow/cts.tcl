@@ -13,21 +13,49 @@ proc centre {box} {
 # register files and partitions off the clock
 # The tree builder would give the register files a tree of their own, clocked well apart from the registers
 # that feed them, and would count a partition's own tree as a leaf's delay deep in the register tree. Their
-# clock pins leave the net while the tree is built and join it after.
+# clock pins leave the net while the tree is built and join it after. A register file whose clock pins lie
+# behind clock gates leaves with the gates' clock pins; its own clock pin is the one that the lead is aimed at,
+# and the gates take the size CTS_MACRO_GATE.
+proc macro_behind_gate {inst} {
+  # the register file's clock pin that a clock gate drives, or "" if the gate drives none
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] in $::env(MACROS)} {
+      return $load
+    }
+  }
+  return ""
+}
 set macro_pins {}
+set macro_aim [dict create]
 set block_pins {}
 foreach iterm [$clock_net getITerms] {
-  set cell [[[$iterm getInst] getMaster] getName]
+  set inst [$iterm getInst]
+  set cell [[$inst getMaster] getName]
   if {$cell in $::env(MACROS)} {
     lappend macro_pins $iterm
+    dict set macro_aim [$inst getName] $iterm
   } elseif {$cell eq $::env(BLOCK)} {
     lappend block_pins $iterm
+  } elseif {[string match ICG* $cell] && [set load [macro_behind_gate $inst]] ne ""} {
+    lappend macro_pins $iterm
+    dict set macro_aim [[$load getInst] getName] $load
+  }
+}
+set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
+foreach iterm $macro_pins {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
   }
 }
 foreach iterm [concat $macro_pins $block_pins] {
   $iterm disconnect
 }
-puts "cts: [llength $macro_pins] register file and [llength $block_pins] partition clock pins held off the tree"
+puts "cts: [llength $macro_pins] register file and clock gate pins, [llength $block_pins] partition clock pins held off the tree"
 
 # tree
 set_cts_config -buf_list $::env(CTS_BUFFERS)
@@ -184,13 +212,18 @@ puts [format "cts: registers' mean clock arrival %.1f, register files aimed at %
 
 set macros [dict create]
 foreach iterm $macro_pins {
-  dict lappend macros [[$iterm getInst] getName] $iterm
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set inst [[macro_behind_gate $inst] getInst]
+  }
+  dict lappend macros [$inst getName] $iterm
 }
 set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
 set reach [expr {$::env(CTS_MACRO_REACH) * $dbu}]
 set count 0
 dict for {name pins} $macros {
-  lassign [centre [[lindex $pins 0] getBBox]] x y
+  set aim [dict get $macro_aim $name]
+  lassign [centre [$aim getBBox]] x y
   set near {}
   foreach net $sources {
     lassign [centre [[[driver $net] getInst] getBBox]] nx ny
@@ -219,7 +252,7 @@ dict for {name pins} $macros {
   lassign [lindex $near 0] distance source source_arrival
   [$buffer findITerm A] connect $source
   estimate_parasitics -placement
-  set delay [expr {[arrival [lindex $pins 0]] - $source_arrival}]
+  set delay [expr {[arrival $aim] - $source_arrival}]
   # A long wire from a far net is priced, since its delay after routing strays furthest from the estimate.
   set wire_cost [expr {$::env(CTS_MACRO_WIRE_COST) / $dbu}]
   set ranked [lsort -real -index 0 [lmap candidate $near {
@@ -232,7 +265,7 @@ dict for {name pins} $macros {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $source
     estimate_parasitics -placement
-    set cost [expr {abs([arrival [lindex $pins 0]] - $target) + $wire_cost * $distance}]
+    set cost [expr {abs([arrival $aim] - $target) + $wire_cost * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $source]
     }
@@ -242,7 +275,7 @@ dict for {name pins} $macros {
   [$buffer findITerm A] connect $source
   estimate_parasitics -placement
   puts [format "cts: %s behind %s on %s, clock at %.1f" $name [$buffer getName] [$source getName] \
-    [arrival [lindex $pins 0]]]
+    [arrival $aim]]
 }
 detailed_placement
 estimate_parasitics -placement

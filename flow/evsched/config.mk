@@ -55,6 +55,9 @@ export CTS_MACRO_REACH = 80
 export CTS_MACRO_WIRE_COST = 0.5
 export CTS_MACRO_TRIES = 8
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+# the clock gates in front of the register files' clock pins (25 fF each): the wrapper's ICGx1 gave them
+# 290 ps of slew and 190 ps of delay at the slow corner, this one 35 ps and 37 ps
+export CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_MARGIN = 15
 
