@@ -3,7 +3,10 @@ source $::env(FLOW_DIR)/open_stage.tcl
 # placement with the chains
 # The stitch left the flops where the first placement put them and added lockup latches and the scan_en
 # tree; the placer goes on from there.
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+# PLACE_MAX_DENSITY caps the density that the placer allows where it swells cells for crowded routes
+set ::place_cap [expr {[info exists ::env(PLACE_MAX_DENSITY)] ? \
+  [list -routability_max_density $::env(PLACE_MAX_DENSITY)] : {}}]
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) {*}$::place_cap
 
 # port buffers
 # Every port that switches meets one buffer of its own, of a named cell, since the smallest buffer that

@@ -40,6 +40,7 @@ export SCAN_EN_REPEATERS = 1
 # placement
 export PORT_BUFFER = BUFx3_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
+export PLACE_MAX_DENSITY = 0.85
 export SETUP_MARGIN = 0
 
 # clock tree and repair behind it
