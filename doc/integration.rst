@@ -219,7 +219,10 @@ holds 24 bump sites (4 by 6). The block's drop analysis takes a 16 um pad
 at each bump, touching the M9 straps of its net under it along its whole
 width; a chip that lands smaller pads, or fewer, should expect more drop. The block's
 full-load power is estimated at about 140 mW, of which the 28 SRAM macros take
-84 mW at 3 mW each. The workload run gives the measured activity. The
+84 mW at 3 mW each; the workload run gives the measured activity, and on it the
+routed block drew 146.8 mW (run R14). The macros' clocks are gated by their
+access enables, so a chip-level power analysis needs the macros' activity and
+not a fixed clock toggle on them. The
 block's static-drop budget of 3% at 1.25 times full-load power (2.4% at full
 load) starts at the bumps, and the chip keeps the drop of the package and the
 bumps outside it.

@@ -134,3 +134,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 69,660 to 71,716 tracks over 115% (R12: 47,583)
      - 129,283 to 140,955 (first detailed pass; R12: 103,879); 7,974 (E9 on R11's route)
      - IR 2.80% (VDD), 2.94% (VSS)
+   * - R14
+     - both, register files' clocks gated
+     - GDS, sign-off (qgroup SIGNOFF PASS; top with the placement density cap)
+     - -214.1 (sign-off)
+     - -60,130 (sign-off)
+     - -440.8 (sign-off)
+     - 32,605 tracks over 115% (109,553 violations and 78,698 tracks without the cap)
+     - 21,079 (router)
+     - IR 1.53% (VDD), 1.44% (VSS); power 146.8 mW

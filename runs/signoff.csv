@@ -34,15 +34,15 @@ qgroup,bench_single_group_mixed_events_per_cycle,0.5
 qgroup,bench_workload_end_ns,6502.2
 qgroup,bench_workload_gevents_per_s,1.801
 qgroup,bench_workload_start_ns,2022.2
-qgroup,cell_area_um2,3947
+qgroup,cell_area_um2,3970.83
 qgroup,core_area_um2,10456.4
 qgroup,die_area_um2,10683.2
 qgroup,excepted_endpoints,0
 qgroup,exceptions,4
-qgroup,hold_slack_ns,0.009797
+qgroup,hold_slack_ns,0.009099
 qgroup,period_ns,1.1198
-qgroup,power_mw,46.6207
-qgroup,setup_slack_ns,0.087438
-qgroup,synth_cells,23584
-qgroup,timed_endpoints,46680
-qgroup,wire_length_um,153510
+qgroup,power_mw,25.8397
+qgroup,setup_slack_ns,0.08437
+qgroup,synth_cells,23456
+qgroup,timed_endpoints,46720
+qgroup,wire_length_um,154224
