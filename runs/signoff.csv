@@ -10,19 +10,19 @@ evsched,bench_single_group_mixed_events_per_cycle,0.5
 evsched,bench_workload_end_ns,6502.2
 evsched,bench_workload_gevents_per_s,1.801
 evsched,bench_workload_start_ns,2022.2
-evsched,cell_area_um2,11429.2
+evsched,cell_area_um2,11729.8
 evsched,core_area_um2,58931.7
 evsched,die_area_um2,59219.6
 evsched,excepted_endpoints,578
 evsched,exceptions,16
-evsched,hold_slack_ns,-0.398708
+evsched,hold_slack_ns,-0.440802
 evsched,max_delays_ns,13.1198
 evsched,period_ns,1.1198
-evsched,power_mw,267.713
-evsched,setup_slack_ns,-0.217556
-evsched,synth_cells,52878
-evsched,timed_endpoints,115643
-evsched,wire_length_um,1.10673e+06
+evsched,power_mw,146.776
+evsched,setup_slack_ns,-0.214123
+evsched,synth_cells,52330
+evsched,timed_endpoints,115707
+evsched,wire_length_um,1.06019e+06
 qgroup,bench_config_read_worst_cycles,12
 qgroup,bench_cycles,7925
 qgroup,bench_dequeue_gevents_per_s,3.506
