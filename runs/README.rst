@@ -143,3 +143,13 @@ parasitics, "sign-off" the sign-off command's run.
      - 32,605 tracks over 115% (109,553 violations and 78,698 tracks without the cap)
      - 21,079 (router)
      - IR 1.53% (VDD), 1.44% (VSS); power 146.8 mW
+   * - R15
+     - both, register files' clocks gated
+     - GDS, make signoff from a clean clone (qgroup SIGNOFF PASS, top SIGNOFF OPEN); testbench with three new
+       checks
+     - -214.1 (sign-off)
+     - -60,130 (sign-off)
+     - -440.8 (sign-off)
+     - 32,605 tracks over 115%
+     - 21,079 (router)
+     - as R14; mutants 30 of 30 at the top
