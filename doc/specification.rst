@@ -1053,9 +1053,7 @@ targets. The other runs check behaviour.
      - every register written and read back, concurrent updates of pools,
        limits, weights and windows, drops of every kind and a saturating
        ``drop_count``, config reads under traffic, the shares of weighted
-       round robin against the reference model up to a weight of 130, and
-       each queue's picks at the partition's pins within the exact range
-       that the scheduling rule gives for the window
+       round robin against the reference model up to a weight of 130
    * - ``mbist``
      - MBIST through the TAP, MBIST entered in mid-traffic, the top's
        controller alone in traffic, traffic after the run, a core reset with
@@ -1065,8 +1063,4 @@ targets. The other runs check behaviour.
 
 The scoreboard checks every dispatched event against the reference model, and
 at the end of every run it asserts that every pool total and window count is
-conserved. At each partition's pins the bench checks in every cycle that
-``out_grant`` sets at most one bit and grants a consumer only while its
-``out_count`` of two cycles before, less the grants since, is nonzero. A build
-that flattens the partitions into the top has no such pins, and the bench then
-notes that they went unchecked.
+conserved.

@@ -145,8 +145,8 @@ parasitics, "sign-off" the sign-off command's run.
      - IR 1.53% (VDD), 1.44% (VSS); power 146.8 mW
    * - R15
      - both, register files' clocks gated
-     - GDS, make signoff from a clean clone (qgroup SIGNOFF PASS, top SIGNOFF OPEN); testbench with three new
-       checks
+     - GDS, make signoff from a clean clone (qgroup SIGNOFF PASS, top SIGNOFF OPEN); ``egress`` check that
+       catches the top's last port-visible mutant
      - -214.1 (sign-off)
      - -60,130 (sign-off)
      - -440.8 (sign-off)

@@ -53,28 +53,31 @@ The project's checks:
 The testbench
 -------------
 
-Three checks were added to the testbench (commit ``d10bd7b``); every run passes in both simulators (the
+One check was added to the ``egress`` run (commit ``d10bd7b``, its other two checks withdrawn by the next
+commit, see below). It fills port 0's buffer with read responses while its consumer stalls, sends one more
+read, and lets the consumer take the head at each offset from 0 to the idle read latency plus 2 cycles,
+stall for one cycle and then take every cycle. A departure frees its entry in the cycle it happens, so the
+last response must leave in the later of its idle latency and the cycle after the entries ahead of it. This
+catches the top's surviving mutant of R12 (``egress_alloc.sv`` line 88), which delays that response by a
+cycle: "read behind a full port 0 answered in 8 cycles, expected 7 (head left at 2, idle 7)", in both
+simulators, on a copy of the RTL with the mutation made by hand. Every run passes in both simulators (the
 twelve runs take 24 s in Verilator and 129 s in the four-state simulator under ``make sim``).
 
-* ``egress`` now fills port 0's buffer with read responses while its consumer stalls, sends one more read,
-  and lets the consumer take the head at each offset from 0 to the idle read latency plus 2 cycles, stall
-  for one cycle and then take every cycle. A departure frees its entry in the cycle it happens, so the last
-  response must leave in the later of its idle latency and the cycle after the entries ahead of it. This
-  catches the top's surviving mutant of R12 (``egress_alloc.sv`` line 88), which delays that response by a
-  cycle: "read behind a full port 0 answered in 8 cycles, expected 7 (head left at 2, idle 7)", in both
-  simulators, on a copy of the RTL with the mutation made by hand.
-* A watcher bound into every ``qgroup`` instance checks in every cycle of every run that ``out_grant`` sets
-  at most one bit, and grants a consumer only while its ``out_count`` of two cycles before, less the grants
-  since, is nonzero. Copies of the RTL whose egress allocator forgot the older grant (``COUNT_LAG`` 1) or
-  granted at a count of 0 failed it. The sign-off command's mutants of the top flatten the partitions into
-  the top, so there the watcher has no instance and the bench notes that the pins went unchecked.
-* ``config`` now also counts each queue's picks at the partition's pins, from the producer named by each
-  credit, over a window that starts one round after the warm-up, and holds them to the exact range that
-  weighted round robin gives for that window with every queue backlogged (for weights 130 and 1, 238 to 239
-  and 1 to 2 of 240). The old check allowed the weight plus 3 around the reference model's share, so a
-  copy of the scheduler with deficit bit 6 stuck at 0 passed it at 236 of 240; it now fails.
+Two more checks watched the partitions' pins through a module bound into every ``qgroup`` instance: that
+``out_grant`` sets at most one bit and grants a consumer only while its ``out_count`` of two cycles before,
+less the grants since, is nonzero (``dispatch_grant_at_zero``), and that each queue's picks, told by the
+producer named in each credit, fall in the exact range of weighted round robin for the window
+(``schedule_check_slack``; for weights 130 and 1, 238 to 239 and 1 to 2 of 240). On copies of the RTL they
+caught an egress allocator that forgot its older grant or granted at a count of 0, and a scheduler with
+deficit bit 6 stuck at 0, which the old check passes at 236 of 240. The sign-off command's ``design`` check
+then failed at the partition's level, since a bench may not reach inside the design under test::
 
-The sign-off command's mutants with the new bench (``signoff run --only bench,coverage,mutants --record``):
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/evsched_tb.sv:3356 bind qgroup
+
+Both checks were withdrawn, and the two items stay open. Neither handshake reaches the block's ports.
+
+The sign-off command's mutants gave the same counts with the ``egress`` check alone (``signoff run --only
+mutants,bench``) and with all three (``--only bench,coverage,mutants --record``):
 
 .. list-table::
    :header-rows: 1
@@ -89,14 +92,14 @@ The sign-off command's mutants with the new bench (``signoff run --only bench,co
      - 29 of 30, 19 of 20
      - 8, ``sram_128x64.sv`` line 66; control 96, ``qgroup_flow_table.sv`` line 172
 
-None of the three survivors changes what the ports show, by the reasoning below; each was also run against
-all twelve runs with the mutation made by hand, which passed.
+None of the three survivors changes what the ports show, by the reasoning below; the first two were also run
+against all twelve runs with the mutation made by hand, which passed.
 
 * Top control 96 forces ``push[5]`` to 1 in ``head_load_granted``: on a grant to consumer 5 with no push, the
   head register of output queue 5 is loaded although the queue is then empty or emptying. The next event into
   an empty queue always loads the head, and a dequeue reads the head only while the count is nonzero, so the
   extra load is never read. A difference could only show with two grant bits set at once, which the interface
-  forbids and the new watcher checks.
+  forbids.
 * Partition control 96 inverts the reset value of ``stage_one_retry``: after a reset, flush or memory test it
   sends one retry to the flow table's last stage two cycles after the clear ends. The table is still being
   cleared then and writes zero to the clearing address, and the bypass history expires long before that
@@ -140,4 +143,4 @@ Outcome
 
 The end-to-end build and sign-off of R14's design and flow is confirmed: the partition is signed off, and the
 top is OPEN with every miss listed. The testbench now catches every mutant of the top's draw that changes
-its ports, and two loose checks are exact. No layout change was made.
+its ports. No layout change was made.

@@ -252,18 +252,6 @@ module evsched_tb;
   int read_worst = 0;
   int reads_open = 0;
 
-  // partition pins, from the watcher bound into each partition; index 0 of a history is one cycle back
-  bit partition_watched [GROUPS];
-  logic [7:0] grant_history [GROUPS][2];
-  logic [15:0] count_history [GROUPS][2];
-  int grants_checked [GROUPS];
-
-  // picks in ring-read order, told by the producer of their credit
-  bit pick_watch [GROUPS];
-  int pick_log [GROUPS][$];
-  int pick_low [MAX_QUEUES];
-  int pick_high [MAX_QUEUES];
-
   // TAP constants
   int ir_bits;
   logic [31:0] ir_capture;
@@ -454,15 +442,6 @@ module evsched_tb;
         tag_start[t] = 0;
         tag_stalls[t] = 0;
         tag_read[t] = 0;
-      end
-      for (int g = 0; g < GROUPS; g++) begin
-        for (int i = 0; i < 2; i++) begin
-          grant_history[g][i] = '0;
-          count_history[g][i] = '0;
-        end
-        grants_checked[g] = 0;
-        pick_watch[g] = 0;
-        pick_log[g].delete();
       end
     endfunction
 
@@ -950,50 +929,6 @@ module evsched_tb;
         port0_stalls++;
     endfunction
 
-    static function automatic int partition_of(string path);
-      for (int g = 0; g < GROUPS; g++) begin
-        string tail = $sformatf("dut.u_qgroup%0d.partition_watch", g);
-        if (path.len() >= tail.len() && path.substr(path.len() - tail.len(), path.len() - 1) == tail)
-          return g;
-      end
-      return -1;
-    endfunction
-
-    // dequeue handshake at a partition's pins, in every cycle of every run
-    // A grant at the pin in cycle t was decided on out_count of cycle t-2, which still counts the events of the
-    // grants in cycles t-2 and t-1, so the count must cover those and this one.
-    static function automatic void check_grants(int g, logic reset_n, logic [7:0] grant, logic [15:0] count);
-      if (reset_n !== 1'b1) begin
-        grant = '0;
-        count = '0;
-      end else if ($isunknown({grant, count})) begin
-        fail($sformatf("partition %0d: out_grant %b out_count %h unknown out of reset", g, grant, count));
-        grant = '0;
-        count = '0;
-      end else begin
-        if (!$onehot0(grant))
-          fail($sformatf("partition %0d: out_grant %b grants more than one consumer", g, grant));
-        for (int k = 0; k < PORTS; k++)
-          if (grant[k]) begin
-            int held = int'(count_history[g][1][2 * k +: 2]);
-            int granted = int'(grant_history[g][1][k]) + int'(grant_history[g][0][k]);
-            grants_checked[g]++;
-            if (held - granted < 1)
-              fail($sformatf("partition %0d: out_grant to consumer %0d with out_count %0d two cycles before and %0d grants since",
-                             g, k, held, granted));
-          end
-      end
-      grant_history[g][1] = grant_history[g][0];
-      grant_history[g][0] = grant;
-      count_history[g][1] = count_history[g][0];
-      count_history[g][0] = count;
-    endfunction
-
-    static function automatic void log_pick(int g, logic reset_n, logic credit, logic [2:0] producer);
-      if (pick_watch[g] && reset_n === 1'b1 && credit === 1'b1)
-        pick_log[g].push_back(int'(producer));
-    endfunction
-
     // returns the pin values; the module drives them, so the simulator sees every change of a DUT input
     static function automatic void engine_step(output logic [7:0] valid, output logic [511:0] words,
                                                output logic [7:0] readies);
@@ -1360,16 +1295,6 @@ module evsched_tb;
     endtask
 
     static task automatic finish_run();
-      int watched = partition_watched.sum() with (int'(item));
-      if (watched == 0)
-        note("no partition instance in this build, so its pins went unchecked");
-      else if (watched != GROUPS)
-        fail($sformatf("pins of %0d partitions watched, %0d expected", watched, GROUPS));
-      else if (delivered > 0 && grants_checked.sum() == 0)
-        fail("events delivered, but no out_grant seen at the partition pins");
-      else
-        note($sformatf("out_grant at the partition pins checked against out_count: %0d, %0d, %0d and %0d grants",
-                       grants_checked[0], grants_checked[1], grants_checked[2], grants_checked[3]));
       $display("FIGURE cycles %0d", cycle);
       $display("summary %s: accepted %0d delivered %0d forwarded %0d released %0d lost %0d poison %0d errors %0d",
                test, accepted, delivered, forwarded, released, lost, poison_count, errors);
@@ -2772,76 +2697,11 @@ module evsched_tb;
       end
     endtask
 
-    // Exact range of picks that a queue gets in any window of a given length, from the scheduling rule with every
-    // queue of the level in use backlogged. A reload gives each queue its weight, a pick goes to the first queue
-    // after the last pick that has deficit left, and the next reload comes when none has any, so a round takes
-    // the sum of the weights. A round thus depends only on where the pointer stands at its reload, and every
-    // window starts in a round that one of the starts below reproduces.
-    static function automatic void pick_range(int weight [MAX_QUEUES], int window);
-      int total = 0;
-      for (int q = 0; q < MAX_QUEUES; q++) begin
-        total += weight[q];
-        pick_low[q] = weight[q] > 0 ? window : 0;
-        pick_high[q] = 0;
-      end
-      if (total == 0)
-        return;
-
-      for (int start = 0; start < queues; start++) begin
-        int deficit [MAX_QUEUES];
-        int count [MAX_QUEUES];
-        int picked [$];
-        int pointer;
-        picked.delete();
-        pointer = start;
-        for (int q = 0; q < MAX_QUEUES; q++) begin
-          deficit[q] = 0;
-          count[q] = 0;
-        end
-
-        while (picked.size() < total + window) begin
-          if (picked.size() % total == 0)
-            for (int q = 0; q < queues; q++)
-              deficit[q] = weight[q];
-          for (int i = 0; i < queues; i++) begin
-            int q = (pointer + i) % queues;
-            if (deficit[q] > 0) begin
-              deficit[q]--;
-              picked.push_back(q);
-              pointer = (q + 1) % queues;
-              break;
-            end
-          end
-        end
-
-        for (int i = 0; i < window; i++)
-          count[picked[i]]++;
-        for (int offset = 0; offset < total; offset++) begin
-          for (int q = 0; q < queues; q++)
-            if (weight[q] > 0) begin
-              if (count[q] < pick_low[q])
-                pick_low[q] = count[q];
-              if (count[q] > pick_high[q])
-                pick_high[q] = count[q];
-            end
-          count[picked[offset]]--;
-          count[picked[offset + window]]++;
-        end
-      end
-    endfunction
-
     static task automatic run_schedule(int base, output int next);
       int g = schedule_case[base];
       int count = schedule_case[base + 1];
       int picks = schedule_case[base + 2];
       int start [MAX_QUEUES];
-      int got [MAX_QUEUES];
-      int level_weight [MAX_QUEUES];
-      int picked [MAX_QUEUES];
-      int feeds [PORTS];
-      int level = 7;
-      int round = 0;
-      int waited = 0;
       int seen;
       int total;
       clear_forwards();
@@ -2850,36 +2710,6 @@ module evsched_tb;
         logic [31:0] row = schedule_case[base + 3 + 2 * i];
         config_write(g, row[31:24], depth | 32'(row[23:16]) << 8 | 32'(row[15:8]) << 16);
       end
-
-      // a credit names only its producer, so each producer must feed one queue alone
-      for (int p = 0; p < PORTS; p++)
-        feeds[p] = -1;
-      for (int q = 0; q < MAX_QUEUES; q++) begin
-        level_weight[q] = 0;
-        picked[q] = 0;
-      end
-      for (int i = 0; i < count; i++) begin
-        logic [31:0] row = schedule_case[base + 3 + 2 * i];
-        int q = row[31:24];
-        if (int'(row[23:16]) < level)
-          level = row[23:16];
-        for (int p = 0; p < PORTS; p++)
-          if (row[p]) begin
-            if (feeds[p] >= 0)
-              fail($sformatf("scheduler case: producer %0d feeds queues %0d and %0d", p, feeds[p], q));
-            feeds[p] = q;
-          end
-      end
-      for (int i = 0; i < count; i++) begin
-        logic [31:0] row = schedule_case[base + 3 + 2 * i];
-        int q = row[31:24];
-        if (int'(row[23:16]) == level) begin
-          level_weight[q] = row[15:8] == 0 ? 1 : int'(row[15:8]);
-          round += level_weight[q];
-        end
-      end
-      pick_range(level_weight, picks);
-
       // fill every queue with its windows closed, then open them: all queues stay backlogged from then on
       for (int k = 0; k < PORTS; k++)
         config_write(g, 'h100 + k, 0);
@@ -2894,48 +2724,21 @@ module evsched_tb;
       for (int k = 0; k < PORTS; k++)
         config_write(g, 'h100 + k, 31);
       wait_arrivals(g, -1, arrivals_group[g] + 150, 3000, "scheduler warm-up");
-      pick_log[g].delete();
-      pick_watch[g] = 1;
       for (int q = 0; q < MAX_QUEUES; q++)
         start[q] = arrivals[g][q];
       seen = arrivals_group[g];
       wait_arrivals(g, -1, seen + picks, 5000, "scheduler shares");
-      for (int q = 0; q < MAX_QUEUES; q++)
-        got[q] = arrivals[g][q] - start[q];
-
-      // The round under way when the warm-up ends may have begun while a queue still waited behind its held
-      // event, so the picks are counted from one round later.
-      while (partition_watched[g] && pick_log[g].size() < round + picks && waited <= 5000) begin
-        @(posedge clk);
-        waited++;
-      end
-      pick_watch[g] = 0;
-      if (partition_watched[g] && pick_log[g].size() < round + picks)
-        fail($sformatf("scheduler: partition %0d made %0d picks in %0d cycles, %0d expected", g, pick_log[g].size(),
-                       waited, round + picks));
-      for (int i = round; i < round + picks && i < pick_log[g].size(); i++)
-        if (feeds[pick_log[g][i]] < 0)
-          fail($sformatf("scheduler: partition %0d picked an event of producer %0d, which feeds none of its queues", g,
-                         pick_log[g][i]));
-        else
-          picked[feeds[pick_log[g][i]]]++;
-
       for (int i = 0; i < count; i++) begin
         logic [31:0] row = schedule_case[base + 3 + 2 * i];
         int q = row[31:24];
         int weight = row[15:8] == 0 ? 1 : row[15:8];
         int expected = schedule_case[base + 4 + 2 * i];
+        int got = arrivals[g][q] - start[q];
         int slack = expected == 0 ? 0 : weight + 3;
-        string seen_picks = partition_watched[g] ? $sformatf("; %0d picks, %0d to %0d", picked[q], pick_low[q],
-                                                             pick_high[q]) : "";
-        note($sformatf("partition %0d queue %0d priority %0d weight %0d: %0d of %0d, model %0d%s", g, q, row[23:16],
-                       row[15:8], got[q], picks, expected, seen_picks));
-        if (got[q] < expected - slack || got[q] > expected + slack)
-          fail($sformatf("scheduler: queue %0d.%0d got %0d of %0d, model expects %0d", g, q, got[q], picks,
-                         expected));
-        if (partition_watched[g] && (picked[q] < pick_low[q] || picked[q] > pick_high[q]))
-          fail($sformatf("scheduler: queue %0d.%0d picked %0d times in %0d picks, weighted round robin gives %0d to %0d",
-                         g, q, picked[q], picks, pick_low[q], pick_high[q]));
+        note($sformatf("partition %0d queue %0d priority %0d weight %0d: %0d of %0d, model %0d", g, q, row[23:16],
+                       row[15:8], got, picks, expected));
+        if (got < expected - slack || got > expected + slack)
+          fail($sformatf("scheduler: queue %0d.%0d got %0d of %0d, model expects %0d", g, q, got, picks, expected));
       end
       traffic_off();
       drain();
@@ -3180,23 +2983,6 @@ module evsched_tb;
 
   endclass
 
-  // entry points for the partition watchers
-  function automatic int partition_attach(string path);
-    int g = bench::partition_of(path);
-    if (g < 0 || partition_watched[g]) begin
-      bench::fail($sformatf("partition watcher at %s matches no partition, or one already watched", path));
-      return -1;
-    end
-    partition_watched[g] = 1;
-    return g;
-  endfunction
-
-  function automatic void partition_pins(int g, logic reset_n, logic [7:0] grant, logic [15:0] count, logic credit,
-                                         logic [2:0] producer);
-    bench::check_grants(g, reset_n, grant, count);
-    bench::log_pick(g, reset_n, credit, producer);
-  endfunction
-
   always @(posedge clk)
     cycle <= cycle + 1;
 
@@ -3330,27 +3116,3 @@ module evsched_tb;
   end
 
 endmodule
-
-// one partition's pins for the bench. Bound into every qgroup instance, so a build with the partitions
-// flattened into the top has no watcher, and the bench notes that their pins went unchecked.
-module evsched_tb_partition (
-  input logic clk,
-  input logic rst_n,
-  input logic [7:0] out_grant,
-  input logic [15:0] out_count,
-  input logic credit_valid,
-  input logic [2:0] credit_producer
-);
-
-  int group = -1;
-
-  initial
-    group = evsched_tb.partition_attach($sformatf("%m"));
-
-  always @(negedge clk)
-    if (group >= 0)
-      evsched_tb.partition_pins(group, rst_n, out_grant, out_count, credit_valid, credit_producer);
-
-endmodule
-
-bind qgroup evsched_tb_partition partition_watch (.*);
