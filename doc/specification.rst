@@ -1053,7 +1053,10 @@ targets. The other runs check behaviour.
      - every register written and read back, concurrent updates of pools,
        limits, weights and windows, drops of every kind and a saturating
        ``drop_count``, config reads under traffic, the shares of weighted
-       round robin against the reference model up to a weight of 130
+       round robin against the reference model up to a weight of 130, and
+       each queue's count in every window of arrivals within the range that
+       the scheduling rule gives, widened by the 29 picks by which an
+       arrival can lead or trail its pick
    * - ``mbist``
      - MBIST through the TAP, MBIST entered in mid-traffic, the top's
        controller alone in traffic, traffic after the run, a core reset with

@@ -74,10 +74,22 @@ then failed at the partition's level, since a bench may not reach inside the des
 
    fail bench/inside: 1 places where the bench reaches inside the design: tb/evsched_tb.sv:3356 bind qgroup
 
-Both checks were withdrawn, and the two items stay open. Neither handshake reaches the block's ports.
+Both checks were withdrawn (commit ``9c818fe``). The grant item stays open, since the handshake does not
+reach the block's ports. The scheduler's share is now judged at the ports instead: the ``config`` run records
+the queue of every arrival of the group under test and, after a settling span, checks every window of 240 or
+400 consecutive arrivals against the exact range of picks that weighted round robin gives, widened by the
+reordering between pick and port. With consumers always ready, an arrival leads or trails its pick by at most
+29 picks (an output queue entry behind the other entry of its queue, each behind two egress grants to each of
+the other seven ports; the rest of the path takes a fixed number of cycles by the latency table). A queue of
+weight 130 beside one of weight 1 is then held to 237 to 239 of 240, where the old check allowed 105 to 371; the
+scheduler with deficit bit 6 stuck at 0 fails ("got 236 to 237 in windows of 240 arrivals, allowed 237 to
+239"). The old check stays and is the tighter one for light queues. The bound rests on every queue of the
+level staying eligible during the window, which the specification does not bound, so the item stays listed
+with its residue.
 
 The sign-off command's mutants gave the same counts with the ``egress`` check alone (``signoff run --only
-mutants,bench``) and with all three (``--only bench,coverage,mutants --record``):
+mutants,bench``), with the two withdrawn checks (``--only bench,coverage,mutants --record``) and with the
+window check (``--only design,bench,mutants``, which passes at both levels):
 
 .. list-table::
    :header-rows: 1

@@ -34,6 +34,11 @@ module evsched_tb;
   localparam int OP_RELEASE = 2;
   localparam int OP_CONFIG = 3;
 
+  // An arrival leads or trails its pick by at most this many picks when one partition feeds consumers that are
+  // always ready: an output queue entry may wait behind the other entry of its queue and, for each, behind two
+  // egress grants to each of the other seven ports, while the rest of the path takes a fixed number of cycles.
+  localparam int ARRIVAL_SHIFT = 29;
+
   // ports
   logic clk = 0;
   logic rst_n = 0;
@@ -226,6 +231,8 @@ module evsched_tb;
   int watch_last = 0;
   int watch_gap = 0;
   int group_sent [PORTS][GROUPS];
+  int share_group = -1;
+  byte share_trace [$];
 
   // output monitor
   int ready_state = READY_RESET;
@@ -638,6 +645,8 @@ module evsched_tb;
       dequeues++;
       arrivals[g][q]++;
       arrivals_group[g]++;
+      if (g == share_group)
+        share_trace.push_back(byte'(q));
       consumer_arrivals[g][k]++;
       if (rec_op[id] == OP_NEW)
         new_arrivals[stream >> 8 & 7][g]++;
@@ -2697,6 +2706,140 @@ module evsched_tb;
       end
     endtask
 
+    // fewest and most picks of the chosen members over any run of length picks of weighted round robin
+    static function automatic void pick_range(int members [$], int weights [$], bit chosen [$], int length,
+                                              output int low, output int high);
+      int round = 0;
+      foreach (weights[i])
+        round += weights[i] == 0 ? 1 : weights[i];
+      low = length;
+      high = 0;
+      foreach (members[first]) begin
+        int pointer = members[first];
+        int deficit [$];
+        int sum [$];
+        foreach (members[i])
+          deficit.push_back(0);
+        sum.push_back(0);
+        for (int n = 0; n < round + length; n++) begin
+          int pick = -1;
+          int best = queues;
+          bit empty = 1;
+          foreach (members[i])
+            if (deficit[i] > 0)
+              empty = 0;
+          if (empty)
+            foreach (members[i])
+              deficit[i] = weights[i] == 0 ? 1 : weights[i];
+          foreach (members[i]) begin
+            int distance = (members[i] - pointer + queues) % queues;
+            if (deficit[i] > 0 && distance < best) begin
+              best = distance;
+              pick = i;
+            end
+          end
+          deficit[pick]--;
+          pointer = (members[pick] + 1) % queues;
+          sum.push_back(sum[n] + int'(chosen[pick]));
+        end
+        for (int s = 0; s < round; s++) begin
+          int count = sum[s + length] - sum[s];
+          if (count < low)
+            low = count;
+          if (count > high)
+            high = count;
+        end
+      end
+    endfunction
+
+    // every window of picks arrivals after the settling span against the exact range of the scheduling rule
+    static task automatic check_share_windows(int g, int base, int count, int picks);
+      int level = 8;
+      int members [$];
+      int weights [$];
+      int round = 0;
+      int settle;
+      int waited = 0;
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] row = schedule_case[base + 3 + 2 * i];
+        if (row[23:16] < level)
+          level = row[23:16];
+      end
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] row = schedule_case[base + 3 + 2 * i];
+        if (row[23:16] == level) begin
+          members.push_back(row[31:24]);
+          weights.push_back(row[15:8]);
+          round += row[15:8] == 0 ? 1 : row[15:8];
+        end
+      end
+
+      // one round lets a reload made before every queue was eligible run out
+      settle = round + 2 * ARRIVAL_SHIFT;
+      while (share_trace.size() < settle + round + picks && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      share_group = -1;
+      if (share_trace.size() < settle + round + picks) begin
+        fail($sformatf("scheduler windows: %0d of %0d events arrived in %0d cycles", share_trace.size(),
+                       settle + round + picks, waited));
+        return;
+      end
+
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] row = schedule_case[base + 3 + 2 * i];
+        int q = row[31:24];
+        int low = 0;
+        int high = 0;
+        int fewest = picks;
+        int most = 0;
+        int in_window = 0;
+        if (row[23:16] == level) begin
+          bit self [$];
+          bit rest [$];
+          int self_low;
+          int self_high;
+          int rest_low;
+          int rest_high;
+          foreach (members[m]) begin
+            self.push_back(members[m] == q);
+            rest.push_back(members[m] != q);
+          end
+
+          // the arrivals of a window hold every pick of the inner run and lie within the outer run
+          pick_range(members, weights, self, picks - 2 * ARRIVAL_SHIFT, self_low, self_high);
+          low = self_low;
+          pick_range(members, weights, self, picks + 2 * ARRIVAL_SHIFT, self_low, self_high);
+          high = self_high;
+          pick_range(members, weights, rest, picks - 2 * ARRIVAL_SHIFT, rest_low, rest_high);
+          if (picks - rest_low < high)
+            high = picks - rest_low;
+          pick_range(members, weights, rest, picks + 2 * ARRIVAL_SHIFT, rest_low, rest_high);
+          if (picks - rest_high > low)
+            low = picks - rest_high;
+        end
+
+        for (int s = settle; s < share_trace.size(); s++) begin
+          if (share_trace[s] == q)
+            in_window++;
+          if (s >= settle + picks && share_trace[s - picks] == q)
+            in_window--;
+          if (s >= settle + picks - 1) begin
+            if (in_window < fewest)
+              fewest = in_window;
+            if (in_window > most)
+              most = in_window;
+          end
+        end
+        note($sformatf("partition %0d queue %0d: %0d to %0d in every window of %0d arrivals, rule allows %0d to %0d",
+                       g, q, fewest, most, picks, low, high));
+        if (fewest < low || most > high)
+          fail($sformatf("scheduler: queue %0d.%0d got %0d to %0d in windows of %0d arrivals, allowed %0d to %0d", g,
+                         q, fewest, most, picks, low, high));
+      end
+    endtask
+
     static task automatic run_schedule(int base, output int next);
       int g = schedule_case[base];
       int count = schedule_case[base + 1];
@@ -2727,6 +2870,8 @@ module evsched_tb;
       for (int q = 0; q < MAX_QUEUES; q++)
         start[q] = arrivals[g][q];
       seen = arrivals_group[g];
+      share_trace.delete();
+      share_group = g;
       wait_arrivals(g, -1, seen + picks, 5000, "scheduler shares");
       for (int i = 0; i < count; i++) begin
         logic [31:0] row = schedule_case[base + 3 + 2 * i];
@@ -2740,6 +2885,7 @@ module evsched_tb;
         if (got < expected - slack || got > expected + slack)
           fail($sformatf("scheduler: queue %0d.%0d got %0d of %0d, model expects %0d", g, q, got, picks, expected));
       end
+      check_share_windows(g, base, count, picks);
       traffic_off();
       drain();
       for (int i = 0; i < count; i++) begin
