@@ -5,12 +5,14 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/mbist_ctrl.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/rr_arbiter.sv",
     "rtl/common/sram_128x64.sv",
     "rtl/common/sram_64x64.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/qgroup/qgroup.sv",
     "rtl/qgroup/qgroup_config.sv",
     "rtl/qgroup/qgroup_dispatch.sv",
+    "rtl/qgroup/qgroup_enqueue.sv",
     "rtl/qgroup/qgroup_find_first.sv",
     "rtl/qgroup/qgroup_flow_table.sv",
     "rtl/qgroup/qgroup_prefix_or.sv",
@@ -19,12 +21,10 @@
     "rtl/top/config_unit.sv",
     "rtl/top/egress_alloc.sv",
     "rtl/top/egress_buffer.sv",
-    "rtl/top/enq_alloc.sv",
     "rtl/top/evsched.sv",
     "rtl/top/ingress.sv",
     "rtl/top/match_alloc.sv",
     "rtl/top/release_lane.sv",
-    "rtl/top/rr_arbiter.sv",
     "rtl/top/tap_ctrl.sv",
     "rtl/top/tap_mbist_dr.sv"
   ],

@@ -280,18 +280,18 @@ room bit of the event's path are high.
 
 A room bit in cycle t+1 includes the transfer accepted in cycle t, so a
 producer may transfer in every cycle in which its room bit is high. It shows
-an entry freed by an enqueue grant one cycle late. A virtual queue holds
-``VQ_DEPTH`` events, its head included. A transfer is dropped whole and adds
+an entry freed by a read one cycle late. A virtual queue holds
+``VQ_DEPTH`` events. A transfer is dropped whole and adds
 one to ``drop_count`` when, in the cycle of the transfer, any room bit of its
 path is low, when it is a config packet on a port other than 0, or when it is a
 new event or forward whose ``queue`` is ``QUEUES`` or above. A dropped forward
 leaves neither half and counts once. Transfers while ``prod_ready[p]`` is low
 do not happen.
 
-A new-event virtual queue delivers at most one event every three cycles to
-its partition, and so does a forward virtual queue. A port delivers at most one
-enqueue per cycle over all its virtual queues, and less into one group (*Event
-scheduler specification*, section Rates). New events of one port into one queue
+A new-event virtual queue delivers at most two events in six cycles to its
+partition, and so does a forward virtual queue. A port delivers at most one
+enqueue per cycle over all its virtual queues (*Event scheduler
+specification*, section Rates). New events of one port into one queue
 are dispatched in the order they were transferred, and so are its forwards into
 one queue.
 
@@ -430,75 +430,33 @@ room rule allows them again.
 Room rule
 =========
 
-A queue's count rises in the cycle after its enqueue is written into the ring,
-one cycle after the enqueue reaches the partition's input register, and falls
-in the cycle after its ring read is issued. The limit is at most
-``RING_DEPTH``. Each partition registers four bits per queue in every cycle
-from the count register.
+A queue's count rises in the cycle after its enqueue is written into the ring
+and falls in the cycle after its ring read is issued. The limit is at most
+``RING_DEPTH``. The partition selects an event for enqueue in cycle t only if
+its queue's count in cycle t, plus one if the enqueue register holds an event
+of the same queue, is below the queue's limit (new event) or below
+``RING_DEPTH`` (forward). A queue therefore never holds more events than its
+limit, counting the enqueue in flight, and an empty queue with limit 2 accepts
+two events in consecutive cycles. An event without room waits in its slot,
+and new events of the same port and group wait behind it in the slot and in
+the port's virtual queue.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - port
-     - set when
-     - used by
-   * - ``room_new[q]``
-     - count + ``ROOM_LAG`` <= limit
-     - new events
-   * - ``room_new_one[q]``
-     - count < limit
-     - new events
-   * - ``room_forward[q]``
-     - count + ``ROOM_LAG`` <= ``RING_DEPTH``
-     - forward enqueues
-   * - ``room_forward_one[q]``
-     - count < ``RING_DEPTH``
-     - forward enqueues
-
-The top allocator decides in cycle t from its registered copies of these
-bits. A grant passes one register per cycle on its way back to the allocator,
-and ``ROOM_LAG`` is the number of these registers.
-
-.. list-table:: Boundary timing of a grant in cycle t
-   :header-rows: 1
-   :widths: 22 78
-
-   * - cycle
-     - place of the grant
-   * - t
-     - allocator match decision
-   * - t+1
-     - top pop register
-   * - t+2
-     - top enqueue output register, seen at the ``enq_valid`` pin
-   * - t+3
-     - partition input register, ring write issued
-   * - t+4
-     - room output register, computed from the count and the enqueue in the
-       input register, seen at the ``room_*`` pins
-   * - t+5
-     - top room input register, candidate stage
-   * - t + ``ROOM_LAG``
-     - candidate register, used by the match
-
-The top grants a new event to queue q of partition g in cycle t only if
-``room_new[q]`` is set, or if ``room_new_one[q]`` is set and the top granted
-(g, q) in none of the ``ROOM_LAG`` - 1 cycles before t. Forward enqueues follow
-the same rule with the forward bits. Both kinds of grant count in that
-history. At most ``ROOM_LAG`` grants to one queue are unseen, so no ring
-overflows and no limit is exceeded. A queue with limit 2 and nothing in it
-accepts one event in cycle t and a second one in cycle t + ``ROOM_LAG`` at the
-earliest.
+A limit written below a queue's count closes the queue to new events until its
+count falls below the new limit, and forwards still enter while the ring has
+room.
 
 Partition ports
 ===============
 
 Every ``qgroup`` port is synchronous to ``clk`` and sits on the partition's
-one pin edge. Every input except ``out_grant`` goes to a flop at the pin,
-every output comes from a flop, and the top registers each signal on its side
-as well. ``out_grant`` is used at the pin in the cycle it arrives, which keeps
-the grant loop at four cycles.
+one pin edge. Every input except ``out_grant``, ``enq_valid`` and the op bits
+of ``enq_event`` goes to a flop at the pin, every output comes from a flop,
+and the top registers each signal on its side as well, except
+``enq_free_new`` and ``enq_free_forward``, which go straight into the top's
+slot credit counters. ``out_grant`` is used at the pin in the cycle it arrives,
+which keeps the grant loop at four cycles. ``enq_valid`` and bit 62 of each
+port's event choose the slot entry that the event is written into at the
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -526,17 +484,18 @@ the grant loop at four cycles.
      - scan chains, ``scan_out`` tied to 0 in the RTL
    * - ``enq_valid``
      - in
-     - 1
-     - enqueue
+     - 8
+     - port p's bus carries an event for this partition (bit p)
    * - ``enq_event``
      - in
-     - 64
-     - event with op new (credited) or forward (uncredited). ``group`` is
-       ignored.
-   * - ``enq_producer``
-     - in
-     - 3
-     - producer port, for the credit return
+     - 512
+     - the eight port buses, port p in bits 64p+63 to 64p, each an event with
+       op new (credited) or forward (uncredited). ``group`` is ignored.
+   * - ``enq_free_new``, ``enq_free_forward``
+     - out
+     - 8 each
+     - an entry of port p's new-event or forward slot was freed (bit p),
+       one slot credit back to the port
    * - ``rel_valid``
      - in
      - 1
@@ -557,14 +516,6 @@ the grant loop at four cycles.
      - out
      - 1
      - one flow-decrement entry freed, returning one release-lane credit
-   * - ``room_new``, ``room_forward``
-     - out
-     - ``QUEUES`` each
-     - free room bits (see Room rule)
-   * - ``room_new_one``, ``room_forward_one``
-     - out
-     - ``QUEUES`` each
-     - room for one (see Room rule)
    * - ``credit_valid``
      - out
      - 1
@@ -637,35 +588,36 @@ the grant loop at four cycles.
 
    * - input at the pin in cycle t
      - effect at the pins
-   * - ``enq_valid``
-     - counted in the ``room_*`` pins from cycle t+3
+   * - ``enq_valid[p]``
+     - event in port p's slot from cycle t+1, selected at the earliest in
+       cycle t+1, ``enq_free_*[p]`` at the pin in the cycle after its
+       selection
    * - ``out_grant[k]``
      - ``deq_valid`` with k's oldest event in cycle t+1, and ``out_count``
        without it from cycle t+1. Ignored if k's output queue is empty.
    * - ``cfg_valid`` with ``cfg_write`` 0
      - ``cfg_rvalid`` in exactly cycle t+2
    * - ``cfg_valid`` with ``cfg_write`` 1
-     - register written, ``room_*`` pins reflect a new limit from cycle t+3
+     - register written, a new limit used by the enqueue selection from
+       cycle t+3
    * - ``rel_valid``
      - window count lowered for dispatch decisions from cycle t+2
    * - ``rst_n`` low
      - flops in their reset state from cycle t+2
    * - ``flush`` high
-     - ``busy`` high from cycle t+2, queue state cleared and ``room_*``
-       pins at 0 from cycle t+3
+     - ``busy`` high from cycle t+2, queue state and slots cleared from
+       cycle t+2
    * - ``flush`` falling
      - flow table cleared in 128 cycles, then ``busy`` low
 
-The top keeps these rules at the partition ports. It sends an enqueue only as
-the room rule allows, and only with a queue number below ``QUEUES``. It grants
-consumer k only while ``out_count`` for k, less its grants still in flight, is
-nonzero. It keeps the atomic releases and the forward enqueues with the atomic
-bit that ``rel_credit`` has not yet answered at ``DECREMENT_QUEUE_DEPTH`` or
-fewer. It sends no enqueue and no release while ``busy`` is high. The
-partition drops an enqueue to a full ring or to a queue number of ``QUEUES``
-or above and returns no credit for it, and an atomic forward still pushes its
-flow decrement. The partition makes no promise for other inputs that break
-these rules.
+The top keeps these rules at the partition ports. It sends an event on port
+p's bus only while it holds a slot credit for that port and kind, and only
+with a queue number below ``QUEUES``. It grants consumer k only while
+``out_count`` for k, less its grants still in flight, is nonzero. It keeps the
+atomic releases that ``rel_credit`` has not yet answered at
+``DECREMENT_QUEUE_DEPTH`` or fewer. It sends no event and no release while
+``busy`` is high. The partition makes no promise for inputs that break these
+rules.
 
 Concurrent requests
 ===================
@@ -677,39 +629,36 @@ Concurrent requests
    * - requests that meet
      - outcome
    * - a pool's decrement and a return in one cycle
-     - they cancel. A grant's decrement reaches the pool register in the
-       cycle after the grant.
-   * - a grant whose pool still carries the decrement of the previous
-       cycle's grant
-     - allowed only while the pool is 2 or more, so the pool never goes
-       below 0
-   * - a config write to a pool with a return in the same cycle or a
-       decrement pending
-     - the write wins, and the return and the decrement are lost
-   * - a config read of a pool with a decrement pending
-     - may return the value before the decrement
+     - they cancel. A read's decrement shows in the pool register in the
+       cycle after the read, when the next read decision uses it.
+   * - a config write to a pool with a read or a return in the same cycle
+     - the write wins, and the decrement and the return are lost
    * - a config write to a pool while its partition is busy
      - lost, the pool stays at ``POOL_RESET`` until ``busy`` falls
-   * - a new head whose pool is 0
-     - not a candidate, while forwards of that port go on
-   * - a forward and a new event for one queue
-     - one enqueue per partition per cycle, and a partition with any forward
-       candidate considers only forwards, so the forward enters first. Both
-       kinds count in the room history.
-   * - heads of one port for several partitions, or of several ports for one
-       partition
-     - one enqueue per port and one per partition per cycle. The partitions
-       take ports one after another from a first partition that rotates every
-       cycle, each from its own round-robin pointer, and no request is left
-       with its port and its partition both free. The order is free.
-   * - an atomic release and an atomic forward enqueue for the last
-       release-lane credits of a partition
-     - the forward needs two credits and the release one, so the release
-       takes the last credit. The forward's credit is taken in the cycle
-       after its grant.
+   * - a new event whose pool is 0
+     - not read from its virtual queue, while the port's other virtual
+       queues go on
+   * - events of one port for several partitions
+     - one read per port per cycle, by round robin among the virtual queues
+       that can be read. The order is free.
+   * - a forward and a new event for one partition, or for one queue
+     - one enqueue per partition per cycle, and any forward whose ring has
+       room is selected ahead of every new event, so the forward enters
+       first
+   * - slot heads of several ports for one partition
+     - one enqueue per partition per cycle, by round robin among the ports
+       within each kind. The order is free.
+   * - an atomic release and an atomic forward for one partition's
+       flow-decrement queue
+     - the release uses a release-lane credit and the forward one of the
+       ``FORWARD_DECREMENTS`` entries, so neither waits for the other
    * - two releases for one partition in one cycle
      - one release per partition per cycle, chosen by round robin among the
        ports. The order is free, and each lowers its window count once.
+   * - releases of one port for several partitions
+     - each partition's lane takes the port's oldest release for it in the
+       same cycle, so a release never waits behind one for another
+       partition
    * - a release and a dispatch for one consumer in one cycle
      - the window count becomes count + 1 - 1, and a release that finds the
        count at 0 with no dispatch leaves it at 0
@@ -739,7 +688,8 @@ Concurrent requests
    * - a config write to a limit, priority, weight or window while traffic
        uses it
      - effective for decisions after the write is applied, as given in
-       Configuration registers. Grants made before the room bits change stand.
+       Configuration registers. Enqueues selected before the limit changes
+       stand.
    * - a config write to a queue's atomic flag with events outstanding
      - the flag is read at the pick. Releases echo the flag that the event
        carried, so counts stay consistent, but a flow can reach two consumers.
@@ -762,7 +712,8 @@ Concurrent requests
    * - a forward whose queue number is ``QUEUES`` or above
      - dropped in both halves and counted once
    * - a flow decrement arriving at a full decrement queue
-     - cannot happen, the release-lane credits prevent it
+     - cannot happen. The release-lane credits and the partition's check
+       of its ``FORWARD_DECREMENTS`` entries prevent it.
    * - an MBIST start during the flow-table clearing
      - the run starts at once, and the clearing runs again after it
    * - an MBIST start edge while that controller runs

@@ -32,14 +32,15 @@ interface document (*Event scheduler interface*).
      - cells (estimate)
      - macros
    * - ``qgroup``
-     - queue rings, queue state, scheduler, atomic flow table, consumer
-       windows, hold buffer, output queues, partition MBIST controller
+     - enqueue slots and their selection, queue rings, queue state,
+       scheduler, atomic flow table, consumer windows, hold buffer, output
+       queues, partition MBIST controller
      - 24,000
      - 4 ring and 1 flow-table ``fakeregfile_128x64``
    * - ``evsched``
      - ingress virtual queues, release and config queues, credit pools,
-       8x4 and 4x8 allocators, configuration unit, TAP, top MBIST
-       controller, reset
+       port event buses, release lanes, 4x8 allocator, configuration unit,
+       TAP, top MBIST controller, reset
      - 16,000 (see Flop counts)
      - 8 ingress ``fakeregfile_64x64``
 
@@ -86,6 +87,10 @@ from the package and is instantiated without a parameter override.
    * - ``VQ_DEPTH``
      - 8
      - entries of each ingress virtual queue
+   * - ``SLOT_DEPTH``
+     - 2
+     - entries of each enqueue slot of a partition, one slot for new events
+       and one for forwards per producer port
    * - ``RELEASE_QUEUE_DEPTH``
      - 4
      - release queue per producer port
@@ -94,12 +99,12 @@ from the package and is instantiated without a parameter override.
      - config queue of port 0
    * - ``DECREMENT_QUEUE_DEPTH``
      - 8
-     - flow-decrement queue of a partition, and the top's release-lane
-       credits for it
-   * - ``ROOM_LAG``
-     - 6
-     - cycles from an enqueue grant to the first grant that sees it in the
-       room bits (see Room rule)
+     - the top's release-lane credits of a partition, and the entries of
+       its flow-decrement queue that releases may fill
+   * - ``FORWARD_DECREMENTS``
+     - 4
+     - entries of the flow-decrement queue kept for atomic forwards, which
+       the partition's enqueue selection checks itself
    * - ``OUTPUT_QUEUE_DEPTH``
      - 2
      - partition output queue per consumer
@@ -176,19 +181,21 @@ frames per second, so the table is busy 595.2 million cycles of 893 million,
 two cycles in three.
 
 A producer port feeds eight virtual queues (new events and forwards for each
-group), each with a head register that is refilled from the port's macro.
-A macro read takes two cycles, so each virtual queue reads its next word
-ahead while its head still waits, and each port keeps one spare word for a
-read that returns while its head is still full. One virtual queue gives one
-event every three cycles, 297.7 million per second, and a port gives at most
-one event per cycle over all its virtual queues. The two virtual queues of one
-port and group share the port's one macro read and one head fill per cycle,
-so new and forward events mixed give that group 0.5 events per cycle. A 400GbE
-port at minimum frames (595.2 million new events per second) sending to one
-group alone exceeds the rate of one virtual queue. Such a
-producer needs to spread its new events over at least two groups. At rated
-traffic spread over four groups a (port, group) pair carries about 149 million
-events per second.
+group) in its macro, and reads at most one event per cycle from it for the
+enqueue slots in the partitions. Each (port, group, kind) has one slot of
+``SLOT_DEPTH`` entries in its partition, and the top holds one credit for each
+entry. A credit taken when the port reads the event returns six cycles later
+at the earliest: two cycles of macro read, the port's bus register, the slot
+entry, the slot's free register at the partition pin and the top's credit
+counter. One virtual queue therefore delivers at most two events in six
+cycles, one event every three cycles or 297.7 million per second, and a new
+and a forward virtual queue of one port and group together deliver two events
+in three cycles. A 400GbE port at minimum frames (595.2 million new events per
+second) sending to one group alone exceeds the rate of one virtual queue, so
+such a producer needs to spread its new events over at least two groups. At
+rated traffic spread over four groups a (port, group, kind) carries about 74
+million events per second, a quarter of its rate, and each partition is fed
+from every port.
 
 A consumer port is fed through a grant loop. The top grants the port in cycle
 a, the grant is at the partition pin in cycle a+1, the partition presents the
@@ -209,7 +216,7 @@ consumer pins in the cycle given below, counted from the cycle of its transfer
 at the producer pins. The idle latency figure counts the cycles between the
 two, one fewer than the total, against the limit given in Verification
 figures. Empty paths are bypassed. An event that reaches an
-empty virtual queue goes straight into its head register, and an event that
+empty virtual queue is read in the cycle it is written, and an event that
 reaches an empty queue is picked while its ring write is still in flight.
 
 .. list-table:: Latency of the idle path
@@ -221,11 +228,11 @@ reaches an empty queue is picked while its ring write is still in flight.
      - cycles
    * - top ingress
      - producer transfer to ``enq_valid`` at the partition pin
-     - 5
+     - 4
    * - partition
      - ``enq_valid`` pin to ``out_count`` pin, and ``out_grant`` pin to
        ``deq_valid`` pin
-     - 7 + 1
+     - 8 + 1
    * - grant loop (top)
      - ``out_count`` pin to ``out_grant`` pin
      - 2
@@ -235,6 +242,12 @@ reaches an empty queue is picked while its ring write is still in flight.
    * - total
      - producer transfer to ``cons_valid``
      - 17
+
+The top's cycles are counted from the transfer in cycle 0: the input
+register and the macro write in cycle 1, where the port's read of the same
+word is issued and bypassed in the wrapper, the wrapper's request register in
+cycle 2, the read data into the port's bus register in cycle 3, and the bus
+at the partition pins in cycle 4.
 
 The partition's cycles are counted below from the cycle in which
 ``enq_valid`` is at the pin.
@@ -248,28 +261,30 @@ The partition's cycles are counted below from the cycle in which
    * - 0
      - ``enq_valid`` at the pin
    * - 1
-     - input register, ring write issued, count raised in the next cycle,
-       scheduler stage one chooses the level
+     - slot entry, enqueue selection
    * - 2
-     - scheduler stage two picks the queue
+     - enqueue register, ring write issued, count raised in the next cycle,
+       scheduler stage one chooses the level
    * - 3
-     - pick register, head lookup, ring read issued
+     - scheduler stage two picks the queue
    * - 4
-     - wrapper request register, macro read
+     - pick register, head lookup, ring read issued
    * - 5
-     - ring data, credit return registered
+     - wrapper request register, macro read
    * - 6
-     - consumer chosen, output queue written, ``out_count`` registered
+     - ring data, credit return registered
    * - 7
+     - consumer chosen, output queue written, ``out_count`` registered
+   * - 8
      - ``out_count`` at the pin
-   * - 9
-     - ``out_grant`` at the pin
    * - 10
+     - ``out_grant`` at the pin
+   * - 11
      - ``deq_valid`` at the pin, one cycle after ``out_grant``
 
 An atomic event that enters an empty queue gets an early flow-table read in
-cycle 2 and takes the path above. Any other atomic event binds its flow in the
-table in cycles 5 to 8 and is written into its output queue in cycle 9, three
+cycle 3 and takes the path above. Any other atomic event binds its flow in the
+table in cycles 6 to 9 and is written into its output queue in cycle 10, three
 cycles later. A parallel event that is picked within three cycles after such
 an event takes the same three cycles, so that events reach the output queues
 in pick order.
@@ -314,9 +329,6 @@ Synthesis gives the final figures.
    * - group
      - width
      - flops
-   * - virtual-queue head registers (64 data bits and valid)
-     - 64 x 65
-     - 4,160
    * - virtual-queue pointers and counts
      - 64 x 10
      - 640
@@ -326,9 +338,15 @@ Synthesis gives the final figures.
    * - ingress macro request registers
      - 8 x 78
      - 624
-   * - release queues
-     - 8 x 70
-     - 560
+   * - read pipeline and port bus registers (event and four valid bits)
+     - 8 x 76
+     - 608
+   * - slot credit counters
+     - 64 x 2
+     - 128
+   * - release queues (entries, valid bits, arrival order)
+     - 8 x 4 x 20
+     - 640
    * - config queue
      - 2 x 64
      - 128
@@ -338,26 +356,25 @@ Synthesis gives the final figures.
    * - producer room and ready registers
      -
      - 81
-   * - registers toward the partitions (enqueue, release, config, grants,
-       start)
-     - 4 x 136
-     - 544
-   * - registers from the partitions (room, credit, release credit,
+   * - registers toward the partitions (release, config, start)
+     - 4 x 60
+     - 240
+   * - registers from the partitions (credit, release credit,
        ``out_count``, dequeue, read response, MBIST, busy)
-     - 4 x 250
-     - 1,000
+     - 4 x 122
+     - 488
    * - consumer output buffers
      - 8 x 260
      - 2,080
-   * - allocators, room delay lines, credits and grants in flight
+   * - release lanes, egress allocator, credits and grants in flight
      -
-     - 300
+     - 260
    * - configuration unit, ``drop_count``, TAP, MBIST controller, reset
      -
      - 350
    * - total
      -
-     - about 11,500
+     - about 8,000
 
 .. list-table:: Partition flops (estimate)
    :header-rows: 1
@@ -366,13 +383,19 @@ Synthesis gives the final figures.
    * - group
      - width
      - flops
-   * - input registers (enqueue, release, config, grants, start, reset)
+   * - enqueue slots, their pointers and the selection's pointers
+     - 16 x 2 x 64, 80
+     - 2,128
+   * - enqueue register and room bits
+     - 69 + 64
+     - 133
+   * - input registers (release, config, start, reset)
      -
-     - 137
-   * - output registers (room, credit, release credit, ``out_count``,
-       dequeue, read response, MBIST, busy)
+     - 63
+   * - output registers (slot frees, credit, release credit,
+       ``out_count``, dequeue, read response, MBIST, busy)
      -
-     - 250
+     - 138
    * - queue state (pointers, count, limit, priority, weight, deficit,
        atomic, held)
      - 32 x 39
@@ -387,8 +410,8 @@ Synthesis gives the final figures.
      - 8 x 63
      - 504
    * - decrement queue
-     - 8 x 11
-     - 88
+     - 12 x 11
+     - 132
    * - macro request registers
      - 5 x 80
      - 400
@@ -400,20 +423,16 @@ Synthesis gives the final figures.
      - 150
    * - total
      -
-     - about 4,400
+     - about 6,500
 
-The top's cell estimate of 16,000 assumed about 5,000 flops, with one head
-register per group and port. With a head register for new events and one for
-forwards in each group, four room bits per queue and four entries in each
-consumer output buffer, the top holds about 11,500 flops, which take about
-4,200 um\ :sup:`2` as scan flops. With its other cells the top is expected near
-4,850 um\ :sup:`2` of cells, and with the ingress macros about
-6,700 um\ :sup:`2`, 48% of the channels. The first
-synthesis and placement of the top settle both figures.
-
-As built (run R10), the top holds about 13,400 flops and 53,000 cells after
-synthesis, and 10,840 um\ :sup:`2` of cells after placement with the scan
-swap, port and timing buffers, which fill 76% of the channels' free area.
+The first design kept a head register for the new and the forward virtual
+queue of every port and group at the top, with the 8x4 allocator and four
+room bits per queue from every partition. It came to about 13,500 flops and
+52,000 cells at the top (run R10), filled every channel to 71 to 78% after
+placement and did not route. The head slots and the enqueue selection
+therefore moved into the partitions, where each partition keeps only the
+slots of its own group. The counts of both levels by unit, before and after
+that change, are given in run R16.
 
 Scan chains
 -----------
@@ -430,14 +449,17 @@ top segments after synthesis by the same rule.
 Routing
 -------
 
-A partition is 106 um tall, which gives 1,656 horizontal M6 tracks at the
-64 nm pitch. A third of them, 552, are left free in horizontal bands, so a
-column of two partitions offers about 1,100 tracks to the top. The ingress
-data (eight macro read ports of 64 bits with their controls, about 550 wires)
-crosses the west partitions to the central channel on these tracks, and the
-egress data (eight ports of 64 bits with valid, about 530 wires) crosses the
-east partitions to the east edge. Each uses about half of its tracks. A
-partition has about 410 pins on its 106 um edge, one for every five M4 tracks.
+A partition's pin edge faces the central channel. Each producer port drives
+one registered event bus of 64 bits with a valid bit for each partition, and
+the eight buses reach all four partitions, 512 event wires and 32 valid wires
+into each. The buses leave the ingress column in the west channel, cross the
+west partitions on the free M6 bands to the central channel, and reach the
+partitions' pins there, the south partitions through M7 over the west
+partitions. The egress data (eight ports of 64 bits with valid, about 530
+wires) crosses the east partitions to the east edge on their bands. A
+partition is about 127 um tall, which gives about 1,980 horizontal M6 tracks
+at the 64 nm pitch, of which a third are left free in bands. A partition has
+about 760 pins on its pin edge.
 
 Data flow and pipeline
 ======================
@@ -452,28 +474,24 @@ groups 0 to 3 and forwards for groups 0 to 3). Releases and the release halves
 of forwards go into the port's release queue of ``RELEASE_QUEUE_DEPTH``
 entries in flops. Config packets (port 0 only) go into the config queue of
 ``CONFIG_QUEUE_DEPTH`` entries. The release and config queues are written
-straight from the pins.
+from the input register.
 
 Each path reports its own room bit to the producer. A room bit is registered
 from the occupancy that includes the transfer accepted in the current cycle
-and the pop of the previous cycle, so it counts a pop one cycle late. A
+and the reads of the previous cycle, so it counts a read one cycle late. A
 transfer whose path has no room is dropped whole and counted, so a release
 never waits behind a new event. A config packet on a port other than 0, and a
 new event or forward whose queue number is ``QUEUES`` or above, are dropped
 and counted as well.
 
-Each virtual queue keeps its oldest event in a head register, so the allocator
-sees the new and the forward head of every (port, group) pair without a macro
-read. The depth of a virtual queue counts its head. An event that arrives at an
-empty virtual queue is written from the input register straight into the head
-register. Other events are written into the macro. A macro read returns its
-word two cycles after it is issued, so each virtual queue reads its next word
-while its head still waits. The word is loaded if the head is free when it
-returns, and otherwise kept in the port's spare word register (one per port)
-or read again. The port issues one macro read per cycle, an
-empty head first, and loads one head per cycle, a word from the macro before an
-arriving event. A read of a word written in the same cycle is bypassed in the
-macro wrapper.
+Each cycle a port reads at most one event from its macro, by round robin
+among its virtual queues that hold an event, whose slot in the target
+partition has a free credit, and, for a new event, whose credit pool is not
+zero. An event written in the same cycle counts, and the wrapper bypasses its
+word to the read. The read returns its word two cycles later into the port's
+bus register, which drives the port's event bus to all four partitions with
+the valid bit of the target partition alone. Nothing is read for a partition
+while it is busy.
 
 A forward is split at ingress. Its release half goes to the release queue and
 lowers only the consumer's window (``rel_atomic`` = 0). Its enqueue half goes
@@ -484,75 +502,68 @@ Admission and credits
 ---------------------
 
 The top holds 32 credit pools, one for each producer and group, as 16-bit
-counts in flops. A forward head is a candidate when its queue's forward room
-allows it (see Room rule) and, if its atomic bit is set, its partition has two
-release-lane credits. A new head is a candidate when its pool allows it and its
-queue's new-event room allows it. A partition with any forward candidate
-considers only its forward candidates, so every forward beats every new event
-of its partition.
+counts in flops beside the port's ingress. A new event takes its pool's
+credit in the cycle its port reads it from the macro, and the pool register
+shows the decrement in the next cycle, so a pool never goes below 0. When a
+credited event leaves its ring, the partition returns one credit for its
+producer, registered at the partition boundary and again at the top, and the
+pool rises by one. A pool therefore changes in one cycle by at most one
+decrement and one return, and a producer's four pools see one decrement and
+up to four returns. A decrement and a return in one cycle cancel. Pools wrap
+and do not saturate. A configuration write to a pool wins over a decrement or
+a return in the same cycle, which are lost.
 
-The enqueue allocator has three stages. The candidate stage looks up each
-head's room bits, its pool and its release-lane credit, and registers one
-request per (producer, partition) with the grant of the current cycle already
-removed (the popped head, a queue that the grant leaves with no room for one
-more, forwards short of credit). The match stage finds a maximal matching of
-producers to partitions on these registered requests, at most one enqueue per
-partition and one per producer, and writes the pop registers. The crossbar
-stage moves the popped heads into the top's enqueue output registers.
-
-In the match the partitions take producers one after another, each the first
-free producer that it has a request from, counted from its own round-robin
-pointer. The partition that goes first rotates every cycle, and a pointer
-moves past the producer it granted, one cycle after the grant. A partition
-with any forward request considers only forwards, so forwards beat new events,
-and it gets no grant in a cycle in which its forward producers are all taken.
-A new request avoids a producer that another partition's forward request
-wants, where it has another producer to take. No bound on how long such a
-new event can be deferred is proven; the capacity run measures the effect.
-
-A grant lowers its pool one cycle later, when the registered pop reaches the
-pool register. In the cycle of the grant the pool still shows the previous
-grant's credit, so a pool with a decrement pending must be at least 2 for a
-new head to be a candidate, and any other pool at least 1. When a credited
-event leaves its ring, the partition returns one credit for its producer,
-registered at the partition boundary and again at the top, and the pool rises
-by one. A decrement and a return in one cycle cancel. Pools wrap and do not
-saturate. A configuration write to a pool wins over a return in the same cycle
-and over a pending decrement, which are both lost, and a configuration read of
-a pool can show it before the decrement of a grant made in the previous cycle.
+The top also holds one slot credit counter for each (port, partition, kind),
+from 0 to ``SLOT_DEPTH``. A read takes one, and ``enq_free_new`` or
+``enq_free_forward`` from the partition returns one. Together the eight port
+buses and the partitions' slot selections form the 8x4 crossbar: a port
+chooses among partitions by its read, and a partition among ports by its
+selection.
 
 Release lane
 ------------
 
-Each partition receives at most one release per cycle on its own lane, chosen
-by round robin among the release-queue heads of the ports that carry a release
-for it. A non-atomic release needs no credit. An atomic release and an
-enqueue of a forward with its atomic bit set each take one of the
-partition's ``DECREMENT_QUEUE_DEPTH`` release-lane credits, because both push
-a flow decrement. An atomic release needs one credit. An atomic forward needs
-two, so that it never takes the last credit from a release, and three while
-another atomic forward of the same partition is among the registered requests.
-Its credit is taken in the cycle after its grant. The partition returns a credit on
-``rel_credit`` whenever a decrement leaves its queue, so no decrement is ever
-lost.
+The release queue of a port keeps its entries in arrival order and offers
+each partition its oldest entry for that partition, so a release for one
+partition never waits behind a release for another. Each partition receives
+at most one release per cycle on its own lane, chosen by round robin among the
+ports that offer one, and a port can send up to four releases in one cycle,
+one to each partition. A freed entry can take a new release in the next
+cycle. A non-atomic release needs no credit. An atomic release takes one of
+the partition's ``DECREMENT_QUEUE_DEPTH`` release-lane credits, because it
+pushes a flow decrement, and the partition returns the credit on
+``rel_credit`` when that decrement leaves its queue, so no decrement is ever
+lost. An atomic forward's decrement uses the ``FORWARD_DECREMENTS`` entries
+that the partition keeps for it (see Partition).
 
-While a partition is busy (``busy`` high), the top sends it no enqueue and no
-release, returns its pools to ``POOL_RESET`` and its release-lane credits to
-``DECREMENT_QUEUE_DEPTH``, and clears its line of recent grants (see Room
-rule). Releases for it wait in the release queues.
+While a partition is busy (``busy`` high), the top sends it no event and no
+release, returns its pools to ``POOL_RESET``, its slot credits to
+``SLOT_DEPTH`` and its release-lane credits to ``DECREMENT_QUEUE_DEPTH``.
+Releases for it wait in the release queues.
 
 Partition
 ---------
 
-An enqueue is written at the tail of its queue's ring in the cycle after it
-reaches the pin, and the queue's count rises in the next cycle. The ring word
-keeps the event with the producer number and a credited flag (set for op new)
-in place of the group and queue fields, and with the atomic bit cleared. An
-enqueue to a full ring or to a queue number of ``QUEUES`` or above is dropped
-and returns no credit. Neither happens while the top keeps the room rule and
-drops such queue numbers at ingress. A forward enqueue with its atomic bit set
-pushes a flow decrement for its flow, even when it is dropped, so the flow
-stays pinned until the forward is in its new ring. A release lowers the
+A partition holds 16 enqueue slots of ``SLOT_DEPTH`` entries, a new-event
+slot and a forward slot for each producer port. An event with its valid bit
+set on a port's bus is written into that port's slot for its op in the cycle
+it reaches the pin. Each cycle the partition selects one slot head for
+enqueue: a forward whose ring has room ahead of every new event whose queue
+has room under its limit, and round robin among the ports within each kind,
+from one pointer per kind that moves past the port selected. An atomic
+forward also needs a free entry among the ``FORWARD_DECREMENTS`` of the
+flow-decrement queue. Room is judged exactly, from the queue's count together
+with the enqueue still in the enqueue register (see Room rule). The selected
+event is loaded into the enqueue register, and its slot entry is freed with a
+pulse on ``enq_free_new`` or ``enq_free_forward`` for its port. A slot head
+without room waits and holds back only the later events of its slot.
+
+An enqueue is written at the tail of its queue's ring from the enqueue
+register, and the queue's count rises in the next cycle. The ring word keeps
+the event with the producer number and a credited flag (set for op new) in
+place of the group and queue fields, and with the atomic bit cleared. A forward
+enqueue with its atomic bit set pushes a flow decrement for its flow when it
+is written, so the flow stays pinned until the forward is in its new ring. A release lowers the
 consumer's window count and, when ``rel_atomic`` is set, pushes a flow
 decrement. Counts saturate at zero.
 
@@ -606,8 +617,7 @@ Egress
 
 Each partition reports the occupancy of its ``OUTPUT_QUEUE_DEPTH``-entry
 output queues on ``out_count``. The top's egress allocator finds a maximal
-matching of partitions to consumer ports each cycle, with the same structure as
-the enqueue allocator. A partition requests a port while its output queue for
+matching of partitions to consumer ports each cycle. A partition requests a port while its output queue for
 that port holds more events than the grants it has not yet counted, and while
 the port's output buffer has room, counting the grants in flight and assuming
 the departure of the event on the pins. A grant stands only if that departure
@@ -639,30 +649,15 @@ Room rule
 
 A queue's count rises in the cycle after its enqueue is written and falls in
 the cycle after its ring read is issued, and its limit is at most
-``RING_DEPTH``. Each partition reports two pairs of room bits per queue,
-registered from the count register, one pair against the limit for new events
-and one against ``RING_DEPTH`` for forwards. A "free" bit says that the count
-can take ``ROOM_LAG`` more events, and a "one" bit that it can take one.
-
-``ROOM_LAG`` is the number of cycles from an enqueue grant to the first grant
-whose room bits count it, and so the largest number of grants to one queue
-that the allocator cannot see. It counts one cycle for each register that a
-grant decided in cycle t passes on this loop. These are the top's pop
-register, the top's enqueue output register, the partition's input register,
-the room output register (computed from the count together with the enqueue
-in the input register), the top's room input register and the allocator's
-candidate register, from which the match uses it in cycle t + ``ROOM_LAG``. The grants of the ``ROOM_LAG`` cycles up to cycle t are thus
-unseen, and a queue whose free bit is set can take each of them. A register
-added on this loop, in the allocator or at a boundary, adds one to
-``ROOM_LAG``.
-
-A queue with a limit below ``ROOM_LAG`` never shows its free bit. The top may
-therefore also grant a queue whose "one" bit alone is set, if it granted that
-(partition, queue) in none of the previous ``ROOM_LAG`` - 1 cycles, which a
-short line of granted queue numbers per partition tracks. Both kinds of grant
-count in that line. A queue with limit 2 and nothing in it accepts one event,
-and one more ``ROOM_LAG`` cycles later. The exact rule is given in the
-interface document (*Event scheduler interface*, section Room rule).
+``RING_DEPTH``. The partition registers two room bits per queue in every
+cycle, one against the limit for new events and one against ``RING_DEPTH`` for
+forwards, from the count of the next cycle and the enqueue selected in the
+current cycle. A slot head may be selected in cycle t only when its queue's
+count in cycle t, plus one for an enqueue of that queue in the enqueue
+register, is below the limit (new) or below ``RING_DEPTH`` (forward). No ring
+therefore overflows and no limit is exceeded, and a queue with limit 2 and
+nothing in it accepts two events in consecutive cycles. The partitions send
+no room bits to the top.
 
 Deadlock freedom
 ----------------
@@ -674,11 +669,15 @@ the configuration rules below.
   their own lane into the partition, and never need ring room. A consumer's
   window therefore always frees once it releases.
 * Forward enqueues need no credit and beat every new event in their
-  partition, and a forward virtual queue never waits behind a new event.
+  partition, and a forward virtual queue and slot never wait behind a new
+  event. A new event without room holds back only the later new events of
+  its own slot, and a new event without credit only its own virtual queue.
 * A forward's release half frees the consumer's window as soon as the forward
   is accepted, before its enqueue half is written.
-* Flow decrements are credit controlled from the top and take the flow table
-  first once four wait, so a release is never refused or lost.
+* Flow decrements of releases are credit controlled from the top, those of
+  atomic forwards are checked by the partition against their own entries,
+  and decrements take the flow table first once four wait, so a release is
+  never refused or lost.
 * A fresh atomic flow binds only to a consumer with room, so no flow is pinned
   to a consumer whose window never opens.
 

@@ -7,18 +7,15 @@ module qgroup
   input  logic                          scan_en,
   input  logic [SCAN_CHAINS_QGROUP-1:0] scan_in,
   output logic [SCAN_CHAINS_QGROUP-1:0] scan_out,
-  input  logic                          enq_valid,
-  input  logic [63:0]                   enq_event,
-  input  logic [2:0]                    enq_producer,
+  input  logic [PRODUCERS-1:0]          enq_valid,
+  input  logic [64*PRODUCERS-1:0]       enq_event,
+  output logic [PRODUCERS-1:0]          enq_free_new,
+  output logic [PRODUCERS-1:0]          enq_free_forward,
   input  logic                          rel_valid,
   input  logic [2:0]                    rel_consumer,
   input  logic [9:0]                    rel_flow,
   input  logic                          rel_atomic,
   output logic                          rel_credit,
-  output logic [QUEUES-1:0]             room_new,
-  output logic [QUEUES-1:0]             room_forward,
-  output logic [QUEUES-1:0]             room_new_one,
-  output logic [QUEUES-1:0]             room_forward_one,
   output logic                          credit_valid,
   output logic [2:0]                    credit_producer,
   output logic [15:0]                   out_count,
@@ -42,9 +39,15 @@ module qgroup
 
   logic                                  core_rst_n;
   logic                                  state_rst_n;
-  logic                                  enq_valid_q;
-  logic [63:0]                           enq_event_q;
-  logic [2:0]                            enq_producer_q;
+  logic                                  enqueue_valid;
+  logic [63:0]                           enqueue_event;
+  logic [PRODUCER_BITS-1:0]              enqueue_producer;
+  logic [QUEUES-1:0]                     new_room_next;
+  logic [QUEUES-1:0]                     new_room_two_next;
+  logic [QUEUES-1:0]                     forward_room_next;
+  logic [QUEUES-1:0]                     forward_room_two_next;
+  logic                                  decrement_room_next;
+  logic                                  decrement_room_two_next;
   logic                                  rel_valid_q;
   logic [2:0]                            rel_consumer_q;
   logic [9:0]                            rel_flow_q;
@@ -115,12 +118,10 @@ module qgroup
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      enq_valid_q <= 1'b0;
       rel_valid_q <= 1'b0;
       cfg_valid_q <= 1'b0;
       flush_q <= 1'b0;
     end else begin
-      enq_valid_q <= enq_valid;
       rel_valid_q <= rel_valid;
       cfg_valid_q <= cfg_valid;
       flush_q <= flush;
@@ -133,8 +134,6 @@ module qgroup
   end
 
   always_ff @(posedge clk) begin
-    enq_event_q <= enq_event;
-    enq_producer_q <= enq_producer;
     rel_consumer_q <= rel_consumer;
     rel_flow_q <= rel_flow;
     rel_atomic_q <= rel_atomic;
@@ -163,6 +162,26 @@ module qgroup
     .rdata      ({table_rdata, ring_rdata})
   );
 
+  // enqueue slots and selection
+  qgroup_enqueue u_enqueue (
+    .clk                   (clk),
+    .rst_n                 (state_rst_n),
+    .scan_en               (scan_en),
+    .enq_valid             (enq_valid),
+    .enq_event             (enq_event),
+    .new_room_next         (new_room_next),
+    .new_room_two_next     (new_room_two_next),
+    .forward_room_next     (forward_room_next),
+    .forward_room_two_next (forward_room_two_next),
+    .decrement_room_next   (decrement_room_next),
+    .decrement_room_two_next (decrement_room_two_next),
+    .enqueue_valid         (enqueue_valid),
+    .enqueue_event         (enqueue_event),
+    .enqueue_producer      (enqueue_producer),
+    .enq_free_new          (enq_free_new),
+    .enq_free_forward      (enq_free_forward)
+  );
+
   // queue state, rings and ring read
   qgroup_queues u_queues (
     .clk              (clk),
@@ -175,19 +194,19 @@ module qgroup
     .test_ren         (test_ren),
     .test_raddr       (test_raddr),
     .ring_rdata       (ring_rdata),
-    .enq_valid        (enq_valid_q),
-    .enq_event        (enq_event_q),
-    .enq_producer     (enq_producer_q),
+    .enq_valid        (enqueue_valid),
+    .enq_event        (enqueue_event),
+    .enq_producer     (enqueue_producer),
     .pick_valid       (pick_valid),
     .pick             (pick),
     .limit            (limit),
     .atomic           (atomic),
     .enqueue_hit      (enqueue_hit),
     .count            (count),
-    .room_new         (room_new),
-    .room_forward     (room_forward),
-    .room_new_one     (room_new_one),
-    .room_forward_one (room_forward_one),
+    .new_room_next    (new_room_next),
+    .new_room_two_next (new_room_two_next),
+    .forward_room_next (forward_room_next),
+    .forward_room_two_next (forward_room_two_next),
     .speculate_request (speculate_request),
     .speculate_flow   (speculate_flow),
     .speculate_grant  (speculate_grant),
@@ -214,7 +233,7 @@ module qgroup
   );
 
   // flow table
-  assign forward_atomic = enq_valid_q & (enq_event_q[OP_MSB:OP_LSB] == OP_FORWARD) & enq_event_q[ATOMIC_BIT];
+  assign forward_atomic = enqueue_valid & (enqueue_event[OP_MSB:OP_LSB] == OP_FORWARD) & enqueue_event[ATOMIC_BIT];
 
   qgroup_flow_table u_flow_table (
     .clk             (clk),
@@ -231,7 +250,7 @@ module qgroup
     .release_valid   (rel_valid_q & rel_atomic_q),
     .release_flow    (rel_flow_q),
     .forward_valid   (forward_atomic),
-    .forward_flow    (enq_event_q[FLOW_MSB:FLOW_LSB]),
+    .forward_flow    (enqueue_event[FLOW_MSB:FLOW_LSB]),
     .bind_request    (read_valid & read_long & read_atomic),
     .bind_flow       (read_event[FLOW_MSB:FLOW_LSB]),
     .speculate_request (speculate_request),
@@ -250,6 +269,8 @@ module qgroup
     .result_bound    (result_bound),
     .result_consumer (result_consumer),
     .rel_credit      (rel_credit),
+    .forward_room_next (decrement_room_next),
+    .forward_room_two_next (decrement_room_two_next),
     .clearing        (clearing)
   );
 

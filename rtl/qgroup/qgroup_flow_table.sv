@@ -34,16 +34,27 @@ module qgroup_flow_table
   output logic                     result_bound,
   output logic [CONSUMER_BITS-1:0] result_consumer,
   output logic                     rel_credit,
+  output logic                     forward_room_next,
+  output logic                     forward_room_two_next,
   output logic                     clearing
 );
 
   localparam logic [4:0] COUNT_MAX = 5'd31;
+  localparam int ENTRIES = DECREMENT_QUEUE_DEPTH + FORWARD_DECREMENTS;
+  localparam logic [3:0] LAST_ENTRY = 4'(ENTRIES - 1);
+  localparam logic [2:0] FORWARD_ENTRIES = 3'(FORWARD_DECREMENTS);
 
-  logic [DECREMENT_QUEUE_DEPTH-1:0][FLOW_BITS-1:0] decrement_flow;
-  logic [2:0]                   decrement_write;
-  logic [2:0]                   decrement_read;
+  logic [ENTRIES-1:0][FLOW_BITS-1:0] decrement_flow;
+  logic [ENTRIES-1:0]           decrement_forward;
+  logic [3:0]                   decrement_write;
+  logic [3:0]                   decrement_second;
+  logic [3:0]                   decrement_read;
   logic [3:0]                   decrement_count;
   logic [3:0]                   decrement_count_next;
+  logic                         decrement_pop;
+  logic                         popped_forward;
+  logic [2:0]                   forward_count;
+  logic [2:0]                   forward_count_next;
   logic                         decrement_waiting;
   logic                         decrement_urgent;
   logic                         idle;
@@ -121,31 +132,48 @@ module qgroup_flow_table
     end
   end
 
+  // Releases fill at most DECREMENT_QUEUE_DEPTH entries under the top's lane credits, and atomic forwards at
+  // most FORWARD_DECREMENTS, which the enqueue selection checks from the room bits below. Only a release's
+  // entry returns a lane credit when it leaves.
+  assign decrement_pop = grant_decrement | drain;
+  assign popped_forward = decrement_forward[decrement_read];
   assign decrement_count_next = decrement_count + {3'd0, release_valid} + {3'd0, forward_valid}
-                              - {3'd0, grant_decrement | drain};
+                              - {3'd0, decrement_pop};
+  assign forward_count_next = forward_count + {2'd0, forward_valid} - {2'd0, decrement_pop & popped_forward};
+  assign forward_room_next = forward_count_next < FORWARD_ENTRIES;
+  assign forward_room_two_next = forward_count_next + 3'd1 < FORWARD_ENTRIES;
+  assign decrement_second = (decrement_write == LAST_ENTRY) ? 4'd0 : decrement_write + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decrement_write <= '0;
       decrement_read <= '0;
       decrement_count <= '0;
+      forward_count <= '0;
       rel_credit <= 1'b0;
     end else begin
       decrement_count <= decrement_count_next;
-      decrement_write <= decrement_write + {2'd0, release_valid} + {2'd0, forward_valid};
-      if (grant_decrement || drain) begin
-        decrement_read <= decrement_read + 3'd1;
+      forward_count <= forward_count_next;
+      if (release_valid && forward_valid) begin
+        decrement_write <= (decrement_second == LAST_ENTRY) ? 4'd0 : decrement_second + 4'd1;
+      end else if (release_valid || forward_valid) begin
+        decrement_write <= decrement_second;
       end
-      rel_credit <= grant_decrement | drain;
+      if (decrement_pop) begin
+        decrement_read <= (decrement_read == LAST_ENTRY) ? 4'd0 : decrement_read + 4'd1;
+      end
+      rel_credit <= decrement_pop & ~popped_forward;
     end
   end
 
   always_ff @(posedge clk) begin
     if (release_valid) begin
       decrement_flow[decrement_write] <= release_flow;
+      decrement_forward[decrement_write] <= 1'b0;
     end
     if (forward_valid) begin
-      decrement_flow[decrement_write + {2'd0, release_valid}] <= forward_flow;
+      decrement_flow[release_valid ? decrement_second : decrement_write] <= forward_flow;
+      decrement_forward[release_valid ? decrement_second : decrement_write] <= 1'b1;
     end
   end
 

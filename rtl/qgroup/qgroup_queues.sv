@@ -20,10 +20,10 @@ module qgroup_queues
   input  logic [QUEUES-1:0]                  atomic,
   output logic [QUEUES-1:0]                  enqueue_hit,
   output logic [QUEUES-1:0][COUNT_BITS-1:0]  count,
-  output logic [QUEUES-1:0]                  room_new,
-  output logic [QUEUES-1:0]                  room_forward,
-  output logic [QUEUES-1:0]                  room_new_one,
-  output logic [QUEUES-1:0]                  room_forward_one,
+  output logic [QUEUES-1:0]                  new_room_next,
+  output logic [QUEUES-1:0]                  new_room_two_next,
+  output logic [QUEUES-1:0]                  forward_room_next,
+  output logic [QUEUES-1:0]                  forward_room_two_next,
   output logic                               speculate_request,
   output logic [FLOW_BITS-1:0]               speculate_flow,
   input  logic                               speculate_grant,
@@ -38,12 +38,10 @@ module qgroup_queues
 
   localparam int LOCAL_BITS = 4;
   localparam logic [COUNT_BITS-1:0] DEPTH = COUNT_BITS'(RING_DEPTH);
-  localparam logic [COUNT_BITS:0] LAG = (COUNT_BITS + 1)'(ROOM_LAG);
   localparam logic [RING_BITS-1:0] LAST_SLOT = RING_BITS'(RING_DEPTH - 1);
 
   logic [QUEUES-1:0][RING_BITS-1:0]  head;
   logic [QUEUES-1:0][RING_BITS-1:0]  tail;
-  logic [QUEUES-1:0]                 full;
   logic [QUEUES-1:0][COUNT_BITS-1:0] count_next;
   logic [5:0]                        enqueue_queue;
   logic [QUEUES-1:0]                 enqueue_decode;
@@ -74,7 +72,7 @@ module qgroup_queues
   logic                              speculate_granted;
   logic [5:0]                        speculate_granted_queue;
 
-  // enqueue decode; a queue outside the partition or a full ring drops the event
+  // enqueue decode
   assign enqueue_queue = enq_event[QUEUE_MSB:QUEUE_LSB];
 
   always_comb begin
@@ -83,7 +81,7 @@ module qgroup_queues
     end
   end
 
-  assign enqueue_hit = enqueue_decode & ~full;
+  assign enqueue_hit = enqueue_decode;
   assign enqueue_any = |enqueue_hit;
 
   // ring write at the tail
@@ -178,12 +176,10 @@ module qgroup_queues
       head <= '0;
       tail <= '0;
       count <= '0;
-      full <= '0;
       empty <= '1;
     end else begin
       count <= count_next;
       for (int queue = 0; queue < QUEUES; queue++) begin
-        full[queue] <= (count_next[queue] == DEPTH);
         empty[queue] <= (count_next[queue] == '0);
         if (enqueue_hit[queue]) begin
           tail[queue] <= (tail[queue] == LAST_SLOT) ? '0 : tail[queue] + 1'b1;
@@ -195,21 +191,12 @@ module qgroup_queues
     end
   end
 
-  // room, from the count that includes the enqueue in the input register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room_new <= '0;
-      room_forward <= '0;
-      room_new_one <= '0;
-      room_forward_one <= '0;
-    end else begin
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        room_new[queue] <= ({1'b0, count_next[queue]} + LAG) <= {1'b0, limit[queue]};
-        room_forward[queue] <= ({1'b0, count_next[queue]} + LAG) <= {1'b0, DEPTH};
-        room_new_one[queue] <= count_next[queue] < limit[queue];
-        room_forward_one[queue] <= count_next[queue] < DEPTH;
-      end
-    end
+  // room in the next cycle, without and with one more enqueue selected now
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_room
+    assign new_room_next[queue] = count_next[queue] < limit[queue];
+    assign new_room_two_next[queue] = {1'b0, count_next[queue]} + 1'b1 < {1'b0, limit[queue]};
+    assign forward_room_next[queue] = count_next[queue] < DEPTH;
+    assign forward_room_two_next[queue] = {1'b0, count_next[queue]} + 1'b1 < {1'b0, DEPTH};
   end
 
   // read pipeline: request, macro, data

@@ -32,18 +32,15 @@ module evsched
   logic [GROUPS-1:0]                              partition_rst_n;
 
   // partition pins
-  logic [GROUPS-1:0]                              enq_valid;
-  logic [GROUPS-1:0][63:0]                        enq_event;
-  logic [GROUPS-1:0][PRODUCER_BITS-1:0]           enq_producer;
+  logic [GROUPS-1:0][PRODUCERS-1:0]              enq_valid;
+  logic [64*PRODUCERS-1:0]                        enq_event;
+  logic [GROUPS-1:0][PRODUCERS-1:0]               enq_free_new;
+  logic [GROUPS-1:0][PRODUCERS-1:0]               enq_free_forward;
   logic [GROUPS-1:0]                              rel_valid;
   logic [GROUPS-1:0][CONSUMER_BITS-1:0]           rel_consumer;
   logic [GROUPS-1:0][FLOW_BITS-1:0]               rel_flow;
   logic [GROUPS-1:0]                              rel_atomic;
   logic [GROUPS-1:0]                              rel_credit;
-  logic [GROUPS-1:0][QUEUES-1:0]                  room_new;
-  logic [GROUPS-1:0][QUEUES-1:0]                  room_forward;
-  logic [GROUPS-1:0][QUEUES-1:0]                  room_new_one;
-  logic [GROUPS-1:0][QUEUES-1:0]                  room_forward_one;
   logic [GROUPS-1:0]                              credit_valid;
   logic [GROUPS-1:0][PRODUCER_BITS-1:0]           credit_producer;
   logic [GROUPS-1:0][2*CONSUMERS-1:0]             out_count;
@@ -65,10 +62,6 @@ module evsched
 
   // input registers at the partitions
   logic [GROUPS-1:0]                              rel_credit_q;
-  logic [GROUPS-1:0][QUEUES-1:0]                  room_new_q;
-  logic [GROUPS-1:0][QUEUES-1:0]                  room_forward_q;
-  logic [GROUPS-1:0][QUEUES-1:0]                  room_new_one_q;
-  logic [GROUPS-1:0][QUEUES-1:0]                  room_forward_one_q;
   logic [GROUPS-1:0]                              credit_valid_q;
   logic [GROUPS-1:0][PRODUCER_BITS-1:0]           credit_producer_q;
   logic [GROUPS-1:0][2*CONSUMERS-1:0]             out_count_q;
@@ -81,18 +74,15 @@ module evsched
   logic [GROUPS-1:0]                              busy_q;
 
   // ingress
-  logic [PRODUCERS-1:0][GROUPS-1:0]               new_valid;
-  logic [PRODUCERS-1:0][GROUPS-1:0][63:0]         new_head;
-  logic [PRODUCERS-1:0][GROUPS-1:0]               forward_valid;
-  logic [PRODUCERS-1:0][GROUPS-1:0][63:0]         forward_head;
-  logic [PRODUCERS-1:0][GROUPS-1:0]               pop_new;
-  logic [PRODUCERS-1:0][GROUPS-1:0]               pop_forward;
-  logic [PRODUCERS-1:0]                           release_valid;
-  logic [PRODUCERS-1:0][GROUP_BITS-1:0]           release_group;
-  logic [PRODUCERS-1:0][CONSUMER_BITS-1:0]        release_consumer;
-  logic [PRODUCERS-1:0][FLOW_BITS-1:0]            release_flow;
-  logic [PRODUCERS-1:0]                           release_atomic;
-  logic [PRODUCERS-1:0]                           release_pop;
+  logic [PRODUCERS-1:0][GROUPS-1:0]               bus_valid;
+  logic [PRODUCERS-1:0][63:0]                     bus_event;
+  logic [PRODUCERS-1:0][GROUPS-1:0]               credit_return;
+  logic [PRODUCERS-1:0][GROUPS-1:0]               pool_write_port;
+  logic [PRODUCERS-1:0][GROUPS-1:0]               release_valid;
+  logic [PRODUCERS-1:0][GROUPS-1:0][CONSUMER_BITS-1:0] release_consumer;
+  logic [PRODUCERS-1:0][GROUPS-1:0][FLOW_BITS-1:0] release_flow;
+  logic [PRODUCERS-1:0][GROUPS-1:0]               release_atomic;
+  logic [PRODUCERS-1:0][GROUPS-1:0]               release_pop;
   logic [PRODUCERS-1:0]                           drop;
   logic [PRODUCERS-1:0]                           config_valid;
   logic [PRODUCERS-1:0][63:0]                     config_packet;
@@ -100,14 +90,11 @@ module evsched
   logic                                           config_pop;
   logic [PRODUCERS-1:0][63:0]                     test_rdata;
 
-  // allocation, configuration
-  logic [GROUPS-1:0]                              credit_two_next;
-  logic [GROUPS-1:0]                              credit_three_next;
-  logic [GROUPS-1:0]                              credit_take;
+  // configuration
   logic                                           pool_write;
   logic [4:0]                                     pool_index;
   logic [POOL_BITS-1:0]                           pool_wdata;
-  logic [PRODUCERS*GROUPS-1:0][POOL_BITS-1:0]     pool;
+  logic [PRODUCERS-1:0][GROUPS-1:0][POOL_BITS-1:0] pool;
   logic [GROUPS-1:0]                              lane_valid;
   logic                                           lane_write;
   logic [9:0]                                     lane_addr;
@@ -200,6 +187,20 @@ module evsched
 
   // ingress ports
   for (genvar p = 0; p < PRODUCERS; p++) begin : g_ingress
+    logic [GROUPS-1:0] slot_free_new;
+    logic [GROUPS-1:0] slot_free_forward;
+
+    // slot frees go straight from the partitions' output registers into the slot credit counters
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign slot_free_new[g] = enq_free_new[g][p];
+      assign slot_free_forward[g] = enq_free_forward[g][p];
+      assign credit_return[p][g] = credit_valid_q[g] & (credit_producer_q[g] == PRODUCER_BITS'(p));
+      assign pool_write_port[p][g] = pool_write & (pool_index == 5'(GROUPS * p + g));
+      assign enq_valid[g][p] = bus_valid[p][g];
+    end
+
+    assign enq_event[64*p +: 64] = bus_event[p];
+
     ingress #(
       .CONFIG_PORT (p == 0)
     ) u_ingress (
@@ -221,14 +222,16 @@ module evsched
       .room_release     (prod_room_release[p]),
       .room_config      (room_config[p]),
       .drop             (drop[p]),
-      .new_valid        (new_valid[p]),
-      .new_head         (new_head[p]),
-      .forward_valid    (forward_valid[p]),
-      .forward_head     (forward_head[p]),
-      .pop_new          (pop_new[p]),
-      .pop_forward      (pop_forward[p]),
+      .partition_clear  (busy_q),
+      .slot_free_new    (slot_free_new),
+      .slot_free_forward (slot_free_forward),
+      .credit_return    (credit_return[p]),
+      .pool_write       (pool_write_port[p]),
+      .pool_wdata       (pool_wdata),
+      .pool             (pool[p]),
+      .bus_valid        (bus_valid[p]),
+      .bus_event        (bus_event[p]),
       .release_valid    (release_valid[p]),
-      .release_group    (release_group[p]),
       .release_consumer (release_consumer[p]),
       .release_flow     (release_flow[p]),
       .release_atomic   (release_atomic[p]),
@@ -241,51 +244,17 @@ module evsched
 
   assign prod_room_config = room_config[0];
 
-  // enqueue allocation and credit pools
-  enq_alloc u_enq_alloc (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .scan_en             (scan_en),
-    .partition_clear     (busy_q),
-    .new_valid           (new_valid),
-    .new_head            (new_head),
-    .forward_valid       (forward_valid),
-    .forward_head        (forward_head),
-    .pop_new             (pop_new),
-    .pop_forward         (pop_forward),
-    .room_new            (room_new_q),
-    .room_new_one        (room_new_one_q),
-    .room_forward        (room_forward_q),
-    .room_forward_one    (room_forward_one_q),
-    .credit_valid        (credit_valid_q),
-    .credit_producer     (credit_producer_q),
-    .release_credit_two_next (credit_two_next),
-    .release_credit_three_next (credit_three_next),
-    .release_credit_take (credit_take),
-    .pool_write          (pool_write),
-    .pool_index          (pool_index),
-    .pool_wdata          (pool_wdata),
-    .pool                (pool),
-    .enq_valid           (enq_valid),
-    .enq_event           (enq_event),
-    .enq_producer        (enq_producer)
-  );
-
   // release lane
   release_lane u_release_lane (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .partition_clear  (busy_q),
     .release_valid    (release_valid),
-    .release_group    (release_group),
     .release_consumer (release_consumer),
     .release_flow     (release_flow),
     .release_atomic   (release_atomic),
     .release_pop      (release_pop),
     .credit_return    (rel_credit_q),
-    .enqueue_take     (credit_take),
-    .credit_two_next  (credit_two_next),
-    .credit_three_next (credit_three_next),
     .rel_valid        (rel_valid),
     .rel_consumer     (rel_consumer),
     .rel_flow         (rel_flow),
@@ -345,10 +314,6 @@ module evsched
       if (!core_rst_n) begin
         cfg_valid[g] <= 1'b0;
         rel_credit_q[g] <= 1'b0;
-        room_new_q[g] <= '0;
-        room_forward_q[g] <= '0;
-        room_new_one_q[g] <= '0;
-        room_forward_one_q[g] <= '0;
         credit_valid_q[g] <= 1'b0;
         out_count_q[g] <= '0;
         deq_valid_q[g] <= 1'b0;
@@ -359,10 +324,6 @@ module evsched
       end else begin
         cfg_valid[g] <= lane_valid[g];
         rel_credit_q[g] <= rel_credit[g];
-        room_new_q[g] <= room_new[g];
-        room_forward_q[g] <= room_forward[g];
-        room_new_one_q[g] <= room_new_one[g];
-        room_forward_one_q[g] <= room_forward_one[g];
         credit_valid_q[g] <= credit_valid[g];
         out_count_q[g] <= out_count[g];
         deq_valid_q[g] <= deq_valid[g];
@@ -409,17 +370,14 @@ module evsched
     .scan_in          ('0),
     .scan_out         (partition_scan_out[0]),
     .enq_valid        (enq_valid[0]),
-    .enq_event        (enq_event[0]),
-    .enq_producer     (enq_producer[0]),
+    .enq_event        (enq_event),
+    .enq_free_new     (enq_free_new[0]),
+    .enq_free_forward (enq_free_forward[0]),
     .rel_valid        (rel_valid[0]),
     .rel_consumer     (rel_consumer[0]),
     .rel_flow         (rel_flow[0]),
     .rel_atomic       (rel_atomic[0]),
     .rel_credit       (rel_credit[0]),
-    .room_new         (room_new[0]),
-    .room_forward     (room_forward[0]),
-    .room_new_one     (room_new_one[0]),
-    .room_forward_one (room_forward_one[0]),
     .credit_valid     (credit_valid[0]),
     .credit_producer  (credit_producer[0]),
     .out_count        (out_count[0]),
@@ -447,17 +405,14 @@ module evsched
     .scan_in          ('0),
     .scan_out         (partition_scan_out[1]),
     .enq_valid        (enq_valid[1]),
-    .enq_event        (enq_event[1]),
-    .enq_producer     (enq_producer[1]),
+    .enq_event        (enq_event),
+    .enq_free_new     (enq_free_new[1]),
+    .enq_free_forward (enq_free_forward[1]),
     .rel_valid        (rel_valid[1]),
     .rel_consumer     (rel_consumer[1]),
     .rel_flow         (rel_flow[1]),
     .rel_atomic       (rel_atomic[1]),
     .rel_credit       (rel_credit[1]),
-    .room_new         (room_new[1]),
-    .room_forward     (room_forward[1]),
-    .room_new_one     (room_new_one[1]),
-    .room_forward_one (room_forward_one[1]),
     .credit_valid     (credit_valid[1]),
     .credit_producer  (credit_producer[1]),
     .out_count        (out_count[1]),
@@ -485,17 +440,14 @@ module evsched
     .scan_in          ('0),
     .scan_out         (partition_scan_out[2]),
     .enq_valid        (enq_valid[2]),
-    .enq_event        (enq_event[2]),
-    .enq_producer     (enq_producer[2]),
+    .enq_event        (enq_event),
+    .enq_free_new     (enq_free_new[2]),
+    .enq_free_forward (enq_free_forward[2]),
     .rel_valid        (rel_valid[2]),
     .rel_consumer     (rel_consumer[2]),
     .rel_flow         (rel_flow[2]),
     .rel_atomic       (rel_atomic[2]),
     .rel_credit       (rel_credit[2]),
-    .room_new         (room_new[2]),
-    .room_forward     (room_forward[2]),
-    .room_new_one     (room_new_one[2]),
-    .room_forward_one (room_forward_one[2]),
     .credit_valid     (credit_valid[2]),
     .credit_producer  (credit_producer[2]),
     .out_count        (out_count[2]),
@@ -523,17 +475,14 @@ module evsched
     .scan_in          ('0),
     .scan_out         (partition_scan_out[3]),
     .enq_valid        (enq_valid[3]),
-    .enq_event        (enq_event[3]),
-    .enq_producer     (enq_producer[3]),
+    .enq_event        (enq_event),
+    .enq_free_new     (enq_free_new[3]),
+    .enq_free_forward (enq_free_forward[3]),
     .rel_valid        (rel_valid[3]),
     .rel_consumer     (rel_consumer[3]),
     .rel_flow         (rel_flow[3]),
     .rel_atomic       (rel_atomic[3]),
     .rel_credit       (rel_credit[3]),
-    .room_new         (room_new[3]),
-    .room_forward     (room_forward[3]),
-    .room_new_one     (room_new_one[3]),
-    .room_forward_one (room_forward_one[3]),
     .credit_valid     (credit_valid[3]),
     .credit_producer  (credit_producer[3]),
     .out_count        (out_count[3]),

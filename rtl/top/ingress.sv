@@ -3,44 +3,47 @@ module ingress
 #(
   parameter bit CONFIG_PORT = 1'b0
 ) (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic                        test_active,
-  input  logic                        test_wen,
-  input  logic [5:0]                  test_waddr,
-  input  logic [63:0]                 test_wdata,
-  input  logic                        test_ren,
-  input  logic [5:0]                  test_raddr,
-  output logic [63:0]                 test_rdata,
-  input  logic                        prod_valid,
-  input  logic                        prod_ready,
-  input  logic [63:0]                 prod_event,
-  output logic [GROUPS-1:0]           room_new,
-  output logic [GROUPS-1:0]           room_forward,
-  output logic                        room_release,
-  output logic                        room_config,
-  output logic                        drop,
-  output logic [GROUPS-1:0]           new_valid,
-  output logic [GROUPS-1:0][63:0]     new_head,
-  output logic [GROUPS-1:0]           forward_valid,
-  output logic [GROUPS-1:0][63:0]     forward_head,
-  input  logic [GROUPS-1:0]           pop_new,
-  input  logic [GROUPS-1:0]           pop_forward,
-  output logic                        release_valid,
-  output logic [GROUP_BITS-1:0]       release_group,
-  output logic [CONSUMER_BITS-1:0]    release_consumer,
-  output logic [FLOW_BITS-1:0]        release_flow,
-  output logic                        release_atomic,
-  input  logic                        release_pop,
-  output logic                        config_valid,
-  output logic [63:0]                 config_packet,
-  input  logic                        config_pop
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+  input  logic                                  test_active,
+  input  logic                                  test_wen,
+  input  logic [5:0]                            test_waddr,
+  input  logic [63:0]                           test_wdata,
+  input  logic                                  test_ren,
+  input  logic [5:0]                            test_raddr,
+  output logic [63:0]                           test_rdata,
+  input  logic                                  prod_valid,
+  input  logic                                  prod_ready,
+  input  logic [63:0]                           prod_event,
+  output logic [GROUPS-1:0]                     room_new,
+  output logic [GROUPS-1:0]                     room_forward,
+  output logic                                  room_release,
+  output logic                                  room_config,
+  output logic                                  drop,
+  input  logic [GROUPS-1:0]                     partition_clear,
+  input  logic [GROUPS-1:0]                     slot_free_new,
+  input  logic [GROUPS-1:0]                     slot_free_forward,
+  input  logic [GROUPS-1:0]                     credit_return,
+  input  logic [GROUPS-1:0]                     pool_write,
+  input  logic [POOL_BITS-1:0]                  pool_wdata,
+  output logic [GROUPS-1:0][POOL_BITS-1:0]      pool,
+  output logic [GROUPS-1:0]                     bus_valid,
+  output logic [63:0]                           bus_event,
+  output logic [GROUPS-1:0]                     release_valid,
+  output logic [GROUPS-1:0][CONSUMER_BITS-1:0]  release_consumer,
+  output logic [GROUPS-1:0][FLOW_BITS-1:0]      release_flow,
+  output logic [GROUPS-1:0]                     release_atomic,
+  input  logic [GROUPS-1:0]                     release_pop,
+  output logic                                  config_valid,
+  output logic [63:0]                           config_packet,
+  input  logic                                  config_pop
 );
 
   localparam int VQS = 2 * GROUPS;
   localparam int SLOT_BITS = 3;
-  localparam int RELEASE_BITS = GROUP_BITS + CONSUMER_BITS + FLOW_BITS + 1;
+  localparam int RELEASE_BITS = CONSUMER_BITS + FLOW_BITS + 1;
+  localparam int CREDIT_BITS = $clog2(SLOT_DEPTH + 1);
 
   logic                          input_valid;
   logic [63:0]                   input_event;
@@ -64,7 +67,6 @@ module ingress
   logic [VQS-1:0]                lands;
   logic [VQS-1:0]                arrive;
   logic [VQS-1:0]                event_valid;
-  logic [VQS-1:0]                pop;
   logic [VQS-1:0][3:0]           count;
   logic [VQS-1:0][3:0]           count_kept;
   logic [VQS-1:0][3:0]           count_kept_q;
@@ -74,49 +76,34 @@ module ingress
   logic [VQS-1:0]                room_landed_q;
   logic [VQS-1:0]                room;
 
-  logic [VQS-1:0]                head_valid;
-  logic [VQS-1:0][63:0]          head;
   logic [VQS-1:0][SLOT_BITS-1:0] write_slot;
   logic [VQS-1:0][SLOT_BITS-1:0] read_slot;
-  logic [VQS-1:0][3:0]           stored;
-  logic [VQS-1:0]                head_free;
-  logic [VQS-1:0]                direct;
-  logic [VQS-1:0]                store;
-  logic [VQS-1:0]                returned;
-  logic [VQS-1:0]                consume;
-  logic [VQS-1:0]                fresh;
-  logic [VQS-1:0]                kept;
-  logic [VQS-1:0]                spare_take;
-  logic [VQS-1:0]                keep;
-  logic [VQS-1:0]                waited;
-  logic                          spare_keep;
-  logic                          spare_valid;
-  logic [2:0]                    spare_vq;
-  logic [63:0]                   spare_word;
-  logic                          spare_gated_clk;
-  logic [VQS-1:0]                in_flight;
-  logic [VQS-1:0]                read_wanted;
-  logic [VQS-1:0]                read_urgent;
-  logic [VQS-1:0]                urgent_below;
-  logic [VQS-1:0]                wanted_below;
-  logic [VQS-1:0]                refill;
-  logic [VQS-1:0]                head_load;
+  logic [VQS-1:0]                readable;
+  logic [VQS-1:0]                read;
+  logic [GROUPS-1:0][1:0][CREDIT_BITS-1:0] slot_credit;
+  logic [GROUPS-1:0]             read_new;
   logic                          macro_wen;
   logic [5:0]                    macro_waddr;
   logic                          macro_ren;
   logic [5:0]                    macro_raddr;
   logic [63:0]                   macro_rdata;
-  logic [63:0]                   fill;
   logic                          read_stage1;
   logic [2:0]                    read_vq_stage1;
   logic                          read_stage2;
   logic [2:0]                    read_vq_stage2;
+  logic                          bus_gated_clk;
 
-  logic [RELEASE_QUEUE_DEPTH-1:0][RELEASE_BITS-1:0] release_entry;
+  logic [RELEASE_QUEUE_DEPTH-1:0]                    release_entry_valid;
+  logic [RELEASE_QUEUE_DEPTH-1:0][GROUP_BITS-1:0]    release_entry_group;
+  logic [RELEASE_QUEUE_DEPTH-1:0][RELEASE_BITS-1:0]  release_entry;
+  logic [RELEASE_QUEUE_DEPTH-1:0][RELEASE_QUEUE_DEPTH-1:0] release_older;
+  logic [GROUPS-1:0][RELEASE_QUEUE_DEPTH-1:0]        release_oldest;
+  logic [RELEASE_QUEUE_DEPTH-1:0]                    release_free;
+  logic [RELEASE_QUEUE_DEPTH-1:0]                    release_free_below;
+  logic [RELEASE_QUEUE_DEPTH-1:0]                    release_write;
+  logic [RELEASE_QUEUE_DEPTH-1:0]                    release_clear;
   logic                          release_taken;
-  logic [1:0]                    release_write;
-  logic [1:0]                    release_write_q;
-  logic [1:0]                    release_read;
+  logic [2:0]                    release_pops;
   logic [2:0]                    release_count;
   logic [2:0]                    release_kept;
   logic [2:0]                    release_kept_q;
@@ -126,7 +113,6 @@ module ingress
   logic                          release_room_release_q;
   logic [GROUPS-1:0]             release_room_forward_q;
   logic [RELEASE_BITS-1:0]       release_word;
-  logic                          release_pending;
 
   // pin registers
   // The producer pins reach these two plain registers and nothing else, so the layout can clock them early for
@@ -172,13 +158,11 @@ module ingress
   assign drop = rst_n_q & transfer & ~accept_vq & ~accept_release & ~accept_config;
 
   // occupancy and room
-  assign pop = {pop_forward, pop_new};
-
   // The room that the held event would leave in a queue is registered beside the room without it, so the event
   // bits only select between the two.
   for (genvar v = 0; v < VQS; v++) begin : g_count
     assign count[v] = count_kept_q[v] + {3'd0, event_valid[v]};
-    assign count_kept[v] = count[v] - {3'd0, pop[v]};
+    assign count_kept[v] = count[v] - {3'd0, read[v]};
     assign room_kept[v] = count_kept[v] < 4'(VQ_DEPTH);
     assign room_added[v] = count_kept[v] + 4'd1 < 4'(VQ_DEPTH);
     assign room[v] = lands[v] ? room_landed_q[v] : room_kept_q[v];
@@ -199,109 +183,79 @@ module ingress
   assign room_new = room[GROUPS-1:0];
   assign room_forward = room[VQS-1:GROUPS];
 
-  // virtual queues, each a head register before a slot ring in the macro
-  // A queue's next word is read ahead while its head still waits. The word is taken if the head is free when
-  // it returns, else it is dropped and read again, so a head can refill every second cycle.
-  for (genvar v = 0; v < VQS; v++) begin : g_vq
-    assign head_free[v] = ~head_valid[v] | pop[v];
-    assign returned[v] = read_stage2 & (read_vq_stage2 == 3'(v));
-    assign kept[v] = spare_valid & (spare_vq == 3'(v));
-    assign spare_take[v] = kept[v] & head_free[v] & ~in_flight[v] & ~read_stage2;
-    assign keep[v] = returned[v] & ~head_free[v] & (~spare_valid | kept[v]);
-    assign fresh[v] = returned[v] & head_free[v];
-    assign consume[v] = fresh[v] | spare_take[v];
-    assign direct[v] = event_valid[v] & head_free[v] & (stored[v] == 4'd0) & ~(|consume);
-    assign store[v] = event_valid[v] & ~direct[v];
-    assign in_flight[v] = read_stage1 & (read_vq_stage1 == 3'(v));
-    assign read_wanted[v] = (stored[v] != 4'd0) & ~(consume[v] & (stored[v] == 4'd1)) & ~in_flight[v] & ~keep[v]
-                          & ~(kept[v] & ~consume[v] & ~waited[v]);
-    assign read_urgent[v] = read_wanted[v] & head_free[v] & ~consume[v];
-    assign head_load[v] = direct[v] | consume[v];
+  // reads for the partitions' slots
+  // A virtual queue can be read when it holds an event, counting one written in this cycle, whose word the
+  // wrapper bypasses, when its slot has a credit, and for a new event when its pool is not empty.
+  for (genvar v = 0; v < VQS; v++) begin : g_readable
+    localparam int GROUP = v % GROUPS;
+    localparam int KIND = v / GROUPS;
+
+    assign readable[v] = (count[v] != 4'd0) & (slot_credit[GROUP][KIND] != '0) & ~partition_clear[GROUP]
+                       & ((KIND == 1) | (pool[GROUP] != '0));
   end
 
-  // one read per cycle, an empty head first
-  for (genvar v = 0; v < VQS; v++) begin : g_refill
-    localparam logic [VQS-1:0] LOWER = (VQS'(1) << v) - VQS'(1);
-    assign urgent_below[v] = |(read_urgent & LOWER);
-    assign wanted_below[v] = |(read_wanted & LOWER);
-  end
+  rr_arbiter #(
+    .N (VQS)
+  ) u_read_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (readable),
+    .advance (1'b1),
+    .grant   (read)
+  );
 
-  assign refill = (|read_urgent) ? (read_urgent & ~urgent_below) : (read_wanted & ~wanted_below);
+  assign read_new = read[GROUPS-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= '0;
       write_slot <= '0;
       read_slot <= '0;
-      stored <= '0;
     end else begin
       for (int v = 0; v < VQS; v++) begin
-        head_valid[v] <= head_load[v] | (head_valid[v] & ~pop[v]);
-        if (store[v]) begin
+        if (event_valid[v]) begin
           write_slot[v] <= write_slot[v] + 3'd1;
         end
-        if (consume[v]) begin
+        if (read[v]) begin
           read_slot[v] <= read_slot[v] + 3'd1;
         end
-        stored[v] <= stored[v] + {3'd0, store[v]} - {3'd0, consume[v]};
       end
     end
   end
 
-  // head fill
-  // One fill path serves the port, so a word taken from the macro keeps the arrival out of the heads for that
-  // cycle.
-  assign fill = (|fresh) ? macro_rdata : ((|spare_take) ? spare_word : input_event);
+  // slot credits, one per slot entry in the partition
+  for (genvar g = 0; g < GROUPS; g++) begin : g_slot_credit
+    for (genvar kind = 0; kind < 2; kind++) begin : g_kind
+      logic taken;
+      logic freed;
 
-  // spare word
-  // A word that returns while its head is still full waits here instead of being dropped, so the head refills
-  // in the cycle of its pop. The spare serves one queue at a time. It is not taken while a read of its queue
-  // is under way, whose word then refills the head and makes it stale, nor while any read returns, which has
-  // the fill path. Its queue is read again only once its free head has waited a cycle for it.
-  assign spare_keep = |keep;
+      assign taken = read[kind * GROUPS + g];
+      assign freed = (kind == 0) ? slot_free_new[g] : slot_free_forward[g];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      waited <= '0;
-    end else begin
-      waited <= kept & head_free & ~consume;
+      always_ff @(posedge clk) begin
+        if (!rst_n || partition_clear[g]) begin
+          slot_credit[g][kind] <= CREDIT_BITS'(SLOT_DEPTH);
+        end else if (taken != freed) begin
+          slot_credit[g][kind] <= freed ? slot_credit[g][kind] + 1'b1 : slot_credit[g][kind] - 1'b1;
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spare_valid <= 1'b0;
-    end else if (spare_keep) begin
-      spare_valid <= 1'b1;
-    end else if (|(consume & kept)) begin
-      spare_valid <= 1'b0;
-    end
-  end
+  // credit pools of this port, one per group
+  for (genvar g = 0; g < GROUPS; g++) begin : g_pool
+    logic [POOL_BITS-1:0] pool_step;
 
-  clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_keep),
-    .test_enable (scan_en),
-    .gated_clk   (spare_gated_clk)
-  );
+    // one adder for both directions: minus one is all ones
+    assign pool_step = pool[g] + {{(POOL_BITS - 1){read_new[g]}}, 1'b1};
 
-  always_ff @(posedge spare_gated_clk) begin
-    spare_vq <= read_vq_stage2;
-    spare_word <= macro_rdata;
-  end
-
-  for (genvar v = 0; v < VQS; v++) begin : g_head
-    logic gated_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (head_load[v]),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      head[v] <= fill;
+    always_ff @(posedge clk) begin
+      if (!rst_n || partition_clear[g]) begin
+        pool[g] <= POOL_BITS'(POOL_RESET);
+      end else if (pool_write[g]) begin
+        pool[g] <= pool_wdata;
+      end else if (read_new[g] != credit_return[g]) begin
+        pool[g] <= pool_step;
+      end
     end
   end
 
@@ -312,13 +266,13 @@ module ingress
     macro_ren = 1'b0;
     macro_raddr = '0;
     for (int v = 0; v < VQS; v++) begin
-      if (store[v]) begin
+      if (event_valid[v]) begin
         macro_wen = 1'b1;
         macro_waddr = {3'(v), write_slot[v]};
       end
-      if (refill[v]) begin
+      if (read[v]) begin
         macro_ren = 1'b1;
-        macro_raddr = {3'(v), read_slot[v] + {2'd0, consume[v]}};
+        macro_raddr = {3'(v), read_slot[v]};
       end
     end
   end
@@ -357,36 +311,125 @@ module ingress
 
   assign test_rdata = macro_rdata;
 
-  // heads offered to the allocator
-  // A head popped last cycle is gone already.
-  for (genvar g = 0; g < GROUPS; g++) begin : g_offer
-    assign new_valid[g] = head_valid[g] & ~pop[g];
-    assign new_head[g] = head[g];
-    assign forward_valid[g] = head_valid[GROUPS+g] & ~pop[GROUPS+g];
-    assign forward_head[g] = head[GROUPS+g];
+  // port event bus, with the valid bit of the target partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_valid <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        bus_valid[g] <= read_stage2 & (read_vq_stage2[GROUP_BITS-1:0] == GROUP_BITS'(g));
+      end
+    end
+  end
+
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (read_stage2),
+    .test_enable (scan_en),
+    .gated_clk   (bus_gated_clk)
+  );
+
+  always_ff @(posedge bus_gated_clk) begin
+    bus_event <= macro_rdata;
   end
 
   // release queue
-  // The release half of a forward never decrements a flow.
-  assign release_word = {group, input_event[CONSUMER_MSB:CONSUMER_LSB], input_event[FLOW_MSB:FLOW_LSB], is_release & input_event[ATOMIC_BIT]};
-  assign release_count = release_kept_q + {2'd0, release_taken};
-  assign release_space = release_count < 3'(RELEASE_QUEUE_DEPTH);
-  assign release_kept = release_count - {2'd0, release_pop};
-  assign release_room_kept = release_kept < 3'(RELEASE_QUEUE_DEPTH);
-  assign release_room_added = release_kept + 3'd1 < 3'(RELEASE_QUEUE_DEPTH);
-  assign release_write = rst_n_q ? release_write_q + {1'b0, accept_release} : 2'd0;
+  // Entries leave out of order, each partition's lane taking the oldest entry for it, so a row per entry marks
+  // the entries written before it. The release half of a forward never decrements a flow.
+  assign release_word = {input_event[CONSUMER_MSB:CONSUMER_LSB], input_event[FLOW_MSB:FLOW_LSB], is_release & input_event[ATOMIC_BIT]};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_release_group
+    logic [RELEASE_QUEUE_DEPTH-1:0] candidate;
+
+    for (genvar e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin : g_candidate
+      assign candidate[e] = release_entry_valid[e] & (release_entry_group[e] == GROUP_BITS'(g));
+    end
+
+    for (genvar e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin : g_oldest
+      assign release_oldest[g][e] = candidate[e] & ~(|(candidate & release_older[e]));
+    end
+
+    always_comb begin
+      release_consumer[g] = '0;
+      release_flow[g] = '0;
+      release_atomic[g] = 1'b0;
+      for (int e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin
+        if (release_oldest[g][e]) begin
+          {release_consumer[g], release_flow[g], release_atomic[g]} = release_entry[e];
+        end
+      end
+    end
+
+    assign release_valid[g] = |candidate;
+  end
+
+  always_comb begin
+    release_clear = '0;
+    release_pops = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      release_clear = release_clear | (release_oldest[g] & {RELEASE_QUEUE_DEPTH{release_pop[g]}});
+      release_pops = release_pops + {2'd0, release_pop[g]};
+    end
+  end
+
+  // an accepted release takes the lowest free entry
+  assign release_free = ~release_entry_valid;
+
+  for (genvar e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin : g_release_free
+    localparam logic [RELEASE_QUEUE_DEPTH-1:0] LOWER = (RELEASE_QUEUE_DEPTH'(1) << e) - RELEASE_QUEUE_DEPTH'(1);
+    assign release_free_below[e] = |(release_free & LOWER);
+  end
+
+  assign release_write = release_free & ~release_free_below & {RELEASE_QUEUE_DEPTH{release_taken}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_read <= '0;
+      release_entry_valid <= '0;
+    end else begin
+      release_entry_valid <= (release_entry_valid & ~release_clear) | release_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin
+      if (release_write[e]) begin
+        release_older[e] <= release_entry_valid & ~release_clear;
+      end else begin
+        release_older[e] <= release_older[e] & ~release_write;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin : g_release_entry
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (release_write[e]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      release_entry_group[e] <= group;
+      release_entry[e] <= release_word;
+    end
+  end
+
+  // release queue room
+  assign release_count = release_kept_q + {2'd0, release_taken};
+  assign release_space = release_count < 3'(RELEASE_QUEUE_DEPTH);
+  assign release_kept = release_count - release_pops;
+  assign release_room_kept = release_kept < 3'(RELEASE_QUEUE_DEPTH);
+  assign release_room_added = release_kept + 3'd1 < 3'(RELEASE_QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       release_kept_q <= '0;
       release_room_kept_q <= 1'b0;
       release_room_release_q <= 1'b0;
       release_room_forward_q <= '0;
     end else begin
-      if (release_pop) begin
-        release_read <= release_read + 2'd1;
-      end
       release_kept_q <= release_kept;
       release_room_kept_q <= release_room_kept;
       release_room_release_q <= (prod_ready & release_space) ? release_room_added : release_room_kept;
@@ -396,37 +439,8 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    release_write_q <= release_write;
-  end
-
   assign room_release = (input_valid & is_release) ? release_room_release_q
                       : (input_valid & is_forward & in_range) ? release_room_forward_q[group] : release_room_kept_q;
-
-  // An accepted word reaches its entry a cycle after it is decided, so until then it is read from the event
-  // register.
-  for (genvar e = 0; e < RELEASE_QUEUE_DEPTH; e++) begin : g_release_entry
-    logic                    gated_clk;
-    logic [RELEASE_BITS-1:0] word;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (accept_release & (release_write_q == 2'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      word <= release_word;
-    end
-
-    assign release_entry[e] = word;
-  end
-
-  assign release_pending = accept_release & (release_write_q == release_read);
-  assign release_valid = release_count != 3'd0;
-  assign {release_group, release_consumer, release_flow, release_atomic} = release_pending ? release_word
-                                                                                           : release_entry[release_read];
 
   // config queue, on the config port only
   if (CONFIG_PORT) begin : g_config

@@ -1,29 +1,24 @@
 module release_lane
   import evsched_pkg::*;
 (
-  input  logic                                  clk,
-  input  logic                                  rst_n,
-  input  logic [GROUPS-1:0]                     partition_clear,
-  input  logic [PRODUCERS-1:0]                  release_valid,
-  input  logic [PRODUCERS-1:0][GROUP_BITS-1:0]  release_group,
-  input  logic [PRODUCERS-1:0][CONSUMER_BITS-1:0] release_consumer,
-  input  logic [PRODUCERS-1:0][FLOW_BITS-1:0]   release_flow,
-  input  logic [PRODUCERS-1:0]                  release_atomic,
-  output logic [PRODUCERS-1:0]                  release_pop,
-  input  logic [GROUPS-1:0]                     credit_return,
-  input  logic [GROUPS-1:0]                     enqueue_take,
-  output logic [GROUPS-1:0]                     credit_two_next,
-  output logic [GROUPS-1:0]                     credit_three_next,
-  output logic [GROUPS-1:0]                     rel_valid,
-  output logic [GROUPS-1:0][CONSUMER_BITS-1:0]  rel_consumer,
-  output logic [GROUPS-1:0][FLOW_BITS-1:0]      rel_flow,
-  output logic [GROUPS-1:0]                     rel_atomic
+  input  logic                                               clk,
+  input  logic                                               rst_n,
+  input  logic [GROUPS-1:0]                                  partition_clear,
+  input  logic [PRODUCERS-1:0][GROUPS-1:0]                   release_valid,
+  input  logic [PRODUCERS-1:0][GROUPS-1:0][CONSUMER_BITS-1:0] release_consumer,
+  input  logic [PRODUCERS-1:0][GROUPS-1:0][FLOW_BITS-1:0]    release_flow,
+  input  logic [PRODUCERS-1:0][GROUPS-1:0]                   release_atomic,
+  output logic [PRODUCERS-1:0][GROUPS-1:0]                   release_pop,
+  input  logic [GROUPS-1:0]                                  credit_return,
+  output logic [GROUPS-1:0]                                  rel_valid,
+  output logic [GROUPS-1:0][CONSUMER_BITS-1:0]               rel_consumer,
+  output logic [GROUPS-1:0][FLOW_BITS-1:0]                   rel_flow,
+  output logic [GROUPS-1:0]                                  rel_atomic
 );
 
   localparam int CREDIT_BITS = 4;
 
   logic [GROUPS-1:0][CREDIT_BITS-1:0]   credits;
-  logic [GROUPS-1:0]                    credit_one;
   logic [GROUPS-1:0][PRODUCERS-1:0]     request;
   logic [GROUPS-1:0][PRODUCERS-1:0]     grant;
   logic [GROUPS-1:0]                    granted;
@@ -36,7 +31,7 @@ module release_lane
   // An atomic release needs one credit of its partition. Nothing goes to a partition while it clears.
   for (genvar g = 0; g < GROUPS; g++) begin : g_partition
     for (genvar p = 0; p < PRODUCERS; p++) begin : g_request
-      assign request[g][p] = release_valid[p] & (release_group[p] == GROUP_BITS'(g)) & (~release_atomic[p] | credit_one[g]) & ~partition_clear[g];
+      assign request[g][p] = release_valid[p][g] & (~release_atomic[p][g] | (credits[g] != '0)) & ~partition_clear[g];
     end
 
     rr_arbiter #(
@@ -53,17 +48,16 @@ module release_lane
   end
 
   always_comb begin
-    release_pop = '0;
     for (int g = 0; g < GROUPS; g++) begin
       picked_consumer[g] = '0;
       picked_flow[g] = '0;
       picked_atomic[g] = 1'b0;
       for (int p = 0; p < PRODUCERS; p++) begin
-        release_pop[p] = release_pop[p] | grant[g][p];
+        release_pop[p][g] = grant[g][p];
         if (grant[g][p]) begin
-          picked_consumer[g] = picked_consumer[g] | release_consumer[p];
-          picked_flow[g] = picked_flow[g] | release_flow[p];
-          picked_atomic[g] = picked_atomic[g] | release_atomic[p];
+          picked_consumer[g] = picked_consumer[g] | release_consumer[p][g];
+          picked_flow[g] = picked_flow[g] | release_flow[p][g];
+          picked_atomic[g] = picked_atomic[g] | release_atomic[p][g];
         end
       end
       release_take[g] = granted[g] & picked_atomic[g];
@@ -86,28 +80,12 @@ module release_lane
   end
 
   // decrement-queue credits
-  // An atomic forward enqueue asks for two credits so that it never races a release for the last one. Its
-  // take arrives registered and is subtracted here first. The allocator decides on the next cycle's credits,
-  // before its own take of this cycle.
   for (genvar g = 0; g < GROUPS; g++) begin : g_credit
-    logic [CREDIT_BITS-1:0] available;
-    logic [CREDIT_BITS-1:0] kept;
-    logic [CREDIT_BITS-1:0] taken;
-    logic [CREDIT_BITS-1:0] credits_next;
-
-    assign available = credits[g] - {3'd0, enqueue_take[g]};
-    assign credit_one[g] = available != '0;
-    assign kept = available + {3'd0, credit_return[g]};
-    assign taken = available - {3'd0, ~credit_return[g]};
-    assign credits_next = release_take[g] ? taken : kept;
-    assign credit_two_next[g] = credits_next >= CREDIT_BITS'(2);
-    assign credit_three_next[g] = credits_next >= CREDIT_BITS'(3);
-
     always_ff @(posedge clk) begin
       if (!rst_n || partition_clear[g]) begin
         credits[g] <= CREDIT_BITS'(DECREMENT_QUEUE_DEPTH);
-      end else begin
-        credits[g] <= credits_next;
+      end else if (release_take[g] != credit_return[g]) begin
+        credits[g] <= release_take[g] ? credits[g] - 1'b1 : credits[g] + 1'b1;
       end
     end
   end
