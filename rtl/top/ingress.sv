@@ -245,8 +245,9 @@ module ingress
   for (genvar g = 0; g < GROUPS; g++) begin : g_pool
     logic [POOL_BITS-1:0] pool_step;
 
-    // one adder for both directions: minus one is all ones
-    assign pool_step = pool[g] + {{(POOL_BITS - 1){read_new[g]}}, 1'b1};
+    // The step is set by the return, which comes from a register, and the read, which comes late from the
+    // arbiter, only decides whether the pool takes it: a read and a return together leave the pool as it is.
+    assign pool_step = pool[g] + {{(POOL_BITS - 1){~credit_return[g]}}, 1'b1};
 
     always_ff @(posedge clk) begin
       if (!rst_n || partition_clear[g]) begin

@@ -79,13 +79,17 @@ module release_lane
     rel_atomic <= picked_atomic;
   end
 
-  // decrement-queue credits
+  // decrement-queue credits, stepped as the pools are
   for (genvar g = 0; g < GROUPS; g++) begin : g_credit
+    logic [CREDIT_BITS-1:0] step;
+
+    assign step = credits[g] + {{(CREDIT_BITS - 1){~credit_return[g]}}, 1'b1};
+
     always_ff @(posedge clk) begin
       if (!rst_n || partition_clear[g]) begin
         credits[g] <= CREDIT_BITS'(DECREMENT_QUEUE_DEPTH);
       end else if (release_take[g] != credit_return[g]) begin
-        credits[g] <= release_take[g] ? credits[g] - 1'b1 : credits[g] + 1'b1;
+        credits[g] <= step;
       end
     end
   end
