@@ -40,16 +40,19 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# In the scan modes the DPU fabric's registers on the other side of the event ports run on the same
+# balanced clock as in func, so these ports count from the same mean arrival.
 [[timing.port]]
-name = ["tms", "tdi", "tdo"]
-input_pct = [0.0, 40.0]        # 8 ns at 50 MHz
-output_pct = [0.0, 40.0]
-against = "pin"
-
-[[timing.port]]
-name = ["scan_*"]
+name = ["prod_*", "cons_*"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 40.0]        # 8 ns at 50 MHz
+output_pct = [0.0, 40.0]
 against = "pin"
 
 [[timing.port]]

@@ -1,13 +1,23 @@
-# every port in the scan modes, 2.5 ns outside, against the pin
-set core_inputs [get_ports {rst_n prod_valid prod_event cons_ready test_mode scan_en scan_in}]
+# every port in the scan modes, 2.5 ns outside
+# The DPU fabric's registers behind the event ports run on the same balanced clock in the scan modes, so these
+# ports count from the registers' mean arrival as in func. The other ports count from the pin.
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+set event_inputs [get_ports {prod_valid prod_event cons_ready}]
+set event_outputs [get_ports {prod_ready prod_room_new prod_room_forward prod_room_release prod_room_config cons_valid cons_event}]
+set_input_delay {*}$scan_outside -max 2500 -add_delay $event_inputs
+set_input_delay {*}$scan_outside -min 0 -add_delay $event_inputs
+set_output_delay {*}$scan_outside -max 2500 -add_delay $event_outputs
+set_output_delay {*}$scan_outside -min 0 -add_delay $event_outputs
+
+set core_inputs [get_ports {rst_n test_mode scan_en scan_in}]
 set tap_inputs [get_ports {tms tdi trst_n}]
-set core_outputs [get_ports {prod_ready prod_room_new prod_room_forward prod_room_release prod_room_config cons_valid cons_event scan_out}]
 set_input_delay -clock scan_clk -max 2500 -add_delay $core_inputs
 set_input_delay -clock scan_clk -min 0 -add_delay $core_inputs
 set_input_delay -clock scan_tck -max 2500 -add_delay $tap_inputs
 set_input_delay -clock scan_tck -min 0 -add_delay $tap_inputs
-set_output_delay -clock scan_clk -max 2500 -add_delay $core_outputs
-set_output_delay -clock scan_clk -min 0 -add_delay $core_outputs
+set_output_delay -clock scan_clk -max 2500 -add_delay [get_ports scan_out]
+set_output_delay -clock scan_clk -min 0 -add_delay [get_ports scan_out]
 
 # tdo leaves on the falling edge of tck. In the scan modes the tester strobes it on the next falling edge,
 # because a rising-edge strobe would leave no time after the 2.5 ns budget.
