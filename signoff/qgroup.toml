@@ -63,8 +63,11 @@ reason = "reserved bits of the queue configuration register, which read back as 
 
 [[allow]]
 what = "unread_input"
-names = ["enq_event[60]", "enq_event[61]"]
-reason = "the group field of an enqueue names this partition, which the top has already chosen"
+names = ["enq_event[60]", "enq_event[61]", "enq_event[124]", "enq_event[125]", "enq_event[188]",
+         "enq_event[189]", "enq_event[252]", "enq_event[253]", "enq_event[316]", "enq_event[317]",
+         "enq_event[380]", "enq_event[381]", "enq_event[444]", "enq_event[445]", "enq_event[508]",
+         "enq_event[509]"]
+reason = "the group field of each port's event names the partition, which the top has already chosen by the valid bit"
 
 [[allow]]
 what = "unread_input"

@@ -153,13 +153,13 @@ for {set band 0} {$band < $bands} {incr band} {
 
 # pins
 # All ports sit on the east edge, which faces the central channel of the top. Interfaces run from north to
-# south as the top's logic lies along that channel: control and configuration, admission (room and enqueue),
-# clock and reset in the middle, credits and releases, egress, then the test ports towards the TAP.
+# south as the top's logic lies along that channel: control and configuration, the port buses and their slot
+# frees, clock and reset, credits and releases, egress, then the test ports towards the TAP.
 set pin_groups {
   {mbist_start flush mbist_done mbist_fail busy}
   {cfg_valid cfg_write cfg_addr cfg_wdata cfg_rvalid cfg_rdata}
-  {room_new room_new_one room_forward room_forward_one}
-  {enq_valid enq_producer enq_event}
+  {enq_valid enq_event}
+  {enq_free_new enq_free_forward}
   {clk rst_n}
   {credit_valid credit_producer rel_valid rel_consumer rel_flow rel_atomic rel_credit}
   {out_count out_grant}
