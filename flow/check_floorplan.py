@@ -320,6 +320,44 @@ def check_evsched(design, masters, settings, check):
                         if set(layers) == {"M6", "M7"} and box[0] <= x <= box[2] and box[1] <= y <= box[3])
             check.expect(count > 0, f"{count} {net} vias from M7 onto the M6 supply pins of {box[5]}")
 
+    # cell fill of each channel at placement, outside the macros and their halos; the crossings of the
+    # vertical channels with the horizontal ones count with the vertical ones
+    fill_limit = 0.50
+    halo = float(settings["MACRO_HALO"])
+    rows_of = (lambda box: [(box[0], die[1], box[2], die[3])])
+    spans = [(w[0], w[2]) for w in west[:1]] + [(e[0], e[2]) for e in east[:1]]
+    regions = {
+        "west": rows_of((die[0], 0, min(b[0] for b in west), 0)),
+        "centre": rows_of((max(w[2] for w in west), 0, min(e[0] for e in east), 0)),
+        "east": rows_of((max(e[2] for e in east), 0, die[2], 0)),
+        "south": [(x1, die[1], x2, min(b[1] for b in boxes)) for x1, x2 in spans],
+        "middle": [(x1, min(b[3] for b in boxes), x2, max(b[1] for b in boxes)) for x1, x2 in spans],
+        "north": [(x1, max(b[3] for b in boxes), x2, die[3]) for x1, x2 in spans],
+    }
+    def overlap_area(a, b):
+        return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+    halos = []
+    for macro in macros:
+        x, y, _, _ = macro["place"]
+        size = masters[macro["master"]]["size"]
+        halos.append((x - halo, y - halo, x + size[0] + halo, y + size[1] + halo))
+    cells = []
+    for component in design["components"]:
+        master = masters[component["master"]]
+        if master["class"] == "BLOCK" or component["place"] is None:
+            continue
+        x, y, orientation, _ = component["place"]
+        w, h = master["size"]
+        if orientation in ("W", "E", "FW", "FE"):
+            w, h = h, w
+        cells.append((x, y, x + w, y + h))
+    for name, parts in regions.items():
+        free = sum((r[2] - r[0]) * (r[3] - r[1]) - sum(overlap_area(r, m) for m in halos) for r in parts)
+        used = sum(overlap_area(r, c) for r in parts for c in cells)
+        fill = used / free if free > 0 else float("inf")
+        check.expect(fill <= fill_limit, f"{name} channel {100 * fill:.1f}% filled with cells ({used:.0f} of "
+                     f"{free:.0f} um2 outside macros and halos), at most {100 * fill_limit:.0f}%")
+
     sides = {"west": [], "east": [], "south": [], "north": []}
     for pin in design["pins"]:
         if pin["use"] not in ("POWER", "GROUND"):
