@@ -8,6 +8,19 @@ set ::place_cap [expr {[info exists ::env(PLACE_MAX_DENSITY)] ? \
   [list -routability_max_density $::env(PLACE_MAX_DENSITY)] : {}}]
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) {*}$::place_cap
 
+# The channels' partial blockages at the top have spread the cells; repair finds no buffer it may place under
+# them, so they go before it.
+if {[info exists ::env(CHANNEL_DENSITY)]} {
+  set removed 0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {abs([$blockage getMaxDensity] - $::env(CHANNEL_DENSITY)) < 0.01} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  puts "place: $removed channel blockages removed before repair"
+}
+
 # port buffers
 # Every port that switches meets one buffer of its own, of a named cell, since the smallest buffer that
 # buffer_ports would pick is a hold cell where those are allowed. buffer_ports leaves out the inputs that case

@@ -40,6 +40,8 @@ export SCAN_EN_REPEATERS = 1
 # placement
 export PORT_BUFFER = BUFx3_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
+# the channels' partial blockages, in percent (floorplan)
+export CHANNEL_DENSITY = 42
 export PLACE_MAX_DENSITY = 0.85
 export SETUP_MARGIN = 0
 

@@ -108,6 +108,35 @@ foreach width $widths {
 }
 puts "floorplan: channels west, centre, east, south, middle, north: $widths um"
 
+# channel density
+# Each channel keeps its cells under half of its free area, so that its tracks serve the wires that cross it.
+# The placer's own density target leaves the channels beside the ingress and egress logic fuller than the
+# centre, so each channel gets a partial blockage at a density that leaves room for the buffers that repair
+# adds after placement.
+set channel_density $::env(CHANNEL_DENSITY)
+set die_box [list 0 0 $die_width $die_height]
+set west_edge [microns [[lindex $boxes 2] xMin]]
+set centre_left [microns [[lindex $boxes 2] xMax]]
+set centre_right [microns [[lindex $boxes 3] xMin]]
+set east_edge [microns [[lindex $boxes 3] xMax]]
+set south_edge [microns [[lindex $boxes 2] yMin]]
+set middle_bottom [microns [[lindex $boxes 2] yMax]]
+set middle_top [microns [[lindex $boxes 0] yMin]]
+set north_edge [microns [[lindex $boxes 0] yMax]]
+set regions [list \
+  [list 0 0 $west_edge $die_height] \
+  [list $centre_left 0 $centre_right $die_height] \
+  [list $east_edge 0 $die_width $die_height]]
+foreach span [list [list $west_edge $centre_left] [list $centre_right $east_edge]] {
+  lassign $span left right
+  lappend regions [list $left 0 $right $south_edge] [list $left $middle_bottom $right $middle_top] \
+    [list $left $north_edge $right $die_height]
+}
+foreach region $regions {
+  create_blockage -region $region -max_density $channel_density
+}
+puts "floorplan: [llength $regions] channel regions at $channel_density% density"
+
 # The repairs of later stages take out port buffers that gain no slack, and at the top they took out 905;
 # every switching port keeps its own. The setting is stored in the design.
 set_opt_config -keep_port_buffers 1

@@ -62,8 +62,6 @@ module evsched
 
   // input registers at the partitions
   logic [GROUPS-1:0]                              rel_credit_q;
-  logic [GROUPS-1:0]                              credit_valid_q;
-  logic [GROUPS-1:0][PRODUCER_BITS-1:0]           credit_producer_q;
   logic [GROUPS-1:0][2*CONSUMERS-1:0]             out_count_q;
   logic [GROUPS-1:0]                              deq_valid_q;
   logic [GROUPS-1:0][63:0]                        deq_event_q;
@@ -194,7 +192,6 @@ module evsched
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       assign slot_free_new[g] = enq_free_new[g][p];
       assign slot_free_forward[g] = enq_free_forward[g][p];
-      assign credit_return[p][g] = credit_valid_q[g] & (credit_producer_q[g] == PRODUCER_BITS'(p));
       assign pool_write_port[p][g] = pool_write & (pool_index == 5'(GROUPS * p + g));
       assign enq_valid[g][p] = bus_valid[p][g];
     end
@@ -308,13 +305,26 @@ module evsched
     .response_written (response_written)
   );
 
+  // credit returns, decoded by port at the partition's pins, so that the register sits on the way to the
+  // port's pools
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      credit_return <= '0;
+    end else begin
+      for (int p = 0; p < PRODUCERS; p++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          credit_return[p][g] <= credit_valid[g] & (credit_producer[g] == PRODUCER_BITS'(p));
+        end
+      end
+    end
+  end
+
   // partitions and their boundary registers
   for (genvar g = 0; g < GROUPS; g++) begin : g_partition
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         cfg_valid[g] <= 1'b0;
         rel_credit_q[g] <= 1'b0;
-        credit_valid_q[g] <= 1'b0;
         out_count_q[g] <= '0;
         deq_valid_q[g] <= 1'b0;
         cfg_rvalid_q[g] <= 1'b0;
@@ -324,7 +334,6 @@ module evsched
       end else begin
         cfg_valid[g] <= lane_valid[g];
         rel_credit_q[g] <= rel_credit[g];
-        credit_valid_q[g] <= credit_valid[g];
         out_count_q[g] <= out_count[g];
         deq_valid_q[g] <= deq_valid[g];
         cfg_rvalid_q[g] <= cfg_rvalid[g];
@@ -340,7 +349,6 @@ module evsched
       cfg_write[g] <= lane_write;
       cfg_addr[g] <= lane_addr;
       cfg_wdata[g] <= lane_wdata;
-      credit_producer_q[g] <= credit_producer[g];
       cfg_rdata_q[g] <= cfg_rdata[g];
     end
 
