@@ -32,7 +32,9 @@ set_dont_use -quiet {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*_ASAP7_75t_*
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFHQNx2_ASAP7_75t_* DFFHQNx3_ASAP7_75t_*
     DFFLQNx2_ASAP7_75t_* DFFLQNx3_ASAP7_75t_*}
 
-# registers as written, for the register-level checks
+# Registers as written, for the register-level checks. These also hold each register's polarity, so a flop
+# that is read only inverted keeps an inverter behind QN. Only the free policy stores complements, and the
+# sign-off RTL check then fails to pair those registers with the RTL's.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
