@@ -33,7 +33,7 @@ module evsched
 
   // partition pins
   logic [GROUPS-1:0][PRODUCERS-1:0]              enq_valid;
-  logic [64*PRODUCERS-1:0]                        enq_event;
+  logic [1:0][64*PRODUCERS-1:0]                   enq_event;
   logic [GROUPS-1:0][PRODUCERS-1:0]               enq_free_new;
   logic [GROUPS-1:0][PRODUCERS-1:0]               enq_free_forward;
   logic [GROUPS-1:0]                              rel_valid;
@@ -73,7 +73,7 @@ module evsched
 
   // ingress
   logic [PRODUCERS-1:0][GROUPS-1:0]               bus_valid;
-  logic [PRODUCERS-1:0][63:0]                     bus_event;
+  logic [PRODUCERS-1:0][1:0][63:0]               bus_event;
   logic [PRODUCERS-1:0][GROUPS-1:0]               credit_return;
   logic [PRODUCERS-1:0][GROUPS-1:0]               pool_write_port;
   logic [PRODUCERS-1:0][GROUPS-1:0]               release_valid;
@@ -196,7 +196,8 @@ module evsched
       assign enq_valid[g][p] = bus_valid[p][g];
     end
 
-    assign enq_event[64*p +: 64] = bus_event[p];
+    assign enq_event[0][64*p +: 64] = bus_event[p][0];
+    assign enq_event[1][64*p +: 64] = bus_event[p][1];
 
     ingress #(
       .CONFIG_PORT (p == 0)
@@ -219,7 +220,7 @@ module evsched
       .room_release     (prod_room_release[p]),
       .room_config      (room_config[p]),
       .drop             (drop[p]),
-      .partition_clear  (busy_q),
+      .partition_busy   (busy),
       .slot_free_new    (slot_free_new),
       .slot_free_forward (slot_free_forward),
       .credit_return    (credit_return[p]),
@@ -378,7 +379,7 @@ module evsched
     .scan_in          ('0),
     .scan_out         (partition_scan_out[0]),
     .enq_valid        (enq_valid[0]),
-    .enq_event        (enq_event),
+    .enq_event        (enq_event[0]),
     .enq_free_new     (enq_free_new[0]),
     .enq_free_forward (enq_free_forward[0]),
     .rel_valid        (rel_valid[0]),
@@ -413,7 +414,7 @@ module evsched
     .scan_in          ('0),
     .scan_out         (partition_scan_out[1]),
     .enq_valid        (enq_valid[1]),
-    .enq_event        (enq_event),
+    .enq_event        (enq_event[0]),
     .enq_free_new     (enq_free_new[1]),
     .enq_free_forward (enq_free_forward[1]),
     .rel_valid        (rel_valid[1]),
@@ -448,7 +449,7 @@ module evsched
     .scan_in          ('0),
     .scan_out         (partition_scan_out[2]),
     .enq_valid        (enq_valid[2]),
-    .enq_event        (enq_event),
+    .enq_event        (enq_event[1]),
     .enq_free_new     (enq_free_new[2]),
     .enq_free_forward (enq_free_forward[2]),
     .rel_valid        (rel_valid[2]),
@@ -483,7 +484,7 @@ module evsched
     .scan_in          ('0),
     .scan_out         (partition_scan_out[3]),
     .enq_valid        (enq_valid[3]),
-    .enq_event        (enq_event),
+    .enq_event        (enq_event[1]),
     .enq_free_new     (enq_free_new[3]),
     .enq_free_forward (enq_free_forward[3]),
     .rel_valid        (rel_valid[3]),

@@ -21,7 +21,7 @@ module ingress
   output logic                                  room_release,
   output logic                                  room_config,
   output logic                                  drop,
-  input  logic [GROUPS-1:0]                     partition_clear,
+  input  logic [GROUPS-1:0]                     partition_busy,
   input  logic [GROUPS-1:0]                     slot_free_new,
   input  logic [GROUPS-1:0]                     slot_free_forward,
   input  logic [GROUPS-1:0]                     credit_return,
@@ -29,7 +29,7 @@ module ingress
   input  logic [POOL_BITS-1:0]                  pool_wdata,
   output logic [GROUPS-1:0][POOL_BITS-1:0]      pool,
   output logic [GROUPS-1:0]                     bus_valid,
-  output logic [63:0]                           bus_event,
+  output logic [1:0][63:0]                      bus_event,
   output logic [GROUPS-1:0]                     release_valid,
   output logic [GROUPS-1:0][CONSUMER_BITS-1:0]  release_consumer,
   output logic [GROUPS-1:0][FLOW_BITS-1:0]      release_flow,
@@ -82,6 +82,9 @@ module ingress
   logic [VQS-1:0]                read;
   logic [GROUPS-1:0][1:0][CREDIT_BITS-1:0] slot_credit;
   logic [GROUPS-1:0]             read_new;
+  logic [GROUPS-1:0]             partition_clear;
+  logic [GROUPS-1:0]             free_new_q;
+  logic [GROUPS-1:0]             free_forward_q;
   logic                          macro_wen;
   logic [5:0]                    macro_waddr;
   logic                          macro_ren;
@@ -91,7 +94,7 @@ module ingress
   logic [2:0]                    read_vq_stage1;
   logic                          read_stage2;
   logic [2:0]                    read_vq_stage2;
-  logic                          bus_gated_clk;
+  logic [1:0]                    bus_load;
 
   logic [RELEASE_QUEUE_DEPTH-1:0]                    release_entry_valid;
   logic [RELEASE_QUEUE_DEPTH-1:0][GROUP_BITS-1:0]    release_entry_group;
@@ -104,6 +107,7 @@ module ingress
   logic [RELEASE_QUEUE_DEPTH-1:0]                    release_clear;
   logic                          release_taken;
   logic [2:0]                    release_pops;
+  logic [2:0]                    release_pops_q;
   logic [2:0]                    release_count;
   logic [2:0]                    release_kept;
   logic [2:0]                    release_kept_q;
@@ -183,6 +187,21 @@ module ingress
   assign room_new = room[GROUPS-1:0];
   assign room_forward = room[VQS-1:GROUPS];
 
+  // partition state and slot frees, registered beside the port
+  // The port keeps its own copy of each partition's busy bit and registers the slot frees on arrival, so
+  // that its read loop stays local; a free therefore returns its credit seven cycles after the read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partition_clear <= '1;
+      free_new_q <= '0;
+      free_forward_q <= '0;
+    end else begin
+      partition_clear <= partition_busy;
+      free_new_q <= slot_free_new;
+      free_forward_q <= slot_free_forward;
+    end
+  end
+
   // reads for the partitions' slots
   // A virtual queue can be read when it holds an event, counting one written in this cycle, whose word the
   // wrapper bypasses, when its slot has a credit, and for a new event when its pool is not empty.
@@ -229,7 +248,7 @@ module ingress
       logic freed;
 
       assign taken = read[kind * GROUPS + g];
-      assign freed = (kind == 0) ? slot_free_new[g] : slot_free_forward[g];
+      assign freed = (kind == 0) ? free_new_q[g] : free_forward_q[g];
 
       always_ff @(posedge clk) begin
         if (!rst_n || partition_clear[g]) begin
@@ -313,6 +332,8 @@ module ingress
   assign test_rdata = macro_rdata;
 
   // port event bus, with the valid bit of the target partition
+  // The bus register is kept once for each row of partitions, so that a bus crosses its row's partitions to
+  // their pins and never runs from one row's pins to the other's; a read loads only its row's copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_valid <= '0;
@@ -323,15 +344,21 @@ module ingress
     end
   end
 
-  clock_gate u_bus_gate (
-    .clk         (clk),
-    .enable      (read_stage2),
-    .test_enable (scan_en),
-    .gated_clk   (bus_gated_clk)
-  );
+  for (genvar row = 0; row < 2; row++) begin : g_bus_row
+    logic gated_clk;
 
-  always_ff @(posedge bus_gated_clk) begin
-    bus_event <= macro_rdata;
+    assign bus_load[row] = read_stage2 & (read_vq_stage2[GROUP_BITS-1] == 1'(row));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bus_load[row]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      bus_event[row] <= macro_rdata;
+    end
   end
 
   // release queue
@@ -420,9 +447,19 @@ module ingress
   // release queue room
   assign release_count = release_kept_q + {2'd0, release_taken};
   assign release_space = release_count < 3'(RELEASE_QUEUE_DEPTH);
-  assign release_kept = release_count - release_pops;
+  assign release_kept = release_count - release_pops_q;
   assign release_room_kept = release_kept < 3'(RELEASE_QUEUE_DEPTH);
   assign release_room_added = release_kept + 3'd1 < 3'(RELEASE_QUEUE_DEPTH);
+
+  // The count takes the lanes' pops a cycle late, which keeps the room logic off the lanes' loop; it can only
+  // overstate the entries in use.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_pops_q <= '0;
+    end else begin
+      release_pops_q <= release_pops;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
