@@ -7,7 +7,10 @@ through it, and each fault found was fixed in the architecture. A second
 review worked six more cases through the revised design (rows a to f). Rows g
 to k are the faults found while the RTL was built, rows l and m those found
 in the first layout of the top, and row n the one found in its static IR
-drop. Each row gives the failing case, its severity, the fix or the reason
+drop. The revision that moved the enqueue slots into the partitions was
+reviewed in the same way: rows 20 to 26 are the faults found in the revised
+plan, and rows o to t those found when the revised specification was worked
+through once more. Each row gives the failing case, its severity, the fix or the reason
 for none, the testbench run, assertion or project check that covers it, and where the fix stands (in the
 design as built, in the testbench, a rule for the DPU or its software,
 accepted without a fix, or open). The table records no results of the runs.
@@ -227,11 +230,11 @@ specification*, section Verification figures).
      - A queue with an inflight limit below ``ROOM_LAG`` never shows free
        room and never accepts a new event.
      - serious
-     - A "room for one" bit per queue with a short history of grants. A
-       queue with limit 2 accepts one event and another ``ROOM_LAG`` cycles
-       later.
+     - A "room for one" bit per queue with a short history of grants. The
+       revision replaced both with an exact check in the partition, where a
+       queue with limit 2 accepts two events in consecutive cycles.
      - run ``limits``
-     - in the design
+     - in the design, replaced by the revision
    * - g
      - A consumer output buffer of two entries at the top, against the grant
        loop of six cycles that the design then had, caps a consumer port at
@@ -329,4 +332,123 @@ specification*, section Verification figures).
        does nothing on an edge whose enable is low.
      - sign-off checks ``power``, ``ir`` and ``rtl``; runs ``mbist`` and
        ``workload``; run R14
+     - in the design
+   * - 20
+     - With ``prod_ready`` low while any path is full, a port whose new-event
+       queue fills behind a queue at a limit of 2 refuses the release that
+       would free the window, and the block hangs.
+     - serious
+     - Per-path registered room bits to the producer, and ``prod_ready``
+       depends on no single path.
+     - run ``deadlock``, repeated on the revised design with an exhausted
+       pool
+     - in the design
+   * - 21
+     - A forward's release half frees its flow while the enqueue half waits
+       behind forwards to a full ring, so a later event of the flow is pinned
+       to another consumer and overtakes it in the next stage.
+     - serious
+     - The flow count falls only when the forward's enqueue half is written
+       into its ring, after its wait in the virtual queue and the slot. A
+       flow at 31 waits unbound.
+     - run ``atomic``, with a forward held in its slot behind a full ring
+       while a new event of its flow arrives
+     - in the design
+   * - 22
+     - Each port's releases share one queue for four partitions, so a
+       release for a busy lane holds back releases for the others, the lanes
+       idle and dispatch stops near 3.3 events per cycle.
+     - serious
+     - The release queue offers each partition its oldest release for it,
+       and up to four releases leave a port per cycle.
+     - run ``capacity``, and run ``limits`` with releases for a closed lane
+       ahead of releases for another partition
+     - in the design
+   * - 23
+     - A release of an event dispatched before a core reset cancels the count
+       of a newer event of the same flow, so two consumers hold one atomic
+       flow.
+     - serious
+     - The DPU discards events dispatched before a core reset or an MBIST
+       run. The saturation claim is removed.
+     - run ``resets``, each reset alone in mid-traffic
+     - interface rule
+   * - 24
+     - The revised sizes did not follow from the first pass, and the ingress
+       macros leave only part of the west channel for the port logic.
+     - serious
+     - Both levels recounted by unit (run R16). Each channel carries a
+       partial placement blockage so that its cells stay under half its free
+       area.
+     - synthesis by unit and the floorplan check of channel fill (run R16)
+     - in the design
+   * - 25
+     - The virtual queue sizes contradicted each other (four of 16 words
+       against eight per port).
+     - minor
+     - Eight virtual queues of eight words.
+     - specification
+     - in the design
+   * - 26
+     - A two-entry slot does not refill within its credit loop, so one port
+       feeds one partition at a fraction of an event per cycle.
+     - minor
+     - The specification states the loop (seven cycles) and the single-port
+       rates, and the capacity run feeds each partition from every port.
+     - run ``limits``, one producer into one group
+     - in the design
+   * - o
+     - Forwards of one port into one group share a virtual queue and a slot.
+       With three stages in one group, a forward waiting for a full
+       second-stage ring holds back the port's forwards to a third stage with
+       room, the consumers that hold the second stage's events wait on them,
+       and nothing moves again.
+     - serious
+     - Configuration rule: forward at most once within a group, so that
+       every forward's target drains by releases alone.
+     - specification, Configuration rules
+     - rule for the software
+   * - p
+     - The partition's clear during its own MBIST run and a flush left the
+       slots, the enqueue register and the flow-decrement queue unnamed,
+       while the top resets the slot, pool and lane credits, so an event or
+       decrement kept across the run would duplicate a credit.
+     - serious
+     - The interface names every store that the partition clears while busy;
+       slots and the enqueue register are held in reset with the queue state
+       and the decrement queue drains.
+     - runs ``mbist`` (MBIST entered in mid-traffic) and ``resets``
+     - in the design
+   * - q
+     - An atomic forward's check of the partition's flow-decrement entries
+       could leave out the atomic forward in the enqueue register, so two
+       forwards in consecutive cycles overfill the queue.
+     - moderate
+     - The check counts the forward in the enqueue register, as the room
+       check counts the enqueue.
+     - run ``atomic``, all-atomic traffic at saturation with every flow
+       unpinned at the end
+     - in the design
+   * - r
+     - A partition that reset its start pin register to 0 would see a rising
+       edge after a core reset with its start bit left high and run MBIST
+       again.
+     - moderate
+     - The start pin register has no reset, stated in the interface.
+     - run ``mbist``, core reset with the start bits left high
+     - in the design
+   * - s
+     - One 400GbE port at minimum frames with its answers needs 99.98% of one
+       producer port's cycles.
+     - moderate
+     - The DPU spreads each 400GbE port's traffic over at least two producer
+       ports, stated in the specification's rates.
+     - specification, Rates; run ``workload``
+     - rule for the DPU
+   * - t
+     - The specification's area, flop, scan and power figures contradicted
+       each other after the revision.
+     - moderate
+     - Derived again from the synthesis counts by unit and the new outlines.
+     - specification; run R16
      - in the design

@@ -280,7 +280,9 @@ room bit of the event's path are high.
 
 A room bit in cycle t+1 includes the transfer accepted in cycle t, so a
 producer may transfer in every cycle in which its room bit is high. It shows
-an entry freed by a read one cycle late. A virtual queue holds
+an entry freed by a read of a virtual queue or the config queue one cycle
+late, and an entry freed from the release queue two cycles late. A virtual
+queue holds
 ``VQ_DEPTH`` events. A transfer is dropped whole and adds
 one to ``drop_count`` when, in the cycle of the transfer, any room bit of its
 path is low, when it is a config packet on a port other than 0, or when it is a
@@ -288,7 +290,7 @@ new event or forward whose ``queue`` is ``QUEUES`` or above. A dropped forward
 leaves neither half and counts once. Transfers while ``prod_ready[p]`` is low
 do not happen.
 
-A new-event virtual queue delivers at most two events in six cycles to its
+A new-event virtual queue delivers at most two events in seven cycles to its
 partition, and so does a forward virtual queue. A port delivers at most one
 enqueue per cycle over all its virtual queues (*Event scheduler
 specification*, section Rates). New events of one port into one queue
@@ -451,9 +453,7 @@ Partition ports
 Every ``qgroup`` port is synchronous to ``clk`` and sits on the partition's
 one pin edge. Every input except ``out_grant``, ``enq_valid`` and the op bits
 of ``enq_event`` goes to a flop at the pin, every output comes from a flop,
-and the top registers each signal on its side as well, except
-``enq_free_new`` and ``enq_free_forward``, which go straight into the top's
-slot credit counters. ``out_grant`` is used at the pin in the cycle it arrives,
+and the top registers each signal on its side as well. ``out_grant`` is used at the pin in the cycle it arrives,
 which keeps the grant loop at four cycles. ``enq_valid`` and bit 62 of each
 port's event choose the slot entry that the event is written into at the
 pin.
@@ -565,7 +565,9 @@ pin.
    * - ``mbist_start``
      - in
      - 1
-     - start level of the partition's controller, in ``core_clk``
+     - start level of the partition's controller, in ``core_clk``. Its pin
+       register has no reset, so a level held through a core reset gives no
+       rising edge.
    * - ``mbist_done``, ``mbist_fail``
      - out
      - 1 each
@@ -604,9 +606,13 @@ pin.
      - window count lowered for dispatch decisions from cycle t+2
    * - ``rst_n`` low
      - flops in their reset state from cycle t+2
-   * - ``flush`` high
-     - ``busy`` high from cycle t+2, queue state and slots cleared from
-       cycle t+2
+   * - ``flush`` high, or the partition's own MBIST run
+     - ``busy`` high from cycle t+2. From cycle t+2 until the flow table is
+       cleared the partition holds its slots, its enqueue register, its queue
+       state, hold buffer and output queues empty, drops events and releases
+       that arrive, drains its flow-decrement queue without a table access and
+       sends no slot free and no credit return. ``rel_credit`` may pulse while
+       the queue drains.
    * - ``flush`` falling
      - flow table cleared in 128 cycles, then ``busy`` low
 

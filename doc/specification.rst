@@ -29,24 +29,25 @@ interface document (*Event scheduler interface*).
 
    * - level
      - contents
-     - cells (estimate)
+     - cells (synthesis)
      - macros
    * - ``qgroup``
      - enqueue slots and their selection, queue rings, queue state,
        scheduler, atomic flow table, consumer windows, hold buffer, output
        queues, partition MBIST controller
-     - 24,000
+     - 27,600 (24,000 planned)
      - 4 ring and 1 flow-table ``fakeregfile_128x64``
    * - ``evsched``
      - ingress virtual queues, release and config queues, credit pools,
        port event buses, release lanes, 4x8 allocator, configuration unit,
        TAP, top MBIST controller, reset
-     - 16,000 (see Flop counts)
+     - 34,000 (16,000 planned)
      - 8 ingress ``fakeregfile_64x64``
 
-The block holds 28 macros. The cell estimates include the hold buffers in
-front of the macro inputs, which need about 58 ps of hold at the fast corner
-against 50 ps in the macro model.
+The block holds 28 macros. The counts are those of synthesis (run R16,
+see Flop counts). Layout adds port, repair and hold buffers, among them the
+hold buffers in front of the macro inputs, which need about 58 ps of hold at
+the fast corner against 50 ps in the macro model.
 
 Parameters
 ----------
@@ -184,18 +185,25 @@ A producer port feeds eight virtual queues (new events and forwards for each
 group) in its macro, and reads at most one event per cycle from it for the
 enqueue slots in the partitions. Each (port, group, kind) has one slot of
 ``SLOT_DEPTH`` entries in its partition, and the top holds one credit for each
-entry. A credit taken when the port reads the event returns six cycles later
-at the earliest: two cycles of macro read, the port's bus register, the slot
-entry, the slot's free register at the partition pin and the top's credit
-counter. One virtual queue therefore delivers at most two events in six
-cycles, one event every three cycles or 297.7 million per second, and a new
-and a forward virtual queue of one port and group together deliver two events
-in three cycles. A 400GbE port at minimum frames (595.2 million new events per
+entry. A credit taken when the port reads the event returns seven cycles
+later at the earliest: two cycles of macro read, the port's bus register, the
+slot entry, the slot's free register at the partition pin, the port's register
+of the free and its credit counter. One virtual queue therefore delivers at
+most two events in seven cycles, 255.1 million per second, and a new and a
+forward virtual queue of one port and group together deliver four events in
+seven cycles. A 400GbE port at minimum frames (595.2 million new events per
 second) sending to one group alone exceeds the rate of one virtual queue, so
 such a producer needs to spread its new events over at least two groups. At
-rated traffic spread over four groups a (port, group, kind) carries about 74
-million events per second, a quarter of its rate, and each partition is fed
+rated traffic spread over four groups a (port, group, kind) carries about 37
+million events per second, a seventh of its rate, and each partition is fed
 from every port.
+
+A producer port takes one transfer per cycle, of any op. One 400GbE port at
+minimum frames brings 595.2 million new events and 297.6 million answers
+(releases and forwards) per second to its producer ports, which a single port
+could carry only at 99.98% of its cycles. The DPU therefore spreads each
+400GbE port's traffic over at least two producer ports, and over all eight
+each producer port runs at about half its rate.
 
 A consumer port is fed through a grant loop. The top grants the port in cycle
 a, the grant is at the partition pin in cycle a+1, the partition presents the
@@ -292,174 +300,140 @@ in pick order.
 Area
 ----
 
-A partition holds 24,000 cells at about 0.1 um\ :sup:`2` each, or
-2,400 um\ :sup:`2`. The five macros take 5 x 8.36 x 33.6 = 1,404 um\ :sup:`2`.
-At 52% utilization (cells and macros over core) the partition needs
-7,316 um\ :sup:`2`, and the chosen partition of 70 x 106 um
-(7,420 um\ :sup:`2`) leaves about 1.4%.
-
-The average of 0.1 um\ :sup:`2` per cell is tight. About 4,400 of the cells
-are flops of 0.3645 um\ :sup:`2` each (``SDFHx1`` after the scan swap), which
-leaves about 0.04 um\ :sup:`2` for each other cell, less than an ``INVx1``
-(0.044 um\ :sup:`2`). If the other cells average 0.06 um\ :sup:`2`, the size
-of a ``NAND2xp5``, the cells take about 2,780 um\ :sup:`2` and the partition
-needs about 8,000 um\ :sup:`2` at 52%, 8% more than planned. ``QUEUES``, set
-after the first synthesis, is the means to bring the partition back to its
-area.
+A partition holds 27,600 cells after synthesis (run R16), 7,553 of them flops.
+With every flop at the area of its scan twin (``SDFHx1``, 0.3645
+um\ :sup:`2`) the cells take 4,669 um\ :sup:`2`, and the five macros take
+5 x 8.36 x 33.6 = 1,404 um\ :sup:`2`. The clock tree, hold and port buffers
+add about 13% to the cells after the floorplan, so at 52% utilization the
+core needs (4,669 x 1.13 + 1,404) / 0.52 = 12,846 um\ :sup:`2`. Drawn 1.51
+times taller than wide inside a margin of 0.54 um, the partition is 93.2 x
+140.7 um.
 
 Four partitions in a 2x2 array with 12 um channels between them and at the
-die edges give a die of 3 x 12 + 2 x 70 = 176 um by 3 x 12 + 2 x 106 = 248 um,
-or 0.0436 mm\ :sup:`2`. The width is well under twice the height. The
-channels take 43,648 - 4 x 7,420 = 13,968 um\ :sup:`2`.
+die edges give a die of 3 x 12 + 2 x 93.2 = 222.4 um by 3 x 12 + 2 x 140.7 =
+317.3 um, or 0.0706 mm\ :sup:`2`, well under twice as wide as tall. The
+channels take 70,570 - 4 x 13,111 = 18,126 um\ :sup:`2`. The eight ingress
+macros (8.36 x 28 um each) stand in one column in the west channel and take
+224 um of its 317 um and 1,873 um\ :sup:`2`.
 
-The eight ingress macros (8.36 x 28 um each) stand in one column in the west
-channel and need 8 x 28 = 224 um of the 248 um height, which leaves 12 um at
-each end. The macros take 1,873 um\ :sup:`2`.
+The top holds 34,000 cells after synthesis, 8,653 of them flops, which take
+about 5,300 um\ :sup:`2` before the port, repair and hold buffers of the
+layout. Every channel must stay at most half filled with cells after
+placement, outside the macros and their halos, so that its tracks can carry
+the wires that cross it. The floorplan gives each channel a partial placement
+blockage for this (see Floorplan).
 
 Flop counts
 -----------
 
-The counts below are estimates from the data structures of the fixed design.
-Synthesis gives the final figures.
-
-.. list-table:: Top flops (estimate)
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - group
-     - width
-     - flops
-   * - virtual-queue pointers and counts
-     - 64 x 10
-     - 640
-   * - producer pin registers (valid and event)
-     - 8 x 65
-     - 520
-   * - ingress macro request registers
-     - 8 x 78
-     - 624
-   * - read pipeline and port bus registers (event and four valid bits)
-     - 8 x 76
-     - 608
-   * - slot credit counters
-     - 64 x 2
-     - 128
-   * - release queues (entries, valid bits, arrival order)
-     - 8 x 4 x 20
-     - 640
-   * - config queue
-     - 2 x 64
-     - 128
-   * - credit pools
-     - 32 x 16
-     - 512
-   * - producer room and ready registers
-     -
-     - 81
-   * - registers toward the partitions (release, config, start)
-     - 4 x 60
-     - 240
-   * - registers from the partitions (credit, release credit,
-       ``out_count``, dequeue, read response, MBIST, busy)
-     - 4 x 122
-     - 488
-   * - consumer output buffers
-     - 8 x 260
-     - 2,080
-   * - release lanes, egress allocator, credits and grants in flight
-     -
-     - 260
-   * - configuration unit, ``drop_count``, TAP, MBIST controller, reset
-     -
-     - 350
-   * - total
-     -
-     - about 8,000
-
-.. list-table:: Partition flops (estimate)
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - group
-     - width
-     - flops
-   * - enqueue slots, their pointers and the selection's pointers
-     - 16 x 2 x 64, 80
-     - 2,128
-   * - enqueue register and room bits
-     - 69 + 64
-     - 133
-   * - input registers (release, config, start, reset)
-     -
-     - 63
-   * - output registers (slot frees, credit, release credit,
-       ``out_count``, dequeue, read response, MBIST, busy)
-     -
-     - 138
-   * - queue state (pointers, count, limit, priority, weight, deficit,
-       atomic, held)
-     - 32 x 39
-     - 1,248
-   * - windows and window counts
-     - 8 x 10
-     - 80
-   * - output queues
-     - 8 x 2 x 58, pointers
-     - 952
-   * - hold buffer
-     - 8 x 63
-     - 504
-   * - decrement queue
-     - 12 x 11
-     - 132
-   * - macro request registers
-     - 5 x 80
-     - 400
-   * - scheduler, ring read and flow-table pipeline with bypasses
-     -
-     - 600
-   * - MBIST controller, table clearing, configuration access
-     -
-     - 150
-   * - total
-     -
-     - about 6,500
-
 The first design kept a head register for the new and the forward virtual
 queue of every port and group at the top, with the 8x4 allocator and four
-room bits per queue from every partition. It came to about 13,500 flops and
-52,000 cells at the top (run R10), filled every channel to 71 to 78% after
-placement and did not route. The head slots and the enqueue selection
-therefore moved into the partitions, where each partition keeps only the
-slots of its own group. The counts of both levels by unit, before and after
-that change, are given in run R16.
+room bits per queue from every partition. It came to 52,330 cells and 13,525
+flops at the top after synthesis (the ingress 20,134 cells and the enqueue
+allocator 16,876), filled every channel to 71 to 78% after placement and did
+not route. The head slots and the enqueue selection therefore moved into the
+partitions, where each partition keeps only the slots of its own group. The
+counts below are by unit after synthesis of the revised design (run R16, which
+also gives the first design's counts by unit).
+
+.. list-table:: Top cells and flops by unit (synthesis)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - unit
+     - instances
+     - cells
+     - flops
+   * - ingress: virtual queues, read, pools, slot credits, port bus
+       registers for each partition row, release and config queues, macro
+       wrapper
+     - 8
+     - 17,948
+     - 5,195
+   * - consumer output buffers
+     - 8
+     - 6,754
+     - 2,104
+   * - boundary registers, ready, busy and start tracking
+     - 1
+     - 2,357
+     - 705
+   * - release lanes
+     - 1
+     - 1,992
+     - 108
+   * - egress allocator with its match
+     - 1
+     - 2,880
+     - 293
+   * - MBIST controller, configuration unit, TAP, synchronizers, reset
+     -
+     - 2,111
+     - 248
+   * - total
+     -
+     - 34,042
+     - 8,653
+
+.. list-table:: Partition cells and flops by unit (synthesis)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - unit
+     - cells
+     - flops
+   * - dispatch: hold buffer, windows, output queues
+     - 7,567
+     - 2,192
+   * - enqueue slots and selection, enqueue register, room bits
+     - 5,176
+     - 2,211
+   * - scheduler
+     - 4,878
+     - 649
+   * - queue state, rings and ring read
+     - 4,257
+     - 1,081
+   * - configuration registers
+     - 3,109
+     - 777
+   * - flow table and its decrement queue
+     - 1,897
+     - 559
+   * - MBIST controller and boundary registers
+     - 735
+     - 84
+   * - total
+     - 27,619
+     - 7,553
 
 Scan chains
 -----------
 
-The block holds about 11,500 + 4 x 4,400 = 29,100 flops, so chains of at most
-1,000 flops need at least 30 chains. Each partition cuts its flops into
-``SCAN_CHAINS_QGROUP`` chains of about 550. Of the ``SCAN_CHAINS_TOP`` chains at
-the top pins, 32 each continue through one partition chain and the other
-eight hold top flops only. Balanced at about 730 flops, a chain through a
-partition adds about 180 top flops to its 550, and a top chain holds about 730
-top flops, so every chain lies within 5% of the others. The flow sizes the
-top segments after synthesis by the same rule.
+The block holds 8,653 + 4 x 7,553 = 38,865 flops after synthesis, so chains of
+at most 1,000 flops need at least 39 chains. Each partition cuts its flops into
+``SCAN_CHAINS_QGROUP`` chains of 944. Of the ``SCAN_CHAINS_TOP`` chains at the
+top pins, 32 each continue through one partition chain and the other eight
+hold top flops only. Balanced, a chain through a partition adds about 27 top
+flops to its 944, and a top chain holds about 971 top flops, so every chain
+lies within 5% of the others and under 1,000. The flow sizes the top segments
+after placement by the same rule.
 
 Routing
 -------
 
 A partition's pin edge faces the central channel. Each producer port drives
-one registered event bus of 64 bits with a valid bit for each partition, and
-the eight buses reach all four partitions, 512 event wires and 32 valid wires
-into each. The buses leave the ingress column in the west channel, cross the
-west partitions on the free M6 bands to the central channel, and reach the
-partitions' pins there, the south partitions through M7 over the west
-partitions. The egress data (eight ports of 64 bits with valid, about 530
-wires) crosses the east partitions to the east edge on their bands. A
-partition is about 127 um tall, which gives about 1,980 horizontal M6 tracks
-at the 64 nm pitch, of which a third are left free in bands. A partition has
-about 760 pins on its pin edge.
+its event bus of 64 bits from two registers, one for each row of partitions,
+with a valid bit for each partition, so that every partition receives 512
+event wires and 8 valid wires. A row's buses leave the ingress column in the
+west channel, cross the row's west partition on the free M6 bands to the
+central channel, and reach the pins of both partitions of the row there. No
+bus runs from one row's pins to the other's, where the wires of all four
+partitions' pin edges meet. The egress data (eight ports of 64 bits with
+valid, about 530 wires) crosses the east partitions to the east edge on their
+bands. A partition is 140.7 um tall, which gives about 2,200 horizontal M6
+tracks at the 64 nm pitch, of which half are left free in six bands. A
+partition has 747 pins on its pin edge, 0.18 um apart on M4.
 
 Data flow and pipeline
 ======================
@@ -477,8 +451,10 @@ entries in flops. Config packets (port 0 only) go into the config queue of
 from the input register.
 
 Each path reports its own room bit to the producer. A room bit is registered
-from the occupancy that includes the transfer accepted in the current cycle
-and the reads of the previous cycle, so it counts a read one cycle late. A
+from the occupancy that includes the transfer accepted in the current cycle.
+It shows an entry that a read frees from a virtual queue or the config queue
+in the cycle after the read, and one that a release lane frees two cycles
+after, since the release queue's count takes the lanes' pops a cycle late. A
 transfer whose path has no room is dropped whole and counted, so a release
 never waits behind a new event. A config packet on a port other than 0, and a
 new event or forward whose queue number is ``QUEUES`` or above, are dropped
@@ -514,8 +490,10 @@ and do not saturate. A configuration write to a pool wins over a decrement or
 a return in the same cycle, which are lost.
 
 The top also holds one slot credit counter for each (port, partition, kind),
-from 0 to ``SLOT_DEPTH``. A read takes one, and ``enq_free_new`` or
-``enq_free_forward`` from the partition returns one. Together the eight port
+from 0 to ``SLOT_DEPTH``, beside the port. A read takes one, and
+``enq_free_new`` or ``enq_free_forward`` from the partition returns one in the
+cycle after the port registers it. Each port also keeps its own register of
+every partition's ``busy``. Together the eight port
 buses and the partitions' slot selections form the 8x4 crossbar: a port
 chooses among partitions by its read, and a partition among ports by its
 selection.
@@ -528,18 +506,26 @@ each partition its oldest entry for that partition, so a release for one
 partition never waits behind a release for another. Each partition receives
 at most one release per cycle on its own lane, chosen by round robin among the
 ports that offer one, and a port can send up to four releases in one cycle,
-one to each partition. A freed entry can take a new release in the next
+one to each partition. A port whose oldest release for a partition is atomic
+while the partition has no lane credit is passed over, and its later releases
+for that partition wait behind it. A freed entry can take a new release in the next
 cycle. A non-atomic release needs no credit. An atomic release takes one of
 the partition's ``DECREMENT_QUEUE_DEPTH`` release-lane credits, because it
 pushes a flow decrement, and the partition returns the credit on
 ``rel_credit`` when that decrement leaves its queue, so no decrement is ever
 lost. An atomic forward's decrement uses the ``FORWARD_DECREMENTS`` entries
-that the partition keeps for it (see Partition).
+that the partition keeps for it (see Partition). The flow-decrement queue is
+one FIFO of ``DECREMENT_QUEUE_DEPTH`` + ``FORWARD_DECREMENTS`` entries, each
+marked as a release's or a forward's, and only a release's entry returns a
+lane credit when it leaves.
 
-While a partition is busy (``busy`` high), the top sends it no event and no
-release, returns its pools to ``POOL_RESET``, its slot credits to
-``SLOT_DEPTH`` and its release-lane credits to ``DECREMENT_QUEUE_DEPTH``.
-Releases for it wait in the release queues.
+While a partition is busy (``busy`` high, and high from reset in the top's
+copy), the top sends it no event and no release, returns its pools to
+``POOL_RESET``, its slot credits to ``SLOT_DEPTH`` and its release-lane
+credits to ``DECREMENT_QUEUE_DEPTH``, and ignores its slot frees, credit
+returns and lane credits. Releases for it wait in the release queues. During
+any MBIST run every partition is busy, the testing ones by their own run and
+the others by ``flush``.
 
 Partition
 ---------
@@ -552,8 +538,9 @@ enqueue: a forward whose ring has room ahead of every new event whose queue
 has room under its limit, and round robin among the ports within each kind,
 from one pointer per kind that moves past the port selected. An atomic
 forward also needs a free entry among the ``FORWARD_DECREMENTS`` of the
-flow-decrement queue. Room is judged exactly, from the queue's count together
-with the enqueue still in the enqueue register (see Room rule). The selected
+flow-decrement queue, counting an atomic forward in the enqueue register.
+Room is judged exactly, from the queue's count together with the enqueue
+still in the enqueue register (see Room rule). The selected
 event is loaded into the enqueue register, and its slot entry is freed with a
 pulse on ``enq_free_new`` or ``enq_free_forward`` for its port. A slot head
 without room waits and holds back only the later events of its slot.
@@ -569,7 +556,7 @@ decrement. Counts saturate at zero.
 
 The scheduler picks one queue per cycle in two stages. Stage one chooses the
 highest priority level with an eligible queue, counting an enqueue still in
-the input register. Stage two picks among the eligible queues of that level.
+the enqueue register. Stage two picks among the eligible queues of that level.
 A queue is eligible when it holds an event not yet picked, has no held event,
 and the held entries plus the picks in flight are at most
 ``HOLD_DEPTH`` - 2. Priority is strict between eight levels (level 0
@@ -672,6 +659,10 @@ the configuration rules below.
   partition, and a forward virtual queue and slot never wait behind a new
   event. A new event without room holds back only the later new events of
   its own slot, and a new event without credit only its own virtual queue.
+  A port's forwards into one group wait behind each other, which the rule of
+  one forward hop per group (see Configuration rules) keeps free of
+  deadlock, since the forwards' target queues then drain by releases
+  alone.
 * A forward's release half frees the consumer's window as soon as the forward
   is accepted, before its enqueue half is written.
 * Flow decrements of releases are credit controlled from the top, those of
@@ -696,6 +687,14 @@ Software must follow these rules.
        loop between queues.
      - With a loop, consumers can hold events for two full rings that each
        wait for the other's forwards.
+   * - Forward at most once within a group: a queue that receives forwards
+       must not be a source of forwards into its own group. An event moves on
+       to a third stage by a release and a new event.
+     - A port's forwards into one group share one virtual queue and one slot,
+       so a forward that waits for a full second-stage ring holds back the
+       port's forwards to a third-stage queue with room. The consumers that
+       hold the second stage's events then wait on those forwards, and the
+       second stage never drains.
    * - Make every queue that receives forwards a parallel queue (atomic flag
        0) with a higher priority (lower level) than every queue that forwards
        into it.
@@ -912,19 +911,27 @@ state. The codes and the register layout are given in the interface document
 Floorplan
 =========
 
-The die is 204.4 x 289.8 um (59,220 um\ :sup:`2`). The four partitions sit
-in a 2x2 array with 12 um channels between them and at the die edges. Each
-partition is 84.2 x 126.9 um, sized for 52% utilization with the growth that
+The die is 222.4 x 317.3 um (0.0706 mm\ :sup:`2`). The four partitions sit in
+a 2x2 array with 12 um channels between them and at the die edges. Each
+partition is 93.2 x 140.7 um, sized for 52% utilization with the growth that
 clock tree, hold and port buffers bring, with all its pins on the vertical
-edge that faces the central channel. The west partitions are placed R0, so their pin edge is the east
-edge of the partition layout, and the east partitions are mirrored (MY).
+edge that faces the central channel. The west partitions are placed R0, so
+their pin edge is the east edge of the partition layout, and the east
+partitions are mirrored (MY).
 
 The ingress macros stand in a column in the west channel, mirrored so that
-their pins face east toward the producer logic. The allocators, head
-registers, pools and crossbars fill the central vertical channel next to
-every partition's pins. The consumer output buffers line the east channel.
-The TAP and the test pins sit at the south end of the central channel, and
-``clk`` and ``rst_n`` enter at its north end.
+their pins face east toward the producer logic, with port 0 at the north.
+The port logic spreads from there into the west, north, south and middle
+channels, and the port bus registers of each row sit on the way to that row's
+pins. The consumer output buffers and the egress allocator line the east
+channel, and the boundary registers and release lanes sit in the central
+channel beside the partitions' pins. The TAP and the test pins sit at the
+south end of the central channel, and ``clk`` and ``rst_n`` enter at its north
+end. Each of the nine channel pieces (the three vertical channels and the
+three horizontal ones on each side of the central channel) carries a partial
+placement blockage at 40% density during placement, which holds every
+channel under half filled with cells; repair places its buffers after the
+blockages are removed.
 
 .. list-table:: Pin edges of the top
    :header-rows: 1
@@ -965,8 +972,8 @@ add, so the top takes 1.8% and each partition 0.6%. Each SRAM macro counts
 3 mW while active, 84 mW for the 28 macros. The macros' timing model adds
 1.345 pJ on each edge of each of its two clock pins, 4.8 mW a macro if it were
 clocked on every cycle, so the wrappers gate each clock pin with its access
-enable. At an estimated 140 mW on
-0.044 mm\ :sup:`2` the block runs near 3.2 W/mm\ :sup:`2`, so the grid is
+enable. At about 150 mW on
+0.071 mm\ :sup:`2` the block runs near 2.1 W/mm\ :sup:`2`, so the grid is
 designed for the drop and not taken from the platform. SLVT cells are at most
 28% of all cells.
 
