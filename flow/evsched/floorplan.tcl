@@ -206,10 +206,12 @@ proc place_row {names layer edge from to} {
   }
 }
 
+# The consumer ports keep to the middle of the east edge, so that the egress allocator, which closes a loop
+# through every port's ready and buffer count in one cycle, spans less than the whole die.
 set ports [llength $ingress]
-foreach {layer x side_buses} [list \
-    M6 0 {prod_valid prod_ready prod_room_config prod_room_release prod_room_new prod_room_forward prod_event} \
-    M4 $die_width {cons_valid cons_ready cons_event}] {
+foreach {layer x span side_buses} [list \
+    M6 0 1.0 {prod_valid prod_ready prod_room_config prod_room_release prod_room_new prod_room_forward prod_event} \
+    M4 $die_width $::env(CONSUMER_PIN_SPAN) {cons_valid cons_ready cons_event}] {
   set slots [lrepeat $ports {}]
   foreach bus $side_buses {
     set index 0
@@ -218,9 +220,10 @@ foreach {layer x side_buses} [list \
       incr index
     }
   }
-  set slot_height [expr {($die_height - 2 * $margin) / $ports}]
+  set slot_height [expr {$span * ($die_height - 2 * $margin) / $ports}]
+  set first_top [expr {($die_height + $ports * $slot_height) / 2}]
   for {set port 0} {$port < $ports} {incr port} {
-    set top [expr {$die_height - $margin - $port * $slot_height}]
+    set top [expr {$first_top - $port * $slot_height}]
     # north first: the row runs upwards, so reverse it
     place_row [lreverse [lindex $slots $port]] $layer [list x $x] [expr {$top - $slot_height}] $top
   }

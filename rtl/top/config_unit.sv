@@ -15,7 +15,7 @@ module config_unit
   output logic                                       pool_write,
   output logic [4:0]                                 pool_index,
   output logic [POOL_BITS-1:0]                       pool_wdata,
-  input  logic [PRODUCERS*GROUPS-1:0][POOL_BITS-1:0] pool,
+  input  logic [PRODUCERS-1:0][POOL_BITS-1:0]        pool_read,
   input  logic [PRODUCERS-1:0]                       drop,
   input  logic [1:0]                                 status,
   output logic                                       response_request,
@@ -31,6 +31,7 @@ module config_unit
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
+    READ_TOP,
     WAIT_READ,
     RESPOND,
     WAIT_WRITE
@@ -57,10 +58,12 @@ module config_unit
   assign packet_pop = (state == IDLE) & packet_valid;
 
   // top register reads
+  // Each port registers its pool at the read's address, and a top read takes the registers a cycle later, so
+  // that no read path gathers the 32 pools from beside the ports.
   always_comb begin
     top_read_data = '0;
     if (address[9:5] == 5'd0) begin
-      top_read_data = 32'(pool[address[4:0]]);
+      top_read_data = 32'(pool_read[address[4:2]]);
     end else if (address == ID_ADDRESS) begin
       top_read_data = ID_VALUE;
     end else if (address == DROP_ADDRESS) begin
@@ -96,8 +99,11 @@ module config_unit
             drop_clear <= to_top & (address == DROP_ADDRESS);
             state <= IDLE;
           end else begin
-            state <= RESPOND;
+            state <= READ_TOP;
           end
+        end
+        READ_TOP: begin
+          state <= RESPOND;
         end
         WAIT_READ: begin
           if (cfg_rvalid[target[1:0]]) begin
@@ -129,7 +135,7 @@ module config_unit
   end
 
   always_ff @(posedge clk) begin
-    if ((state == EXECUTE) && !to_partition) begin
+    if (state == READ_TOP) begin
       read_data <= to_top ? top_read_data : 32'd0;
     end else if (state == WAIT_READ) begin
       read_data <= cfg_rdata[target[1:0]];

@@ -92,7 +92,7 @@ module evsched
   logic                                           pool_write;
   logic [4:0]                                     pool_index;
   logic [POOL_BITS-1:0]                           pool_wdata;
-  logic [PRODUCERS-1:0][GROUPS-1:0][POOL_BITS-1:0] pool;
+  logic [PRODUCERS-1:0][POOL_BITS-1:0]            pool_read;
   logic [GROUPS-1:0]                              lane_valid;
   logic                                           lane_write;
   logic [9:0]                                     lane_addr;
@@ -226,7 +226,8 @@ module evsched
       .credit_return    (credit_return[p]),
       .pool_write       (pool_write_port[p]),
       .pool_wdata       (pool_wdata),
-      .pool             (pool[p]),
+      .pool_select      (pool_index[GROUP_BITS-1:0]),
+      .pool_read        (pool_read[p]),
       .bus_valid        (bus_valid[p]),
       .bus_event        (bus_event[p]),
       .release_valid    (release_valid[p]),
@@ -297,7 +298,7 @@ module evsched
     .pool_write       (pool_write),
     .pool_index       (pool_index),
     .pool_wdata       (pool_wdata),
-    .pool             (pool),
+    .pool_read        (pool_read),
     .drop             (drop),
     .status           (status),
     .response_request (response_request),

@@ -27,7 +27,8 @@ module ingress
   input  logic [GROUPS-1:0]                     credit_return,
   input  logic [GROUPS-1:0]                     pool_write,
   input  logic [POOL_BITS-1:0]                  pool_wdata,
-  output logic [GROUPS-1:0][POOL_BITS-1:0]      pool,
+  input  logic [GROUP_BITS-1:0]                 pool_select,
+  output logic [POOL_BITS-1:0]                  pool_read,
   output logic [GROUPS-1:0]                     bus_valid,
   output logic [1:0][63:0]                      bus_event,
   output logic [GROUPS-1:0]                     release_valid,
@@ -82,6 +83,7 @@ module ingress
   logic [VQS-1:0]                read;
   logic [GROUPS-1:0][1:0][CREDIT_BITS-1:0] slot_credit;
   logic [GROUPS-1:0]             read_new;
+  logic [GROUPS-1:0][POOL_BITS-1:0] pool;
   logic [GROUPS-1:0]             partition_clear;
   logic [GROUPS-1:0]             free_new_q;
   logic [GROUPS-1:0]             free_forward_q;
@@ -277,6 +279,11 @@ module ingress
         pool[g] <= pool_step;
       end
     end
+  end
+
+  // the pool that a configuration read addresses
+  always_ff @(posedge clk) begin
+    pool_read <= pool[pool_select];
   end
 
   // macro access
