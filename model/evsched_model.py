@@ -5,11 +5,9 @@ CONSUMERS = 8
 GROUPS = 4
 FLOWS = 1024
 VQ_DEPTH = 8
-VQ_REFILL_CYCLES = 3
-GROUP_FILL_RATE = 0.5
+SLOT_DEPTH = 2
 RELEASE_QUEUE_DEPTH = 4
 CONFIG_QUEUE_DEPTH = 2
-ROOM_LAG = 6
 HOLD_DEPTH = 8
 EGRESS_DEPTH = 4
 WINDOW_MAX = 31
@@ -19,11 +17,29 @@ COUNT_MAX = 31
 LEVELS = 8
 DROP_COUNT_MAX = 0xFFFF
 CONFIG_READ_CYCLES = 64
-INGRESS_CYCLES = 5
-PARTITION_CYCLES = 7 + 1
+INGRESS_CYCLES = 4
+PARTITION_CYCLES = 8 + 1
 GRANT_LOOP_CYCLES = 2
 EGRESS_CYCLES = 2
 CLEAR_CYCLES = 128
+READY_AFTER_RESET_CYCLES = 150
+
+# slot credit loop: macro read, bus register, slot entry, free register at the pin, credit counter
+MACRO_READ_CYCLES = 2
+SLOT_CREDIT_CYCLES = MACRO_READ_CYCLES + 1 + 1 + 1 + 1
+PORT_READS_PER_CYCLE = 1
+
+# idle path through a partition, counted from enq_valid at the pin
+SELECT_CYCLE = 1
+RING_READ_CYCLE = 4
+
+# the scheduler counts an enqueue still in the enqueue register, so of two events selected in consecutive
+# cycles the second is picked, and arrives, one cycle after the first
+CONSECUTIVE_ARRIVAL_CYCLES = 1
+
+# a release never waits behind one for another partition, so the event it lets through comes as soon as when
+# its port holds nothing else, within one cycle of margin
+RELEASE_MARGIN_CYCLES = 1
 SCAN_CHAINS_TOP = 40
 SCAN_CHAINS_QGROUP = 8
 
@@ -82,12 +98,16 @@ def pack_config(write, target, address, tag, data):
             | (tag & 255) << 40 | (data & 0xFFFFFFFF))
 
 
-def room_new(count, limit):
-    return count + ROOM_LAG <= limit, count < limit
+def room_turn():
+    """Cycles from a selection until the room it took can be selected again: the room returns in the cycle after
+    the ring read of the idle path."""
+    return RING_READ_CYCLE - SELECT_CYCLE + 1
 
 
-def room_forward(count, depth):
-    return count + ROOM_LAG <= depth, count < depth
+def closed_queue_events():
+    """Events a port takes for a queue closed to new events before its room bit falls: the virtual queue and the
+    slot behind the waiting head."""
+    return VQ_DEPTH + SLOT_DEPTH
 
 
 def mbist_dr(start=0, done=0, fail=0):
@@ -107,9 +127,10 @@ def idle_latency():
 
 
 def per_group_rate(paths):
-    """Events per cycle one port gives one group with paths (new, forward) kept busy. Both paths of a group
-    share the port's one macro read and one head fill per cycle."""
-    return min(paths / VQ_REFILL_CYCLES, GROUP_FILL_RATE)
+    """Events per cycle one port gives one group with paths (new, forward) kept busy. Each path holds
+    SLOT_DEPTH slot credits, and a credit comes back SLOT_CREDIT_CYCLES after the read that took it, so one
+    path gives two events in six cycles and both paths two in three. The port reads one event per cycle."""
+    return min(paths * SLOT_DEPTH / SLOT_CREDIT_CYCLES, PORT_READS_PER_CYCLE)
 
 
 class Registers:
@@ -344,14 +365,14 @@ class Block:
     def __init__(self, queues):
         self.registers = Registers(queues)
         self.partitions = [Partition(self.registers, g) for g in range(GROUPS)]
-        self.waiting = [[deque() for _ in range(GROUPS)] for _ in range(PRODUCERS)]
+        self.waiting = [[[deque(), deque()] for _ in range(GROUPS)] for _ in range(PRODUCERS)]
 
     def offer(self, producer, event):
         """Returns False when ingress drops the event."""
         if event["op"] in (OP_NEW, OP_FORWARD) and event["queue"] >= self.registers.queues:
             self.registers.drop()
             return False
-        self.waiting[producer][event["group"]].append(event)
+        self.waiting[producer][event["group"]][event["op"]].append(event)
         return True
 
     def mbist(self, start):
@@ -364,27 +385,30 @@ class Block:
             partition.flow_count = [0] * FLOWS
         for line in self.waiting:
             for group in line:
-                group.clear()
+                for kind in group:
+                    kind.clear()
 
     def admit(self):
+        """Forwards first, then new events. A head without credit or room holds back only its own line."""
         progress = False
-        for g in range(GROUPS):
-            for p in range(PRODUCERS):
-                line = self.waiting[p][g]
-                if not line:
-                    continue
-                event = line[0]
-                partition = self.partitions[g]
-                credited = event["op"] == OP_NEW
-                if credited and self.registers.pool[p][g] == 0:
-                    continue
-                if not partition.room(event["queue"], event["op"]):
-                    continue
-                line.popleft()
-                if credited:
-                    self.registers.pool[p][g] -= 1
-                partition.enqueue(event, p, credited)
-                progress = True
+        for kind in (OP_FORWARD, OP_NEW):
+            for g in range(GROUPS):
+                for p in range(PRODUCERS):
+                    line = self.waiting[p][g][kind]
+                    if not line:
+                        continue
+                    event = line[0]
+                    partition = self.partitions[g]
+                    credited = kind == OP_NEW
+                    if credited and self.registers.pool[p][g] == 0:
+                        continue
+                    if not partition.room(event["queue"], kind):
+                        continue
+                    line.popleft()
+                    if credited:
+                        self.registers.pool[p][g] -= 1
+                    partition.enqueue(event, p, credited)
+                    progress = True
         return progress
 
     def settle(self, limit=100000):

@@ -340,7 +340,7 @@ def main():
     header.word(m.ID_BASE | args.queues, "id register")
     header.word(m.POOL_RESET, "pool reset")
     header.word(m.WINDOW_RESET, "window reset")
-    header.word(m.VQ_DEPTH, "virtual queue depth, head included")
+    header.word(m.VQ_DEPTH, "virtual queue depth")
     header.word(round(1000 * m.per_group_rate(1)), "events per 1000 cycles one port gives one group, new only")
     header.word(round(1000 * m.per_group_rate(2)), "events per 1000 cycles one port gives one group, mixed")
     header.word(m.CONFIG_READ_CYCLES, "config read answered within")
@@ -348,8 +348,12 @@ def main():
     header.word(m.SCAN_CHAINS_TOP, "top scan chains")
     header.word(m.EGRESS_DEPTH, "consumer buffer depth")
     header.word(m.DROP_COUNT_MAX, "drop_count saturates at")
-    header.word(m.ROOM_LAG, "cycles between two grants to a queue that can take one event")
+    header.word(m.room_turn(), "fewest cycles from the first to the third event through an empty queue of limit 2")
     header.word(m.idle_latency(), "idle latency, cycles between transfer and consumer valid")
+    header.word(m.CONSECUTIVE_ARRIVAL_CYCLES, "most cycles between two events selected in consecutive cycles")
+    header.word(m.closed_queue_events(), "events a port takes for a closed queue before its room bit falls")
+    header.word(m.RELEASE_MARGIN_CYCLES, "cycles a release may lag behind releases of its port for another partition")
+    header.word(m.READY_AFTER_RESET_CYCLES, "most cycles from the release of the core reset to prod_ready high")
     header.write(args.out)
 
 

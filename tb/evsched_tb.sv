@@ -159,6 +159,8 @@ module evsched_tb;
   int held [PORTS][GROUPS][$];
   int held_count [GROUPS][PORTS];
   int return_pointer [PORTS];
+  int hold_partitions [PORTS];
+  int release_cycle [PORTS][GROUPS];
   int fwd_map [GROUPS][MAX_QUEUES];
   int max_hops = 1;
 
@@ -174,6 +176,7 @@ module evsched_tb;
   int gen_fhi [PORTS];
   int gen_left [PORTS];
   bit gen_sequential [PORTS];
+  bit gen_switch [PORTS];
   int gen_count [PORTS];
   int gen_gap = 0;
   int gen_last = -1000;
@@ -228,8 +231,7 @@ module evsched_tb;
   int last_latency = 0;
   int watch_group = -1;
   int watch_queue = 0;
-  int watch_last = 0;
-  int watch_gap = 0;
+  int watch_trace [$];
   int group_sent [PORTS][GROUPS];
   int share_group = -1;
   byte share_trace [$];
@@ -398,6 +400,8 @@ module evsched_tb;
         return_gap[p] = 0;
         return_last[p] = -1000;
         return_pointer[p] = 0;
+        hold_partitions[p] = 0;
+        gen_switch[p] = 0;
         gen_on[p] = 0;
         gen_rate[p] = 0;
         gen_groups[p] = 0;
@@ -428,6 +432,7 @@ module evsched_tb;
           consumer_arrivals[g][p] = 0;
           new_arrivals[p][g] = 0;
           group_sent[p][g] = 0;
+          release_cycle[p][g] = -1000;
           vq_count[p][g][NEW_PATH] = 0;
           vq_count[p][g][FORWARD_PATH] = 0;
         end
@@ -636,11 +641,8 @@ module evsched_tb;
       if (vq_count[stream >> 8 & 7][g][stream >> 11 & 1] > 0)
         vq_count[stream >> 8 & 7][g][stream >> 11 & 1]--;
       last_latency = cycle - rec_born[id] - 1;
-      if (g == watch_group && q == watch_queue) begin
-        if (cycle - watch_last < watch_gap)
-          watch_gap = cycle - watch_last;
-        watch_last = cycle;
-      end
+      if (g == watch_group && q == watch_queue)
+        watch_trace.push_back(cycle);
       delivered++;
       dequeues++;
       arrivals[g][q]++;
@@ -751,7 +753,7 @@ module evsched_tb;
       if (!hold_stop[p] && return_quota[p] != 0 && cycle - return_last[p] >= return_gap[p]) begin
         for (int i = 0; i < GROUPS; i++) begin
           int g = (return_pointer[p] + i) % GROUPS;
-          if (held[p][g].size() > 0) begin
+          if (held[p][g].size() > 0 && !hold_partitions[p][g]) begin
             int id = held[p][g][0];
             int target = rec_target[id];
             if (rec_ready[id] <= cycle) begin
@@ -762,6 +764,7 @@ module evsched_tb;
                 rec_state[id] = DONE;
                 live--;
                 released++;
+                release_cycle[p][g] = cycle;
                 return_pointer[p] = (g + 1) % GROUPS;
                 returned(p);
                 return 1;
@@ -781,6 +784,7 @@ module evsched_tb;
                 rec_born[id] = cycle;
                 forwarded++;
                 port_forwards[p]++;
+                release_cycle[p][g] = cycle;
                 enqueues++;
                 return_pointer[p] = (g + 1) % GROUPS;
                 vq_count[p][g][FORWARD_PATH]++;
@@ -793,9 +797,19 @@ module evsched_tb;
         end
       end
 
-      // new events
+      // new events; a switching producer draws again for a group whose room is low
       if (!pend_have[p] && gen_on[p] && gen_left[p] != 0)
         make_pending(p);
+      if (pend_have[p] && gen_switch[p] && prod_room_new[4 * p + pend_group[p]] !== 1'b1) begin
+        int choices [$];
+        for (int g = 0; g < GROUPS; g++)
+          if (gen_groups[p][g] && prod_room_new[4 * p + g] === 1'b1)
+            choices.push_back(g);
+        if (choices.size() > 0) begin
+          pend_group[p] = choices[range(0, choices.size() - 1)];
+          pend_queue[p] = range(gen_qlo[p], gen_qhi[p]);
+        end
+      end
       if (pend_have[p] && chance(gen_rate[p]) && prod_room_new[4 * p + pend_group[p]] === 1'b1
           && cycle - gen_last >= gen_gap) begin
         gen_last = cycle;
@@ -864,8 +878,8 @@ module evsched_tb;
             ready_delay = cycle - reset_released;
             ready_state = READY_HIGH;
             ready_since = cycle;
-          end else if (cycle - reset_released == 1000) begin
-            fail("prod_ready still low 1000 cycles after reset");
+          end else if (cycle - reset_released == int'(block_case[18]) + 1) begin
+            fail($sformatf("prod_ready still low %0d cycles after the core reset was released", block_case[18] + 1));
           end
         READY_HIGH:
           if (prod_ready !== 8'hFF) begin
@@ -1113,6 +1127,7 @@ module evsched_tb;
       gen_rotate[p] = rotate;
       gen_turn[p] = p % GROUPS;
       gen_sequential[p] = 0;
+      gen_switch[p] = 0;
       gen_count[p] = 0;
       gen_on[p] = 1;
     endtask
@@ -1231,6 +1246,7 @@ module evsched_tb;
           gen_on[p] = 0;
       for (int k = 0; k < PORTS; k++) begin
         hold_stop[k] = 0;
+        hold_partitions[k] = 0;
         if (cons_rate[k] < 500)
           cons_rate[k] = 500;
         if (hold_max[k] > 40)
@@ -1611,9 +1627,9 @@ module evsched_tb;
         config_write_queue(g, q, depth, 0, 1, 0);
       end
 
-      // three events at once into every empty queue at the lowest priority: the free room bit lets them in on
-      // consecutive cycles, where the room-for-one rule alone would space them ROOM_LAG cycles apart, and the
-      // level search passes over the seven empty levels above without losing a cycle
+      // three events at once into every empty queue at the lowest priority: room is judged exactly, so they are
+      // selected in consecutive cycles, and the level search passes over the seven empty levels above without
+      // losing a cycle
       for (int q = 0; q < queues; q++) begin
         config_write_queue(0, q, depth, 7, 1, 0);
         config_barrier();
@@ -1869,9 +1885,14 @@ module evsched_tb;
       for (int p = 0; p < PORTS; p++)
         poison_on[p] = 0;
       wait_cycles(200);
+      note($sformatf("prod_ready rose %0d cycles after the core reset was released", ready_delay));
       for (int p = 1; p < PORTS; p++)
-        if (first_accept[p] < 0)
-          fail($sformatf("producer %0d: no transfer after the reset", p));
+        if (first_accept[p] != ready_since)
+          fail($sformatf("producer %0d: first transfer after the reset in cycle %0d, prod_ready high from cycle %0d", p,
+                         first_accept[p], ready_since));
+      if (tag_start[tag] != ready_since)
+        fail($sformatf("config read after the reset sent in cycle %0d, prod_ready high from cycle %0d", tag_start[tag],
+                       ready_since));
       read_wait(tag, data);
       if (data !== block_case[2])
         fail($sformatf("config read in the first cycle after reset gave %h", data));
@@ -1958,12 +1979,18 @@ module evsched_tb;
       clear_forwards();
       consumers(1000, 0, 4);
 
-      // a full queue: releases and a config write behind a blocked new event of the same port
+      // port 0 blocked three ways at once: queue 0.5 at its limit while the consumers hold every event of
+      // partitions 0 and 1, an empty pool for partition 1, and a full ring in partition 3, whose windows are all
+      // closed. Its releases and a config write still pass, and its new events for partition 2 go on.
       config_write_queue(0, 5, 4, 0, 1, 0);
+      config_write(TOP, 4 * 0 + 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(3, 'h100 + k, 0);
       config_barrier();
       for (int k = 0; k < PORTS; k++)
-        hold_stop[k] = 1;
-      producer(0, 4'b0001, 5, 5, 0, 1023, 1000, -1);
+        hold_partitions[k] = 4'b0011;
+      producer(0, 4'b1111, 5, 5, 0, 1023, 1000, -1);
+      gen_switch[0] = 1;
       producer(1, 4'b0001, 5, 5, 0, 1023, 1000, -1);
       begin
         int stuck = 0;
@@ -1971,21 +1998,35 @@ module evsched_tb;
         while (stuck < 50 && waited < 4000) begin
           @(posedge clk);
           waited++;
-          stuck = (pend_have[0] && prod_room_new[0] !== 1'b1) ? stuck + 1 : 0;
+          stuck = (prod_room_new[0] !== 1'b1 && prod_room_new[1] !== 1'b1 && prod_room_new[3] !== 1'b1) ? stuck + 1 : 0;
         end
         if (stuck < 50)
-          fail("port 0 never blocked behind a full queue");
+          fail($sformatf("port 0 never blocked for partitions 0, 1 and 3: room_new %b", prod_room_new[3:0]));
       end
-      note($sformatf("queue 0.5 full: %0d events held by consumers", held_total(0)));
+      note($sformatf("port 0 blocked: %0d events of partition 0 held by consumers", held_total(0)));
+      mark = new_arrivals[0][2];
+      wait_cycles(300);
+      note($sformatf("port 0 blocked for three partitions: %0d new events reached partition 2's consumers in 300 cycles",
+                     new_arrivals[0][2] - mark));
+      if (new_arrivals[0][2] - mark < 30)
+        fail($sformatf("port 0 blocked for three partitions: only %0d of its new events for partition 2 passed in 300 cycles",
+                       new_arrivals[0][2] - mark));
+      if (new_arrivals[0][1] > 0)
+        fail($sformatf("%0d new events of port 0 passed its empty pool", new_arrivals[0][1]));
       config_write_queue(0, 5, depth, 0, 1, 0);
       expect_read(0, 5, depth | 1 << 16, 32'hFFFF_FFFF, "limit raised behind a blocked event");
-      hold_stop[0] = 0;
+      hold_partitions[0] = 0;
       wait_cycles(200);
       if (held[0][0].size() > 0 && rec_ready[held[0][0][0]] < cycle - 150)
-        fail("consumer 0 releases did not pass the blocked new event");
+        fail("consumer 0 releases did not pass the blocked new events");
+      config_write(TOP, 4 * 0 + 1, 32);
       for (int k = 0; k < PORTS; k++)
-        hold_stop[k] = 0;
+        config_write(3, 'h100 + k, 8);
+      for (int k = 0; k < PORTS; k++)
+        hold_partitions[k] = 0;
       drain();
+      if (new_arrivals[0][1] == 0)
+        fail("port 0's new events for partition 1 never passed once its pool was written");
 
       // forwards behind blocked new events: port 1 has no credit for partition 1
       config_write(TOP, 4 * 1 + 1, 0);
@@ -2066,7 +2107,95 @@ module evsched_tb;
       drain();
       config_write_queue(3, 16, depth, 0, 1, 0);
       clear_forwards();
+      release_lanes();
       final_checks();
+    endtask
+
+    // port 3's release queue filled with releases for partition 0, whose lane serves all eight ports in turn,
+    // and then a release for partition 1: it takes partition 1's idle lane at once, so the event it lets through
+    // comes as soon as when nothing waits ahead of it
+    static task automatic release_lanes();
+      int p = 3;
+      int q = 12;
+      int idle_delay;
+      int busy_delay;
+      consumers(1000, 0, 0);
+      for (int k = 0; k < PORTS; k++) begin
+        config_write(1, 'h100 + k, k == p ? 1 : 0);
+        config_write(0, 'h100 + k, 31);
+      end
+      config_barrier();
+      lane_release(p, 1, q, 0, idle_delay);
+      lane_release(p, 1, q, 1, busy_delay);
+      note($sformatf("release for partition 1 to the event it lets through: %0d cycles alone, %0d behind releases for partition 0",
+                     idle_delay, busy_delay));
+      if (busy_delay > idle_delay + int'(block_case[17]))
+        fail($sformatf("a release for partition 1 waited behind port %0d's releases for partition 0: %0d cycles to its effect, %0d alone",
+                       p, busy_delay, idle_delay));
+      for (int k = 0; k < PORTS; k++) begin
+        config_write(1, 'h100 + k, 8);
+        config_write(0, 'h100 + k, 8);
+      end
+      drain();
+    endtask
+
+    // consumer p fills its window of 1 in partition g with one event while a second waits in the partition;
+    // delay counts from the release of the first to the arrival of the second. With busy set, every consumer
+    // first holds 31 events of partition 0 and returns them all at once.
+    static task automatic lane_release(int p, int g, int q, bit busy, output int delay);
+      int mark = consumer_arrivals[g][p];
+      int first;
+      int second;
+      int sent;
+      int waited;
+      delay = -1;
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 1;
+      producer(0, 1 << g, q, q, 0, 1023, 1000, 2);
+      wait_held(g, p, 1, 500, "filling the window of 1");
+      wait_cycles(50);
+      first = held[p][g][0];
+      rec_ready[first] = 1 << 30;
+      if (busy) begin
+        for (int s = 0; s < PORTS; s++)
+          producer(s, 4'b0001, 0, 15, 0, 1023, 1000, 31);
+        for (int k = 0; k < PORTS; k++)
+          wait_held(0, k, 31, 3000, "filling every window of partition 0");
+        wait_cycles(50);
+      end
+      hold_min[p] = 1 << 20;
+      hold_max[p] = 1 << 20;
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 0;
+      if (busy) begin
+        waited = 0;
+        wait_cycles(16);
+        while (prod_room_release[p] !== 1'b0 && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (prod_room_release[p] !== 1'b0 || held[p][0].size() < 8)
+          fail($sformatf("bench: port %0d's release queue never filled with releases for partition 0 (%0d left)", p,
+                         held[p][0].size()));
+      end
+      sent = release_cycle[p][g];
+      rec_ready[first] = cycle;
+      waited = 0;
+      while (consumer_arrivals[g][p] < mark + 2 && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (consumer_arrivals[g][p] < mark + 2 || release_cycle[p][g] == sent) begin
+        fail($sformatf("the event behind a release for partition %0d never reached consumer %0d", g, p));
+        report_state();
+      end else begin
+        second = held[p][g][0];
+        delay = rec_arrived[second] - release_cycle[p][g];
+        rec_ready[second] = cycle;
+      end
+      hold_min[p] = 0;
+      hold_max[p] = 0;
+      drain();
     endtask
 
     static task automatic run_limits();
@@ -2105,7 +2234,8 @@ module evsched_tb;
           config_write(g, 'h100 + k, 8);
       drain();
 
-      // an empty queue with limit 2 takes events one at a time, ROOM_LAG cycles apart
+      // an empty queue with limit 2 takes two events at once in consecutive cycles and the third only when the
+      // first has left its ring
       config_write(2, 12, 2 | 1 << 16);
       config_barrier();
       for (int i = 0; i < 3; i++) begin
@@ -2113,19 +2243,37 @@ module evsched_tb;
         producer(5, 4'b0100, 12, 12, i, i, 1000, 1);
         wait_arrivals(2, 12, mark + 1, 300, "single event into a queue of limit 2");
       end
+      for (int i = 0; i < 4; i++)
+        limit_two_burst(2, 12);
+
+      // two ports streaming into it: every three arrivals span the turn of the room, and pairs still come in
+      // consecutive cycles
       watch_group = 2;
       watch_queue = 12;
-      watch_last = -1000;
-      watch_gap = 1000;
+      watch_trace.delete();
       mark = arrivals[2][12];
       producer(5, 4'b0100, 12, 12, 0, 1023, 1000, 40);
       producer(6, 4'b0100, 12, 12, 0, 1023, 1000, 40);
       wait_arrivals(2, 12, mark + 80, 2000, "two ports into a queue of limit 2");
       watch_group = -1;
-      note($sformatf("queue of limit 2: 80 events %0d cycles apart at least", watch_gap));
-      if (watch_gap < int'(block_case[13]))
-        fail($sformatf("queue of limit 2: events %0d cycles apart, grants at least %0d apart expected", watch_gap,
-                       block_case[13]));
+      begin
+        int closest = 1000;
+        int tightest = 1000;
+        for (int i = 1; i < watch_trace.size(); i++)
+          if (watch_trace[i] - watch_trace[i - 1] < closest)
+            closest = watch_trace[i] - watch_trace[i - 1];
+        for (int i = 2; i < watch_trace.size(); i++)
+          if (watch_trace[i] - watch_trace[i - 2] < tightest)
+            tightest = watch_trace[i] - watch_trace[i - 2];
+        note($sformatf("queue of limit 2: %0d events, closest two %0d cycles apart, closest three over %0d cycles",
+                       watch_trace.size(), closest, tightest));
+        if (tightest < int'(block_case[13]))
+          fail($sformatf("queue of limit 2 held three events: three arrivals within %0d cycles, the room turns in %0d",
+                         tightest, block_case[13]));
+        if (closest > int'(block_case[15]))
+          fail($sformatf("queue of limit 2: arrivals at least %0d cycles apart, two selections in consecutive cycles expected",
+                         closest));
+      end
       drain();
       config_write(2, 12, depth | 1 << 16);
 
@@ -2146,7 +2294,7 @@ module evsched_tb;
         config_write(1, q, depth | 1 << 16);
       clear_forwards();
 
-      // one producer into one group: its new-event virtual queue gives one event every four cycles
+      // one producer into one group: its new-event virtual queue gives two events in six cycles
       consumers(1000, 0, 0);
       producer(6, 4'b0100, 0, queues - 1, 0, 1023, 1000, -1);
       wait_cycles(200);
@@ -2154,16 +2302,17 @@ module evsched_tb;
       wait_cycles(window);
       count = group_sent[6][2] - count;
       $display("FIGURE single_group_events_per_cycle %.3f", real'(count) / window);
-      if (count < window * int'(block_case[6]) / 1000 - 4)
+      if (count < window * int'(block_case[6]) / 1000 - 4 || count > window * int'(block_case[6]) / 1000 + 4)
         fail($sformatf("one port into one partition: %0d new events in %0d cycles, expected %0d per 1000", count,
                        window, block_case[6]));
       traffic_off();
       drain();
 
       // new and forward events of one port into one group keep both its virtual queues busy. Consumer 6 alone
-      // has a window; it holds 31 events, then forwards them while port 6 sends new events. The forwards leave
-      // first, so no release of port 6 competes with them, four rings take the second stage, and the window
-      // ends before the 31 forwards run out.
+      // has a window; it holds 31 events while port 6 fills its new-event virtual queue, then forwards them.
+      // The forwards leave first, so no release of port 6 competes with them, four rings take the second stage,
+      // and the window ends before the 31 forwards run out. It opens and closes with both virtual queues full,
+      // so the transfers at the pins equal the reads into the partition.
       for (int k = 0; k < PORTS; k++)
         config_write(2, 'h100 + k, k == 6 ? 31 : 0);
       for (int q = 0; q < 4; q++) begin
@@ -2176,19 +2325,32 @@ module evsched_tb;
       producer(7, 4'b0100, 0, 3, 0, 1023, 1000, 31);
       wait_held(2, 6, 31, 2000, "consumer 6 filling its window");
       producer(6, 4'b0100, 24, 27, 0, 1023, 1000, -1);
+      wait_cycles(30);
       hold_stop[6] = 0;
-      wait_cycles(28);
-      count = group_sent[6][2];
       mark = port_forwards[6];
-      wait_cycles(64);
-      count = group_sent[6][2] - count;
-      mark = port_forwards[6] - mark;
-      note($sformatf("port 6 into partition 2: %0d new and %0d forward events in 64 cycles", count - mark, mark));
-      $display("FIGURE single_group_mixed_events_per_cycle %.3f", real'(count) / 64);
-      // a tenth is allowed for cycles in which both heads are ready and the port gives only one
-      if (count * 10 < 64 * int'(block_case[7]) * 9 / 1000)
-        fail($sformatf("one port into one partition: %0d new and forward events in 64 cycles, expected %0d per 1000",
-                       count, block_case[7]));
+      begin
+        int opened;
+        int span;
+        int forwards;
+        wait_cycles(12);
+        wait_full(6, 2, 20);
+        opened = cycle;
+        count = group_sent[6][2];
+        forwards = port_forwards[6];
+        wait_cycles(36);
+        wait_full(6, 2, 20);
+        span = cycle - opened;
+        count = group_sent[6][2] - count;
+        forwards = port_forwards[6] - forwards;
+        note($sformatf("port 6 into partition 2: %0d new and %0d forward events in %0d cycles, %0d of 31 forwards sent",
+                       count - forwards, forwards, span, port_forwards[6] - mark));
+        $display("FIGURE single_group_mixed_events_per_cycle %.3f", real'(count) / span);
+        if (port_forwards[6] - mark >= 31)
+          fail("bench: port 6 ran out of forwards inside the window");
+        if (count < span * int'(block_case[7]) / 1000 - 3 || count > span * int'(block_case[7]) / 1000 + 3)
+          fail($sformatf("one port into one partition: %0d new and forward events in %0d cycles, expected %0d per 1000",
+                         count, span, block_case[7]));
+      end
       traffic_off();
       drain();
       for (int k = 0; k < PORTS; k++)
@@ -2202,7 +2364,7 @@ module evsched_tb;
       final_checks();
     endtask
 
-    // a forward into a full ring waits at the top until the ring has room
+    // a forward into a full ring waits in its slot until the ring has room
     static task automatic forward_full(int g, int q, int source);
       int mark;
       int sent;
@@ -2234,6 +2396,42 @@ module evsched_tb;
       wait_arrivals(g, q, mark + depth + 9, 1000, $sformatf("forward into the full ring %0d.%0d", g, q));
       drain();
       clear_forwards();
+    endtask
+
+    // both virtual queues of port p for group g full, seen as both room bits low
+    static task automatic wait_full(int p, int g, int limit);
+      int waited = 0;
+      while (prod_room_new[4 * p + g] !== 1'b0 || prod_room_forward[4 * p + g] !== 1'b0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("bench: port %0d group %0d virtual queues not both full within %0d cycles", p, g, limit));
+          return;
+        end
+      end
+    endtask
+
+    // three ports send one event each in one cycle into an empty queue of limit 2
+    static task automatic limit_two_burst(int g, int q);
+      int mark = arrivals[g][q];
+      watch_group = g;
+      watch_queue = q;
+      watch_trace.delete();
+      for (int p = 0; p < 3; p++)
+        producer(p, 1 << g, q, q, 70 + p, 70 + p, 1000, 1);
+      wait_arrivals(g, q, mark + 3, 300, $sformatf("three events into the empty queue %0d.%0d of limit 2", g, q));
+      watch_group = -1;
+      if (watch_trace.size() == 3) begin
+        note($sformatf("three events into queue %0d.%0d of limit 2 arrived %0d and %0d cycles after the first", g, q,
+                       watch_trace[1] - watch_trace[0], watch_trace[2] - watch_trace[0]));
+        if (watch_trace[1] - watch_trace[0] > int'(block_case[15]))
+          fail($sformatf("empty queue %0d.%0d of limit 2: second event %0d cycles behind the first, consecutive selections expected",
+                         g, q, watch_trace[1] - watch_trace[0]));
+        if (watch_trace[2] - watch_trace[0] < int'(block_case[13]))
+          fail($sformatf("empty queue %0d.%0d of limit 2 took a third event: %0d cycles behind the first, the room turns in %0d",
+                         g, q, watch_trace[2] - watch_trace[0], block_case[13]));
+      end
+      wait_cycles(30);
     endtask
 
     static task automatic run_atomic();
@@ -2342,7 +2540,91 @@ module evsched_tb;
       held_beside(2, 1, 5);
       held_beside(0, 28, 24);
       fresh_flow();
+      forward_in_slot(1, 5, 2);
+      forward_in_slot(2, 6, 1);
       final_checks();
+    endtask
+
+    // a forward of an atomic flow waits in its slot behind a full ring while the next event of the flow is
+    // picked: the flow stays pinned to consumer k until the forward is in its ring, and the later event follows
+    // the forward into the next stage. k's window is closed under its one event, so nothing has room when the
+    // later event is picked, and consumer other opens only after that.
+    static task automatic forward_in_slot(int g, int k, int other);
+      int first_stage = 20;
+      int next_stage = 21;
+      int flow = 700 + g;
+      int first;
+      int second;
+      int sent;
+      clear_forwards();
+      config_write_queue(g, first_stage, depth, 1, 1, 1);
+      config_write_queue(g, next_stage, depth, 0, 1, 0);
+      for (int c = 0; c < PORTS; c++)
+        config_write(g, 'h100 + c, c == k ? 8 : 0);
+      config_barrier();
+      fwd_map[g][first_stage] = next_stage;
+      max_hops = 1;
+      consumers(1000, 0, 0);
+      for (int c = 0; c < PORTS; c++)
+        hold_stop[c] = 1;
+
+      // the flow pinned to k, then k closed
+      producer(0, 1 << g, first_stage, first_stage, flow, flow, 1000, 1);
+      wait_held(g, k, 1, 300, "pinning the flow");
+      first = held[k][g][0];
+      config_write(g, 'h100 + k, 0);
+      config_barrier();
+
+      // the next stage full, its first events held since no consumer has room, and more behind its ring
+      producer(2, 1 << g, next_stage, next_stage, 0, 1023, 1000, depth + 4);
+      wait_cycles(200);
+      expect_read(g, 'h200 + next_stage, depth, 32'h3F, "queue_count of the full next stage");
+
+      // k forwards the first event; its enqueue half waits in the slot
+      hold_stop[k] = 0;
+      wait_cycles(60);
+      expect_read(g, 'h200 + next_stage, depth, 32'h3F, "queue_count of the next stage with a forward waiting");
+
+      // the later event of the flow, then another consumer opens
+      sent = port_accepts[3];
+      producer(3, 1 << g, first_stage, first_stage, flow, flow, 1000, 1);
+      wait_accepts(3, sent + 1, 100, "later event of the flow");
+      second = pend_id[3];
+      wait_cycles(60);
+      hold_stop[other] = 0;
+      config_write(g, 'h100 + other, 8);
+      wait_cycles(200);
+      if (rec_state[second] != IN_BLOCK)
+        fail($sformatf("partition %0d: event of flow %0d reached consumer %0d while its forward from consumer %0d waited",
+                       g, flow, rec_consumer[second], k));
+      if (rec_state[first] == IN_BLOCK)
+        fail($sformatf("partition %0d: the forward of flow %0d never entered queue %0d once consumer %0d opened", g, flow,
+                       next_stage, other));
+
+      // k opens again and forwards the later one
+      config_write(g, 'h100 + k, 8);
+      for (int c = 0; c < PORTS; c++)
+        hold_stop[c] = 0;
+      sent = 0;
+      while (rec_hops[second] == 0 && sent < 1000) begin
+        @(posedge clk);
+        sent++;
+      end
+      if (rec_hops[second] == 0)
+        fail($sformatf("partition %0d: the later event of flow %0d was never dispatched", g, flow));
+      else if (rec_consumer[second] != k)
+        fail($sformatf("partition %0d: the later event of flow %0d went to consumer %0d, the flow is pinned to %0d", g, flow,
+                       rec_consumer[second], k));
+      drain();
+      if (rec_arrived[second] <= rec_arrived[first])
+        fail($sformatf("partition %0d: the later event of flow %0d left queue %0d in cycle %0d, before the forward (cycle %0d)",
+                       g, flow, next_stage, rec_arrived[second], rec_arrived[first]));
+      clear_forwards();
+      for (int c = 0; c < PORTS; c++)
+        config_write(g, 'h100 + c, 8);
+      config_write_queue(g, first_stage, depth, 0, 1, 0);
+      config_write_queue(g, next_stage, depth, 0, 1, 0);
+      config_barrier();
     endtask
 
     // an event held for its pinned consumer, alone in the hold buffer, stops its own queue only: a parallel
@@ -2938,9 +3220,9 @@ module evsched_tb;
       end
       note($sformatf("port 7 sent %0d events into a closed queue before its room bit fell", port_accepts[7]));
       wait_cycles(50);
-      if (port_accepts[7] != int'(block_case[5]) || prod_room_new[28] !== 1'b0)
-        fail($sformatf("port 7: %0d events into a closed queue, room bit %b; a virtual queue holds %0d", port_accepts[7],
-                       prod_room_new[28], block_case[5]));
+      if (port_accepts[7] != int'(block_case[16]) || prod_room_new[28] !== 1'b0)
+        fail($sformatf("port 7: %0d events into a closed queue, room bit %b; its virtual queue and slot hold %0d",
+                       port_accepts[7], prod_room_new[28], block_case[16]));
       id = next_id++;
       rec_state[id] = DROPPED;
       forced[7].push_back(make_event(OP_NEW, 0, 30, 0, 7, 0, payload_of(id)));
@@ -3209,7 +3491,7 @@ module evsched_tb;
     start_lsb = tap_case[8];
     done_lsb = tap_case[9];
     fail_lsb = tap_case[10];
-    if ($isunknown(block_case[0]) || $isunknown(block_case[14]) || $isunknown(tap_case[10])
+    if ($isunknown(block_case[0]) || $isunknown(block_case[18]) || $isunknown(tap_case[10])
         || $isunknown(limit_case[0]) || $isunknown(drop_case[0]) || $isunknown(mbist_case[0])
         || $isunknown(flow_case[5]))
       begin
