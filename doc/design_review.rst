@@ -393,7 +393,7 @@ specification*, section Verification figures).
      - A two-entry slot does not refill within its credit loop, so one port
        feeds one partition at a fraction of an event per cycle.
      - minor
-     - The specification states the loop (seven cycles) and the single-port
+     - The specification states the loop (six cycles) and the single-port
        rates, and the capacity run feeds each partition from every port.
      - run ``limits``, one producer into one group
      - in the design

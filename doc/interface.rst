@@ -290,7 +290,7 @@ new event or forward whose ``queue`` is ``QUEUES`` or above. A dropped forward
 leaves neither half and counts once. Transfers while ``prod_ready[p]`` is low
 do not happen.
 
-A new-event virtual queue delivers at most two events in seven cycles to its
+A new-event virtual queue delivers at most two events in six cycles to its
 partition, and so does a forward virtual queue. A port delivers at most one
 enqueue per cycle over all its virtual queues (*Event scheduler
 specification*, section Rates). New events of one port into one queue

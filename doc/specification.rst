@@ -185,17 +185,17 @@ A producer port feeds eight virtual queues (new events and forwards for each
 group) in its macro, and reads at most one event per cycle from it for the
 enqueue slots in the partitions. Each (port, group, kind) has one slot of
 ``SLOT_DEPTH`` entries in its partition, and the top holds one credit for each
-entry. A credit taken when the port reads the event returns seven cycles
-later at the earliest: two cycles of macro read, the port's bus register, the
-slot entry, the slot's free register at the partition pin, the port's register
-of the free and its credit counter. One virtual queue therefore delivers at
-most two events in seven cycles, 255.1 million per second, and a new and a
-forward virtual queue of one port and group together deliver four events in
-seven cycles. A 400GbE port at minimum frames (595.2 million new events per
+entry. A credit taken when the port reads the event returns six cycles later
+at the earliest: two cycles of macro read, the port's bus register, the slot
+entry, the slot's free register at the partition pin and the port's register
+of the free, which the next read decision counts at once. One virtual queue
+therefore delivers at most two events in six cycles, one event every three
+cycles or 297.7 million per second, and a new and a forward virtual queue of
+one port and group together deliver two events in three cycles. A 400GbE port at minimum frames (595.2 million new events per
 second) sending to one group alone exceeds the rate of one virtual queue, so
 such a producer needs to spread its new events over at least two groups. At
 rated traffic spread over four groups a (port, group, kind) carries about 37
-million events per second, a seventh of its rate, and each partition is fed
+million events per second, an eighth of its rate, and each partition is fed
 from every port.
 
 A producer port takes one transfer per cycle, of any op. One 400GbE port at
@@ -491,8 +491,8 @@ a return in the same cycle, which are lost.
 
 The top also holds one slot credit counter for each (port, partition, kind),
 from 0 to ``SLOT_DEPTH``, beside the port. A read takes one, and
-``enq_free_new`` or ``enq_free_forward`` from the partition returns one in the
-cycle after the port registers it. Each port also keeps its own register of
+``enq_free_new`` or ``enq_free_forward`` from the partition returns one, usable
+by a read in the cycle after the port registers it. Each port also keeps its own register of
 every partition's ``busy``. Together the eight port
 buses and the partitions' slot selections form the 8x4 crossbar: a port
 chooses among partitions by its read, and a partition among ports by its

@@ -132,10 +132,16 @@ foreach span [list [list $west_edge $centre_left] [list $centre_right $east_edge
   lappend regions [list $left 0 $right $south_edge] [list $left $middle_bottom $right $middle_top] \
     [list $left $north_edge $right $die_height]
 }
+# The west channel takes the producer pins' port buffers after the blockages are gone, about 3% of its free
+# area, so its blockage leaves that much more room.
+set index 0
 foreach region $regions {
-  create_blockage -region $region -max_density $channel_density
+  set density [expr {$index == 0 ? $::env(WEST_CHANNEL_DENSITY) : $channel_density}]
+  create_blockage -region $region -max_density $density
+  incr index
 }
-puts "floorplan: [llength $regions] channel regions at $channel_density% density"
+puts "floorplan: [llength $regions] channel regions at $channel_density% density, the west one at\
+  $::env(WEST_CHANNEL_DENSITY)%"
 
 # The repairs of later stages take out port buffers that gain no slack, and at the top they took out 905;
 # every switching port keeps its own. The setting is stored in the design.

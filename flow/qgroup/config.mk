@@ -11,7 +11,7 @@ export BUMP_PITCH =
 
 # floorplan
 export CORE_UTILIZATION = 0.52
-export CELL_GROWTH = 1.10
+export CELL_GROWTH = 1.13
 export CORE_ASPECT = 1.514
 export CORE_MARGIN = 0.54
 export MACRO_HALO = 1.0

@@ -87,6 +87,7 @@ module ingress
   logic [GROUPS-1:0]             partition_clear;
   logic [GROUPS-1:0]             free_new_q;
   logic [GROUPS-1:0]             free_forward_q;
+  logic [GROUPS-1:0][1:0]        slot_freed;
   logic                          macro_wen;
   logic [5:0]                    macro_waddr;
   logic                          macro_ren;
@@ -109,7 +110,6 @@ module ingress
   logic [RELEASE_QUEUE_DEPTH-1:0]                    release_clear;
   logic                          release_taken;
   logic [2:0]                    release_pops;
-  logic [2:0]                    release_pops_q;
   logic [2:0]                    release_count;
   logic [2:0]                    release_kept;
   logic [2:0]                    release_kept_q;
@@ -191,7 +191,8 @@ module ingress
 
   // partition state and slot frees, registered beside the port
   // The port keeps its own copy of each partition's busy bit and registers the slot frees on arrival, so
-  // that its read loop stays local; a free therefore returns its credit seven cycles after the read.
+  // that its read loop stays local. A registered free counts as a credit at once, which keeps the slot loop
+  // at six cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partition_clear <= '1;
@@ -211,7 +212,8 @@ module ingress
     localparam int GROUP = v % GROUPS;
     localparam int KIND = v / GROUPS;
 
-    assign readable[v] = (count[v] != 4'd0) & (slot_credit[GROUP][KIND] != '0) & ~partition_clear[GROUP]
+    assign readable[v] = (count[v] != 4'd0) & ((slot_credit[GROUP][KIND] != '0) | slot_freed[GROUP][KIND])
+                       & ~partition_clear[GROUP]
                        & ((KIND == 1) | (pool[GROUP] != '0));
   end
 
@@ -251,6 +253,7 @@ module ingress
 
       assign taken = read[kind * GROUPS + g];
       assign freed = (kind == 0) ? free_new_q[g] : free_forward_q[g];
+      assign slot_freed[g][kind] = freed;
 
       always_ff @(posedge clk) begin
         if (!rst_n || partition_clear[g]) begin
@@ -454,19 +457,9 @@ module ingress
   // release queue room
   assign release_count = release_kept_q + {2'd0, release_taken};
   assign release_space = release_count < 3'(RELEASE_QUEUE_DEPTH);
-  assign release_kept = release_count - release_pops_q;
+  assign release_kept = release_count - release_pops;
   assign release_room_kept = release_kept < 3'(RELEASE_QUEUE_DEPTH);
   assign release_room_added = release_kept + 3'd1 < 3'(RELEASE_QUEUE_DEPTH);
-
-  // The count takes the lanes' pops a cycle late, which keeps the room logic off the lanes' loop; it can only
-  // overstate the entries in use.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      release_pops_q <= '0;
-    end else begin
-      release_pops_q <= release_pops;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
