@@ -84,6 +84,8 @@ module ingress
   logic [GROUPS-1:0][1:0][CREDIT_BITS-1:0] slot_credit;
   logic [GROUPS-1:0]             read_new;
   logic [GROUPS-1:0][POOL_BITS-1:0] pool;
+  logic [GROUPS-1:0]             pool_write_q;
+  logic [POOL_BITS-1:0]          pool_wdata_q;
   logic [GROUPS-1:0]             partition_clear;
   logic [GROUPS-1:0]             free_new_q;
   logic [GROUPS-1:0]             free_forward_q;
@@ -266,6 +268,19 @@ module ingress
   end
 
   // credit pools of this port, one per group
+  // A configuration write is registered beside the port first, so that the pools stay with the port's reads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_write_q <= '0;
+    end else begin
+      pool_write_q <= pool_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pool_wdata_q <= pool_wdata;
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_pool
     logic [POOL_BITS-1:0] pool_step;
 
@@ -276,8 +291,8 @@ module ingress
     always_ff @(posedge clk) begin
       if (!rst_n || partition_clear[g]) begin
         pool[g] <= POOL_BITS'(POOL_RESET);
-      end else if (pool_write[g]) begin
-        pool[g] <= pool_wdata;
+      end else if (pool_write_q[g]) begin
+        pool[g] <= pool_wdata_q;
       end else if (read_new[g] != credit_return[g]) begin
         pool[g] <= pool_step;
       end
