@@ -486,8 +486,9 @@ producer, registered at the partition boundary and again at the top, and the
 pool rises by one. A pool therefore changes in one cycle by at most one
 decrement and one return, and a producer's four pools see one decrement and
 up to four returns. A decrement and a return in one cycle cancel. Pools wrap
-and do not saturate. A configuration write to a pool wins over a decrement or
-a return in the same cycle, which are lost.
+and do not saturate. A configuration write to a pool is registered beside the
+port and applied in the next cycle, where it wins over a decrement or a return
+of that cycle, which are lost.
 
 The top also holds one slot credit counter for each (port, partition, kind),
 from 0 to ``SLOT_DEPTH``, beside the port. A read takes one, and
@@ -506,7 +507,10 @@ each partition its oldest entry for that partition, so a release for one
 partition never waits behind a release for another. Each partition receives
 at most one release per cycle on its own lane, chosen by round robin among the
 ports that offer one, and a port can send up to four releases in one cycle,
-one to each partition. A port whose oldest release for a partition is atomic
+one to each partition. The lane registers its choice, and in the next cycle
+the port gives up the entry and the lane registers its fields toward the
+partition, so a lane passes over the port that it chose in the previous
+cycle. A port whose oldest release for a partition is atomic
 while the partition has no lane credit is passed over, and its later releases
 for that partition wait behind it. A freed entry can take a new release in the next
 cycle. A non-atomic release needs no credit. An atomic release takes one of
