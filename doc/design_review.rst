@@ -452,3 +452,16 @@ specification*, section Verification figures).
      - Derived again from the synthesis counts by unit and the new outlines.
      - specification; run R16
      - in the design
+   * - u
+     - A consumer holds ``cons_ready`` low with its output buffer full. The
+       egress allocator grants its partition that port in every cycle, since
+       a partition's pointer moved only past a grant that stood, and another
+       consumer of the same partition with room and events waiting gets
+       nothing for as long as the stall lasts.
+     - serious
+     - The pointer moves past every grant. Events of atomic flows pinned to
+       the stalled consumer can still fill the hold buffer and stop the
+       partition, which the interface states.
+     - run ``egress``, a stalled consumer beside a ready one in one
+       partition
+     - in the design

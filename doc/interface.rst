@@ -711,6 +711,14 @@ Concurrent requests
    * - a config read response and partition events for consumer port 0
      - the waiting response takes the next free entry of port 0's output
        buffer, ahead of every partition
+   * - a consumer that holds ``cons_ready`` low with its output buffer
+       full, and another consumer with room and events waiting in the same
+       partition
+     - the partition's grants go to its requested ports in turn, so the
+       other consumer keeps being served. Events of atomic flows pinned to
+       the stalled consumer wait in the partition's hold buffer, and a full
+       hold buffer stops the partition's dispatch until the consumer takes
+       events again.
    * - a grant for an empty output queue
      - ignored, and the top's entry for it is freed
    * - drops and a write to ``drop_count`` in one cycle

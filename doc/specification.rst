@@ -608,7 +608,14 @@ Egress
 
 Each partition reports the occupancy of its ``OUTPUT_QUEUE_DEPTH``-entry
 output queues on ``out_count``. The top's egress allocator finds a maximal
-matching of partitions to consumer ports each cycle. A partition requests a port while its output queue for
+matching of partitions to consumer ports each cycle. Each partition takes the
+ports it requests in round robin order, and its pointer moves past the port
+that it was granted whether or not the grant stands, so that a consumer that
+stops taking events does not hold its partition's grants while the
+partition's other consumers wait. A consumer that stops taking events while
+atomic flows are pinned to it can still fill its partition's hold buffer,
+after which that partition dispatches nothing until the consumer takes
+events again. A partition requests a port while its output queue for
 that port holds more events than the grants it has not yet counted, and while
 the port's output buffer has room, counting the grants in flight and assuming
 the departure of the event on the pins. A grant stands only if that departure

@@ -163,9 +163,9 @@ module egress_alloc
       assign partition_request[g][k] = available[g][k] & room_hint[k];
     end
 
-    // The match moves a row's pointer on the grant of the same cycle, so this is the one term that still
-    // takes the pin itself.
-    assign used[g] = |(match_grant[g] & (below_depth | cons_ready));
+    // A row's pointer moves past every port that it is granted, whether or not the grant stands, so that a
+    // consumer that stops taking events cannot hold its partition's grants while other consumers wait.
+    assign used[g] = |match_grant[g];
   end
 
   assign response_take = response_request & ~response_grant & room_hint[0];
