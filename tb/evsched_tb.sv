@@ -2884,6 +2884,7 @@ module evsched_tb;
       drain();
       single_port();
       response_behind_departure();
+      stalled_beside_ready();
       final_checks();
     endtask
 
@@ -2970,6 +2971,61 @@ module evsched_tb;
       end
       note($sformatf("read responses behind a full port 0 at %0d offsets; an idle read takes %0d cycles", idle + 3,
                      idle));
+    endtask
+
+    // Consumer 5 stalls with its output path full beside consumer 2, which is ready, in one partition that keeps
+    // asking for port 5. An event of consumer 2's window reaches the pins and comes back as a release within twice
+    // the idle latency limit (40 cycles), and the output queue and the grants shared with port 5 add at most two
+    // cycles for each of its 8 events. The window therefore comes round within 56 cycles, and every span of 100
+    // cycles must hold at least one window of events.
+    static task automatic stalled_beside_ready();
+      int g = 1;
+      int stalled = 5;
+      int ready = 2;
+      int window = 8;
+      int span = 100;
+      int spans = 5;
+      int senders [4] = '{0, 1, 3, 4};
+      bit filled = 0;
+      int counts [$];
+      string listed = "";
+      logic [31:0] data;
+
+      consumers(1000, 0, 0);
+      for (int c = 0; c < PORTS; c++)
+        config_write(g, 'h100 + c, c == stalled || c == ready ? window : 0);
+      config_barrier();
+      cons_rate[stalled] = 0;
+      foreach (senders[i])
+        producer(senders[i], 1 << g, 16, 23, 0, 1023, 1000, -1);
+
+      // stalled path full: the buffer and at least one event behind it
+      for (int tries = 0; tries < 40 && !filled; tries++) begin
+        config_read(g, 'h300 + stalled, data);
+        filled = int'(data) > int'(block_case[11]) && cons_valid[stalled] === 1'b1;
+      end
+      if (!filled)
+        fail($sformatf("consumer %0d stalled but holds only %0d events of partition %0d", stalled, data, g));
+
+      for (int s = 0; s < spans; s++) begin
+        int mark = consumer_arrivals[g][ready];
+        wait_cycles(span);
+        counts.push_back(consumer_arrivals[g][ready] - mark);
+      end
+      foreach (counts[s])
+        listed = {listed, $sformatf(" %0d", counts[s])};
+      note($sformatf("consumer %0d beside stalled consumer %0d, events in spans of %0d cycles:%s", ready, stalled,
+                     span, listed));
+      foreach (counts[s])
+        if (counts[s] < window)
+          fail($sformatf("consumer %0d took %0d events in span %0d of %0d cycles beside stalled consumer %0d, %0d expected",
+                         ready, counts[s], s, span, stalled, window));
+
+      cons_rate[stalled] = 1000;
+      traffic_off();
+      drain();
+      for (int c = 0; c < PORTS; c++)
+        config_write(g, 'h100 + c, 8);
     endtask
 
     static task automatic run_registers();
