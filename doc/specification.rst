@@ -1062,10 +1062,12 @@ targets. The other runs check behaviour.
    * - ``bypass``
      - back-to-back events into a queue of one
    * - ``egress``
-     - consumers not ready in random cycles, and a read response behind a
+     - consumers not ready in random cycles, a read response behind a
        full buffer on port 0, whose consumer takes the head in a chosen
        cycle and then stalls one cycle, answered in the exact cycle that
-       the departures allow
+       the departures allow, and a consumer that stalls with its buffer
+       full beside a ready consumer of the same partition, which must take
+       a window of events in every 100 cycles
    * - ``config``
      - every register written and read back, concurrent updates of pools,
        limits, weights and windows, drops of every kind and a saturating
