@@ -9,11 +9,11 @@ set ::place_cap [expr {[info exists ::env(PLACE_MAX_DENSITY)] ? \
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) {*}$::place_cap
 
 # The channels' partial blockages at the top have spread the cells; repair finds no buffer it may place under
-# them, so they go before it.
+# them, so they go before it. The top has no other partial blockage.
 if {[info exists ::env(CHANNEL_DENSITY)]} {
   set removed 0
   foreach blockage [[ord::get_db_block] getBlockages] {
-    if {abs([$blockage getMaxDensity] - $::env(CHANNEL_DENSITY)) < 0.01} {
+    if {[$blockage getMaxDensity] < 100.0} {
       odb::dbBlockage_destroy $blockage
       incr removed
     }

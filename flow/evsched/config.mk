@@ -41,8 +41,8 @@ export SCAN_EN_REPEATERS = 1
 export PORT_BUFFER = BUFx3_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
 # the channels' partial blockages, in percent (floorplan)
-export CHANNEL_DENSITY = 41
-export WEST_CHANNEL_DENSITY = 38
+export CHANNEL_DENSITY = 42
+export WEST_CHANNEL_DENSITY = 39
 # share of the east edge's height that the consumer pins take, centred
 export CONSUMER_PIN_SPAN = 0.5
 export PLACE_MAX_DENSITY = 0.85
