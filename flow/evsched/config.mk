@@ -43,6 +43,8 @@ export PLACE_DENSITY = 0.60
 # the channels' partial blockages, in percent (floorplan)
 export CHANNEL_DENSITY = 42
 export WEST_CHANNEL_DENSITY = 39
+export CENTRE_CHANNEL_DENSITY = 40
+export CROSS_CHANNEL_DENSITY = 44
 # share of the east edge's height that the consumer pins take, centred
 export CONSUMER_PIN_SPAN = 0.5
 export PLACE_MAX_DENSITY = 0.85

@@ -132,16 +132,17 @@ foreach span [list [list $west_edge $centre_left] [list $centre_right $east_edge
   lappend regions [list $left 0 $right $south_edge] [list $left $middle_bottom $right $middle_top] \
     [list $left $north_edge $right $die_height]
 }
-# The west channel takes the producer pins' port buffers after the blockages are gone, about 3% of its free
-# area, so its blockage leaves that much more room.
-set index 0
-foreach region $regions {
-  set density [expr {$index == 0 ? $::env(WEST_CHANNEL_DENSITY) : $channel_density}]
-  create_blockage -region $region -max_density $density
-  incr index
+# Each channel's density is set from what repair adds to it after the blockages are gone: the producer pins'
+# port buffers in the west channel (about 3% of its free area), and in the central channel the buffers on the
+# partitions' pins, which took it from 42 to 51% where the horizontal channels ended at 42 to 45%.
+set densities [list $::env(WEST_CHANNEL_DENSITY) $::env(CENTRE_CHANNEL_DENSITY) $channel_density]
+while {[llength $densities] < [llength $regions]} {
+  lappend densities $::env(CROSS_CHANNEL_DENSITY)
 }
-puts "floorplan: [llength $regions] channel regions at $channel_density% density, the west one at\
-  $::env(WEST_CHANNEL_DENSITY)%"
+foreach region $regions density $densities {
+  create_blockage -region $region -max_density $density
+}
+puts "floorplan: channel densities $densities%"
 
 # The repairs of later stages take out port buffers that gain no slack, and at the top they took out 905;
 # every switching port keeps its own. The setting is stored in the design.
