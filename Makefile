@@ -23,21 +23,13 @@ signoff: synth
 	$(MAKE) -k checks-qgroup checks-evsched sim-reset-check || echo "own checks failed" >> $(SIGNOFF_STATUS)
 	@if [ -s $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 
-# hand-off views of each level: GDS, LEF, Liberty for each corner, netlist, parasitics, constraints by mode
-# and the scan chain order
+# hand-off views of each level, all from the database that the sign-off run reads: GDS, DEF, LEF, Liberty at
+# each corner, netlist, parasitics at each corner, constraints by mode and the scan chain order, with a manifest
 HANDOFF = build/handoff
 .PHONY: handoff
 handoff: synth
 	$(MAKE) -f flow/flow.mk qgroup-final qgroup-abstract qgroup-handoff evsched-final evsched-abstract evsched-handoff
-	@for level in qgroup evsched; do \
-	  rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level/sdc && \
-	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.spef \
-	    build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_typical.lib \
-	    build/$$level/$${level}_fast.lib $(HANDOFF)/$$level/ && \
-	  cp build/$$level/scan_chains.txt $(HANDOFF)/$$level/$${level}_scan_chains.txt && \
-	  cp -r sdc/$$level sdc/common $(HANDOFF)/$$level/sdc/ || exit 1; \
-	done
-	@ls -l $(HANDOFF)/*
+	python3 scripts/manifest.py --out $(HANDOFF) --level qgroup --level evsched
 
 # the simulator's make file names the benches
 sim: sim-bench

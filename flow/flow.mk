@@ -178,14 +178,26 @@ abstract: route
 	  --outputs $(RESULTS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib) -- \
 	  sh -ec '$(foreach corner,$(VIEW_CORNERS),$(call VIEW_RUN,$(corner));)'
 
-# handoff: the final netlist and its parasitics, beside the GDS, the views and the chain order
-handoff: route
-	@mkdir -p $(RESULTS)/final
+# handoff: the final netlist, its parasitics at each corner, the chain order traced from scan_in to scan_out,
+# and the constraints of each mode as the layout resolves them, each mode in a session of its own
+HANDOFF_MODES = func shift capture mbist
+HANDOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/final/$(DESIGN)_$(corner).spef)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(RESULTS)/final/sdc/$(mode).sdc)
+CHAIN_ORDER = $(RESULTS)/final/$(DESIGN)_chains.txt
+BLOCK_CHAIN_ORDER = $(if $(BLOCK),$(BUILD)/$(BLOCK)/final/$(BLOCK)_chains.txt)
+MODE_SDC_RUN = env IN_DB=$(RESULTS)/route.odb MODE_SDC=$(ROOT)/sdc/$(LEVEL)/$(1).sdc \
+  OUT_SDC=$(RESULTS)/final/sdc/$(1).sdc $(PNR) $(PNR_LOG) $(LOGS)/handoff_$(1).log $(FLOW_DIR)/mode_sdc.tcl
+handoff: route $(if $(BLOCK),$(BLOCK)-handoff)
+	@mkdir -p $(RESULTS)/final/sdc
 	$(STAGE) --key $(KEYS)/handoff \
-	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(FLOW_DIR)/handoff.tcl \
-	  --outputs $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef -- \
-	  env IN_DB=$(RESULTS)/route.odb OUT_NETLIST=$(RESULTS)/final/$(DESIGN).v OUT_SPEF=$(RESULTS)/final/$(DESIGN).spef \
-	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/handoff.log $(FLOW_DIR)/handoff.tcl
+	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(SDC_FILES) $(BLOCK_CHAIN_ORDER) $(FLOW_DIR)/handoff.tcl \
+	    $(FLOW_DIR)/chain_order.tcl $(FLOW_DIR)/mode_sdc.tcl \
+	  --outputs $(RESULTS)/final/$(DESIGN).v $(HANDOFF_SPEFS) $(CHAIN_ORDER) $(HANDOFF_SDCS) -- \
+	  sh -ec 'env IN_DB=$(RESULTS)/route.odb OUT_NETLIST=$(RESULTS)/final/$(DESIGN).v OUT_SPEFS="$(HANDOFF_SPEFS)" \
+	    $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/handoff.log $(FLOW_DIR)/handoff.tcl; \
+	    env IN_DB=$(RESULTS)/route.odb OUT_CHAINS=$(CHAIN_ORDER) BLOCK_CHAIN_ORDER=$(BLOCK_CHAIN_ORDER) \
+	    $(PNR) $(PNR_LOG) $(LOGS)/chain_order.log $(FLOW_DIR)/chain_order.tcl; \
+	    $(foreach mode,$(HANDOFF_MODES),$(call MODE_SDC_RUN,$(mode));)'
 
 # check: the placed design against the floorplan and scan targets
 check: report

@@ -8,7 +8,10 @@ foreach master [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_R] {
 }
 write_verilog -remove_cells $physical $::env(OUT_NETLIST)
 
-# parasitics, one set of rules for every corner in this kit
+# parasitics
+# The kit has one set of extraction rules for every corner, so each corner's file holds the same values.
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT_SPEF)
+foreach spef $::env(OUT_SPEFS) {
+  write_spef $spef
+}

@@ -22,6 +22,18 @@ def digest(paths, command):
     return h.hexdigest()
 
 
+# the commit that the stage ran at, and whether the work tree differed from it
+def commit():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    try:
+        head = subprocess.run(["git", "-C", root, "rev-parse", "HEAD"], capture_output=True, text=True, check=True)
+        status = subprocess.run(["git", "-C", root, "status", "--porcelain"], capture_output=True, text=True,
+                                check=True)
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+    return f"{head.stdout.strip()} {'modified' if status.stdout.strip() else 'clean'}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--key", required=True, help="file that records the inputs' digest")
@@ -38,8 +50,10 @@ def main():
     if outputs_there and os.path.exists(args.key) and open(args.key).read().strip() == key:
         print(f"stage: {args.key} is up to date")
         return
-    if os.path.exists(args.key):
-        os.remove(args.key)
+    for stale in (args.key, args.key + ".commit"):
+        if os.path.exists(stale):
+            os.remove(stale)
+    built = commit()
     result = subprocess.run(command)
     if result.returncode != 0:
         sys.exit(result.returncode)
@@ -49,6 +63,8 @@ def main():
     os.makedirs(os.path.dirname(args.key) or ".", exist_ok=True)
     with open(args.key, "w") as f:
         f.write(key + "\n")
+    with open(args.key + ".commit", "w") as f:
+        f.write(built + "\n")
 
 
 if __name__ == "__main__":
