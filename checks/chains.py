@@ -1,9 +1,11 @@
 import re
 from pathlib import Path
 
-HEADER = re.compile(r"^chain (\d+) length (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\]$")
-FLOP = re.compile(r"^  (\S+) (\S+)( falling)?$")
-LOCKUP = re.compile(r"^  lockup \d+$")
+# The chain order file traced in the routed database states the polarity at scan_out and at every member's
+# scan input; the stitch's own file leaves it to be counted, one inversion a flop.
+HEADER = re.compile(r"^chain (\d+) length (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\]( output (true|inverted))?$")
+FLOP = re.compile(r"^  (\S+) (\S+)( falling| rising (?:true|inverted)| falling (?:true|inverted)| partition (?:true|inverted))?$")
+LOCKUP = re.compile(r"^  lockup (\d+|\S+ \S+)$")
 # a partition chain in the top's file: instance/chain index
 BLOCK = re.compile(r"^(.+)/(\d+)$")
 
@@ -22,6 +24,8 @@ class Chain:
         self.lockups = 0
         self.blocks = []
         self.members = []
+        self.lockup_names = []
+        self.output = None
 
 
 def read(path, block_chains=None):
@@ -37,16 +41,19 @@ def read(path, block_chains=None):
             continue
         header = HEADER.match(line)
         if header:
-            index, length, scan_in, scan_out = map(int, header.groups())
+            index, length, scan_in, scan_out = map(int, header.groups()[:4])
             if index != len(chains) or scan_in != index or scan_out != index:
                 raise ChainError(f"{path}:{number}: chain {index} out of order or on other ports")
             chains.append(Chain(index, length))
+            if header.group(6):
+                chains[-1].output = header.group(6) == "inverted"
             continue
         if not chains:
             raise ChainError(f"{path}:{number}: member before any chain: {line!r}")
         chain = chains[-1]
         if LOCKUP.match(line):
             chain.lockups += 1
+            chain.lockup_names.append(LOCKUP.match(line).group(1).split()[0])
             continue
         flop = FLOP.match(line)
         if not flop:
@@ -69,6 +76,8 @@ def read(path, block_chains=None):
     if not chains:
         raise ChainError(f"{path}: no chain")
     for chain in chains:
+        if chain.output is not None:
+            chain.inversions = int(chain.output)
         if chain.cycles != chain.length:
             raise ChainError(f"{path}: chain {chain.index} states length {chain.length}, its members add up to "
                              f"{chain.cycles}")
