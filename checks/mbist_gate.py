@@ -7,7 +7,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gate_sim  # noqa: E402
 from verdict import CheckError, finish, guard, run  # noqa: E402
 
-RESULT = re.compile(r"^MBIST cycles (\d+) polls (\d+) start ([01]{5}) done ([01]{5}) fail ([01]{5})$")
+# start, done and fail print with the last controller first
+RESULT = re.compile(r"^MBIST cycles (\d+) polls (\d+) start ([01]+) done ([01]+) fail ([01]+)$")
 READY = re.compile(r"^MBIST READY after (\d+) cycles$")
 FAILED = re.compile(r"^MBIST FAIL (.*)$")
 
@@ -63,9 +64,14 @@ def check(name, arguments):
     cycles, polls, start, done, fail = result.groups()
     cycles = int(cycles)
     details = [f"reset cleared after {ready} cycles; start {start}, done {done}, fail {fail} after {polls} polls"]
+    if not len(start) == len(done) == len(fail):
+        raise CheckError(f"start {start}, done {done} and fail {fail} differ in width")
+    failing = [str(bit) for bit, value in enumerate(reversed(fail)) if value == "1"]
+    if failing:
+        details.append(f"fail raised by controller {', '.join(failing)} of 0 to {len(fail) - 1}")
     if instances != arguments.macro_count:
         details.append(f"{instances} memory macros in the design, {arguments.macro_count} expected")
-    passed = (done == "11111" and fail == "00000" and start == "11111" and cycles < arguments.cycle_limit
+    passed = (set(done) == {"1"} and set(fail) == {"0"} and set(start) == {"1"} and cycles < arguments.cycle_limit
               and instances == arguments.macro_count)
     figure = (f"{cycles} core cycles (under {arguments.cycle_limit}), done {done}, fail {fail}, {instances} macros, "
               f"{seconds:.0f} s")
