@@ -25,6 +25,8 @@ class Chain:
         self.blocks = []
         self.members = []
         self.lockup_names = []
+        # every member in shift order, as (kind, name)
+        self.entries = []
         self.output = None
 
 
@@ -54,6 +56,7 @@ def read(path, block_chains=None):
         if LOCKUP.match(line):
             chain.lockups += 1
             chain.lockup_names.append(LOCKUP.match(line).group(1).split()[0])
+            chain.entries.append(("lockup", chain.lockup_names[-1]))
             continue
         flop = FLOP.match(line)
         if not flop:
@@ -68,11 +71,13 @@ def read(path, block_chains=None):
             chain.cycles += block_chains[inner].cycles
             chain.inversions += block_chains[inner].inversions
             chain.blocks.append(flop.group(1))
+            chain.entries.append(("partition", flop.group(1)))
         else:
             chain.cycles += 1
             chain.inversions += 1
             chain.flops += 1
             chain.members.append(flop.group(1).replace("\\", ""))
+            chain.entries.append(("flop", chain.members[-1]))
     if not chains:
         raise ChainError(f"{path}: no chain")
     for chain in chains:

@@ -48,6 +48,27 @@ def break_chain(arguments):
     raise InjectError(f"no scan flop of chain {arguments.chain} found in {arguments.netlist}")
 
 
+def swap_members(arguments):
+    """Swaps two neighbouring flops in the middle of one chain of a copy of a chain file."""
+    lines = Path(arguments.chains).read_text().splitlines(keepends=True)
+    heads = [number for number, line in enumerate(lines) if line.startswith(f"chain {arguments.chain} ")]
+    if not heads:
+        raise InjectError(f"no chain {arguments.chain} in {arguments.chains}")
+    flops = []
+    for number in range(heads[0] + 1, len(lines)):
+        if lines[number].startswith("chain "):
+            break
+        if not lines[number].startswith("  lockup ") and "/" not in lines[number].split()[0]:
+            flops.append(number)
+    if len(flops) < 2:
+        raise InjectError(f"chain {arguments.chain} has fewer than two flops")
+    first, second = flops[len(flops) // 2 - 1], flops[len(flops) // 2]
+    lines[first], lines[second] = lines[second], lines[first]
+    Path(arguments.out).write_text("".join(lines))
+    print(f"inject: chain {arguments.chain}: {lines[second].split()[0]} and {lines[first].split()[0]} swapped "
+          f"in {arguments.out}")
+
+
 def fault_model(text, module, kind, word, bit, value, victim):
     """A copy of a register-file model under another name, with one fault in one bit."""
     if not re.search(rf"^\s*module\s+{module}\b", text, re.M):
@@ -174,6 +195,11 @@ def main():
     chain.add_argument("--chain", type=int, required=True)
     chain.add_argument("--out", required=True)
 
+    swap = commands.add_parser("swap-members")
+    swap.add_argument("--chains", required=True)
+    swap.add_argument("--chain", type=int, required=True)
+    swap.add_argument("--out", required=True)
+
     memory = commands.add_parser("memory-fault")
     memory.add_argument("--netlist", action="append", required=True)
     memory.add_argument("--top", required=True)
@@ -194,7 +220,7 @@ def main():
 
     arguments = parser.parse_args()
     try:
-        {"break-chain": break_chain, "memory-fault": memory_fault, "remove-reset": remove_reset}[
+        {"break-chain": break_chain, "swap-members": swap_members, "memory-fault": memory_fault, "remove-reset": remove_reset}[
             arguments.command](arguments)
     except (InjectError, chain_files.ChainError, OSError) as error:
         print(f"inject: FAIL {error}")

@@ -104,3 +104,128 @@ def assemble(netlists, top, out, model_files, macros):
     Path(out).write_text("\n".join(parts))
     Path(str(out) + ".wrappers.v").write_text(wrappers)
     return counts
+
+
+CELL_INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]']+)\s*;", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
+
+
+def net_name(text):
+    return text.strip().lstrip("\\").strip()
+
+
+def connections(text):
+    """Pin to the list of nets it connects, a concatenation most significant bit first."""
+    found = {}
+    for match in CONNECTION.finditer(text):
+        depth = 1
+        end = match.end()
+        while depth and end < len(text):
+            depth += {"(": 1, ")": -1}.get(text[end], 0)
+            end += 1
+        value = text[match.end():end - 1].strip()
+        if value.startswith("{"):
+            found[match.group(1)] = [net_name(part) for part in value.strip("{}").split(",")]
+        else:
+            found[match.group(1)] = [net_name(value)]
+    return found
+
+
+def directions(model_files):
+    """Cell to its pins and their directions, from the cell models."""
+    found = {}
+    for path in model_files:
+        for name, _, body in MODULE_BODY.findall(Path(path).read_text()):
+            found[name] = {pin: direction for direction, _, pin in ports(body)}
+    return found
+
+
+def trace_chains(text, module, cell_pins, blocks):
+    """Follows every chain of a module of a final netlist from scan_in[i] to scan_out, through buffers and
+    inverters, and returns for each chain its members in shift order as (kind, name): flops, lockup latches
+    and chains of the partition modules in blocks (instance/index), each of which continues from its scan_out
+    pin of the same index. A flop behind a scan mux is found by the mux's name, as the scan swap gives it."""
+    bodies = {name: body for name, _, body in MODULE_BODY.findall(text)}
+    if module not in bodies:
+        raise NetlistError(f"no module {module}")
+    body = bodies[module]
+    aliases = {net_name(left): net_name(right) for left, right in ASSIGN.findall(body)}
+    sinks = {}
+    outputs = {}
+    for cell, name, pins in CELL_INSTANCE.findall(body):
+        if cell in KEYWORDS:
+            continue
+        cell = THRESHOLD.sub(r"\1_ASAP7_75t_R", cell)
+        name = net_name(name)
+        for pin, nets in connections(pins).items():
+            if cell in blocks:
+                for position, net in enumerate(nets):
+                    bit = len(nets) - 1 - position
+                    if pin == "scan_in":
+                        sinks.setdefault(net, []).append((cell, name, pin, bit))
+                    elif pin == "scan_out":
+                        outputs[name, pin, bit] = net
+                continue
+            direction = cell_pins.get(cell, {}).get(pin)
+            for net in nets:
+                if direction == "input":
+                    sinks.setdefault(net, []).append((cell, name, pin, 0))
+                elif direction == "output":
+                    outputs[name, pin, 0] = net
+    for left, right in aliases.items():
+        sinks.setdefault(right, []).append(("assign", left, "", 0))
+
+    def scan_sink(net, seen):
+        found = []
+        if net in seen:
+            return found
+        seen.add(net)
+        if re.fullmatch(r"scan_out\[\d+\]", net):
+            found.append(("port", net))
+        for cell, name, pin, bit in sinks.get(net, []):
+            if cell == "assign":
+                found += scan_sink(name, seen)
+            elif cell.startswith("SDF") and pin == "SI":
+                found.append(("flop", name))
+            elif name.endswith("_scan_mux") and pin == "A2":
+                found.append(("flop", name[:-len("_scan_mux")]))
+            elif re.match(r"(DLL|DHL)", cell) and pin == "D":
+                found.append(("lockup", name))
+            elif cell in blocks and pin == "scan_in":
+                found.append(("partition", f"{name}/{bit}"))
+            elif re.match(r"(BUF|HB|INV)", cell) and pin == "A" and (name, "Y", 0) in outputs:
+                found += scan_sink(outputs[name, "Y", 0], seen)
+        return found
+
+    widths = {name: width for direction, width, name in ports(body)}
+    if "scan_in" not in widths:
+        raise NetlistError(f"{module} has no scan_in port")
+    high, low = map(int, re.match(r"\[(\d+):(\d+)\]", widths["scan_in"]).groups()) if widths["scan_in"] else (0, 0)
+    chains = []
+    for index in range(low, high + 1):
+        net = aliases.get(f"scan_in[{index}]", f"scan_in[{index}]")
+        members = []
+        while True:
+            found = scan_sink(net, set())
+            if len(found) != 1:
+                raise NetlistError(f"chain {index}: {len(found)} scan inputs on net {net} after "
+                                   f"{len(members)} members")
+            kind, name = found[0]
+            if kind == "port":
+                break
+            members.append((kind, name))
+            if len(members) > 100000:
+                raise NetlistError(f"chain {index} does not end")
+            if kind == "flop":
+                net = outputs.get((name, "QN", 0))
+            elif kind == "lockup":
+                net = outputs.get((name, "Q", 0))
+            else:
+                instance, bit = name.rsplit("/", 1)
+                net = outputs.get((instance, "scan_out", int(bit)))
+            if net is None:
+                raise NetlistError(f"chain {index}: {name} drives no net")
+        chains.append(members)
+    return chains

@@ -1,4 +1,5 @@
 import argparse
+import glob
 import random
 import sys
 from pathlib import Path
@@ -57,6 +58,32 @@ def judge(chains, driven, trace_path, cycles):
     return results
 
 
+def compare_order(chains, arguments):
+    """The chains as the netlist that is simulated connects them, against the chain file, member by member.
+    Lockup latches count only where the file names them. Returns the lines that tell each difference."""
+    texts = [Path(path).read_text() for path in arguments.netlist]
+    blocks = {name for text in texts[1:] for name in netlist.modules(text)}
+    models = sorted(glob.glob(arguments.cell_models))
+    try:
+        traced = netlist.trace_chains("\n".join(texts), arguments.top, netlist.directions(models), blocks)
+    except netlist.NetlistError as error:
+        return [f"chain order: the netlist's chains can't be traced: {error}"]
+    if len(traced) != len(chains):
+        return [f"chain order: the netlist has {len(traced)} chains, the chain file {len(chains)}"]
+    differences = []
+    for chain, members in zip(chains, traced):
+        named = all(not name.isdigit() for name in chain.lockup_names)
+        stated = [entry for entry in chain.entries if named or entry[0] != "lockup"]
+        found = [entry for entry in members if named or entry[0] != "lockup"]
+        if stated != found:
+            at = next((number for number, (one, other) in enumerate(zip(stated, found)) if one != other),
+                      min(len(stated), len(found)))
+            differences.append(f"chain order: chain {chain.index} differs from the netlist at member {at}: file "
+                               f"{stated[at] if at < len(stated) else 'ends'}, netlist "
+                               f"{found[at] if at < len(found) else 'ends'}")
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Scan shift through every chain of a final netlist.")
@@ -88,6 +115,7 @@ def check(name, arguments):
 
     work, counts, macros = gate_sim.build(arguments)
     storing = sum(count for cell, count in counts.items() if cell not in macros)
+    order = compare_order(chains, arguments)
 
     # shift
     driven = patterns(chains)
@@ -119,8 +147,10 @@ def check(name, arguments):
     through = f", {blocks} partition chains" if blocks else ""
     if storing < flops:
         details.append(f"netlist has {storing} flops and latches, the chain file {flops} scan flops")
-    passed = failed == 0 and storing >= flops
-    figure = (f"{len(chains) - failed}/{len(chains)} chains shift exactly their length "
+    details.extend(order)
+    passed = failed == 0 and storing >= flops and not order
+    figure = (f"{len(chains) - failed}/{len(chains)} chains shift exactly their length, "
+              f"{'order as in the netlist' if not order else 'order differs from the netlist'} "
               f"({lengths[0]}..{lengths[-1]} cycles, {flops} scan flops{through}, {cycles} cycles in {seconds:.0f} s)")
     return finish(name, passed, figure, details)
 
