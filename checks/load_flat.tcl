@@ -1,5 +1,5 @@
 set platform $::env(PLATFORM_DIR)
-set code [dict get {slow SS fast FF} $::env(CORNER)]
+set code [dict get {slow SS fast FF typical TT} $::env(CORNER)]
 
 # libraries of the corner
 foreach flavor {RVT LVT SLVT} {
@@ -12,6 +12,13 @@ foreach flavor {RVT LVT SLVT} {
 # The register files have a typical view only, which stands in at both corners.
 foreach macro $::env(MACROS) {
   read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# A partition can stand in by its timing view of the corner (BLOCK_LIB), in place of its netlist and
+# parasitics.
+set by_view [expr {[info exists ::env(BLOCK_LIB)] && $::env(BLOCK_LIB) ne ""}]
+if {$by_view} {
+  read_liberty $::env(BLOCK_LIB)
 }
 
 # netlists of both levels, linked flat
@@ -28,8 +35,10 @@ if {$::env(BLOCK) ne ""} {
   if {[llength $blocks] != $::env(BLOCK_COUNT)} {
     error "flat_timing: [llength $blocks] instances of $::env(BLOCK), $::env(BLOCK_COUNT) expected"
   }
-  foreach block $blocks {
-    read_spef -path [get_full_name $block] $::env(BLOCK_SPEF)
+  if {!$by_view} {
+    foreach block $blocks {
+      read_spef -path [get_full_name $block] $::env(BLOCK_SPEF)
+    }
   }
 }
 
