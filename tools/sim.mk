@@ -82,14 +82,18 @@ sim-poppy:
 	exit $$status
 
 # four-state power-up: the core reset with tck stopped, then a TAP reset; not one of the bench's runs
+# RESET_CHECK_SUBSTITUTE=FILE=COPY runs it with a copy in place of one RTL file.
 RESET_CHECK_TOP := reset_check_tb
 RESET_CHECK_BENCH := tb/reset_check_tb.sv
-RESET_CHECK_FLAGS ?= sim --timescale 1ns/1ps --threads $(SIM_THREADS) -top $(RESET_CHECK_TOP) --cache $(POPPY_DIR)/reset_cache
+RESET_CHECK_DIR ?= $(POPPY_DIR)
+RESET_CHECK_SUBSTITUTE ?=
+RESET_CHECK_RTL = $(foreach file,$(SIM_RTL),$(or $(patsubst $(file)=%,%,$(filter $(file)=%,$(RESET_CHECK_SUBSTITUTE))),$(file)))
+RESET_CHECK_FLAGS ?= sim --timescale 1ns/1ps --threads $(SIM_THREADS) -top $(RESET_CHECK_TOP) --cache $(RESET_CHECK_DIR)/reset_cache
 
 sim-reset-check:
-	@mkdir -p $(POPPY_DIR)/reset_cache
+	@mkdir -p $(RESET_CHECK_DIR)/reset_cache
 	@start=$$(date +%s.%N); \
-	$(POPPY) $(RESET_CHECK_FLAGS) $(addprefix -v ,$(SIM_CELLS)) $(SIM_RTL) $(RESET_CHECK_BENCH) +period_ns=$(SIM_PERIOD_NS) \
-	  > $(POPPY_DIR)/reset_check.log 2>&1; \
-	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }' > $(POPPY_DIR)/reset_check.log.seconds
-	$(call sim_judge,$(POPPY_DIR)/reset_check.log,reset_check)
+	$(POPPY) $(RESET_CHECK_FLAGS) $(addprefix -v ,$(SIM_CELLS)) $(RESET_CHECK_RTL) $(RESET_CHECK_BENCH) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(RESET_CHECK_DIR)/reset_check.log 2>&1; \
+	awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }' > $(RESET_CHECK_DIR)/reset_check.log.seconds
+	$(call sim_judge,$(RESET_CHECK_DIR)/reset_check.log,reset_check)
