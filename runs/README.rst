@@ -153,3 +153,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 32,605 tracks over 115%
      - 21,079 (router)
      - as R14; mutants 30 of 30 at the top
+   * - R16
+     - both, register files' clocks gated
+     - GDS and hand-off views (layouts as R15); every test check failed once on its bad input
+     - not timed again (same DEF as R15)
+     - 
+     - 
+     - 
+     - 21,079 (router)
+     - partition views within 1.3 ps of flat timing
