@@ -4,7 +4,7 @@ from pathlib import Path
 # The chain order file traced in the routed database states the polarity at scan_out and at every member's
 # scan input; the stitch's own file leaves it to be counted, one inversion a flop.
 HEADER = re.compile(r"^chain (\d+) length (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\]( output (true|inverted))?$")
-FLOP = re.compile(r"^  (\S+) (\S+)( falling| rising (?:true|inverted)| falling (?:true|inverted)| partition (?:true|inverted))?$")
+FLOP = re.compile(r"^  (\S+) (\S+)( falling| (?:rising|falling|partition) (?:true|inverted))?$")
 LOCKUP = re.compile(r"^  lockup (\d+|\S+ \S+)$")
 # a partition chain in the top's file: instance/chain index
 BLOCK = re.compile(r"^(.+)/(\d+)$")
@@ -25,7 +25,7 @@ class Chain:
         self.blocks = []
         self.members = []
         self.lockup_names = []
-        # every member in shift order, as (kind, name)
+        # every member in shift order, as (kind, name, inverted), inverted None where the file gives no polarity
         self.entries = []
         self.output = None
 
@@ -56,11 +56,13 @@ def read(path, block_chains=None):
         if LOCKUP.match(line):
             chain.lockups += 1
             chain.lockup_names.append(LOCKUP.match(line).group(1).split()[0])
-            chain.entries.append(("lockup", chain.lockup_names[-1]))
+            chain.entries.append(("lockup", chain.lockup_names[-1], None))
             continue
         flop = FLOP.match(line)
         if not flop:
             raise ChainError(f"{path}:{number}: unparsed line {line!r}")
+        words = (flop.group(3) or "").split()
+        polarity = words[-1] == "inverted" if words and words[-1] in ("true", "inverted") else None
         block = BLOCK.match(flop.group(1))
         if block:
             if block_chains is None:
@@ -71,13 +73,13 @@ def read(path, block_chains=None):
             chain.cycles += block_chains[inner].cycles
             chain.inversions += block_chains[inner].inversions
             chain.blocks.append(flop.group(1))
-            chain.entries.append(("partition", flop.group(1)))
+            chain.entries.append(("partition", flop.group(1), polarity))
         else:
             chain.cycles += 1
             chain.inversions += 1
             chain.flops += 1
             chain.members.append(flop.group(1).replace("\\", ""))
-            chain.entries.append(("flop", chain.members[-1]))
+            chain.entries.append(("flop", chain.members[-1], polarity))
     if not chains:
         raise ChainError(f"{path}: no chain")
     for chain in chains:

@@ -220,8 +220,9 @@ def main():
 
     arguments = parser.parse_args()
     try:
-        {"break-chain": break_chain, "swap-members": swap_members, "memory-fault": memory_fault, "remove-reset": remove_reset}[
-            arguments.command](arguments)
+        commands = {"break-chain": break_chain, "swap-members": swap_members, "memory-fault": memory_fault,
+                    "remove-reset": remove_reset}
+        commands[arguments.command](arguments)
     except (InjectError, chain_files.ChainError, OSError) as error:
         print(f"inject: FAIL {error}")
         return 1

@@ -142,11 +142,14 @@ def directions(model_files):
     return found
 
 
-def trace_chains(text, module, cell_pins, blocks):
+def trace_chains(text, module, cell_pins, blocks, block_inversions=None):
     """Follows every chain of a module of a final netlist from scan_in[i] to scan_out, through buffers and
-    inverters, and returns for each chain its members in shift order as (kind, name): flops, lockup latches
-    and chains of the partition modules in blocks (instance/index), each of which continues from its scan_out
-    pin of the same index. A flop behind a scan mux is found by the mux's name, as the scan swap gives it."""
+    inverters, and returns for each chain its members in shift order and whether scan_out inverts. A member is
+    (kind, name, inverted): a flop, a lockup latch or a chain of a partition module in blocks (instance/index),
+    with the polarity of the bit at its scan input. A partition chain continues from its scan_out pin of the
+    same index, inverting as block_inversions says. A flop behind a scan mux is found by the mux's name, as the
+    scan swap gives it."""
+    block_inversions = block_inversions or {}
     bodies = {name: body for name, _, body in MODULE_BODY.findall(text)}
     if module not in bodies:
         raise NetlistError(f"no module {module}")
@@ -177,26 +180,26 @@ def trace_chains(text, module, cell_pins, blocks):
     for left, right in aliases.items():
         sinks.setdefault(right, []).append(("assign", left, "", 0))
 
-    def scan_sink(net, seen):
+    def scan_sink(net, seen, inverted):
         found = []
         if net in seen:
             return found
         seen.add(net)
         if re.fullmatch(r"scan_out\[\d+\]", net):
-            found.append(("port", net))
+            found.append(("port", net, inverted))
         for cell, name, pin, bit in sinks.get(net, []):
             if cell == "assign":
-                found += scan_sink(name, seen)
+                found += scan_sink(name, seen, inverted)
             elif cell.startswith("SDF") and pin == "SI":
-                found.append(("flop", name))
+                found.append(("flop", name, inverted))
             elif name.endswith("_scan_mux") and pin == "A2":
-                found.append(("flop", name[:-len("_scan_mux")]))
+                found.append(("flop", name[:-len("_scan_mux")], inverted))
             elif re.match(r"(DLL|DHL)", cell) and pin == "D":
-                found.append(("lockup", name))
+                found.append(("lockup", name, inverted))
             elif cell in blocks and pin == "scan_in":
-                found.append(("partition", f"{name}/{bit}"))
+                found.append(("partition", f"{name}/{bit}", inverted))
             elif re.match(r"(BUF|HB|INV)", cell) and pin == "A" and (name, "Y", 0) in outputs:
-                found += scan_sink(outputs[name, "Y", 0], seen)
+                found += scan_sink(outputs[name, "Y", 0], seen, inverted != cell.startswith("INV"))
         return found
 
     widths = {name: width for direction, width, name in ports(body)}
@@ -206,26 +209,29 @@ def trace_chains(text, module, cell_pins, blocks):
     chains = []
     for index in range(low, high + 1):
         net = aliases.get(f"scan_in[{index}]", f"scan_in[{index}]")
+        inverted = False
         members = []
         while True:
-            found = scan_sink(net, set())
+            found = scan_sink(net, set(), inverted)
             if len(found) != 1:
                 raise NetlistError(f"chain {index}: {len(found)} scan inputs on net {net} after "
                                    f"{len(members)} members")
-            kind, name = found[0]
+            kind, name, inverted = found[0]
             if kind == "port":
                 break
-            members.append((kind, name))
+            members.append((kind, name, inverted))
             if len(members) > 100000:
                 raise NetlistError(f"chain {index} does not end")
             if kind == "flop":
                 net = outputs.get((name, "QN", 0))
+                inverted = not inverted
             elif kind == "lockup":
                 net = outputs.get((name, "Q", 0))
             else:
                 instance, bit = name.rsplit("/", 1)
                 net = outputs.get((instance, "scan_out", int(bit)))
+                inverted = inverted != block_inversions.get(int(bit), False)
             if net is None:
                 raise NetlistError(f"chain {index}: {name} drives no net")
-        chains.append(members)
+        chains.append((members, inverted))
     return chains

@@ -58,29 +58,38 @@ def judge(chains, driven, trace_path, cycles):
     return results
 
 
-def compare_order(chains, arguments):
-    """The chains as the netlist that is simulated connects them, against the chain file, member by member.
-    Lockup latches count only where the file names them. Returns the lines that tell each difference."""
+def compare_order(chains, block, arguments):
+    """The chains as the netlist that is simulated connects them, against the chain file, member by member with
+    the polarity of each. Lockup latches and polarities count only where the file gives them. Returns the lines
+    that tell each difference."""
     texts = [Path(path).read_text() for path in arguments.netlist]
     blocks = {name for text in texts[1:] for name in netlist.modules(text)}
+    inversions = {chain.index: bool(chain.inversions % 2) for chain in block or []}
     models = sorted(glob.glob(arguments.cell_models))
     try:
-        traced = netlist.trace_chains("\n".join(texts), arguments.top, netlist.directions(models), blocks)
+        traced = netlist.trace_chains("\n".join(texts), arguments.top, netlist.directions(models), blocks,
+                                      inversions)
     except netlist.NetlistError as error:
         return [f"chain order: the netlist's chains can't be traced: {error}"]
     if len(traced) != len(chains):
         return [f"chain order: the netlist has {len(traced)} chains, the chain file {len(chains)}"]
     differences = []
-    for chain, members in zip(chains, traced):
+    for chain, (members, output) in zip(chains, traced):
         named = all(not name.isdigit() for name in chain.lockup_names)
         stated = [entry for entry in chain.entries if named or entry[0] != "lockup"]
         found = [entry for entry in members if named or entry[0] != "lockup"]
+        found = [(kind, name, inverted if known is not None else None)
+                 for (kind, name, inverted), (_, _, known) in zip(found, stated)] + found[len(stated):]
         if stated != found:
             at = next((number for number, (one, other) in enumerate(zip(stated, found)) if one != other),
                       min(len(stated), len(found)))
             differences.append(f"chain order: chain {chain.index} differs from the netlist at member {at}: file "
                                f"{stated[at] if at < len(stated) else 'ends'}, netlist "
                                f"{found[at] if at < len(found) else 'ends'}")
+        elif chain.output is not None and chain.output != output:
+            polarity = {False: "true", True: "inverted"}
+            differences.append(f"chain order: chain {chain.index} states scan_out {polarity[chain.output]}, the "
+                               f"netlist gives {polarity[output]}")
     return differences
 
 
@@ -115,7 +124,7 @@ def check(name, arguments):
 
     work, counts, macros = gate_sim.build(arguments)
     storing = sum(count for cell, count in counts.items() if cell not in macros)
-    order = compare_order(chains, arguments)
+    order = compare_order(chains, block, arguments)
 
     # shift
     driven = patterns(chains)
