@@ -366,7 +366,8 @@ polarity is ``true`` where the bit equals the one driven on ``scan_in`` and
 ``inverted`` otherwise. The file is traced from ``scan_in`` to ``scan_out`` in
 the routed database. The gate-level scan shift check shifts every chain of
 the final netlist against its stated length and polarity, and compares its
-members in order with the chains traced in that netlist.
+members in order, each with its polarity, with the chains traced in that
+netlist.
 
 .. list-table:: Chains (run R16)
    :header-rows: 1

@@ -100,9 +100,13 @@ fails on that chain alone, and the trace of the netlist stops at the cut::
 chain still shifts its length, and the comparison with the netlist fails::
 
    chain order: chain 1 differs from the netlist at member 343: file ('flop',
-   'u_queues.g_ring[3].u_ring.macro_wdata[40]$_SDFF_PP0_'), netlist ('flop',
-   'u_queues.g_ring[3].u_ring.macro_wdata[41]$_DFF_P_')
+   'u_queues.g_ring[3].u_ring.macro_wdata[40]$_SDFF_PP0_', False), netlist ('flop',
+   'u_queues.g_ring[3].u_ring.macro_wdata[41]$_DFF_P_', True)
    scan shift qgroup: FAIL 8/8 chains shift exactly their length, order differs from the netlist (...)
+
+The comparison also holds the polarity that the file gives each member. A copy of the chain file with the
+polarity of one flop turned (chain 0, member 7) failed in the same way, run by hand with ``QGROUP_CHAINS``
+pointing at the copy.
 
 ``fault-mbist-qgroup-stuck`` and ``fault-mbist-qgroup-coupling`` put a faulty copy of the
 ``fakeregfile_128x64`` model on one instance (``u_flow_table.u_table.u_macro``) in a copy of the netlist: bit
@@ -189,8 +193,6 @@ Not run
   parasitics (``build/LEVEL/final``), not the sign-off run's, to which ``tools/checks.mk`` still points by
   default, and ``checks-qgroup`` and ``checks-evsched`` as a whole (flat timing and small targets among them)
   were not run.
-- The simulation checks each chain's length and its polarity at ``scan_out``, and the comparison with the
-  netlist checks the order of its members. The polarity written for each member is checked by neither.
 - The resolved constraints of the hand-off were not read back into a timer, and no chip-level run used the
   Liberty, LEF or SPEF views beyond the partition views check above.
 - The new partition MBIST bench ran in the four-state simulator only, not in Verilator.
