@@ -11,14 +11,15 @@ place: synth
 	$(MAKE) qgroup-place evsched-place
 
 # every level from its RTL to GDS, the sign-off command on each, then the project's own checks; the partition
-# goes first, since the top reads its views and its sign-off report
+# goes first, since the top reads its views and its sign-off report, and the scan checks read the chain order
+# that the hand-off stage traces
 SIGNOFF_STATUS = build/signoff/status.txt
 signoff: synth
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_STATUS)
-	$(MAKE) -f flow/flow.mk qgroup-final qgroup-abstract qgroup-check
+	$(MAKE) -f flow/flow.mk qgroup-final qgroup-abstract qgroup-handoff qgroup-check
 	signoff run signoff/qgroup.toml -j 8 --record || echo "qgroup signoff exit $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) -f flow/flow.mk evsched-final evsched-check
+	$(MAKE) -f flow/flow.mk evsched-final evsched-handoff evsched-check
 	signoff run signoff/evsched.toml -j 8 --record || echo "evsched signoff exit $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) -k checks-qgroup checks-evsched sim-reset-check || echo "own checks failed" >> $(SIGNOFF_STATUS)
 	@if [ -s $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
