@@ -433,7 +433,10 @@ database changes.
      - the constraints of each mode (func, shift, capture, mbist), read on the
        extracted layout with propagated clocks and written out resolved, so
        that the port budgets refer to the register clock pin nearest the mean
-       clock arrival
+       clock arrival at the slow corner. The top's are resolved with the
+       partitions as views. Timed flat in run R16, the partition's gave the
+       worst slack of its own constraints within 0.7 ps, and the top's within
+       15.0 ps (func setup at the fast corner).
    * - chain order
      - every scan chain with its ports, length, polarity and members in shift
        order (see Scan test)

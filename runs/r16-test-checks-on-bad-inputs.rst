@@ -11,13 +11,15 @@ target from the committed files, and failed there.
 Hand-off
 --------
 
-``make handoff`` collected 30 files, 15 a level, and wrote the manifest. The files were written while the work
-tree held this run's uncommitted changes, so every line of the manifest says ``modified``::
+``make handoff`` collected 30 files, 15 a level, and wrote the manifest at commit ``211fffe`` with a clean
+tree. The hand-off stage's 18 files were written at that commit. The GDS, DEF, LEF and Liberty files of both
+levels had been written earlier in the run, while the tree held its uncommitted changes, and the manifest says
+so::
 
    # qgroup: every view from qgroup/route.odb (sha256 73a3bf16...), netlist and DEF agree on 26546 instances
    # evsched: every view from evsched/route.odb (sha256 e3b85a16...), netlist and DEF agree on 81235 instances
    85684f73...  qgroup/qgroup.gds  final  7259c0e2... modified
-   e5838604...  qgroup/qgroup_slow.spef  handoff  6338e7fd... modified
+   ...  qgroup/qgroup_slow.spef  handoff  211fffea... clean
 
 The extraction refused the top's routed layout at first::
 
@@ -27,6 +29,57 @@ The hand-off stage now extracts such a layout again with the faults kept and say
 RCX-0577; extracted again with the faults kept``), so the top's SPEF at each corner carries the nets that the
 router left shorted or open. The three corner files of a level are identical, since the kit has one set of
 extraction rules.
+
+The constraints of each mode were read back into the flat timing check (``checks/flat_timing.py``) on the
+hand-off netlists and parasitics, once with the project's own constraints and once with the hand-off's. The
+hand-off's choose the register that the port budgets refer to at the slow corner, and the top's are resolved
+on the top's own database, where the partitions are views whose registers do not count toward the mean clock
+arrival, whereas the flat run counts them.
+
+.. list-table:: Worst slack, project constraints against hand-off constraints (ps)
+   :header-rows: 1
+
+   * - level
+     - modes
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - qgroup
+     - func, mbist
+     - 85.1, 85.1
+     - 25.6, 25.6
+     - 242.3, 243.0
+     - 7.6, 6.9
+   * - qgroup
+     - shift, capture
+     - 2135.5, 2135.5
+     - 25.6, 25.6
+     - 2292.5, 2293.2
+     - 7.6, 6.9
+   * - evsched
+     - func, mbist
+     - -229.9, -229.9
+     - -230.6, -230.6
+     - 180.4, 195.4
+     - -185.1, -185.1
+   * - evsched
+     - shift
+     - 200.6, 200.6
+     - -444.3, -444.3
+     - 125.8, 125.8
+     - -302.3, -302.3
+   * - evsched
+     - capture
+     - 1192.3, 1192.3
+     - -444.3, -444.3
+     - 1792.2, 1792.2
+     - -302.3, -302.3
+
+The failing endpoints of the top in func at the slow corner were 2,185 with the project's constraints and
+2,156 with the hand-off's. A choice of the reference register over all three corners was tried and not
+kept: it moved the partition's slow-corner slack by 2.4 ps and left the top's fast-corner setup 14.0 ps
+apart.
 
 The manifest's own check was run once on a copy of the partition's build in which one flop (``busy``) was
 taken out of the netlist (``python3 scripts/manifest.py --build COPY --out COPY/handoff --level qgroup``), and
@@ -193,7 +246,8 @@ Not run
   parasitics (``build/LEVEL/final``), not the sign-off run's, to which ``tools/checks.mk`` still points by
   default, and ``checks-qgroup`` and ``checks-evsched`` as a whole (flat timing and small targets among them)
   were not run.
-- The resolved constraints of the hand-off were not read back into a timer, and no chip-level run used the
-  Liberty, LEF or SPEF views beyond the partition views check above.
+- No chip-level run used the Liberty, LEF or SPEF views beyond the partition views check above.
+- The partition MBIST bench and the scan shift bench list the partition's ports by name, so both need the
+  new port list once the partition's pins change.
 - The new partition MBIST bench ran in the four-state simulator only, not in Verilator.
 - The reset check caught the removed reset by ``prod_ready`` not rising, not by an unknown output.
