@@ -184,6 +184,7 @@ HANDOFF_MODES = func shift capture mbist
 HANDOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/final/$(DESIGN)_$(corner).spef)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(RESULTS)/final/sdc/$(mode).sdc)
 CHAIN_ORDER = $(RESULTS)/final/$(DESIGN)_chains.txt
+PNR_HOOKS = $(ROOT)/tools/pnr_hooks.tcl
 BLOCK_CHAIN_ORDER = $(if $(BLOCK),$(BUILD)/$(BLOCK)/final/$(BLOCK)_chains.txt)
 MODE_SDC_RUN = env IN_DB=$(RESULTS)/route.odb MODE_SDC=$(ROOT)/sdc/$(LEVEL)/$(1).sdc \
   OUT_SDC=$(RESULTS)/final/sdc/$(1).sdc $(PNR) $(PNR_LOG) $(LOGS)/handoff_$(1).log $(FLOW_DIR)/mode_sdc.tcl
@@ -191,9 +192,10 @@ handoff: route $(if $(BLOCK),$(BLOCK)-handoff)
 	@mkdir -p $(RESULTS)/final/sdc
 	$(STAGE) --key $(KEYS)/handoff \
 	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(SDC_FILES) $(BLOCK_CHAIN_ORDER) $(FLOW_DIR)/handoff.tcl \
-	    $(FLOW_DIR)/chain_order.tcl $(FLOW_DIR)/mode_sdc.tcl \
+	    $(FLOW_DIR)/chain_order.tcl $(FLOW_DIR)/mode_sdc.tcl $(PNR_HOOKS) \
 	  --outputs $(RESULTS)/final/$(DESIGN).v $(HANDOFF_SPEFS) $(CHAIN_ORDER) $(HANDOFF_SDCS) -- \
 	  sh -ec 'env IN_DB=$(RESULTS)/route.odb OUT_NETLIST=$(RESULTS)/final/$(DESIGN).v OUT_SPEFS="$(HANDOFF_SPEFS)" \
+	    PNR_HOOKS=$(PNR_HOOKS) \
 	    $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/handoff.log $(FLOW_DIR)/handoff.tcl; \
 	    env IN_DB=$(RESULTS)/route.odb OUT_CHAINS=$(CHAIN_ORDER) BLOCK_CHAIN_ORDER=$(BLOCK_CHAIN_ORDER) \
 	    $(PNR) $(PNR_LOG) $(LOGS)/chain_order.log $(FLOW_DIR)/chain_order.tcl; \

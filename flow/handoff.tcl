@@ -9,18 +9,12 @@ foreach master [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_R] {
 write_verilog -remove_cells $physical $::env(OUT_NETLIST)
 
 # parasitics
-# The kit has one set of extraction rules for every corner, so each corner's file holds the same values.
-# A layout that still holds shorts or opens is extracted with them, since a hand-off without parasitics
-# helps no one; the log names how many there are.
+# The kit has one set of extraction rules for every corner, so each corner's file holds the same values. A
+# layout that still holds shorts or opens is extracted with them, since a hand-off without parasitics helps
+# no one.
+source $::env(PNR_HOOKS)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-  if {![string match *RCX-0577* $message]} {
-    error $message
-  }
-  puts "handoff: $message; extracted again with the faults kept"
-  extract_parasitics -ext_model_file $rules -allow_connection_faults
-}
+extract_layout $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach spef $::env(OUT_SPEFS) {
   write_spef $spef
 }
