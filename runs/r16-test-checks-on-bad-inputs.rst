@@ -21,14 +21,10 @@ so::
    85684f73...  qgroup/qgroup.gds  final  7259c0e2... modified
    ...  qgroup/qgroup_slow.spef  handoff  211fffea... clean
 
-The extraction refused the top's routed layout at first::
-
-   [ERROR RCX-0577] 5729 faults of the layout; no parasitics are kept.
-
-The hand-off stage now extracts such a layout again with the faults kept and says so in its log (``handoff:
-RCX-0577; extracted again with the faults kept``), so the top's SPEF at each corner carries the nets that the
-router left shorted or open. The three corner files of a level are identical, since the kit has one set of
-extraction rules.
+The extraction refused the top's routed layout at first, since it counts 5,729 faults of the layout there
+(shorts and opens that the router left). The hand-off stage now extracts such a layout again with the faults
+kept and says so in its log, so the top's SPEF at each corner carries those nets as routed. The three corner
+files of a level are identical, since the kit has one set of extraction rules.
 
 The constraints of each mode were read back into the flat timing check (``checks/flat_timing.py``) on the
 hand-off netlists and parasitics, once with the project's own constraints and once with the hand-off's. The
