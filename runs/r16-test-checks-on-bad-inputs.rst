@@ -11,7 +11,7 @@ target from the committed files, and failed there.
 Hand-off
 --------
 
-``make handoff`` collected 30 files, 15 a level, and wrote the manifest at commit ``211fffe`` with a clean
+``make handoff`` collected 30 files, 15 a level, and wrote the manifest at commit ``252db23`` with a clean
 tree. The hand-off stage's 18 files were written at that commit. The GDS, DEF, LEF and Liberty files of both
 levels had been written earlier in the run, while the tree held its uncommitted changes, and the manifest says
 so::
@@ -19,7 +19,10 @@ so::
    # qgroup: every view from qgroup/route.odb (sha256 73a3bf16...), netlist and DEF agree on 26546 instances
    # evsched: every view from evsched/route.odb (sha256 e3b85a16...), netlist and DEF agree on 81235 instances
    85684f73...  qgroup/qgroup.gds  final  7259c0e2... modified
-   ...  qgroup/qgroup_slow.spef  handoff  211fffea... clean
+   e5838604...  qgroup/qgroup_slow.spef  handoff  252db23c... clean
+
+Each of these files has the same sha256 as the one that the checks below read, which were written earlier in
+the run by the same stage.
 
 The extraction refused the top's routed layout at first, since it counts 5,729 faults of the layout there
 (shorts and opens that the router left). The hand-off stage now extracts such a layout again with the faults
