@@ -301,8 +301,8 @@ eight ``fakeregfile_64x64`` ingress macros.
 Every controller runs March C- and then a checkerboard on all its macros in
 parallel, 14 operations a word. A partition controller takes 1,800 cycles of
 ``clk`` from its start pin to its done pin (128 words), as measured on the
-final ``qgroup`` netlist in run R16, and the top controller about 900 (64
-words). On the assembled final netlists of run R16 the sequence from the scan
+final ``qgroup`` netlist in run R17, and the top controller about 900 (64
+words). On the assembled final netlists of run R17 the sequence from the scan
 that starts all five controllers until bits 9:5 read 11111 took 2,500 cycles
 of ``clk`` with six polling scans, against the limit of 50,000.
 
@@ -318,7 +318,7 @@ adjacent words.
 
 A fail is located to its controller by the fail bit, and so to one partition
 or to the top's ingress macros. A controller keeps one fail flag for all its
-macros, so a fail names the controller and not the macro. In run R16 a stuck
+macros, so a fail names the controller and not the macro. In run R17 a stuck
 bit or a coupling fault in one macro of ``u_qgroup2`` raised bit 12 alone, and
 in one ingress macro bit 14 alone.
 
@@ -369,7 +369,7 @@ the final netlist against its stated length and polarity, and compares its
 members in order, each with its polarity, with the chains traced in that
 netlist.
 
-.. list-table:: Chains (run R16)
+.. list-table:: Chains (run R17)
    :header-rows: 1
    :widths: 14 12 24 50
 
@@ -426,7 +426,7 @@ database changes.
    * - SPEF
      - parasitics of the final layout at each corner. The kit has one set of
        extraction rules, so the three files of a level are the same. The
-       top's routed layout still holds 21,079 router violations (run R16, as
+       top's routed layout still holds 21,079 router violations (run R17, as
        in R15), and its parasitics are extracted with the 5,729 layout faults
        that the extraction finds.
    * - SDC
@@ -434,7 +434,7 @@ database changes.
        extracted layout with propagated clocks and written out resolved, so
        that the port budgets refer to the register clock pin nearest the mean
        clock arrival at the slow corner. The top's are resolved with the
-       partitions as views. Timed flat in run R16, the partition's gave the
+       partitions as views. Timed flat in run R17, the partition's gave the
        worst slack of its own constraints within 0.7 ps, and the top's within
        15.0 ps (func setup at the fast corner).
    * - chain order
@@ -464,7 +464,7 @@ difference, and the check fails when one exceeds 10 ps.
 The margin is 10 ps, under a third of the 34 ps setup uncertainty and under
 1% of the ``core_clk`` period. A correct view still differs from flat timing by
 the interpolation of its delay and clock latency tables over slew and load.
-In run R16
+In run R17
 the largest difference over the three corners and four modes was 1.3 ps, and
 the fast corner's view timed at the slow corner differed by up to 224.6 ps.
 

@@ -153,8 +153,8 @@ parasitics, "sign-off" the sign-off command's run.
      - 32,605 tracks over 115%
      - 21,079 (router)
      - as R14; mutants 30 of 30 at the top
-   * - R16
-     - both, register files' clocks gated
+   * - R17
+     - both, first design (commit ``7259c0e``)
      - GDS and hand-off views (layouts as R15); every test check failed once on its bad input
      - not timed again (same DEF as R15)
      - 

@@ -1,4 +1,4 @@
-R16 hand-off views and the test checks on bad inputs
+R17 hand-off views and the test checks on bad inputs
 ====================================================
 
 Both levels were built again from commit ``7259c0e`` with the changes of this run, the top once and on four
