@@ -65,11 +65,12 @@ if {[info exists ::env(BLOCK_CHAIN_ORDER)] && $::env(BLOCK_CHAIN_ORDER) ne ""} {
 }
 
 # flops whose scan input is a mux in front of D, as the scan swap recorded them
+# Repair may swap the mux's equivalent inputs (A1 and A2 of an AO22), so a pin is known by its group.
 set muxed {}
 foreach inst [$block getInsts] {
   set property [odb::dbStringProperty_find $inst scan_in]
   if {$property ne "NULL"} {
-    dict set muxed [$property getValue] $inst
+    dict set muxed [regsub {\d+$} [$property getValue] ""] $inst
   }
 }
 
@@ -100,8 +101,8 @@ proc scan_sinks {net inverted seen} {
     global muxed
     if {[regexp {^SDF[HL]} $cell] && $pin eq "SI"} {
       lappend found [list flop $inst $inverted]
-    } elseif {[dict exists $muxed [$inst getName]/$pin]} {
-      lappend found [list flop [dict get $muxed [$inst getName]/$pin] $inverted]
+    } elseif {[dict exists $muxed [$inst getName]/[regsub {\d+$} $pin ""]]} {
+      lappend found [list flop [dict get $muxed [$inst getName]/[regsub {\d+$} $pin ""]] $inverted]
     } elseif {[regexp {^(DLL|DHL)} $cell] && $pin eq "D"} {
       lappend found [list lockup $inst $inverted]
     } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
