@@ -192,7 +192,7 @@ def trace_chains(text, module, cell_pins, blocks, block_inversions=None):
                 found += scan_sink(name, seen, inverted)
             elif cell.startswith("SDF") and pin == "SI":
                 found.append(("flop", name, inverted))
-            elif name.endswith("_scan_mux") and pin == "A2":
+            elif name.endswith("_scan_mux") and pin in ("A1", "A2"):
                 found.append(("flop", name[:-len("_scan_mux")], inverted))
             elif re.match(r"(DLL|DHL)", cell) and pin == "D":
                 found.append(("lockup", name, inverted))
