@@ -24,25 +24,25 @@ evsched,synth_cells,52330
 evsched,timed_endpoints,115707
 evsched,wire_length_um,1.06019e+06
 qgroup,bench_config_read_worst_cycles,12
-qgroup,bench_cycles,7925
-qgroup,bench_dequeue_gevents_per_s,3.506
-qgroup,bench_enqueue_gevents_per_s,3.505
+qgroup,bench_cycles,7956
+qgroup,bench_dequeue_gevents_per_s,3.572
+qgroup,bench_enqueue_gevents_per_s,3.569
 qgroup,bench_idle_latency_cycles,16
 qgroup,bench_mbist_cycles,2679
-qgroup,bench_single_group_events_per_cycle,0.333
-qgroup,bench_single_group_mixed_events_per_cycle,0.5
-qgroup,bench_workload_end_ns,6502.2
-qgroup,bench_workload_gevents_per_s,1.801
-qgroup,bench_workload_start_ns,2022.2
-qgroup,cell_area_um2,3970.83
-qgroup,core_area_um2,10456.4
-qgroup,die_area_um2,10683.2
+qgroup,bench_single_group_events_per_cycle,0.334
+qgroup,bench_single_group_mixed_events_per_cycle,0.667
+qgroup,bench_workload_end_ns,6503.3
+qgroup,bench_workload_gevents_per_s,1.779
+qgroup,bench_workload_start_ns,2023.3
+qgroup,cell_area_um2,5160.93
+qgroup,core_area_um2,11540.5
+qgroup,die_area_um2,13111
 qgroup,excepted_endpoints,0
 qgroup,exceptions,4
-qgroup,hold_slack_ns,0.009099
+qgroup,hold_slack_ns,0.003343
 qgroup,period_ns,1.1198
-qgroup,power_mw,25.8397
-qgroup,setup_slack_ns,0.08437
-qgroup,synth_cells,23456
-qgroup,timed_endpoints,46720
-qgroup,wire_length_um,154224
+qgroup,power_mw,26.0505
+qgroup,setup_slack_ns,0.061695
+qgroup,synth_cells,27509
+qgroup,timed_endpoints,62740
+qgroup,wire_length_um,209427
