@@ -104,6 +104,11 @@ def room_turn():
     return RING_READ_CYCLE - SELECT_CYCLE + 1
 
 
+def select_cycles():
+    """Fewest cycles from a transfer at the producer pins to the enqueue selection of its event."""
+    return INGRESS_CYCLES + SELECT_CYCLE
+
+
 def closed_queue_events():
     """Events a port takes for a queue closed to new events before its room bit falls: the virtual queue and the
     slot behind the waiting head."""

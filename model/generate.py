@@ -354,6 +354,7 @@ def main():
     header.word(m.closed_queue_events(), "events a port takes for a closed queue before its room bit falls")
     header.word(m.RELEASE_MARGIN_CYCLES, "cycles a release may lag behind releases of its port for another partition")
     header.word(m.READY_AFTER_RESET_CYCLES, "most cycles from the release of the core reset to prod_ready high")
+    header.word(m.select_cycles(), "fewest cycles from a transfer to the enqueue selection of its event")
     header.write(args.out)
 
 

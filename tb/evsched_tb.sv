@@ -246,6 +246,8 @@ module evsched_tb;
   int test_low_min = 0;
   logic [4:0] start_written = 'x;
   int vq_count [PORTS][GROUPS][2];
+  int path_sent [PORTS][GROUPS][2];
+  int path_done [PORTS][GROUPS][2];
   int release_last [PORTS];
   int config_last = -1000;
   bit stall_valid [PORTS];
@@ -435,6 +437,10 @@ module evsched_tb;
           release_cycle[p][g] = -1000;
           vq_count[p][g][NEW_PATH] = 0;
           vq_count[p][g][FORWARD_PATH] = 0;
+          for (int k = 0; k < 2; k++) begin
+            path_sent[p][g][k] = 0;
+            path_done[p][g][k] = 0;
+          end
         end
       end
       for (int g = 0; g < GROUPS; g++) begin
@@ -640,7 +646,11 @@ module evsched_tb;
       held[k][g].push_back(id);
       if (vq_count[stream >> 8 & 7][g][stream >> 11 & 1] > 0)
         vq_count[stream >> 8 & 7][g][stream >> 11 & 1]--;
+      path_done[stream >> 8 & 7][g][stream >> 11 & 1]++;
       last_latency = cycle - rec_born[id] - 1;
+      if (last_latency < int'(block_case[14]))
+        fail($sformatf("consumer %0d: event %0d of queue %0d.%0d arrived %0d cycles after its transfer, sooner than the idle path",
+                       k, id, g, q, last_latency));
       if (g == watch_group && q == watch_queue)
         watch_trace.push_back(cycle);
       delivered++;
@@ -707,6 +717,7 @@ module evsched_tb;
       enqueues++;
       port_accepts[p]++;
       vq_count[p][pend_group[p]][NEW_PATH]++;
+      path_sent[p][pend_group[p]][NEW_PATH]++;
       group_sent[p][pend_group[p]]++;
       if (first_accept[p] < 0)
         first_accept[p] = cycle;
@@ -788,6 +799,7 @@ module evsched_tb;
                 enqueues++;
                 return_pointer[p] = (g + 1) % GROUPS;
                 vq_count[p][g][FORWARD_PATH]++;
+                path_sent[p][g][FORWARD_PATH]++;
                 group_sent[p][g]++;
                 returned(p);
                 return 1;
@@ -1526,29 +1538,110 @@ module evsched_tb;
       end
     endtask
 
+    // Between the producer pins and the enqueue selection, a port holds for each group and kind at most a full
+    // virtual queue and its slot credits (10 events), 640 in all, which would take a window of 286,000 cycles to
+    // keep under 0.002 G/s. Each end of the capacity window is bounded from the ports instead. A low room bit
+    // shows a full virtual queue, which loses at most one event a cycle after that. An event sent within the
+    // last five cycles cannot be selected yet, and one that reaches its consumer within twelve cycles was
+    // selected before.
+    static task automatic ingress_fill(output int at, output int sent, output int low, output int high);
+      int select_cycles = block_case[19];
+      int deliver_cycles = block_case[14] + 1 - select_cycles;
+      int vq_depth = block_case[5];
+      int slot_depth = block_case[16] - block_case[5];
+      int first [PORTS][GROUPS][2];
+      int last [PORTS][GROUPS][2];
+      int least [PORTS][GROUPS][2];
+      int most [PORTS][GROUPS][2];
+      for (int step = 0; step <= select_cycles; step++) begin
+        if (step > 0)
+          wait_cycles(1);
+        #(period_ns / 4);
+        for (int p = 0; p < PORTS; p++)
+          for (int g = 0; g < GROUPS; g++)
+            for (int k = 0; k < 2; k++) begin
+              bit full = (k == NEW_PATH ? prod_room_new[4 * p + g] : prod_room_forward[4 * p + g]) === 1'b0;
+              int landed = path_sent[p][g][k] - last[p][g][k];
+              if (step == 0) begin
+                first[p][g][k] = path_sent[p][g][k];
+                least[p][g][k] = 0;
+              end else if (least[p][g][k] + landed > 0) begin
+                least[p][g][k] += landed - 1;
+              end
+              if (full)
+                least[p][g][k] = vq_depth;
+              last[p][g][k] = path_sent[p][g][k];
+              most[p][g][k] = full ? vq_depth + slot_depth : vq_depth - 1 + slot_depth;
+            end
+      end
+      at = cycle;
+      sent = 0;
+      low = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int g = 0; g < GROUPS; g++)
+          for (int k = 0; k < 2; k++) begin
+            int recent = last[p][g][k] - first[p][g][k];
+            sent += last[p][g][k];
+            low += recent > least[p][g][k] ? recent : least[p][g][k];
+          end
+      wait_cycles(deliver_cycles);
+      #(period_ns / 4);
+      high = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int g = 0; g < GROUPS; g++)
+          for (int k = 0; k < 2; k++) begin
+            int waiting = last[p][g][k] - path_done[p][g][k];
+            high += waiting < most[p][g][k] ? waiting : most[p][g][k];
+          end
+    endtask
+
     static task automatic run_capacity();
-      int window = 4000;
+      // the target lies 0.002 G/s under four enqueues a cycle, which allows 112 events of fill change here
+      int window = 50000;
+      real margin = 0.002;
+      int start;
+      int finish;
       int enq0;
+      int enq1;
+      int low0;
+      int low1;
+      int high0;
+      int high1;
       int deq0;
+      int bound;
       real enq_rate;
       real deq_rate;
       int sent [PORTS];
       clear_forwards();
       stage_forwards(0, queues / 2, queues / 2);
       consumers(1000, 0, 0);
-      for (int p = 0; p < PORTS; p++)
+
+      // a producer moves its next event on to a group with room, which keeps the new virtual queues full
+      for (int p = 0; p < PORTS; p++) begin
         producer(p, 4'b1111, 0, queues / 2 - 1, 0, FLOWS - 1, 1000, -1, 1);
+        gen_switch[p] = 1;
+      end
       wait_cycles(1500);
-      enq0 = enqueues;
-      deq0 = dequeues;
       for (int p = 0; p < PORTS; p++)
         sent[p] = port_accepts[p];
-      wait_cycles(window);
-      enq_rate = real'(enqueues - enq0) / (window * period_ns);
+      ingress_fill(start, enq0, low0, high0);
+      deq0 = dequeues;
+      wait_cycles(start + window - block_case[19] - cycle);
+      ingress_fill(finish, enq1, low1, high1);
+      enq_rate = real'(enq1 - enq0) / (window * period_ns);
       deq_rate = real'(dequeues - deq0) / (window * period_ns);
       $display("FIGURE enqueue_gevents_per_s %.3f", enq_rate);
       $display("FIGURE dequeue_gevents_per_s %.3f", deq_rate);
-      note($sformatf("%0d enqueues and %0d dequeues in %0d cycles", enqueues - enq0, dequeues - deq0, window));
+      note($sformatf("%0d enqueues and %0d dequeues in %0d cycles", enq1 - enq0, dequeues - deq0, finish - start));
+      note($sformatf("ingress fill %0d to %0d events at the start, %0d to %0d at the end", low0, high0, low1, high1));
+      if (finish - start != window)
+        fail($sformatf("bench: capacity window of %0d cycles, %0d planned", finish - start, window));
+
+      // the fill change must move the figure by less than the margin
+      bound = high1 - low0 > high0 - low1 ? high1 - low0 : high0 - low1;
+      if (real'(bound) >= margin * window * period_ns)
+        fail($sformatf("ingress fill may change by %0d events over the window, %.1f allowed", bound,
+                       margin * window * period_ns));
 
       // round robin among producers: no saturated port starves
       for (int p = 0; p < PORTS; p++)
@@ -3547,7 +3640,7 @@ module evsched_tb;
     start_lsb = tap_case[8];
     done_lsb = tap_case[9];
     fail_lsb = tap_case[10];
-    if ($isunknown(block_case[0]) || $isunknown(block_case[18]) || $isunknown(tap_case[10])
+    if ($isunknown(block_case[0]) || $isunknown(block_case[19]) || $isunknown(tap_case[10])
         || $isunknown(limit_case[0]) || $isunknown(drop_case[0]) || $isunknown(mbist_case[0])
         || $isunknown(flow_case[5]))
       begin
@@ -3571,7 +3664,7 @@ module evsched_tb;
     bench::consumers(1000, 0, 0);
 
     case (test)
-      "capacity": watchdog = 30000;
+      "capacity": watchdog = 80000;
       "workload": watchdog = 30000;
       "latency": watchdog = 10000;
       "mbist": watchdog = 60000;
