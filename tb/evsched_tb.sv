@@ -163,6 +163,9 @@ module evsched_tb;
   int release_cycle [PORTS][GROUPS];
   int fwd_map [GROUPS][MAX_QUEUES];
   int max_hops = 1;
+  // a release from a relay queue is followed by a new event of the same flow into another group
+  int relay_map [GROUPS][MAX_QUEUES];
+  int relay [PORTS][$];
 
   // producer side
   bit gen_on [PORTS];
@@ -448,6 +451,7 @@ module evsched_tb;
         for (int q = 0; q < MAX_QUEUES; q++) begin
           arrivals[g][q] = 0;
           fwd_map[g][q] = -1;
+          relay_map[g][q] = -1;
         end
       end
       for (int t = 0; t < TAGS; t++) begin
@@ -693,34 +697,37 @@ module evsched_tb;
       pend_have[p] = 1;
     endfunction
 
-    static function automatic void accept_new(int p);
-      int id = pend_id[p];
-      int stream = stream_of(0, p, pend_group[p], pend_queue[p]);
+    static function automatic void record_new(int p, int id, int g, int q, int flow);
+      int stream = stream_of(0, p, g, q);
       rec_state[id] = IN_BLOCK;
-      rec_group[id] = pend_group[p];
-      rec_queue[id] = pend_queue[p];
-      rec_flow[id] = pend_flow[p];
+      rec_group[id] = g;
+      rec_queue[id] = q;
+      rec_flow[id] = flow;
       rec_op[id] = OP_NEW;
       rec_hops[id] = 0;
       rec_prev_atomic[id] = 0;
       rec_stream[id] = stream;
       rec_seq[id] = stream_next[stream]++;
       rec_born[id] = cycle;
+      live++;
+      accepted++;
+      enqueues++;
+      port_accepts[p]++;
+      vq_count[p][g][NEW_PATH]++;
+      path_sent[p][g][NEW_PATH]++;
+      group_sent[p][g]++;
+      if (first_accept[p] < 0)
+        first_accept[p] = cycle;
+    endfunction
+
+    static function automatic void accept_new(int p);
+      record_new(p, pend_id[p], pend_group[p], pend_queue[p], pend_flow[p]);
       pend_have[p] = 0;
       gen_count[p]++;
       if (gen_left[p] > 0)
         gen_left[p]--;
       if (gen_rotate[p])
         gen_turn[p] = (pend_group[p] + 1) % GROUPS;
-      live++;
-      accepted++;
-      enqueues++;
-      port_accepts[p]++;
-      vq_count[p][pend_group[p]][NEW_PATH]++;
-      path_sent[p][pend_group[p]][NEW_PATH]++;
-      group_sent[p][pend_group[p]]++;
-      if (first_accept[p] < 0)
-        first_accept[p] = cycle;
     endfunction
 
     static function automatic void returned(int p);
@@ -770,6 +777,8 @@ module evsched_tb;
             if (rec_ready[id] <= cycle) begin
               if (target < 0 && prod_room_release[p] === 1'b1) begin
                 word = make_event(OP_RELEASE, g, rec_queue[id], rec_flow[id], p, rec_atomic[id], payload_of(id));
+                if (relay_map[g][rec_queue[id]] >= 0)
+                  relay[p].push_back(relay_map[g][rec_queue[id]] << 10 | rec_flow[id]);
                 void'(held[p][g].pop_front());
                 give_back(id, p);
                 rec_state[id] = DONE;
@@ -806,6 +815,24 @@ module evsched_tb;
               end
             end
           end
+        end
+      end
+
+      // relayed events, oldest first, when their group has room
+      if (relay[p].size() > 0) begin
+        int g = relay[p][0] >> 18;
+        int q = relay[p][0] >> 10 & 255;
+        int flow = relay[p][0] & 1023;
+        if (prod_room_new[4 * p + g] === 1'b1) begin
+          int id = next_id;
+          if (next_id < MAX_EVENTS - 1)
+            next_id++;
+          else
+            fail("out of event ids");
+          void'(relay[p].pop_front());
+          word = make_event(OP_NEW, g, q, flow, p, 0, payload_of(id));
+          record_new(p, id, g, q, flow);
+          return 1;
         end
       end
 
@@ -1156,8 +1183,10 @@ module evsched_tb;
 
     static task automatic clear_forwards();
       for (int g = 0; g < GROUPS; g++)
-        for (int q = 0; q < MAX_QUEUES; q++)
+        for (int q = 0; q < MAX_QUEUES; q++) begin
           fwd_map[g][q] = -1;
+          relay_map[g][q] = -1;
+        end
       max_hops = 1;
     endtask
 
@@ -1189,6 +1218,7 @@ module evsched_tb;
         flow_holds[i] = 0;
       for (int p = 0; p < PORTS; p++) begin
         forced[p].delete();
+        relay[p].delete();
         pend_have[p] = 0;
         stall_valid[p] = 0;
         for (int g = 0; g < GROUPS; g++) begin
@@ -1268,7 +1298,7 @@ module evsched_tb;
       forever begin
         busy = live + cfg_out.size();
         for (int p = 0; p < PORTS; p++)
-          busy += pend_have[p] + forced[p].size() + (gen_on[p] && gen_left[p] > 0);
+          busy += pend_have[p] + forced[p].size() + relay[p].size() + (gen_on[p] && gen_left[p] > 0);
         if (busy == 0)
           break;
         @(posedge clk);
@@ -2370,21 +2400,27 @@ module evsched_tb;
       drain();
       config_write(2, 12, depth | 1 << 16);
 
-      // long forward chains through queues of limit 2
-      for (int q = 0; q < 8; q++)
-        config_write_queue(1, q, 2, 7 - q, 1, 0);
+      // a chain of eight queues of limit 2: one forward within each group, and a release and a new event of the
+      // same flow into the next group
+      for (int g = 0; g < GROUPS; g++) begin
+        config_write_queue(g, 0, 2, 1, 1, 0);
+        config_write_queue(g, 1, 2, 0, 1, 0);
+        fwd_map[g][0] = 1;
+        if (g + 1 < GROUPS)
+          relay_map[g][1] = (g + 1) << 8;
+      end
       config_barrier();
-      for (int q = 0; q < 7; q++)
-        fwd_map[1][q] = q + 1;
-      max_hops = 7;
       consumers(900, 0, 12);
       for (int p = 0; p < 4; p++)
-        producer(p, 4'b0010, 0, 0, 0, 1023, 1000, 60);
+        producer(p, 4'b0001, 0, 0, 0, 1023, 1000, 60);
       drain();
-      if (arrivals[1][7] < 240)
-        fail($sformatf("only %0d events reached the end of the chain", arrivals[1][7]));
-      for (int q = 0; q < 8; q++)
-        config_write(1, q, depth | 1 << 16);
+      for (int g = 0; g < GROUPS; g++)
+        if (arrivals[g][1] < 240)
+          fail($sformatf("only %0d events reached stage %0d of the chain", arrivals[g][1], 2 * g + 2));
+      for (int g = 0; g < GROUPS; g++) begin
+        config_write(g, 0, depth | 1 << 16);
+        config_write(g, 1, depth | 1 << 16);
+      end
       clear_forwards();
 
       // one producer into one group: its new-event virtual queue gives two events in six cycles
@@ -3518,19 +3554,22 @@ module evsched_tb;
 
     static task automatic random_setup();
       clear_forwards();
-      max_hops = 3;
-      // forwards go to a later band of queues, which has a higher priority, and only into parallel queues
+      // forwards go to a later band of queues, which has a higher priority, only into parallel queues and at most
+      // once within a group; a queue that receives them may relay to a queue of a later group
       for (int g = 0; g < GROUPS; g++) begin
         bit receives [MAX_QUEUES];
         for (int q = 0; q < queues; q++)
           receives[q] = 0;
         for (int q = 0; q < queues; q++) begin
           int next = (q * 8 / queues + 1) * queues / 8;
-          if (next < queues && chance(400)) begin
+          if (!receives[q] && next < queues && chance(400)) begin
             fwd_map[g][q] = range(next, queues - 1);
             receives[fwd_map[g][q]] = 1;
           end
         end
+        for (int q = 0; q < queues; q++)
+          if (receives[q] && g + 1 < GROUPS && chance(300))
+            relay_map[g][q] = range(g + 1, GROUPS - 1) << 8 | range(0, queues - 1);
         for (int q = 0; q < queues; q++) begin
           int level = 7 - q * 8 / queues;
           bit atomic = !receives[q] && chance(300);
