@@ -118,6 +118,17 @@ def register_rows(queues):
             write(g, q, registers.depth | 1 << 16, f"queue_config {g}.{q} reset value")
         for k in range(m.CONSUMERS):
             write(g, 0x100 + k, m.WINDOW_RESET, f"window {g}.{k} reset value")
+
+    # every pool likewise, each with a value of its own
+    for p in range(m.PRODUCERS):
+        for g in range(m.GROUPS):
+            write(m.TARGET_TOP, 4 * p + g, 1000 * p + 100 * g + 7, f"pool {p}.{g} pattern")
+    for p in range(m.PRODUCERS):
+        for g in range(m.GROUPS):
+            read(m.TARGET_TOP, 4 * p + g, f"pool {p}.{g} pattern")
+    for p in range(m.PRODUCERS):
+        for g in range(m.GROUPS):
+            write(m.TARGET_TOP, 4 * p + g, m.POOL_RESET, f"pool {p}.{g} reset value")
     return rows
 
 

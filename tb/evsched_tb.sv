@@ -1727,6 +1727,38 @@ module evsched_tb;
       if (worst > int'(block_case[14]))
         fail($sformatf("idle latency %0d cycles, the pipeline gives %0d", worst, block_case[14]));
 
+      // lone events at every phase of eight cycles: the loads are equal, so each goes to the first consumer of
+      // its cycle, which rotates every cycle through all eight
+      begin
+        int chosen [PORTS];
+        int covered = 0;
+        for (int phase = 0; phase < PORTS; phase++)
+          chosen[phase] = -1;
+        for (int i = 0; i < 40 && covered < PORTS; i++) begin
+          int id = next_id;
+          int mark = delivered;
+          int phase;
+          producer(1, 4'b0001, 3, 3, i, i, 1000, 1);
+          wait_arrivals(-1, -1, mark + 1, 200, "rotation probe");
+          phase = rec_born[id] % PORTS;
+          if (chosen[phase] < 0) begin
+            chosen[phase] = rec_consumer[id];
+            covered++;
+          end else if (chosen[phase] != rec_consumer[id]) begin
+            fail($sformatf("lone events sent in the same phase went to consumers %0d and %0d", chosen[phase],
+                           rec_consumer[id]));
+          end
+          wait_cycles(40 + i);
+        end
+        if (covered < PORTS)
+          fail($sformatf("bench: rotation probes covered %0d of %0d phases", covered, PORTS));
+        for (int phase = 0; phase < PORTS; phase++)
+          for (int other = 0; other < phase; other++)
+            if (chosen[phase] >= 0 && chosen[phase] == chosen[other])
+              fail($sformatf("lone events sent in phases %0d and %0d both went to consumer %0d", other, phase,
+                             chosen[phase]));
+      end
+
       // two atomic events one cycle apart into an empty queue: the first has the early flow-table read, the
       // second binds in the table and is three cycles later
       for (int g = 0; g < GROUPS; g++) begin
@@ -2436,6 +2468,25 @@ module evsched_tb;
                        window, block_case[6]));
       traffic_off();
       drain();
+
+      // every port into one group with new events alone: the round robin gives each at least half its share
+      begin
+        int shares [PORTS];
+        for (int p = 0; p < PORTS; p++)
+          producer(p, 4'b0010, 0, queues - 1, 0, 1023, 1000, -1);
+        wait_cycles(200);
+        for (int p = 0; p < PORTS; p++)
+          shares[p] = group_sent[p][1];
+        wait_cycles(window);
+        for (int p = 0; p < PORTS; p++)
+          shares[p] = group_sent[p][1] - shares[p];
+        for (int p = 0; p < PORTS; p++)
+          if (shares[p] * 2 * PORTS < shares.sum())
+            fail($sformatf("eight ports into one partition: port %0d sent %0d new events of %0d", p, shares[p],
+                           shares.sum()));
+        traffic_off();
+        drain();
+      end
 
       // new and forward events of one port into one group keep both its virtual queues busy. Consumer 6 alone
       // has a window; it holds 31 events while port 6 fills its new-event virtual queue, then forwards them.
