@@ -2619,14 +2619,18 @@ module evsched_tb;
       int start;
       int flow_consumer;
       clear_forwards();
-      make_atomic(4'b0011, 0, queues - 1);
+      make_atomic(4'b1111, 0, queues - 1);
 
-      // all-atomic saturation over few flows
+      // all-atomic saturation over few flows, in every partition's flow table
       consumers(1000, 0, 20);
       for (int p = 0; p < PORTS; p++)
-        producer(p, 4'b0011, 0, queues - 1, 0, 63, 1000, -1);
+        producer(p, 4'b1111, 0, queues - 1, 0, 63, 1000, -1);
       wait_cycles(2500);
       drain();
+      for (int g = 2; g < GROUPS; g++)
+        for (int q = 0; q < queues; q++)
+          config_write_queue(g, q, depth, 0, 1, 0);
+      config_barrier();
 
       // every tested flow unpinned: fresh pins spread evenly, and all pin to the one consumer with room
       probe_flows(0, 5, 64, 1, "flows after saturation");
