@@ -2,7 +2,7 @@
 Event scheduler chip integration notes
 =======================================
 
-``evsched`` is a hard block of 204.4 x 289.8 um in ASAP7 that schedules
+``evsched`` is a hard block of 222.4 x 317.3 um in ASAP7 that schedules
 events between eight producer ports and eight consumer ports of the DPU
 fabric at 893 MHz. It contains four ``qgroup`` partitions and 28 SRAM macros,
 has a single supply, and is tested by full scan and by MBIST through its own
@@ -474,12 +474,13 @@ Power supply and bumps
 The block has one supply, VDD and VSS, at a nominal 0.7 V (0.63 V at the slow
 corner). It is fed from package bumps on a 50 um grid over the whole block,
 VDD and VSS alternating, which land on the block's M9 straps. The outline
-holds 24 bump sites (4 by 6). The block's drop analysis takes a 16 um pad
+holds 35 bump sites (5 by 7). The block's drop analysis takes a 16 um pad
 at each bump, touching the M9 straps of its net under it along its whole
 width; a chip that lands smaller pads, or fewer, should expect more drop. The block's
-full-load power is estimated at about 140 mW, of which the 28 SRAM macros take
-84 mW at 3 mW each; the workload run gives the measured activity, and on it the
-routed block drew 146.8 mW (run R14). The macros' clocks are gated by their
+full-load power is estimated at about 150 mW, of which the 28 SRAM macros take
+84 mW at 3 mW each; the workload run gives the measured activity, and the
+routed block's power on it is given in the README with the run that measured
+it. The macros' clocks are gated by their
 access enables, so a chip-level power analysis needs the macros' activity and
 not a fixed clock toggle on them. The
 block's static-drop budget of 3% at 1.25 times full-load power (2.4% at full

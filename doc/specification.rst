@@ -41,7 +41,7 @@ interface document (*Event scheduler interface*).
      - ingress virtual queues, release and config queues, credit pools,
        port event buses, release lanes, 4x8 allocator, configuration unit,
        TAP, top MBIST controller, reset
-     - 34,000 (16,000 planned)
+     - 34,900 (16,000 planned)
      - 8 ingress ``fakeregfile_64x64``
 
 The block holds 28 macros. The counts are those of synthesis (run R16,
@@ -316,8 +316,8 @@ channels take 70,570 - 4 x 13,111 = 18,126 um\ :sup:`2`. The eight ingress
 macros (8.36 x 28 um each) stand in one column in the west channel and take
 224 um of its 317 um and 1,873 um\ :sup:`2`.
 
-The top holds 34,000 cells after synthesis, 8,653 of them flops, which take
-about 5,300 um\ :sup:`2` before the port, repair and hold buffers of the
+The top holds 34,900 cells after synthesis, 9,073 of them flops, which take
+about 5,500 um\ :sup:`2` before the port, repair and hold buffers of the
 layout. Every channel must stay at most half filled with cells after
 placement, outside the macros and their halos, so that its tracks can carry
 the wires that cross it. The floorplan gives each channel a partial placement
@@ -348,32 +348,32 @@ also gives the first design's counts by unit).
        registers for each partition row, release and config queues, macro
        wrapper
      - 8
-     - 17,948
-     - 5,195
+     - 18,738
+     - 5,579
    * - consumer output buffers
      - 8
-     - 6,754
+     - 6,678
      - 2,104
    * - boundary registers, ready, busy and start tracking
      - 1
-     - 2,357
+     - 2,308
      - 705
    * - release lanes
      - 1
-     - 1,992
-     - 108
+     - 2,345
+     - 144
    * - egress allocator with its match
      - 1
-     - 2,880
+     - 2,848
      - 293
    * - MBIST controller, configuration unit, TAP, synchronizers, reset
      -
-     - 2,111
+     - 1,984
      - 248
    * - total
      -
-     - 34,042
-     - 8,653
+     - 34,901
+     - 9,073
 
 .. list-table:: Partition cells and flops by unit (synthesis)
    :header-rows: 1
@@ -410,12 +410,12 @@ also gives the first design's counts by unit).
 Scan chains
 -----------
 
-The block holds 8,653 + 4 x 7,553 = 38,865 flops after synthesis, so chains of
-at most 1,000 flops need at least 39 chains. Each partition cuts its flops into
+The block holds 9,073 + 4 x 7,553 = 39,285 flops after synthesis, so chains of
+at most 1,000 flops need at least 40 chains. Each partition cuts its flops into
 ``SCAN_CHAINS_QGROUP`` chains of 944. Of the ``SCAN_CHAINS_TOP`` chains at the
 top pins, 32 each continue through one partition chain and the other eight
-hold top flops only. Balanced, a chain through a partition adds about 27 top
-flops to its 944, and a top chain holds about 971 top flops, so every chain
+hold top flops only. Balanced, a chain through a partition adds about 38 top
+flops to its 944, and a top chain holds about 982 top flops, so every chain
 lies within 5% of the others and under 1,000. The flow sizes the top segments
 after placement by the same rule.
 
@@ -1005,7 +1005,9 @@ are estimates.
    * - ``FIGURE enqueue_gevents_per_s``
      - ``capacity``: saturated producers whose targets rotate over the
        groups, forwards circulating through parallel queues, consumers
-       always ready
+       always ready; transfers over 50,000 cycles, with the change of the
+       events held between the producer pins and the partitions bounded
+       from the ports at both ends
      - at least 3.57
    * - ``FIGURE dequeue_gevents_per_s``
      - ``capacity``, as above
@@ -1047,14 +1049,19 @@ targets. The other runs check behaviour.
      - full rings, exhausted pools and stalled consumers together, releases
        and a config write behind a blocked new event on the same port
    * - ``limits``
-     - forward chains with limits of 2, a limit written above the ring
-       depth, a forward into a full ring in every partition, one producer at
-       full rate into one group with new events alone
-       and with new and forward events mixed (reported as
-       ``FIGURE single_group_events_per_cycle`` and
+     - a chain of eight queues of limit 2 over the four groups, each group
+       forwarding once and passing its events to the next group by a release
+       and a new event, two events into an empty queue of limit 2 in
+       consecutive cycles, a limit written above the ring depth, a forward
+       into a full ring in every partition, eight ports into one partition
+       each served at least half its share, one producer at full rate into
+       one group with new events alone and with new and forward events mixed
+       (reported as ``FIGURE single_group_events_per_cycle`` and
        ``FIGURE single_group_mixed_events_per_cycle``)
    * - ``atomic``
-     - all-atomic traffic at saturation with every flow unpinned at the end,
+     - all-atomic traffic at saturation in every partition with every flow
+       unpinned at the end, a forward held in its slot behind a full ring
+       while a new event of its flow arrives,
        one flow filling a window of 31, pinned flows beside parallel queues
        at equal weight, whose queue numbers differ in one bit, a full hold
        buffer, a hold entry freed between two events of one queue, a fresh
@@ -1069,7 +1076,7 @@ targets. The other runs check behaviour.
        full beside a ready consumer of the same partition, which must take
        a window of events in every 100 cycles
    * - ``config``
-     - every register written and read back, concurrent updates of pools,
+     - every register written and read back, every pool with its own value, concurrent updates of pools,
        limits, weights and windows, drops of every kind and a saturating
        ``drop_count``, config reads under traffic, the shares of weighted
        round robin against the reference model up to a weight of 130, and
@@ -1081,7 +1088,8 @@ targets. The other runs check behaviour.
        controller alone in traffic, traffic after the run, a core reset with
        the start bits left high, instruction decoding and TAP resets
    * - ``random``
-     - random traffic and configuration with a core reset in the middle
+     - random traffic and configuration with a core reset in the middle,
+       forwarding at most once within a group
 
 The scoreboard checks every dispatched event against the reference model, and
 at the end of every run it asserts that every pool total and window count is
