@@ -322,13 +322,25 @@ set report {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set chain [lindex $chains $index]
   set scan_out [$block findBTerm scan_out\[$index\]]
+  # The constant that the RTL drives on scan_out goes, with the buffers that synthesis may have put behind its
+  # tie cell; a net left with its driver alone would be written out under the port's name, beside the chain.
   set tied [$scan_out getNet]
   if {$tied ne "NULL"} {
     $scan_out disconnect
-    set tie [driver $tied]
-    if {$tie ne "" && [regexp {^TIE} [[[$tie getInst] getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-      odb::dbInst_destroy [$tie getInst]
+    while {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+      set source [driver $tied]
+      if {$source eq ""} {
+        break
+      }
+      set inst [$source getInst]
+      set cell [[$inst getMaster] getName]
+      if {![regexp {^(TIE|BUF)} $cell]} {
+        error "scan_stitch: scan_out\[$index\] was driven by $cell [$inst getName], not a constant"
+      }
+      set input [expr {[regexp {^BUF} $cell] ? [[$inst findITerm A] getNet] : "NULL"}]
+      odb::dbInst_destroy $inst
       odb::dbNet_destroy $tied
+      set tied $input
     }
   }
   set net [port_net scan_in\[$index\]]
