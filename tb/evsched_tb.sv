@@ -2726,6 +2726,7 @@ module evsched_tb;
       fresh_flow();
       forward_in_slot(1, 5, 2);
       forward_in_slot(2, 6, 1);
+      parked_flows(3, 5);
       final_checks();
     endtask
 
@@ -2983,6 +2984,68 @@ module evsched_tb;
       for (int k = 0; k < PORTS; k++)
         config_write(g, 'h100 + k, 8);
       config_write_queue(g, q, depth, 0, 1, 0);
+    endtask
+
+    // One event of each flow first to first + count - 1 goes into atomic queue q, first with consumers 0 to 3
+    // closed and then with 4 to 7 closed. A flow still pinned to a closed consumer waits in the hold buffer, so
+    // every event arrives only if no flow of the range is pinned.
+    static task automatic probe_unpinned(int g, int q, int first, int count, string what);
+      consumers(1000, 0, 2);
+      for (int half = 0; half < 2; half++) begin
+        int mark = arrivals[g][q];
+        for (int k = 0; k < PORTS; k++)
+          config_write(g, 'h100 + k, k / 4 == half ? 0 : 8);
+        config_barrier();
+        for (int p = 0; p < PORTS; p++) begin
+          int share = count / PORTS + (p < count % PORTS);
+          if (share > 0) begin
+            producer(p, 1 << g, q, q, first + p * (count / PORTS) + (p < count % PORTS ? p : count % PORTS), 0,
+                     1000, share);
+            gen_sequential[p] = 1;
+          end
+        end
+        wait_arrivals(g, q, mark + count, 1500, $sformatf("%s, consumers %0d to %0d closed", what, 4 * half,
+                                                          4 * half + 3));
+        for (int k = 0; k < PORTS; k++)
+          config_write(g, 'h100 + k, 8);
+        drain();
+      end
+    endtask
+
+    // Fresh flows wait unbound in the hold buffer while every window is 0, and their retries run back to back.
+    // When consumer k opens, each retry binds its flow exactly once, so every flow is free again after its event
+    // is released.
+    static task automatic parked_flows(int g, int k);
+      int first = 700;
+      int count = 6;
+      int probe = count;
+      int mark;
+      bit atomic_before [$];
+      for (int q = 0; q <= probe; q++) begin
+        atomic_before.push_back(queue_atomic[g][q]);
+        config_write_queue(g, q, depth, 0, 1, 1);
+      end
+      consumers(1000, 0, 2);
+      for (int c = 0; c < PORTS; c++)
+        config_write(g, 'h100 + c, 0);
+      config_barrier();
+      mark = arrived(g, -1);
+      for (int i = 0; i < count; i++)
+        producer(i, 1 << g, i, i, first + i, first + i, 1000, 1);
+      wait_cycles(200);
+      if (arrived(g, -1) != mark)
+        fail($sformatf("parked flows: %0d events left while every window was 0", arrived(g, -1) - mark));
+      config_write(g, 'h100 + k, 8);
+      config_barrier();
+      wait_arrivals(g, -1, mark + count, 1000, "parked flows once one consumer opens");
+      if (consumer_arrivals[g][k] < count)
+        fail($sformatf("parked flows: consumer %0d, the only one open, received %0d of %0d", k,
+                       consumer_arrivals[g][k], count));
+      drain();
+      probe_unpinned(g, probe, first, count, "parked flows after their release");
+      for (int q = 0; q <= probe; q++)
+        config_write_queue(g, q, depth, 0, 1, atomic_before[q]);
+      config_barrier();
     endtask
 
     static task automatic run_bypass();
