@@ -2727,6 +2727,7 @@ module evsched_tb;
       forward_in_slot(1, 5, 2);
       forward_in_slot(2, 6, 1);
       parked_flows(3, 5);
+      release_burst(1, 10, 11);
       final_checks();
     endtask
 
@@ -3045,6 +3046,45 @@ module evsched_tb;
       probe_unpinned(g, probe, first, count, "parked flows after their release");
       for (int q = 0; q <= probe; q++)
         config_write_queue(g, q, depth, 0, 1, atomic_before[q]);
+      config_barrier();
+    endtask
+
+    // Every consumer holds about eight events of distinct flows from atomic queue source and returns four as
+    // releases and the rest as forwards into the parallel queue target. A window of 16 leaves room for the binds
+    // that meet in one cycle on the least-loaded consumer. Each port's release queue keeps the forwards'
+    // release halves behind its releases, so the lane carries atomic releases alone while the forwards' enqueue
+    // halves push their own decrements, and only the lane credits keep the flow-decrement queue from overflowing.
+    static task automatic release_burst(int g, int source, int target);
+      int first = 100;
+      int count = 8 * PORTS;
+      bit source_before = queue_atomic[g][source];
+      bit target_before = queue_atomic[g][target];
+      int mark = arrivals[g][source];
+      consumers(1000, 0, 0);
+      for (int k = 0; k < PORTS; k++) begin
+        config_write(g, 'h100 + k, 16);
+        hold_stop[k] = 1;
+      end
+      config_write_queue(g, source, depth, 0, 1, 1);
+      config_write_queue(g, target, depth, 0, 1, 0);
+      config_barrier();
+      for (int p = 0; p < PORTS; p++) begin
+        producer(p, 1 << g, source, source, first + 8 * p, 0, 1000, 8);
+        gen_sequential[p] = 1;
+      end
+      wait_arrivals(g, source, mark + count, 3000, "filling every window with atomic flows");
+      for (int k = 0; k < PORTS; k++) begin
+        if (held[k][g].size() < 4)
+          fail($sformatf("release burst: consumer %0d holds %0d events, at least 4 expected", k, held[k][g].size()));
+        for (int i = 0; i < held[k][g].size(); i++)
+          rec_target[held[k][g][i]] = i < 4 ? -1 : target;
+      end
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = 0;
+      drain();
+      probe_unpinned(g, source, first, count, "flows after a burst of releases and forwards");
+      config_write_queue(g, source, depth, 0, 1, source_before);
+      config_write_queue(g, target, depth, 0, 1, target_before);
       config_barrier();
     endtask
 
