@@ -1061,7 +1061,11 @@ targets. The other runs check behaviour.
    * - ``atomic``
      - all-atomic traffic at saturation in every partition with every flow
        unpinned at the end, a forward held in its slot behind a full ring
-       while a new event of its flow arrives,
+       while a new event of its flow arrives, fresh flows parked unbound
+       and released into one consumer once it opens, a burst of atomic
+       releases and forwards into one partition that fills its
+       flow-decrement queue, each followed by a probe that every flow is
+       unpinned,
        one flow filling a window of 31, pinned flows beside parallel queues
        at equal weight, whose queue numbers differ in one bit, a full hold
        buffer, a hold entry freed between two events of one queue, a fresh
