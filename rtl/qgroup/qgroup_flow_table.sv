@@ -53,6 +53,7 @@ module qgroup_flow_table
   logic [3:0]                   decrement_count_next;
   logic                         decrement_pop;
   logic                         popped_forward;
+  logic [FLOW_BITS-1:0]         popped_flow;
   logic [2:0]                   forward_count;
   logic [2:0]                   forward_count_next;
   logic                         decrement_waiting;
@@ -124,7 +125,7 @@ module qgroup_flow_table
     if (grant_bind) begin
       request_flow = bind_flow;
     end else if (grant_decrement) begin
-      request_flow = decrement_flow[decrement_read];
+      request_flow = popped_flow;
     end else if (speculate_grant) begin
       request_flow = speculate_flow;
     end else begin
@@ -136,7 +137,17 @@ module qgroup_flow_table
   // most FORWARD_DECREMENTS, which the enqueue selection checks from the room bits below. Only a release's
   // entry returns a lane credit when it leaves.
   assign decrement_pop = grant_decrement | drain;
-  assign popped_forward = decrement_forward[decrement_read];
+  // the head entry, selected over the entries that exist, since the pointers count to ENTRIES - 1 only
+  always_comb begin
+    popped_forward = 1'b0;
+    popped_flow = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (decrement_read == 4'(entry)) begin
+        popped_forward = decrement_forward[entry];
+        popped_flow = decrement_flow[entry];
+      end
+    end
+  end
   assign decrement_count_next = decrement_count + {3'd0, release_valid} + {3'd0, forward_valid}
                               - {3'd0, decrement_pop};
   assign forward_count_next = forward_count + {2'd0, forward_valid} - {2'd0, decrement_pop & popped_forward};
