@@ -306,9 +306,13 @@ specification*, section Verification figures).
        243 ps of clock at the fast corner the padding that closes hold still
        takes more slow-corner time than the functional budget leaves. A
        clock tree of under about 150 ps at the fast corner, or event ports
-       timed against the fabric's registers in capture, would close it.
-     - sign-off mode ``capture``; runs R09 to R11
-     - open
+       timed against the fabric's registers in capture, would close it. The
+       revised limits count the event ports from the registers' mean clock
+       arrival in shift and capture as in func, since the fabric's registers
+       run on the same balanced clock there, and the constraints follow.
+     - sign-off mode ``capture``; runs R09 to R11, R16 (no event port among
+       the hold misses)
+     - in the design
    * - m
      - Synthesis mapped the reset synchronizer's test-mode select to one
        complex gate with a consensus term, so that in func the reset pin

@@ -153,6 +153,16 @@ parasitics, "sign-off" the sign-off command's run.
      - 32,605 tracks over 115%
      - 21,079 (router)
      - as R14; mutants 30 of 30 at the top
+   * - R16
+     - both, enqueue slots in the partitions
+     - qgroup: GDS and sign-off (SIGNOFF PASS); top: detailed route, the sign-off command's layout and timing
+       items
+     - qgroup +61.7 (sign-off); top -180.1 (sign-off items; -324.5 at global route)
+     - 
+     - qgroup +3.3 (sign-off)
+     - 31 gcell edges (0 in the run before)
+     - 1,575 (router; 615 in the run before)
+     - die 222.4 x 317.3 um; top 34,901 cells at synthesis, channels 43 to 49% filled
    * - R17
      - both, first design (commit ``7259c0e``)
      - GDS and hand-off views (layouts as R15); every test check failed once on its bad input

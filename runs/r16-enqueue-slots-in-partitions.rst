@@ -154,8 +154,8 @@ Register polarity
 Synthesis keeps every register's polarity, and about 4,958 of the first design's 9,820 inverters at the top
 stand on a flop's inverted output (2,710 on outputs that only inverters read). Synthesis can store the
 inverted value where that removes the inverter: on the first design that took the partition from 23,456 to
-19,541 cells and the top from 52,330 to 50,493, and the equivalence check proved both netlists equal to the
-RTL with the inverted registers matched. The sign-off command's ``rtl`` check then failed on the partition,
+19,541 cells and the top from 52,330 to 50,493 (with equal registers merged as well), and the equivalence
+check proved both netlists equal to the RTL with the inverted registers matched. The sign-off command's ``rtl`` check then failed on the partition,
 "4564 of 5029 registers' next states differ from the RTL", since it compares each register's next state with
 the RTL's. The mapping therefore keeps polarity, as ``tools/README.rst`` records.
 
@@ -166,9 +166,9 @@ The partition holds 27,619 cells and 7,553 flops after synthesis, 4,669 um2 of c
 scan twin. Sized for 52% with 13% growth after the floorplan (10% left it at 53.1% after routing), it is
 93.204 x 140.670 um (13,111 um2, was 84.186 x 126.900 um). Its 747 pins stand 0.177 um apart on the east
 edge, the eight port buses and the slot frees in the group below configuration. It routes with no
-violation, and the sign-off command passes every item but ``record`` (the figures of R15 are no longer the
-design's; ``make signoff`` records the new ones): setup +25.5 ps at the slow corner, hold +9.3 ps at the fast
-corner, 26.1 mW at the workload.
+violation. A first sign-off passed every item but ``record``, whose figures were still R15's; the recorded
+run is given under Sign-off below. The partition was synthesized again later in the run, when the synthesis
+script changed by a comment, and gave 27,509 cells, which is the netlist of the recorded sign-off.
 
 Top floorplan and placement
 ---------------------------
@@ -226,8 +226,82 @@ fixes made each of those signals a register beside the port, so that the long wi
 own. The remaining worst paths at global route are the port's read loop (pool to pool, -276.9 ps), the
 configuration unit's read of the ports' registered pools (-270 ps) and the release lanes (-155 ps).
 
-With no overflow, the route of the last row ran its 64 iterations in 33 minutes and ended with 615
-violations, against 21,079 for the first design (R15). The router keeps its result: "615 violations are left
-after 5 rounds; this call does not close the route", and its repair on routed wires is skipped as before.
+With no overflow, the route of the last row ran in 33 minutes and ended with 615 violations, against 21,079
+for the first design (R15): "615 violations are left after 5 rounds; this call does not close the route".
 After the clock tree, repair inserted 4,634 hold buffers (10,866 in R15); setup was -125.9 ps and hold
 +5.8 ps on placement parasitics.
+
+That database was not kept. The partition was synthesized again when the synthesis script changed (a
+comment only), which gave the same cells in a new file, and its views were written again. The top then ran
+again from its floorplan on inputs that differed only in those files' headers, and its detailed route ended
+with 4,289 violations (10,187 after its first iteration, where the first run had 20,567). The top's route
+still moves widely with inputs that do not change its logic. The sign-off run below is of this second
+database, the one that the committed files rebuild.
+
+Sign-off
+--------
+
+The partition's whole sign-off ran on its final layout (commit ``b9500f5``) and was recorded::
+
+   SIGNOFF PASS qgroup: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +61.7 ps (func, SS), hold +3.3 ps (FF), 26.1 mW at the workload and a static drop of 0.180%. The
+project's checks on it: flat timing passes (+60.5 ps, +2.3 ps over eight mode-corners), the partition's MBIST
+runs 1,800 cycles over its five macros, and the small-targets check fails on utilization (57.4% by its
+core, the rows' extent, which leaves out the full column of ring register files; 51.5% over the floorplan's
+core).
+
+The top's scan outputs had two drivers each in the written netlist: the RTL's constant on ``scan_out`` had
+become a tie cell behind buffers, which the stitch left driving a net of the port's name (sign-off
+``structure``: "40 nets with drivers that can fight"). The stitch now removes the buffers with the tie cell,
+and the chain order's tracer finds a muxed flop's scan input by its pin group, since repair may swap the
+mux's equivalent inputs. The top was routed again with the fixed stitch (1,575 violations) and the sign-off
+command's layout and timing items ran on it (``--only``, commit ``0b18220``; the test-port constraints that
+changed with that commit are read by no layout stage)::
+
+   FAIL  size         2 of 3 items passed (nothing fails under the pending row evsched:size: remove the row)
+   PASS  placement, structure, grid, parasitics, corners, power, ir
+   OPEN  electrical   13 of 25 items passed (slew over 320 ps on 42 pins at SS)
+   OPEN  slack        68 of 84 items passed
+   OPEN  lvs          6 of 7 items passed (290 shorts)
+   OPEN  routing      4 of 39 items passed
+
+.. list-table:: Top, sign-off items
+   :header-rows: 1
+
+   * - figure
+     - R15 (first design)
+     - R16
+   * - logic cells (size check, limit 48,000)
+     - 51,986
+     - passes
+   * - setup, func SS
+     - -214.1 ps, 1,451 ends
+     - -180.1 ps, 395 ends
+   * - hold, worst mode and corner
+     - -440.8 ps (shift and capture, event pins)
+     - -41.2 ps (FF, scan inputs to chain heads)
+   * - router violations at the end
+     - 21,079
+     - 1,575
+   * - LVS shorts
+     - 956
+     - 290
+   * - pins over the slew limit at SS
+     - 20
+     - 42
+   * - static drop VDD, VSS (limit 1.8%)
+     - 1.53%, 1.44%
+     - 1.38%, 1.24%
+
+The event ports now count from the registers' mean clock arrival in shift and capture, as the revised limits
+state, and no event port is among the hold misses (design review row l). The top's DRC, its clock checks,
+bench, mutants and the rest of its whole sign-off, and the assembled block's flat timing, did not run on this
+layout in this session.
+
+The RTL freeze's last change came after these runs: the flow table's decrement queue now selects its head
+over its twelve entries, where it had indexed them by the read pointer. The project's equivalence check of
+the placed partition (CI) had ended without an answer on the indexed form, since the netlist and the RTL
+differed for pointer values of 12 to 15, which never occur; with the explicit select it proves equal in about
+a minute. All twelve testbench runs pass on it. Neither level was laid out or signed off again in this
+session.
