@@ -261,6 +261,7 @@ changed with that commit are read by no layout stage)::
 
    FAIL  size         2 of 3 items passed (nothing fails under the pending row evsched:size: remove the row)
    PASS  placement, structure, grid, parasitics, corners, power, ir
+   OPEN  clocks       28 of 32 items passed (clock-pin slew 64.3 ps at TT on one pin, at most 60)
    OPEN  electrical   13 of 25 items passed (slew over 320 ps on 42 pins at SS)
    OPEN  slack        68 of 84 items passed
    OPEN  lvs          6 of 7 items passed (290 shorts)
@@ -293,11 +294,14 @@ changed with that commit are read by no layout stage)::
    * - static drop VDD, VSS (limit 1.8%)
      - 1.53%, 1.44%
      - 1.38%, 1.24%
+   * - port registers' clock skew in func (limit 56 ps)
+     - 82.8 ps
+     - passes
 
 The event ports now count from the registers' mean clock arrival in shift and capture, as the revised limits
-state, and no event port is among the hold misses (design review row l). The top's DRC, its clock checks,
-bench, mutants and the rest of its whole sign-off, and the assembled block's flat timing, did not run on this
-layout in this session.
+state, and no event port is among the hold misses (design review row l). The top's DRC, bench, mutants and
+the rest of its whole sign-off, and the assembled block's flat timing, did not run on this layout in this
+session.
 
 The RTL freeze's last change came after these runs: the flow table's decrement queue now selects its head
 over its twelve entries, where it had indexed them by the read pointer. The project's equivalence check of
