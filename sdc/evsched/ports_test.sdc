@@ -4,19 +4,20 @@ set_input_delay -clock core_clk -min 0 [get_ports {test_mode scan_en}]
 set_output_delay -clock core_clk -max 2500 [get_ports scan_out]
 set_output_delay -clock core_clk -min 0 [get_ports scan_out]
 
-# The chains that begin at the TAP's registers take their scan input into the tck domain, for which the
-# specification's limits give scan ports no budget in func, so those inputs get no delay here; the others
-# keep the 2.5 ns of the scan modes.
+# A chain that begins at a flop with an asynchronous reset (the TAP's registers, the synchronizers) takes its
+# scan input through a mux of plain cells, which the case analysis on scan_en leaves timed. The specification's
+# limits give scan ports no budget in func, so those inputs get no delay here; the others keep the 2.5 ns of
+# the scan modes.
 set core_scan_inputs {}
 foreach port [get_ports scan_in*] {
-  set tap_head 0
+  set muxed_head 0
   set nets [get_nets [get_full_name $port]]
   for {set hop 0} {$hop < 8 && [llength $nets] > 0} {incr hop} {
     set next {}
     foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[string match u_tap_* [get_full_name $cell]]} {
-        set tap_head 1
+      if {[string match *_scan_mux [get_full_name $cell]]} {
+        set muxed_head 1
       }
       if {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
         lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
@@ -24,7 +25,7 @@ foreach port [get_ports scan_in*] {
     }
     set nets $next
   }
-  if {!$tap_head} {
+  if {!$muxed_head} {
     lappend core_scan_inputs $port
   }
 }
