@@ -309,3 +309,9 @@ the placed partition (CI) had ended without an answer on the indexed form, since
 differed for pointer values of 12 to 15, which never occur; with the explicit select it proves equal in about
 a minute. All twelve testbench runs pass on it. Neither level was laid out or signed off again in this
 session.
+
+The revised limits budget the scan ports in shift and capture only. In func and mbist the early sign-off then
+flagged the 2.5 ns input delay on the scan inputs whose chains begin at a flop with an asynchronous reset,
+whose scan mux of plain cells stays timed under the case analysis on ``scan_en``, while it requires a delay on
+the other scan inputs. The func constraints now find those chain heads by query and leave their inputs
+without a delay; the early sign-off passes on two builds whose chains begin differently.
