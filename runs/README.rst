@@ -159,7 +159,7 @@ parasitics, "sign-off" the sign-off command's run.
        items
      - qgroup +61.7 (sign-off); top -180.1 (sign-off items; -324.5 at global route)
      - 
-     - qgroup +3.3 (sign-off)
+     - qgroup +9.0 (sign-off)
      - 31 gcell edges (0 in the run before)
      - 1,575 (router; 615 in the run before)
      - die 222.4 x 317.3 um; top 34,901 cells at synthesis, channels 43 to 49% filled

@@ -307,8 +307,13 @@ The RTL freeze's last change came after these runs: the flow table's decrement q
 over its twelve entries, where it had indexed them by the read pointer. The project's equivalence check of
 the placed partition (CI) had ended without an answer on the indexed form, since the netlist and the RTL
 differed for pointer values of 12 to 15, which never occur; with the explicit select it proves equal in about
-a minute. All twelve testbench runs pass on it. Neither level was laid out or signed off again in this
-session.
+a minute. All twelve testbench runs pass on it. The partition was laid out again on the frozen RTL (27,402
+cells at synthesis) and its whole sign-off passed and was recorded (commit ``6865213``)::
+
+   SIGNOFF PASS qgroup: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +61.7 ps, hold +9.0 ps, 26.2 mW and a static drop of 0.180%. The top was not laid out again.
+CI passed on commit ``cb9bac1`` (ten steps, 21 minutes).
 
 The revised limits budget the scan ports in shift and capture only. In func and mbist the early sign-off then
 flagged the 2.5 ns input delay on the scan inputs whose chains begin at a flop with an asynchronous reset,

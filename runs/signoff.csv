@@ -26,7 +26,7 @@ evsched,wire_length_um,1.06019e+06
 qgroup,bench_config_read_worst_cycles,12
 qgroup,bench_cycles,7956
 qgroup,bench_dequeue_gevents_per_s,3.572
-qgroup,bench_enqueue_gevents_per_s,3.569
+qgroup,bench_enqueue_gevents_per_s,3.572
 qgroup,bench_idle_latency_cycles,16
 qgroup,bench_mbist_cycles,2679
 qgroup,bench_single_group_events_per_cycle,0.334
@@ -34,15 +34,15 @@ qgroup,bench_single_group_mixed_events_per_cycle,0.667
 qgroup,bench_workload_end_ns,6503.3
 qgroup,bench_workload_gevents_per_s,1.779
 qgroup,bench_workload_start_ns,2023.3
-qgroup,cell_area_um2,5160.93
-qgroup,core_area_um2,11540.5
-qgroup,die_area_um2,13111
+qgroup,cell_area_um2,5248.52
+qgroup,core_area_um2,11532.9
+qgroup,die_area_um2,13103.4
 qgroup,excepted_endpoints,0
 qgroup,exceptions,4
-qgroup,hold_slack_ns,0.003343
+qgroup,hold_slack_ns,0.008951
 qgroup,period_ns,1.1198
-qgroup,power_mw,26.0505
-qgroup,setup_slack_ns,0.061695
-qgroup,synth_cells,27509
+qgroup,power_mw,26.2026
+qgroup,setup_slack_ns,0.061663
+qgroup,synth_cells,27402
 qgroup,timed_endpoints,62740
-qgroup,wire_length_um,209427
+qgroup,wire_length_um,209970
