@@ -12,3 +12,16 @@ proc extract_layout {rules} {
     extract_parasitics -ext_model_file $rules -allow_connection_faults
   }
 }
+
+# repair of setup and hold on the routed layout
+# Each round repairs on extracted wires, routes the changed nets again and keeps the round only if it gains.
+proc repair_on_routes {setup_margin rules route_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin 0 \
+    -extract_args [list -ext_model_file $rules] -route_args $route_args
+}
+
+# GDS of the routed layout, the cells' layouts merged from the kit's files; the cells named by the pattern
+# have none and stay empty
+proc write_layout_gds {tech cells empty out} {
+  write_gds -tech $tech -cells $cells -allow_empty $empty $out
+}
