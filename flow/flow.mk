@@ -8,9 +8,11 @@ BUILD ?= $(ROOT)/build
 PYTHON ?= python3
 IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STAGE = $(PYTHON) $(FLOW_DIR)/stage.py
+# procs of the layout scripts that go beyond OpenROAD's commands
+PNR_HOOKS = $(ROOT)/tools/pnr_hooks.tcl
 
 LEVELS = qgroup evsched
-STAGES = floorplan scan gpl stitch place report cts grt route final timing abstract handoff check
+STAGES = floorplan scan gpl stitch place report cts grt route_raw route final timing abstract handoff check
 LEVEL_TARGETS = $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 .PHONY: $(LEVEL_TARGETS) $(STAGES)
@@ -129,23 +131,32 @@ grt: cts
 	  CORNERS="$(ROUTE_CORNERS)" \
 	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/grt.log $(FLOW_DIR)/global_route.tcl
 
-# route: detailed route, antenna check, fillers
-route: grt
-	$(STAGE) --key $(KEYS)/route \
+# route: detailed route
+route_raw: grt
+	$(STAGE) --key $(KEYS)/route_raw \
 	  --inputs $(RESULTS)/grt.odb $(OPEN) $(FLOW_DIR)/detail_route.tcl \
+	  --outputs $(RESULTS)/droute.odb -- \
+	  env IN_DB=$(RESULTS)/grt.odb OUT_DB=$(RESULTS)/droute.odb \
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/droute.log $(FLOW_DIR)/detail_route.tcl
+
+# route: the ECO stage on the routed layout (repair on extracted wires), antenna check, fillers
+route: route_raw
+	$(STAGE) --key $(KEYS)/route \
+	  --inputs $(RESULTS)/droute.odb $(OPEN) $(PNR_HOOKS) $(FLOW_DIR)/eco.tcl \
 	  --outputs $(RESULTS)/route.odb $(REPORTS)/route_drc.rpt -- \
-	  env IN_DB=$(RESULTS)/grt.odb OUT_DB=$(RESULTS)/route.odb OUT_DRC=$(REPORTS)/route_drc.rpt \
-	  CORNERS="$(ROUTE_CORNERS)" \
-	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/route.log $(FLOW_DIR)/detail_route.tcl
+	  env IN_DB=$(RESULTS)/droute.odb OUT_DB=$(RESULTS)/route.odb OUT_DRC=$(REPORTS)/route_drc.rpt \
+	  CORNERS="$(ROUTE_CORNERS)" PNR_HOOKS=$(PNR_HOOKS) \
+	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/route.log $(FLOW_DIR)/eco.tcl
 
 # final: DEF and GDS for sign-off, routed picture, and the supply sources of a level with bumps
 final: route
 	@mkdir -p $(RESULTS)/final
 	$(STAGE) --key $(KEYS)/final \
-	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(GDS_FILES) $(GDS_TECH) $(FLOW_DIR)/final.tcl \
+	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(GDS_FILES) $(GDS_TECH) $(PNR_HOOKS) $(FLOW_DIR)/final.tcl \
 	  --outputs $(RESULTS)/final/$(DESIGN).def $(RESULTS)/final/$(DESIGN).gds -- \
 	  env IN_DB=$(RESULTS)/route.odb OUT_DEF=$(RESULTS)/final/$(DESIGN).def \
 	  OUT_GDS=$(RESULTS)/final/$(DESIGN).gds GDS_FILES="$(GDS_FILES)" GDS_EMPTY="$(GDS_EMPTY)" GDS_TECH=$(GDS_TECH) \
+	  PNR_HOOKS=$(PNR_HOOKS) \
 	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/final.log $(FLOW_DIR)/final.tcl
 	$(STAGE) --key $(KEYS)/route_image \
 	  --inputs $(RESULTS)/final/$(DESIGN).def $(IMAGE_LEFS) $(FLOW_DIR)/save_image.py \
@@ -184,7 +195,6 @@ HANDOFF_MODES = func shift capture mbist
 HANDOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/final/$(DESIGN)_$(corner).spef)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(RESULTS)/final/sdc/$(mode).sdc)
 CHAIN_ORDER = $(RESULTS)/final/$(DESIGN)_chains.txt
-PNR_HOOKS = $(ROOT)/tools/pnr_hooks.tcl
 BLOCK_CHAIN_ORDER = $(if $(BLOCK),$(BUILD)/$(BLOCK)/final/$(BLOCK)_chains.txt)
 MODE_SDC_RUN = env IN_DB=$(RESULTS)/route.odb MODE_SDC=$(ROOT)/sdc/$(LEVEL)/$(1).sdc \
   OUT_SDC=$(RESULTS)/final/sdc/$(1).sdc $(PNR) $(PNR_LOG) $(LOGS)/handoff_$(1).log $(FLOW_DIR)/mode_sdc.tcl
