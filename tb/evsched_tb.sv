@@ -2726,8 +2726,10 @@ module evsched_tb;
       fresh_flow();
       forward_in_slot(1, 5, 2);
       forward_in_slot(2, 6, 1);
-      parked_flows(3, 5);
-      release_burst(1, 10, 11);
+      parked_flows(3, 5, 6);
+      parked_flows(0, -1, 8);
+      for (int g = 0; g < GROUPS; g++)
+        release_burst(g, 10, 11);
       final_checks();
     endtask
 
@@ -3015,10 +3017,10 @@ module evsched_tb;
 
     // Fresh flows wait unbound in the hold buffer while every window is 0, and their retries run back to back.
     // When consumer k opens, each retry binds its flow exactly once, so every flow is free again after its event
-    // is released.
-    static task automatic parked_flows(int g, int k);
+    // is released. A k below 0 opens every consumer at once: with all eight hold entries parked, the last
+    // entries then bind on consecutive retries, each result landing while the next entry's retry is in flight.
+    static task automatic parked_flows(int g, int k, int count);
       int first = 700;
-      int count = 6;
       int probe = count;
       int mark;
       bit atomic_before [$];
@@ -3036,10 +3038,12 @@ module evsched_tb;
       wait_cycles(200);
       if (arrived(g, -1) != mark)
         fail($sformatf("parked flows: %0d events left while every window was 0", arrived(g, -1) - mark));
-      config_write(g, 'h100 + k, 8);
+      for (int c = 0; c < PORTS; c++)
+        if (k < 0 || c == k)
+          config_write(g, 'h100 + c, 8);
       config_barrier();
-      wait_arrivals(g, -1, mark + count, 1000, "parked flows once one consumer opens");
-      if (consumer_arrivals[g][k] < count)
+      wait_arrivals(g, -1, mark + count, 1000, "parked flows once the consumers open");
+      if (k >= 0 && consumer_arrivals[g][k] < count)
         fail($sformatf("parked flows: consumer %0d, the only one open, received %0d of %0d", k,
                        consumer_arrivals[g][k], count));
       drain();
