@@ -172,3 +172,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 
      - 21,079 (router)
      - partition views within 1.3 ps of flat timing
+   * - R18
+     - both, frozen RTL; testbench only
+     - the sign-off command's mutant check; mutants 30 of 30 at the top, 28 of 30 at the partition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
