@@ -78,7 +78,7 @@ scan: floorplan
 # gpl: first global placement, chains open
 gpl: scan
 	$(STAGE) --key $(KEYS)/gpl \
-	  --inputs $(RESULTS)/scan.odb $(OPEN) $(FLOW_DIR)/global_place.tcl \
+	  --inputs $(RESULTS)/scan.odb $(OPEN) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/port_regions.tcl \
 	  --outputs $(RESULTS)/gpl.odb -- \
 	  env IN_DB=$(RESULTS)/scan.odb OUT_DB=$(RESULTS)/gpl.odb \
 	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/gpl.log $(FLOW_DIR)/global_place.tcl

@@ -7,7 +7,8 @@ source $::env(FLOW_DIR)/open_stage.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_ADJUSTMENT)
 set congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-tee -file $::env(OUT_CONGESTION) "global_route -verbose $congestion"
+tee -file $::env(OUT_CONGESTION) \
+  "global_route -verbose $congestion -congestion_report_file [file rootname $::env(OUT_CONGESTION)]_cells.rpt"
 
 # repair on the routes
 # A trial that goes on with congestion skips it: its detours would have the repair chase delays that a

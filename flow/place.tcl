@@ -1,5 +1,18 @@
 source $::env(FLOW_DIR)/open_stage.tcl
 
+# The ingress loops' regions (port_regions.tcl) go first: the incremental placement takes no region, and
+# repair and legalisation place their buffers and cells freely from where the first placement left them.
+set regions [[ord::get_db_block] getRegions]
+foreach region $regions {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+if {[llength $regions] > 0} {
+  puts "place: [llength $regions] placement regions removed"
+}
+
 # placement with the chains
 # The stitch left the flops where the first placement put them and added lockup latches and the scan_en
 # tree; the placer goes on from there.

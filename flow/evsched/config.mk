@@ -48,6 +48,13 @@ export CROSS_CHANNEL_DENSITY = 44
 # share of the east edge's height that the consumer pins take, centred
 export CONSUMER_PIN_SPAN = 0.5
 export PLACE_MAX_DENSITY = 0.85
+# each ingress port's read loop in a region of its own during the first global placement (port_regions.tcl)
+export PORT_REGION_REGISTERS = pool pool_read pool_wdata_q pool_write_q slot_credit free_new_q free_forward_q \
+  partition_clear count_kept_q room_kept_q room_landed_q read_slot write_slot u_read_arbiter read_stage1 \
+  read_stage2 read_vq_stage1 read_vq_stage2 vq_open_q u_sram.macro_raddr u_sram.macro_waddr u_sram.macro_wen \
+  u_sram.macro_ren
+export PORT_REGION_AREA = 340
+export PORT_REGION_LIMIT = 4
 export SETUP_MARGIN = 0
 
 # clock tree and repair behind it
