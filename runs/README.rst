@@ -181,3 +181,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 
      - 
      - 
+   * - R19
+     - top, frozen RTL; regions for the ingress read loops
+     - nine placements to global route, three detailed routes, the sign-off command's slack and electrical items
+     - -235.5 (sign-off items, 73 ends; R16 flow -345.9 at global route)
+     - -1,726 (sign-off items)
+     - -36.0 (sign-off items)
+     - 32 gcell edges
+     - 6,923 (router; 3,191 without regions)
+     - channels as R16
