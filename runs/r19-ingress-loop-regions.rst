@@ -109,7 +109,10 @@ partitions' boundary registers into regions crowded the central channel further.
 The router still ends with twice the violations of the R16 flow on this netlist (6,923 against 3,191). Most
 of them lie in the central channel between y 80 and 240 um, on M5 and M3, the channel's vertical layers, and
 most name a net of a repair buffer. The nets with a pin in the central channel and over 20 um of height span
-206 mm together with the regions and 174 mm without. The router stopped after three starts that ended at
+206 mm together with the regions and 174 mm without. Traced back through the repair buffers to their
+logic, the largest named share of that span in both layouts is the event buses' data, from each port's read
+mux to the bus registers beside both partition rows (708 nets and 47 mm with the regions, 744 nets and 44 mm
+without); with the regions the violations shift towards the lower row's pins (y 80 to 120 um). The router stopped after three starts that ended at
 6,923, 6,927 and 6,928, and the ECO stage repairs nothing on a route that far from closing.
 
 Sign-off items
