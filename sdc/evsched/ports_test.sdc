@@ -12,7 +12,7 @@ set core_scan_inputs {}
 foreach port [get_ports scan_in*] {
   set muxed_head 0
   set nets [get_nets [get_full_name $port]]
-  for {set hop 0} {$hop < 8 && [llength $nets] > 0} {incr hop} {
+  for {set hop 0} {$hop < 64 && [llength $nets] > 0} {incr hop} {
     set next {}
     foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
