@@ -261,7 +261,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+# M5 straps every 4.32 um: every 2.16 um they took a quarter of the channels' M5 tracks, and the router's
+# violations gathered on M5 along the central channel (runs/r19)
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.88 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 10.0 -offset 2.0
 # M8 and M9 straps at the layers' widest (2 um), a third of each layer to each net: the block draws about
