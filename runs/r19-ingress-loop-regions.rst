@@ -115,11 +115,23 @@ mux to the bus registers beside both partition rows (708 nets and 47 mm with the
 without); with the regions the violations shift towards the lower row's pins (y 80 to 120 um). The router stopped after three starts that ended at
 6,923, 6,927 and 6,928, and the ECO stage repairs nothing on a route that far from closing.
 
+Power grid in the channels
+--------------------------
+
+The channels' M5 straps, a pair every 2.16 um (0.12 um wide, 0.072 um apart), took about a fifth of the
+M5 tracks, and M5 was the layer with the most violations (1,976 of the 6,923 markers in the central channel
+lay on M5, 1,296 on M3). The M5 straps of the channel grid now stand every 4.32 um. The rails reach a strap
+within 2.16 um, and the current that each strap carries to the M6 straps above, every 2.88 um, doubles over
+segments that did not change. On the kept placement the detailed route then ended with 1,937 violations
+(2,465 after its first start), against 6,923 with the denser straps and 3,191 for the R16 flow. The router's
+own estimate asked for about 6,400 s more to close it, beyond the 2,400 s limit. The drop of the new grid
+is measured by the release run.
+
 Sign-off items
 --------------
 
-The sign-off command's slack and electrical items ran on the kept layout (``--only slack,electrical``, flow of
-commit ``8ca9b6b`` with the regions of ``f691f26``):
+The sign-off command's slack and electrical items ran on the kept layout with the denser M5 straps
+(``--only slack,electrical``, flow of commit ``8ca9b6b`` with the regions of ``f691f26``):
 
 .. code-block:: text
 
