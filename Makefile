@@ -12,14 +12,17 @@ place: synth
 
 # every level from its RTL to GDS, the sign-off command on each, then the project's own checks; the partition
 # goes first, since the top reads its views and its sign-off report, and the scan checks read the chain order
-# that the hand-off stage traces
+# that the hand-off stage traces. A failed floorplan check of a level is written to the status and the run goes
+# on, so that the sign-off command still judges the layout; a layout stage that fails stops the run.
 SIGNOFF_STATUS = build/signoff/status.txt
 signoff: synth
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_STATUS)
-	$(MAKE) -f flow/flow.mk qgroup-final qgroup-abstract qgroup-handoff qgroup-check
+	$(MAKE) -f flow/flow.mk qgroup-final qgroup-abstract qgroup-handoff
+	$(MAKE) -f flow/flow.mk qgroup-check || echo "qgroup floorplan check failed" >> $(SIGNOFF_STATUS)
 	signoff run signoff/qgroup.toml -j 8 --record || echo "qgroup signoff exit $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) -f flow/flow.mk evsched-final evsched-handoff evsched-check
+	$(MAKE) -f flow/flow.mk evsched-final evsched-handoff
+	$(MAKE) -f flow/flow.mk evsched-check || echo "evsched floorplan check failed" >> $(SIGNOFF_STATUS)
 	signoff run signoff/evsched.toml -j 8 --record || echo "evsched signoff exit $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) -k checks-qgroup checks-evsched sim-reset-check || echo "own checks failed" >> $(SIGNOFF_STATUS)
 	@if [ -s $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
