@@ -75,6 +75,13 @@ reason = "in test mode the core reset comes straight from its pin, which the tes
 
 [[crossing]]
 scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_qgroup*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan path only: a chain of TAP flops on tck ends in a lockup latch on tck that feeds a partition chain's scan input, which the partition's first scan flop selects only while scan_en is 1; func and mbist hold scan_en at 0, and in shift and capture clk and tck carry one scan clock in phase"
+
+[[crossing]]
+scheme = "other"
 from = ["trst_n"]
 reason = "the TAP reset is asynchronous by IEEE 1149.1 and resets only the TAP's own flops in tck"
 
