@@ -11,22 +11,20 @@ tee -file $::env(OUT_CONGESTION) \
   "global_route -verbose $congestion -congestion_report_file [file rootname $::env(OUT_CONGESTION)]_cells.rpt"
 
 # repair on the routes
-# A route that goes on with congestion repairs slew, load and hold only: its detours would have a setup
-# repair chase delays that a routable layout does not have, while a hold path is short and its detours only
-# lengthen it. Without this the scan inputs of flops whose chain neighbour stands far off kept hold misses
-# of up to 69 ps at the fast corner to sign-off (R20).
+# A trial that goes on with congestion skips it: its detours would have the repair chase delays that a
+# routable layout does not have.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
 if {$congestion eq ""} {
+  global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  tee -file $::env(OUT_CONGESTION) -append "global_route -end_incremental -verbose"
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-tee -file $::env(OUT_CONGESTION) -append "global_route -end_incremental -verbose $congestion"
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
