@@ -301,8 +301,8 @@ eight ``fakeregfile_64x64`` ingress macros.
 Every controller runs March C- and then a checkerboard on all its macros in
 parallel, 14 operations a word. A partition controller takes 1,800 cycles of
 ``clk`` from its start pin to its done pin (128 words), as measured on the
-final ``qgroup`` netlist in run R17, and the top controller about 900 (64
-words). On the assembled final netlists of run R17 the sequence from the scan
+final ``qgroup`` netlist in runs R17 and R20, and the top controller about 900
+(64 words). On the assembled final netlists of run R20 (release 1.0) the sequence from the scan
 that starts all five controllers until bits 9:5 read 11111 took 2,500 cycles
 of ``clk`` with six polling scans, against the limit of 50,000.
 
@@ -369,7 +369,7 @@ the final netlist against its stated length and polarity, and compares its
 members in order, each with its polarity, with the chains traced in that
 netlist.
 
-.. list-table:: Chains (run R17)
+.. list-table:: Chains (run R20, release 1.0)
    :header-rows: 1
    :widths: 14 12 24 50
 
@@ -379,13 +379,17 @@ netlist.
      - contents
    * - ``qgroup``
      - 8
-     - 688 to 689
-     - 5,511 flops on ``scan_in[7:0]`` and ``scan_out[7:0]``
+     - 944 to 945
+     - 7,553 flops on ``scan_in[7:0]`` and ``scan_out[7:0]``
    * - ``evsched``
      - 40
-     - 889 to 890
-     - 13,525 top flops (86 of them on ``tck``), 32 partition chains and 33
+     - 982 to 983
+     - 9,073 top flops (86 of them on ``tck``), 32 partition chains and 33
        lockup latches on ``scan_in[39:0]`` and ``scan_out[39:0]``
+
+The chain order files of release 1.0 are committed in ``doc/chains`` as the
+test floor's reference; they are generated files and ``make handoff`` writes
+them again.
 
 Every chain is at most 1,000 cycles long and within 5% of the others. Each of
 32 top chains passes through one partition chain, and the other eight hold
@@ -426,17 +430,18 @@ database changes.
    * - SPEF
      - parasitics of the final layout at each corner. The kit has one set of
        extraction rules, so the three files of a level are the same. The
-       top's routed layout still holds 21,079 router violations (run R17, as
-       in R15), and its parasitics are extracted with the 5,729 layout faults
-       that the extraction finds.
+       top's routed layout of release 1.0 still holds 84 router violations
+       (run R20; 21,079 in R15), and its parasitics are extracted with the
+       138 layout faults that the extraction finds kept.
    * - SDC
      - the constraints of each mode (func, shift, capture, mbist), read on the
        extracted layout with propagated clocks and written out resolved, so
        that the port budgets refer to the register clock pin nearest the mean
        clock arrival at the slow corner. The top's are resolved with the
-       partitions as views. Timed flat in run R17, the partition's gave the
-       worst slack of its own constraints within 0.7 ps, and the top's within
-       15.0 ps (func setup at the fast corner).
+       partitions as views. Timed flat in run R17, on the first design's
+       layouts, the partition's gave the worst slack of its own constraints
+       within 0.7 ps, and the top's within 15.0 ps (func setup at the fast
+       corner); this was not measured again on the release layouts.
    * - chain order
      - every scan chain with its ports, length, polarity and members in shift
        order (see Scan test)
@@ -464,9 +469,11 @@ difference, and the check fails when one exceeds 10 ps.
 The margin is 10 ps, under a third of the 34 ps setup uncertainty and under
 1% of the ``core_clk`` period. A correct view still differs from flat timing by
 the interpolation of its delay and clock latency tables over slew and load.
-In run R17
-the largest difference over the three corners and four modes was 1.3 ps, and
-the fast corner's view timed at the slow corner differed by up to 224.6 ps.
+On the release layouts of run R20
+the largest difference over the three corners and four modes was 3.3 ps (48
+comparisons, ``runs/r20-view-timing.rpt``); in run R17 the fast corner's view
+timed at the slow corner differed by up to 224.6 ps, which the check's margin
+catches.
 
 Power supply and bumps
 ======================
