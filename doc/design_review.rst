@@ -311,7 +311,9 @@ specification*, section Verification figures).
        arrival in shift and capture as in func, since the fabric's registers
        run on the same balanced clock there, and the constraints follow.
      - sign-off mode ``capture``; runs R09 to R11, R16 (no event port among
-       the hold misses)
+       the hold misses); in R20 the sign-off's ``sdc`` items read the event
+       ports against the pin edge in shift and capture, since the locked
+       limits' entry for them sets no ``against`` (a pending row)
      - in the design
    * - m
      - Synthesis mapped the reset synchronizer's test-mode select to one

@@ -190,3 +190,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 32 gcell edges
      - 6,923 (router; 3,191 without regions)
      - channels as R16
+   * - R20
+     - both, frozen RTL; release 1.0 (layouts of ``066708d``, verdicts at ``8d24c01``)
+     - GDS, ``make signoff``, hand-off views; two repair trials on the top, not kept
+     - qgroup +59.4, top -124.2 (sign-off, 60 ends)
+     - top -1,622 (sign-off)
+     - qgroup +9.2, top -69.2 (sign-off, 347 ends at scan inputs)
+     - 2 gcell edges (top)
+     - top 84 (router), 66 LVS shorts; qgroup 0
+     - top 34,713 cells; horizontal channels 53 to 64% filled at placement
