@@ -172,3 +172,16 @@ names ``066708d`` for every stage that wrote a view and ``8d24c01`` for the top'
 ``make signoff`` does not build. Eleven of the top's views are marked as written from a modified tree: the
 top's stages of run 1 ran after the partition's sign-off had written its figures to ``runs/signoff.csv`` in
 that clone, which no layout stage reads.
+
+Release bars
+------------
+
+After run 3, ``signoff run --release`` ran on each level in the same clone, each with its own output folder,
+one after the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS qgroup: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF FAIL evsched (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars also compare the recorded figures (the ``record`` item), which passed at both levels.
