@@ -47,6 +47,7 @@ name = ["prod_*", "cons_*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+against = "mean"
 
 [[timing.port]]
 name = ["tms", "tdi", "tdo"]
