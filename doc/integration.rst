@@ -146,10 +146,16 @@ Timing exceptions
    * - ``set_case_analysis`` 0 on ``test_mode`` and ``scan_en``
      - func, mbist
      - Functional mode.
-   * - ``set_case_analysis`` 1 on ``test_mode``, and on ``scan_en`` in shift,
-       0 in capture
+   * - ``set_case_analysis`` 1 on ``test_mode``
      - shift, capture
-     - Scan mode. ``test_mode`` selects the core reset pin.
+     - Scan mode. ``test_mode`` selects the core reset pin. ``scan_en`` stays
+       free, so its paths are timed against its budget in both modes.
+   * - ``set_multicycle_path`` 2 (setup) and 1 (hold) from ``scan_en`` to the
+       falling edge of ``scan_tck``
+     - shift, capture
+     - The tester changes ``scan_en`` only in a scan cycle without a clock
+       pulse (see Scan test). The falling-edge ``tdo`` flop samples at the end
+       of the 2.5 ns budget, so it takes the new value at the next pulse.
    * - ``set_case_analysis`` 1 on ``trst_n``
      - shift, capture
      - The tester holds ``trst_n`` high, so the TAP keeps its scan-loaded
@@ -163,9 +169,9 @@ Timing exceptions
 
 The layout closes all modes in one pass. Its own constraints define both
 pairs of clocks as physically exclusive and leave out the paths from
-``scan_en`` and ``test_mode``, which every mode holds by case analysis, and
-from ``trst_n``, which has its own bound in func and mbist and is held in the
-scan modes. These constraints are not part of the hand-off.
+``test_mode``, which every mode holds by case analysis, and from ``trst_n``,
+which has its own bound in func and mbist and is held in the scan modes.
+These constraints are not part of the hand-off.
 
 Reset sequence
 ==============
@@ -333,6 +339,9 @@ sits where a chain passes between a partition and the top and between
 To enter scan, hold ``rst_n`` and ``trst_n`` high, set ``test_mode`` to 1, and
 drive ``clk`` and ``tck`` from one scan clock of at most 200 MHz (5 ns), in
 phase. ``scan_en`` high selects shift and ``scan_en`` low selects capture. The
+tester changes ``scan_en`` 0 to 2.5 ns after the rising edge of a scan cycle
+in which it gives no clock pulse, one such cycle between the last shift pulse
+and the capture pulse and one after the capture pulse. The
 block has no clock mux, so the chip selects the scan clock ahead of both pins.
 ``tck`` must run with ``clk`` in both scan modes, because the TAP's flops are
 on the chains.

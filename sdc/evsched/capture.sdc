@@ -3,8 +3,7 @@ source $sdc/clocks_scan.sdc
 
 # test mode selects the core reset pin
 set_case_analysis 1 [get_ports test_mode]
-# capture through the functional inputs
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free, so that its own paths are timed against its budget.
 # The tester holds trst_n high in the scan modes, so the TAP keeps its scan-loaded state. Timed, its release
 # would reach the falling-edge tdo flop with no time left after the 2.5 ns budget.
 set_case_analysis 1 [get_ports trst_n]

@@ -17,8 +17,8 @@ source $sdc/ports_event.sdc
 source $sdc/ports_tap.sdc
 source $sdc/ports_scan.sdc
 
-# Every sign-off mode holds scan_en and test_mode by case analysis, so their own paths are never timed there.
-# Here they stay free for the shift paths' sake, and their paths are left out: timed from a pin, they would
-# fail by a tree's latency and let hold repair spend the setup slack of every other path down to theirs.
-set_false_path -from [get_ports {scan_en test_mode}]
+# Every sign-off mode holds test_mode by case analysis, so its own paths are never timed there. Here it stays
+# free for the shift paths' sake, and its paths are left out: timed from the pin, they would fail hold by a
+# tree's latency and let hold repair spend the setup slack of other paths.
+set_false_path -from [get_ports test_mode]
 

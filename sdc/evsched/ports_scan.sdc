@@ -19,6 +19,12 @@ set_input_delay -clock scan_tck -min 0 -add_delay $tap_inputs
 set_output_delay -clock scan_clk -max 2500 -add_delay [get_ports scan_out]
 set_output_delay -clock scan_clk -min 0 -add_delay [get_ports scan_out]
 
+# The tester changes scan_en only in a scan cycle without a clock pulse, before and after each capture pulse.
+# The falling-edge tdo flop samples halfway through a cycle, at the end of the 2.5 ns budget, so it takes
+# the new value at the next pulse's falling edge. Its previous falling edge came a whole cycle earlier.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -fall_to [get_clocks scan_tck]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -fall_to [get_clocks scan_tck]
+
 # tdo leaves on the falling edge of tck. In the scan modes the tester strobes it on the next falling edge,
 # because a rising-edge strobe would leave no time after the 2.5 ns budget.
 set_output_delay -clock scan_tck -clock_fall -max 2500 -add_delay [get_ports tdo]

@@ -3,8 +3,7 @@ source $sdc/clocks_scan.sdc
 
 # test mode selects the core reset pin
 set_case_analysis 1 [get_ports test_mode]
-# capture through the functional inputs
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free, so that its own paths are timed against its budget.
 
 source $sdc/../common/environment.sdc
 source $sdc/../common/drivers.sdc
