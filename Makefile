@@ -21,7 +21,7 @@ signoff: synth
 	$(MAKE) -f flow/flow.mk qgroup-final qgroup-abstract qgroup-handoff
 	$(MAKE) -f flow/flow.mk qgroup-check || echo "qgroup floorplan check failed" >> $(SIGNOFF_STATUS)
 	signoff run signoff/qgroup.toml -j 8 --record || echo "qgroup signoff exit $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) -f flow/flow.mk evsched-final evsched-handoff
+	$(MAKE) -f flow/flow.mk evsched-final evsched-sources evsched-handoff
 	$(MAKE) -f flow/flow.mk evsched-check || echo "evsched floorplan check failed" >> $(SIGNOFF_STATUS)
 	signoff run signoff/evsched.toml -j 8 --record || echo "evsched signoff exit $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) -k checks-qgroup checks-evsched sim-reset-check || echo "own checks failed" >> $(SIGNOFF_STATUS)

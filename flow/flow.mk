@@ -12,7 +12,7 @@ STAGE = $(PYTHON) $(FLOW_DIR)/stage.py
 PNR_HOOKS = $(ROOT)/tools/pnr_hooks.tcl
 
 LEVELS = qgroup evsched
-STAGES = floorplan scan gpl stitch place report cts grt route_raw route final timing abstract handoff check
+STAGES = floorplan scan gpl stitch place report cts grt route_raw route final sources timing abstract handoff check
 LEVEL_TARGETS = $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 .PHONY: $(LEVEL_TARGETS) $(STAGES)
@@ -168,6 +168,13 @@ final: route
 	  --outputs $(RESULTS)/final/$(DESIGN).power.toml -- \
 	  $(PYTHON) $(FLOW_DIR)/$(LEVEL)/power_sources.py --def $(RESULTS)/final/$(DESIGN).def \
 	  --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --out $(RESULTS)/final/$(DESIGN).power.toml)
+
+# sources: the supply sources that sign-off reads, written from the final DEF into signoff/ and held to the
+# bump grid of the DEF's outline
+sources: final
+	cp $(RESULTS)/final/$(DESIGN).power.toml $(ROOT)/signoff/$(DESIGN).power.toml
+	$(PYTHON) $(FLOW_DIR)/$(LEVEL)/power_sources.py --def $(RESULTS)/final/$(DESIGN).def \
+	  --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --check $(ROOT)/signoff/$(DESIGN).power.toml
 
 # timing: extracted timing at both corners, clock skew and latency, routing figures
 timing: route
