@@ -1005,9 +1005,9 @@ are estimates.
    * - ``FIGURE enqueue_gevents_per_s``
      - ``capacity``: saturated producers whose targets rotate over the
        groups, forwards circulating through parallel queues, consumers
-       always ready; transfers over 50,000 cycles, with the change of the
-       events held between the producer pins and the partitions bounded
-       from the ports at both ends
+       always ready, windows at their reset value; transfers over 50,000
+       cycles, with the change of the events held between the producer pins
+       and the partitions bounded from the ports at both ends
      - at least 3.57
    * - ``FIGURE dequeue_gevents_per_s``
      - ``capacity``, as above
