@@ -965,7 +965,7 @@ In a partition the five 128x64 macros (8.36 x 33.6 um, pins on their left
 edge on M4) do not fit one column of 127 um, so they stand in two columns
 along the edge away from the pins, oriented so that their pins face the logic.
 
-Partitions route on M1 to M6 and leave a third of the M6 tracks free in
+Partitions route on M1 to M6 and leave half of the M6 tracks free in
 horizontal bands for the top's crossbar wires. The top routes on M1 to M7
 with M7 free over the partitions, and M8 and M9 carry power only.
 
