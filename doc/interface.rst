@@ -777,7 +777,8 @@ Resets and MBIST in mid-traffic
        partitions are lost too. Every pool returns to ``POOL_RESET``. The
        configuration registers of the top and the partitions and
        ``drop_count`` keep their values. Events already in the top's consumer
-       output buffers stay there and leave the consumer ports as usual.
+       output buffers, or sent to them by a partition before its flush, stay
+       there and leave the consumer ports as usual.
      - Each partition clears its flow table (128 cycles), and ``prod_ready``
        rises once no partition is busy. The DPU discards every event
        dispatched before the start, including those that left the consumer

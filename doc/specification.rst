@@ -901,8 +901,9 @@ is then busy, so the top also returns every pool to ``POOL_RESET`` and every
 release-lane credit count to ``DECREMENT_QUEUE_DEPTH``. The configuration
 registers of the top and the partitions keep their values. After the run,
 each partition clears its flow table, and ``prod_ready`` rises once no
-partition is busy. Events already in the top's consumer output buffers are
-not cleared and leave on the consumer ports during or after the run. The
+partition is busy. Events already in the top's consumer output buffers, or
+sent to them by a partition before its flush, are not cleared and leave on the
+consumer ports during or after the run. The
 outcome is given in the interface document (*Event scheduler interface*,
 section Resets and MBIST in mid-traffic).
 
