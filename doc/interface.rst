@@ -721,8 +721,10 @@ Concurrent requests
        events again.
    * - a grant for an empty output queue
      - ignored, and the top's entry for it is freed
-   * - drops and a write to ``drop_count`` in one cycle
-     - the write wins and the register reads 0
+   * - drops and a write to ``drop_count``
+     - every drop transferred up to the write's transfer is cleared. A drop
+       transferred after it and before the write is applied may be cleared
+       or counted.
    * - a forward whose queue number is ``QUEUES`` or above
      - dropped in both halves and counted once
    * - a flow decrement arriving at a full decrement queue
