@@ -751,10 +751,12 @@ Resets and MBIST in mid-traffic
    * - core reset alone (``rst_n``)
      - Every event in the block is lost. Pools, counts, windows, limits,
        priorities, weights, atomic flags and ``drop_count`` return to their
-       reset values. ``prod_ready``, every room bit and ``cons_valid`` are low,
-       and ``cons_ready`` is ignored. MBIST controllers stop and clear done and
-       fail. The TAP keeps its state, its instruction and its start bits, and a
-       scan of the ``MBIST`` register captures done and fail as 0.
+       reset values. ``prod_ready`` falls at the first ``clk`` edge after
+       ``rst_n`` falls, and a transfer in the cycle in which ``rst_n`` falls is
+       lost with the rest of the block. Every room bit and ``cons_valid`` are
+       low, and ``cons_ready`` is ignored. MBIST controllers stop and clear
+       done and fail. The TAP keeps its state, its instruction and its start
+       bits, and a scan of the ``MBIST`` register captures done and fail as 0.
      - The room bits show free entries, and ``prod_ready`` stays low while the
        flow tables are cleared (128 cycles). It rises within 150 cycles of the
        release of ``rst_n``. A transfer or config packet in the first cycle in
