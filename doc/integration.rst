@@ -92,7 +92,11 @@ setup and 8 ps for hold on every clock.
      - func, mbist
      - 0 to 2.5 ns
      - ``core_clk`` at the pin
-   * - every port
+   * - ``prod_*``, ``cons_*``
+     - shift, capture
+     - 0 to 2.5 ns
+     - mean scan clock arrival at the block's registers
+   * - every other port
      - shift, capture
      - 0 to 2.5 ns
      - scan clock at the pin, ``tdo`` against its falling edge
@@ -354,9 +358,9 @@ capture acts one scan clock later in the partitions than in the top.
 held (see Timing exceptions). The flops with an asynchronous reset keep their
 reset inactive while ``scan_en`` is high.
 
-Shift and capture are timed at the 5 ns scan clock with 2.5 ns outside every
-pin, against the scan clock at the pin. ``scan_in`` is sampled on the rising
-edge. ``scan_out`` changes after the rising edge and is strobed before the next
+Shift and capture are timed at the 5 ns scan clock, with the port budgets
+given in Modes and port budgets. ``scan_in`` is sampled on the rising edge.
+``scan_out`` changes after the rising edge and is strobed before the next
 one. ``tdo`` changes on the falling edge of ``tck`` and is strobed on the next
 falling edge. The event pins need about 250 ps of hold beyond the pin at the
 fast corner in capture, which this layout does not provide (*Event scheduler

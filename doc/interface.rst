@@ -145,9 +145,12 @@ Top ports
    * - ``scan_*``
      - every mode
      - 2.5 ns, against the pin
-   * - every port
+   * - ``prod_*``, ``cons_*``
      - shift, capture
-     - 2.5 ns, against the pin (``tms``, ``tdi``, ``tdo``: 2 ns)
+     - 2.5 ns, against the mean clock arrival
+   * - every other port
+     - shift, capture
+     - 2.5 ns, against the pin (``tdo`` against the falling edge)
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
 ``rst_n`` and ``trst_n`` are asynchronous, and ``test_mode`` is static.
