@@ -223,8 +223,9 @@ MBIST through the TAP
 MBIST runs in the mbist mode (``test_mode`` 0, ``scan_en`` 0) with ``clk`` at
 893 MHz and ``tck`` at up to 50 MHz. Traffic should be stopped first, because a
 run clears every event in the partitions and the ingress queues and returns the
-pools to ``POOL_RESET``. Events already in the consumer output buffers still
-leave during the run, and the DPU discards them. A run keeps every other
+pools to ``POOL_RESET``. Events already in the consumer output buffers, or
+sent to them by a partition before its flush, still leave during the run, and
+the DPU discards them. A run keeps every other
 configuration register, also in a partition whose controller is not started,
 which the top flushes for the duration of the run.
 
