@@ -343,11 +343,11 @@ sits where a chain passes between a partition and the top and between
 
 To enter scan, hold ``rst_n`` and ``trst_n`` high, set ``test_mode`` to 1, and
 drive ``clk`` and ``tck`` from one scan clock of at most 200 MHz (5 ns), in
-phase. ``scan_en`` high selects shift and ``scan_en`` low selects capture. The
-tester changes ``scan_en`` 0 to 2.5 ns after the rising edge of a scan cycle
-in which it gives no clock pulse, one such cycle between the last shift pulse
-and the capture pulse and one after the capture pulse. The
-block has no clock mux, so the chip selects the scan clock ahead of both pins.
+phase. ``scan_en`` high selects shift and ``scan_en`` low selects capture.
+The tester changes ``scan_en`` in a scan cycle without a clock pulse, 0 to
+2.5 ns after that cycle's edge, and leaves one such cycle between the last
+shift pulse and the capture pulse and one after the capture pulse. The block
+has no clock mux, so the chip selects the scan clock ahead of both pins.
 ``tck`` must run with ``clk`` in both scan modes, because the TAP's flops are
 on the chains.
 
@@ -363,10 +363,10 @@ Shift and capture are timed at the 5 ns scan clock, with the port budgets
 given in Modes and port budgets. ``scan_in`` is sampled on the rising edge.
 ``scan_out`` changes after the rising edge and is strobed before the next
 one. ``tdo`` changes on the falling edge of ``tck`` and is strobed on the next
-falling edge. The event pins need about 250 ps of hold beyond the pin at the
-fast corner in capture, which this layout does not provide (*Event scheduler
-design review*, row l). Until it does, the chip must hold the event pins of
-the block steady for that long after the capture edge.
+falling edge. The event pins count from the mean clock arrival, which lies
+about 250 ps after the pin's edge at the fast corner, so the chip holds them
+steady for that long after the capture edge (*Event scheduler design review*,
+row l).
 
 The chain order file of each level (``qgroup_chains.txt``,
 ``evsched_chains.txt``) lists, for every chain, its ``scan_in`` and
