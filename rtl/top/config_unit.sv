@@ -34,7 +34,8 @@ module config_unit
     READ_TOP,
     WAIT_READ,
     RESPOND,
-    WAIT_WRITE
+    WAIT_WRITE,
+    WRITE_TOP
   } state_t;
 
   state_t      state;
@@ -97,13 +98,19 @@ module config_unit
           end else if (write) begin
             pool_write <= to_top & (address[9:5] == 5'd0);
             drop_clear <= to_top & (address == DROP_ADDRESS);
-            state <= IDLE;
+            state <= WRITE_TOP;
           end else begin
             state <= READ_TOP;
           end
         end
         READ_TOP: begin
           state <= RESPOND;
+        end
+        // A pool takes a write at the end of the second cycle after the write's EXECUTE, and its port copies the
+        // pool for a read at the end of the read's EXECUTE. The next packet waits here one cycle, so that a read
+        // straight after a pool write copies the new value.
+        WRITE_TOP: begin
+          state <= IDLE;
         end
         WAIT_READ: begin
           if (cfg_rvalid[target[1:0]]) begin
