@@ -736,7 +736,10 @@ Concurrent requests
    * - an MBIST start during the flow-table clearing
      - the run starts at once, and the clearing runs again after it
    * - an MBIST start edge while that controller runs
-     - ignored
+     - ignored. For a partition's controller, edges are ignored from the one
+       that starts the run until three cycles after the run ends. Done
+       reaches the ``MBIST`` register later than that, so a start written
+       after done is read is never ignored.
    * - an MBIST start during a core reset
      - ignored. A start bit that is high when the reset ends does not start
        the controller, which needs the bit low and then high.
@@ -853,5 +856,5 @@ bits. Update-DR writes bits 4:0 to the start bits, and the bits shifted into
 ``core_clk`` through two-flop synchronizers without reset, and done and fail
 reach ``tck`` through two-flop synchronizers reset by ``trst_n``. A falling
 start bit does not stop a run, and a rising one while its controller runs is
-ignored. ``tdo`` is driven in every state, so a chip that joins several TAPs
-on one pin provides its own output enable.
+ignored, as given in Concurrent requests. ``tdo`` is driven in every state, so
+a chip that joins several TAPs on one pin provides its own output enable.

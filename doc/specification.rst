@@ -892,13 +892,21 @@ gates' test enable is ``scan_en``.
 
 The top counts a partition's test as running from the start edge it passes to
 the partition until the partition's done rises, and its own test while its
-controller runs. Its copy of each start bit passes a core reset unchanged, so a
-start bit left high gives no edge after the reset. While any test runs,
-``prod_ready`` is low and the top clears its ingress state. It drives
-``flush`` to every partition whose own controller is not running, and such a
-partition clears its queue state as a testing partition does. Every partition
-is then busy, so the top also returns every pool to ``POOL_RESET`` and every
-release-lane credit count to ``DECREMENT_QUEUE_DEPTH``. The configuration
+controller runs. It drives each partition's ``mbist_start`` from a register
+that is low during a core reset and falls with the synchronized start bit. The
+register rises only when that bit is low in one cycle after the reset and high
+in the next while no test of the partition is counted, so a start bit left
+high through a core reset gives no edge. The earliest such edge reaches the
+partition's controller one cycle after the controller leaves its own reset, and
+the top counts each test from before the controller starts until three cycles
+after it finishes. Every edge that the top passes on therefore starts the
+controller, and a start edge in those three cycles is ignored like one during
+the run. While any test runs, ``prod_ready`` is low and the top clears its
+ingress state. It drives ``flush`` to every partition whose own controller is
+not running, and such a partition clears its queue state as a testing
+partition does. Every partition is then busy, so the top also returns every
+pool to ``POOL_RESET`` and every release-lane credit count to
+``DECREMENT_QUEUE_DEPTH``. The configuration
 registers of the top and the partitions keep their values. After the run,
 each partition clears its flow table, and ``prod_ready`` rises once no
 partition is busy. Events already in the top's consumer output buffers, or

@@ -123,6 +123,7 @@ module evsched
   logic                                           test_ren;
   logic [5:0]                                     test_raddr;
   logic [GROUPS-1:0]                              start_seen;
+  logic [GROUPS-1:0]                              start_edge;
   logic [GROUPS-1:0]                              done_seen;
   logic [GROUPS-1:0]                              partition_running;
   logic                                           any_running;
@@ -135,19 +136,24 @@ module evsched
     .rst_n_out (core_rst_n)
   );
 
-  // partition memory tests, tracked from the start edge the partition sees to its done edge
-  // The edge register resets to one like the controller's, so a start bit left set through a core reset
-  // counts as no test.
+  // partition memory tests
+  // A partition's start pin is low through a core reset and rises only on a start edge that the top counts, never
+  // while it counts a test there, so the partition runs exactly the tests that the top counts. The first edge
+  // after a reset reaches the controller one cycle after the partition's own reset ends.
+  assign start_edge = start_clk[GROUPS-1:0] & ~start_seen & ~partition_running;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       start_seen <= '1;
       done_seen <= '0;
+      mbist_start <= '0;
       partition_running <= '0;
     end else begin
-      start_seen <= mbist_start;
+      start_seen <= start_clk[GROUPS-1:0];
       done_seen <= mbist_done_q;
+      mbist_start <= (mbist_start | start_edge) & start_clk[GROUPS-1:0];
       for (int g = 0; g < GROUPS; g++) begin
-        if (mbist_start[g] && !start_seen[g]) begin
+        if (start_edge[g]) begin
           partition_running[g] <= 1'b1;
         end else if (mbist_done_q[g] && !done_seen[g]) begin
           partition_running[g] <= 1'b0;
@@ -345,9 +351,7 @@ module evsched
       end
     end
 
-    // The start bit passes a core reset unchanged, so a bit left set gives the partition no edge.
     always_ff @(posedge clk) begin
-      mbist_start[g] <= start_clk[g];
       cfg_write[g] <= lane_write;
       cfg_addr[g] <= lane_addr;
       cfg_wdata[g] <= lane_wdata;
