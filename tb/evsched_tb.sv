@@ -2005,6 +2005,140 @@ module evsched_tb;
       final_checks();
     endtask
 
+    // A start of partition 0's controller whose update edge falls near the release of a core reset. outcome is 1
+    // where the start must run, 0 where it must be ignored and -1 where either is allowed. tck runs at 18 core
+    // cycles, so its edges keep their phase to clk.
+    static task automatic start_across_reset(realtime offset, realtime period, int outcome, string where);
+      logic [63:0] captured;
+      logic [4:0] start_seen;
+      logic [4:0] done;
+      logic [4:0] failed;
+      realtime update_edge;
+      realtime update_seen;
+      realtime clock_edge;
+      realtime phase;
+      int limit = int'(block_case[18]) + int'(mbist_case[1 + 8 * mbist_case[0]]);
+      int delay;
+      bit ran;
+      string result;
+
+      // start bits 00000, then 00001 shifted and held in Pause-DR
+      mbist_access(5'b00000, start_seen, done, failed);
+      tap.shift_dr_to_pause(64'(5'b00001) << start_lsb, dr_bits, captured);
+      if (captured[start_lsb +: 5] !== 5'b00000)
+        fail($sformatf("MBIST register captured start bits %b, 00000 written", captured[start_lsb +: 5]));
+
+      // core reset low from Pause-DR, released offset from the edge that leaves Update-DR
+      update_edge = $realtime + 6.0 * tap.half;
+      fork
+        begin
+          tap.update_from_pause();
+          update_seen = $realtime;
+        end
+        begin
+          repeat (4) @(posedge clk);
+          clock_edge = $realtime;
+          #(0.37 * period);
+          quiet = 1;
+          rst_n = 0;
+          ready_state = READY_RESET;
+          reset_asserted = cycle;
+          lose_all(cycle);
+          mirror_reset();
+          #(update_edge + offset - $realtime);
+          rst_n = 1;
+          reset_released = cycle;
+          ready_state = READY_TEST;
+          ready_since = cycle;
+          test_low_min = 0;
+        end
+      join
+      start_written = 5'b00001;
+      phase = update_seen - clock_edge;
+      while (phase >= period)
+        phase -= period;
+      if (update_seen - update_edge > 0.001 || update_edge - update_seen > 0.001 || phase < 0.299 || phase > 0.301)
+        fail($sformatf("bench: Update-DR left at %0t, %.3f ns after a clk edge, planned at %0t and 0.300 ns",
+                       update_seen, phase, update_edge));
+
+      // prod_ready within 150 cycles, or one run and its clearing later
+      while (ready_state != READY_HIGH && cycle - reset_released <= limit)
+        @(posedge clk);
+      if (ready_state != READY_HIGH) begin
+        fail($sformatf("hang: start 00001 with rst_n released %s the tck edge that leaves Update-DR, prod_ready still low %0d cycles after the release, beyond %0d for the reset and %0d for one partition test and its clearing",
+                       where, cycle - reset_released, block_case[18], limit - int'(block_case[18])));
+        mbist_access(5'b00001, start_seen, done, failed);
+        note($sformatf("MBIST register in the hang: start %b done %b fail %b", start_seen, done, failed));
+        core_reset(12);
+        wait_ready(2000);
+        return;
+      end
+      quiet = 0;
+      delay = ready_since - reset_released;
+      ran = delay > int'(block_case[18]);
+      result = "was ignored";
+      if (ran)
+        result = "ran";
+      note($sformatf("rst_n released %s the update edge: the start %s, prod_ready high %0d cycles later", where,
+                     result, delay));
+      if (delay < int'(block_case[9]))
+        fail($sformatf("rst_n released %s the update edge: prod_ready rose after %0d cycles, before the flow tables can be clear",
+                       where, delay));
+      if (outcome == 1 && !ran)
+        fail($sformatf("rst_n released %s the update edge: the start was ignored, a start after the reset must run",
+                       where));
+      if (outcome == 0 && ran)
+        fail($sformatf("rst_n released %s the update edge: the start ran, a start during the reset must be ignored",
+                       where));
+
+      // done follows the run, and a core reset cleared what an earlier run left
+      mbist_access(5'b00001, start_seen, done, failed);
+      if (start_seen !== 5'b00001 || done !== 5'(ran) || failed !== 5'b00000)
+        fail($sformatf("rst_n released %s the update edge and the start %s: MBIST register start %b done %b fail %b, expected 00001 %b 00000",
+                       where, result, start_seen, done, failed, 5'(ran)));
+      expect_read(0, 'h3F0, ran ? 32'h4 : 32'h0, 32'hF,
+                  $sformatf("partition_status with rst_n released %s the update edge", where));
+    endtask
+
+    // release 280 ps before the update edge to 560 ps after it, and whole cycles either side
+    static task automatic start_around_reset();
+      realtime period;
+      realtime reference;
+      realtime offsets [$];
+      int outcomes [$];
+      string names [$];
+      watchdog += 40000;
+      @(posedge clk);
+      reference = $realtime;
+      @(posedge clk);
+      period = $realtime - reference;
+      reference = $realtime;
+      tap.retime(9.0 * period, reference, period, 0.300);
+      for (int shift = 1; shift <= 3; shift++) begin
+        string cycles = shift > 1 ? $sformatf("%0d cycles", shift) : "1 cycle";
+        offsets.push_back(-shift * period);
+        outcomes.push_back(shift >= 2 ? 1 : -1);
+        names.push_back({cycles, " before"});
+        offsets.push_back(shift * period);
+        outcomes.push_back(shift >= 2 ? 0 : -1);
+        names.push_back({cycles, " after"});
+      end
+      offsets.push_back(-0.280);
+      offsets.push_back(0.0);
+      offsets.push_back(0.280);
+      offsets.push_back(0.560);
+      names.push_back("280 ps before");
+      names.push_back("at");
+      names.push_back("280 ps after");
+      names.push_back("560 ps after");
+      repeat (4)
+        outcomes.push_back(-1);
+      load_ir(ir_mbist);
+      for (int i = 0; i < offsets.size(); i++)
+        start_across_reset(offsets[i], period, outcomes[i], names[i]);
+      tap.half = 10.0;
+    endtask
+
     static task automatic run_resets();
       logic [4:0] start_seen;
       logic [4:0] done;
@@ -2115,6 +2249,9 @@ module evsched_tb;
 
       // one partition's controller in traffic: the others are flushed
       mbist_partial(1, "partition 1's memory test");
+
+      // an MBIST start that meets the release of a core reset
+      start_around_reset();
 
       // MBIST entered in traffic: events lost, ports closed, pools back to reset, then normal work
       for (int p = 0; p < PORTS; p++)

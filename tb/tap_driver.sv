@@ -9,6 +9,7 @@ module tap_driver (
 );
 
   realtime half = 10.0;
+  realtime slip = 0.0;
   bit running = 1;
 
   // the pins change only in the processes below; the tasks leave requests for them
@@ -18,10 +19,13 @@ module tap_driver (
 
   // free-running tck, offset from clk so the two stay unrelated
   initial begin
+    realtime wait_time;
     tck = 0;
     #3.7;
     forever begin
-      #(half);
+      wait_time = half + slip;
+      slip = 0.0;
+      #(wait_time);
       tck = running ? ~tck : 1'b0;
     end
   end
@@ -52,6 +56,23 @@ module tap_driver (
       end
     end
   end
+
+  // From the next falling edge on, tck runs at the new half period, and its rising edges come offset after the
+  // edges of a clock of the given period that has an edge at reference. The falling edge keeps its time because
+  // its delay is already under way.
+  task automatic retime(input realtime new_half, input realtime reference, input realtime period,
+                        input realtime offset);
+    realtime earliest;
+    realtime rise;
+    @(posedge tck);
+    earliest = $realtime + half + new_half;
+    #(half / 2.0);
+    rise = reference + offset;
+    while (rise < earliest - 0.0005)
+      rise += period;
+    half = new_half;
+    slip = rise > earliest ? rise - earliest : 0.0;
+  endtask
 
   task automatic step(input bit mode, input bit data, output bit seen);
     tms_next = mode;
@@ -151,6 +172,28 @@ module tap_driver (
     step(0, 0, seen);
     for (int i = 0; i < 5; i++)
       step(1, 0, seen);
+    step(0, 0, seen);
+  endtask
+
+  // a data scan that stops in Pause-DR
+  task automatic shift_dr_to_pause(input logic [63:0] data, input int bits, output logic [63:0] captured);
+    bit seen;
+    captured = '0;
+    step(1, 0, seen);
+    step(0, 0, seen);
+    step(0, 0, seen);
+    for (int i = 0; i < bits; i++) begin
+      step(i == bits - 1, data[i], seen);
+      captured[i] = seen;
+    end
+    step(0, 0, seen);
+  endtask
+
+  // Pause-DR through Exit2-DR and Update-DR; returns at the rising edge that leaves Update-DR
+  task automatic update_from_pause();
+    bit seen;
+    step(1, 0, seen);
+    step(1, 0, seen);
     step(0, 0, seen);
   endtask
 
