@@ -3663,6 +3663,149 @@ module evsched_tb;
       next = base + 3 + 2 * count;
     endtask
 
+    // A write, then a read transferred spacing cycles after it, or with spacing 0 two cycles after it behind a
+    // read of the id register. Both go on producer port 0, with the configuration unit idle before the write.
+    static task automatic read_after_write(int target, int address, logic [31:0] data, int read_target,
+                                           int read_address, logic [31:0] expected, int spacing, string what);
+      logic [31:0] value;
+      int between;
+      int tag;
+      int sent;
+      string gap = "behind one other packet";
+      if (spacing == 1)
+        gap = "1 cycle";
+      else if (spacing > 1)
+        gap = $sformatf("%0d cycles", spacing);
+      @(posedge clk);
+      cfg_out.push_back(make_config(1, target, address, 0, data));
+      mirror_write(target, address, data);
+      @(posedge clk);
+      sent = config_last;
+      if (spacing == 0)
+        read_start(TOP, 'h040, between);
+      else
+        repeat (spacing - 1) @(posedge clk);
+      read_start(read_target, read_address, tag);
+      if (spacing == 0) begin
+        read_wait(between, value);
+        if (value !== block_case[2])
+          fail($sformatf("id register read between a write and a read gave %h", value));
+      end
+      read_wait(tag, value);
+      if (tag_start[tag] - sent != (spacing == 0 ? 2 : spacing))
+        fail($sformatf("bench: read of %s sent %0d cycles after the write, %s planned", what, tag_start[tag] - sent,
+                       gap));
+      if (value !== expected)
+        fail($sformatf("%s read %s after a write of %0d.%03h gave %h, expected %h", what, gap, target, address, value,
+                       expected));
+    endtask
+
+    // every register that the configuration unit writes and reads back, read 1 to 4 cycles after a write and
+    // behind one other packet: the written register, then the same register of another port or partition
+    static task automatic read_after_write_all();
+      int targets [$];
+      int addresses [$];
+      int partners [$];
+      string names [$];
+      logic [31:0] current [$];
+      int spacings [5] = '{1, 2, 3, 4, 0};
+      int first;
+      watchdog += 40000;
+
+      // pools, drop_count, then queue_config and window of each partition
+      for (int p = 0; p < PORTS; p++)
+        for (int g = 0; g < GROUPS; g++) begin
+          targets.push_back(TOP);
+          addresses.push_back(4 * p + g);
+          partners.push_back(4 * ((p + 1) % PORTS) + g);
+          names.push_back($sformatf("pool %0d.%0d", p, g));
+        end
+      targets.push_back(TOP);
+      addresses.push_back('h041);
+      partners.push_back(0);
+      names.push_back("drop_count");
+      first = targets.size();
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int q = 0; q < queues; q++) begin
+          targets.push_back(g);
+          addresses.push_back(q);
+          names.push_back($sformatf("queue_config %0d.%0d", g, q));
+        end
+        for (int k = 0; k < PORTS; k++) begin
+          targets.push_back(g);
+          addresses.push_back('h100 + k);
+          names.push_back($sformatf("window %0d.%0d", g, k));
+        end
+      end
+      for (int i = 0; i < GROUPS * (queues + PORTS); i++)
+        partners.push_back(first + (i + queues + PORTS) % (GROUPS * (queues + PORTS)));
+
+      // a known value in each
+      for (int i = 0; i < targets.size(); i++) begin
+        logic [31:0] data = register_value(targets[i], addresses[i], 0);
+        logic [31:0] mask;
+        logic [31:0] value;
+        config_write(targets[i], addresses[i], data);
+        read_back_value(targets[i], addresses[i], data, value, mask);
+        current.push_back(value);
+      end
+      config_barrier();
+
+      for (int i = 0; i < targets.size(); i++)
+        foreach (spacings[s]) begin
+          int j = partners[i];
+          logic [31:0] data;
+          logic [31:0] mask;
+          logic [31:0] value;
+          bit drops = addresses[i] == 'h041 && targets[i] == TOP;
+          if (drops) begin
+            forced[3].push_back(make_config(0, TOP, 'h040, 1, 0));
+            drops_expected++;
+            wait_cycles(8);
+          end
+          data = register_value(targets[i], addresses[i], current[i]);
+          read_back_value(targets[i], addresses[i], data, value, mask);
+          read_after_write(targets[i], addresses[i], data, targets[i], addresses[i], value, spacings[s], names[i]);
+          current[i] = value;
+          if (drops) begin
+            forced[3].push_back(make_config(0, TOP, 'h040, 1, 0));
+            drops_expected++;
+            wait_cycles(8);
+          end
+          data = register_value(targets[i], addresses[i], current[i]);
+          read_back_value(targets[i], addresses[i], data, value, mask);
+          read_after_write(targets[i], addresses[i], data, targets[j], addresses[j], current[j], spacings[s],
+                           $sformatf("%s beside %s", names[j], names[i]));
+          current[i] = value;
+        end
+
+      // reset values back
+      for (int p = 0; p < PORTS; p++)
+        for (int g = 0; g < GROUPS; g++)
+          config_write(TOP, 4 * p + g, block_case[3]);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int q = 0; q < queues; q++)
+          config_write_queue(g, q, depth, 0, 1, 0);
+        for (int k = 0; k < PORTS; k++)
+          config_write(g, 'h100 + k, block_case[4]);
+      end
+      config_barrier();
+    endtask
+
+    // a legal value for a register that differs from the one it holds; any data clears drop_count
+    static function automatic logic [31:0] register_value(int target, int address, logic [31:0] held);
+      logic [31:0] data;
+      do begin
+        if (target == TOP)
+          data = 32'(random32() & 32'hFFFF);
+        else if (address < queues)
+          data = 32'(range(0, depth)) | 32'(range(0, 7)) << 8 | 32'(range(0, 255)) << 16 | 32'(range(0, 1)) << 24;
+        else
+          data = 32'(range(0, 31));
+      end while (data == held && !(target == TOP && address == 'h041));
+      return data;
+    endfunction
+
     static task automatic run_config();
       logic [31:0] data;
       int base;
@@ -3686,6 +3829,9 @@ module evsched_tb;
         config_write(g, 'h105, 8);
       end
       config_barrier();
+
+      // a read in the cycles right after a write of every register
+      read_after_write_all();
 
       // drops: a config packet off port 0, and an event without room
       forced[3].push_back(make_config(0, TOP, 'h040, 9, 0));
