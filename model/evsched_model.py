@@ -315,11 +315,13 @@ class Partition:
         self.delivered.append((consumer, entry))
 
     def try_hold(self):
+        """Held events leave by priority, then age, each behind the older held events of its queue."""
+        priority = self.registers.priority[self.group]
         moved = True
         while moved and self.hold:
             moved = False
             blocked = set()
-            for entry in list(self.hold):
+            for entry in sorted(self.hold, key=lambda e: priority[e["queue"]]):
                 if entry["queue"] in blocked:
                     continue
                 blocked.add(entry["queue"])
@@ -341,9 +343,13 @@ class Partition:
     def step(self):
         """One pick; returns the credited producer whose credit comes back, if any."""
         self.try_hold()
+        priority = self.registers.priority[self.group]
         held = {e["queue"] for e in self.hold}
         eligible = [q for q in range(self.registers.queues) if self.rings[q] and q not in held]
         if len(self.hold) >= HOLD_DEPTH or not eligible:
+            return None, False
+        # a held event keeps every lower priority from being picked
+        if held and min(priority[q] for q in held) < min(priority[q] for q in eligible):
             return None, False
         q = self.scheduler.pick(eligible)
         entry = self.rings[q].popleft()

@@ -76,6 +76,7 @@ module qgroup
   logic [QUEUES-1:0]                     pick;
   logic [QUEUES-1:0][COUNT_BITS-1:0]     limit;
   logic [QUEUES-1:0][7:0]                level;
+  logic [QUEUES-1:0][2:0]                level_code;
   logic [QUEUES-1:0][7:0]                weight;
   logic [QUEUES-1:0]                     atomic;
   logic [CONSUMERS-1:0][COUNT_BITS-1:0]  window;
@@ -296,6 +297,7 @@ module qgroup
     .release_consumer (rel_consumer_q),
     .out_grant        (out_grant),
     .window           (window),
+    .level_code       (level_code),
     .pick_valid       (pick_valid),
     .permit           (permit),
     .blocked          (blocked),
@@ -322,6 +324,7 @@ module qgroup
     .status       ({test_fail, test_done, test_running, clearing}),
     .limit        (limit),
     .level        (level),
+    .level_code   (level_code),
     .weight       (weight),
     .atomic       (atomic),
     .window       (window),

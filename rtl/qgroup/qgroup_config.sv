@@ -12,6 +12,7 @@ module qgroup_config
   input  logic [3:0]                            status,
   output logic [QUEUES-1:0][COUNT_BITS-1:0]     limit,
   output logic [QUEUES-1:0][7:0]                level,
+  output logic [QUEUES-1:0][2:0]                level_code,
   output logic [QUEUES-1:0][7:0]                weight,
   output logic [QUEUES-1:0]                     atomic,
   output logic [CONSUMERS-1:0][COUNT_BITS-1:0]  window,
@@ -32,7 +33,6 @@ module qgroup_config
   logic                  write;
   logic [COUNT_BITS-1:0] limit_written;
   logic [31:0]           read_data;
-  logic [QUEUES-1:0][2:0] level_code;
 
   assign region = cfg_addr[9:8];
   assign index = cfg_addr[7:0];

@@ -21,6 +21,7 @@ module qgroup_dispatch
   input  logic [CONSUMER_BITS-1:0]                  release_consumer,
   input  logic [CONSUMERS-1:0]                      out_grant,
   input  logic [CONSUMERS-1:0][COUNT_BITS-1:0]      window,
+  input  logic [QUEUES-1:0][2:0]                    level_code,
   input  logic                                      pick_valid,
   output logic                                      permit,
   output logic [QUEUES-1:0]                         blocked,
@@ -54,6 +55,9 @@ module qgroup_dispatch
   logic [1:0]                        dispatch_kind;
   logic [CONSUMER_BITS-1:0]          dispatch_consumer;
   logic [1:0]                        load_kind;
+  logic [5:0]                        load_queue;
+  logic [2:0]                        load_level;
+  logic [2:0]                        dispatch_level;
   logic [5:0]                        dispatch_queue;
   logic                              dispatch_blocked;
   logic [CONSUMERS-1:0]              dispatch_bound;
@@ -66,13 +70,16 @@ module qgroup_dispatch
   logic [HOLD_DEPTH-1:0][63:0]       hold_event;
   logic [HOLD_DEPTH-1:0][1:0]        hold_kind;
   logic [HOLD_DEPTH-1:0][CONSUMER_BITS-1:0] hold_consumer;
+  logic [HOLD_DEPTH-1:0][2:0]        hold_level;
   logic [HOLD_DEPTH-1:0]             hold_retrying;
-  logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] older;
+  logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] ahead;
   logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] same_queue;
   logic [HOLD_DEPTH-1:0]             same_as_held;
+  logic [HOLD_DEPTH-1:0]             outranks;
+  logic [HOLD_DEPTH-1:0]             dispatch_first;
   logic [HOLD_DEPTH-1:0]             front;
   logic [HOLD_DEPTH-1:0]             ready;
-  logic [HOLD_DEPTH-1:0]             oldest_ready;
+  logic [HOLD_DEPTH-1:0]             first_ready;
   logic [HOLD_DEPTH-1:0]             allocate;
   logic [HOLD_DEPTH-1:0]             hold_free_first;
   logic                              plan_valid;
@@ -159,6 +166,14 @@ module qgroup_dispatch
   assign dispatch_load = short_load | long_three_valid;
 
   assign load_atomic = short_load ? read_atomic : long_three_atomic;
+  assign load_queue = short_load ? read_event[QUEUE_MSB:QUEUE_LSB] : long_three_event[QUEUE_MSB:QUEUE_LSB];
+
+  always_comb begin
+    load_level = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      load_level = load_level | (level_code[queue] & {3{load_queue == 6'(queue)}});
+    end
+  end
 
   always_comb begin
     if (!load_atomic) begin
@@ -180,6 +195,7 @@ module qgroup_dispatch
 
   always_ff @(posedge clk) begin
     dispatch_kind <= load_kind;
+    dispatch_level <= load_level;
     dispatch_consumer <= result_consumer;
   end
 
@@ -196,13 +212,16 @@ module qgroup_dispatch
   // dispatch decision
   assign dispatch_queue = dispatch_event[QUEUE_MSB:QUEUE_LSB];
 
+  // A held event of the same queue or of a higher priority sends the event to the hold buffer, so that a
+  // freed window goes to the higher priority first.
   always_comb begin
     for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
       same_as_held[entry] = (hold_event[entry][QUEUE_MSB:QUEUE_LSB] == dispatch_queue);
+      outranks[entry] = (hold_level[entry] < dispatch_level);
     end
   end
 
-  assign dispatch_blocked = |(hold_valid & same_as_held);
+  assign dispatch_blocked = |(hold_valid & (same_as_held | outranks));
 
   always_comb begin
     for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
@@ -248,7 +267,7 @@ module qgroup_dispatch
     for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
       front[entry] = 1'b1;
       for (int other = 0; other < HOLD_DEPTH; other++) begin
-        if (other != entry && hold_valid[other] && older[other][entry] && same_queue[other][entry]) begin
+        if (other != entry && hold_valid[other] && ahead[other][entry] && same_queue[other][entry]) begin
           front[entry] = 1'b0;
         end
       end
@@ -261,12 +280,13 @@ module qgroup_dispatch
     end
   end
 
+  // release order: priority, then age
   always_comb begin
     for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
-      oldest_ready[entry] = ready[entry];
+      first_ready[entry] = ready[entry];
       for (int other = 0; other < HOLD_DEPTH; other++) begin
-        if (other != entry && ready[other] && older[other][entry]) begin
-          oldest_ready[entry] = 1'b0;
+        if (other != entry && ready[other] && ahead[other][entry]) begin
+          first_ready[entry] = 1'b0;
         end
       end
     end
@@ -275,7 +295,7 @@ module qgroup_dispatch
   always_comb begin
     plan_consumer_next = '0;
     for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
-      if (oldest_ready[entry]) begin
+      if (first_ready[entry]) begin
         for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
           plan_consumer_next[consumer] = (hold_kind[entry] == BOUND) ? (hold_consumer[entry] == CONSUMER_BITS'(consumer))
                                                                      : room_choice[consumer];
@@ -291,7 +311,7 @@ module qgroup_dispatch
       plan_consumer <= '0;
     end else begin
       plan_valid <= |ready;
-      plan_entry <= oldest_ready;
+      plan_entry <= first_ready;
       plan_consumer <= plan_consumer_next;
     end
   end
@@ -354,16 +374,25 @@ module qgroup_dispatch
     end
   end
 
+  // A new entry goes ahead of the entries of lower priority and behind all others. Entries of one queue keep
+  // their arrival order even if the queue's priority is changed meanwhile.
+  always_comb begin
+    for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
+      dispatch_first[entry] = ~same_as_held[entry] & (dispatch_level < hold_level[entry]);
+    end
+  end
+
   // The first free entry takes the state of every event in the dispatch register; only its valid bit
   // waits for the decision, which keeps the decision off these registers.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
       if (hold_free_first[entry] && dispatch_valid) begin
         hold_kind[entry] <= dispatch_kind;
+        hold_level[entry] <= dispatch_level;
         hold_consumer[entry] <= dispatch_consumer;
         for (int other = 0; other < HOLD_DEPTH; other++) begin
-          older[entry][other] <= 1'b0;
-          older[other][entry] <= (other != entry);
+          ahead[entry][other] <= (other != entry) & dispatch_first[other];
+          ahead[other][entry] <= (other != entry) & ~dispatch_first[other];
           same_queue[entry][other] <= same_as_held[other];
           same_queue[other][entry] <= same_as_held[other];
         end

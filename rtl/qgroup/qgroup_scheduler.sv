@@ -64,9 +64,12 @@ module qgroup_scheduler
   // enqueue in the input register, which the selection sees one cycle later through the count
   assign nonempty = ~available_zero & ~(available_one & pick);
   assign eligible = nonempty & ~blocked & {QUEUES{permit}};
-  assign eligible_level = (nonempty | enqueue_hit) & ~blocked & {QUEUES{permit}};
 
-  // stage one: highest level with an eligible queue
+  // A queue with a held event still counts for the level decision, so that no lower priority is picked while
+  // the held event waits for a window.
+  assign eligible_level = (nonempty | enqueue_hit | blocked) & {QUEUES{permit}};
+
+  // stage one: highest level with an eligible queue or a held event
   // The level served now is passed over when its only queue holds a single event, which this cycle's pick
   // takes; otherwise the next cycle would find the level empty and pick nothing.
   assign effective_one = (available_one & ~pick) | (available_two & pick);
