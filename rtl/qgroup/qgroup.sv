@@ -3,6 +3,7 @@ module qgroup
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic [1:0]                    group_index,
   input  logic                          test_mode,
   input  logic                          scan_en,
   input  logic [SCAN_CHAINS_QGROUP-1:0] scan_in,
@@ -58,6 +59,7 @@ module qgroup
   logic [31:0]                           cfg_wdata_q;
   logic                                  mbist_start_q;
   logic                                  flush_q;
+  logic [1:0]                            group_index_q;
   logic                                  clear;
   logic                                  test_running;
   logic                                  test_done;
@@ -135,6 +137,7 @@ module qgroup
   end
 
   always_ff @(posedge clk) begin
+    group_index_q <= group_index;
     rel_consumer_q <= rel_consumer;
     rel_flow_q <= rel_flow;
     rel_atomic_q <= rel_atomic;
@@ -298,6 +301,7 @@ module qgroup
     .out_grant        (out_grant),
     .window           (window),
     .level_code       (level_code),
+    .tie_start        ({group_index_q, 1'b0}),
     .pick_valid       (pick_valid),
     .permit           (permit),
     .blocked          (blocked),

@@ -22,6 +22,7 @@ module qgroup_dispatch
   input  logic [CONSUMERS-1:0]                      out_grant,
   input  logic [CONSUMERS-1:0][COUNT_BITS-1:0]      window,
   input  logic [QUEUES-1:0][2:0]                    level_code,
+  input  logic [CONSUMER_BITS-1:0]                  tie_start,
   input  logic                                      pick_valid,
   output logic                                      permit,
   output logic [QUEUES-1:0]                         blocked,
@@ -533,10 +534,12 @@ module qgroup_dispatch
   end
 
   // load order, from the window counts of the previous cycle
-  // Equal loads are ordered from a rotating first consumer, so that ties do not always favour consumer 0.
+  // Equal loads are ordered from a rotating first consumer, so that ties do not always favour consumer 0. Each
+  // partition starts the rotation at its own consumer. Partitions that order ties alike send to one consumer in
+  // the same cycle, and its port takes only one of those events a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tie_first <= '0;
+      tie_first <= tie_start;
     end else begin
       tie_first <= tie_first + 1'b1;
     end

@@ -379,6 +379,7 @@ module evsched
   qgroup u_qgroup0 (
     .clk              (clk),
     .rst_n            (partition_rst_n[0]),
+    .group_index      (2'd0),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          ('0),
@@ -414,6 +415,7 @@ module evsched
   qgroup u_qgroup1 (
     .clk              (clk),
     .rst_n            (partition_rst_n[1]),
+    .group_index      (2'd1),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          ('0),
@@ -449,6 +451,7 @@ module evsched
   qgroup u_qgroup2 (
     .clk              (clk),
     .rst_n            (partition_rst_n[2]),
+    .group_index      (2'd2),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          ('0),
@@ -484,6 +487,7 @@ module evsched
   qgroup u_qgroup3 (
     .clk              (clk),
     .rst_n            (partition_rst_n[3]),
+    .group_index      (2'd3),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          ('0),
