@@ -477,6 +477,12 @@ pin.
      - in
      - 1
      - synchronous reset, active low, registered copy from the top
+   * - ``group_index``
+     - in
+     - 2
+     - partition number, tied at the top (0 for ``u_qgroup0`` to 3 for
+       ``u_qgroup3``). After a reset the rotating tie order of equal
+       consumer loads starts at consumer 2 x ``group_index``.
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each

@@ -559,11 +559,11 @@ consumer's window count and, when ``rel_atomic`` is set, pushes a flow
 decrement. Counts saturate at zero.
 
 The scheduler picks one queue per cycle in two stages. Stage one chooses the
-highest priority level with an eligible queue, counting an enqueue still in
-the enqueue register. Stage two picks among the eligible queues of that level.
-A queue is eligible when it holds an event not yet picked, has no held event,
-and the held entries plus the picks in flight are at most
-``HOLD_DEPTH`` - 2. Priority is strict between eight levels (level 0
+highest priority level with an eligible queue or a held event, counting an
+enqueue still in the enqueue register. Stage two picks among the eligible
+queues of that level. A queue is eligible when it holds an event not yet
+picked, has no held event, and the held entries plus the picks in flight are
+at most ``HOLD_DEPTH`` - 2. Priority is strict between eight levels (level 0
 highest), and queues of one level share by weighted round robin. Each queue has
 a deficit count, which resets to 0. A pick lowers its queue's deficit by one,
 and when no eligible queue of the level has deficit left, every eligible queue
@@ -591,17 +591,25 @@ decrements is not bound either. An event that is not bound waits unbound in
 the hold buffer and retries the table. A parallel event goes to the
 least-loaded consumer with window room and output-queue space. Load is the
 window count of the previous cycle, and ties go to a first consumer that
-rotates every cycle.
+rotates every cycle. After a reset each partition starts it at a consumer of
+its own, given by its input ``group_index``, so that the partitions do not
+break ties alike.
 
 An event whose consumer has window room and output-queue space is written into
 that consumer's output queue, and the window count rises with the write.
 Otherwise it goes to the hold buffer, with every later pick of the same queue
-still in flight behind it, so that queue order is kept. A held event leaves,
-oldest first among those whose queue has no older held entry, when its
-consumer (bound) or any consumer (parallel) has room. The release is planned
-one cycle ahead, and the planned consumer is kept for it. Up to two events
-enter the output queues per cycle, one from the hold buffer and one from the
-pipeline, for different consumers.
+still in flight behind it, so that queue order is kept. A held event leaves
+when its consumer (bound) or any consumer (parallel) has room, among those
+whose queue has no older held entry. The release is planned one cycle ahead,
+and the planned consumer is kept for it. Up to two events enter the output
+queues per cycle, one from the hold buffer and one from the pipeline, for
+different consumers.
+
+A freed window goes to the highest priority that waits for it, so that the
+later stage of the configuration rules is served first. While an event is
+held, no queue of a lower priority is picked and an event of a lower priority
+that reaches dispatch is held as well, and the hold buffer releases the
+highest priority first and the oldest event first within a priority.
 
 Egress
 ------
