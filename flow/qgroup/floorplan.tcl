@@ -156,7 +156,7 @@ for {set band 0} {$band < $bands} {incr band} {
 # south as the top's logic lies along that channel: control and configuration, the port buses and their slot
 # frees, clock and reset, credits and releases, egress, then the test ports towards the TAP.
 set pin_groups {
-  {mbist_start flush mbist_done mbist_fail busy}
+  {group_index mbist_start flush mbist_done mbist_fail busy}
   {cfg_valid cfg_write cfg_addr cfg_wdata cfg_rvalid cfg_rdata}
   {enq_valid enq_event}
   {enq_free_new enq_free_forward}
