@@ -2873,7 +2873,8 @@ module evsched_tb;
     // a forward of an atomic flow waits in its slot behind a full ring while the next event of the flow is
     // picked: the flow stays pinned to consumer k until the forward is in its ring, and the later event follows
     // the forward into the next stage. k's window is closed under its one event, so nothing has room when the
-    // later event is picked, and consumer other opens only after that.
+    // later event is picked, and consumer other opens only after that. Both stages share level 0, since a held
+    // event of the next stage at a higher priority would stop every pick of the first stage.
     static task automatic forward_in_slot(int g, int k, int other);
       int first_stage = 20;
       int next_stage = 21;
@@ -2882,7 +2883,7 @@ module evsched_tb;
       int second;
       int sent;
       clear_forwards();
-      config_write_queue(g, first_stage, depth, 1, 1, 1);
+      config_write_queue(g, first_stage, depth, 0, 1, 1);
       config_write_queue(g, next_stage, depth, 0, 1, 0);
       for (int c = 0; c < PORTS; c++)
         config_write(g, 'h100 + c, c == k ? 8 : 0);
