@@ -2400,7 +2400,103 @@ module evsched_tb;
       config_write_queue(3, 16, depth, 0, 1, 0);
       clear_forwards();
       release_lanes();
+      two_stage_flows();
       final_checks();
+    endtask
+
+    // Partition 0 runs the two-stage flow of the configuration rules: queue 3 at the lowest priority forwards
+    // every event into queue 9 at the highest, under windows that add up to the depth of both rings. A seed whose
+    // deliveries stop is reported and the block is reset for the next one.
+    static task automatic two_stage_flows();
+      int seeds = 6;
+      int span = 8000;
+      int stops;
+      bit stopped;
+      stops = 0;
+      watchdog = cycle + seeds * (span + 3000) + 20000;
+      for (int seed = 1; seed <= seeds; seed++) begin
+        two_stage_flow(seed, span, stopped);
+        stops += stopped;
+        if (stopped) begin
+          traffic_off();
+          core_reset(4);
+          wait_ready(2000);
+        end
+      end
+      note($sformatf("two-stage flow: deliveries stopped in %0d of %0d seeds of %0d cycles", stops, seeds, span));
+      config_write_queue(0, 3, depth, 0, 1, 0);
+      config_write_queue(0, 9, depth, 0, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(0, 'h100 + k, 8);
+      config_barrier();
+      clear_forwards();
+    endtask
+
+    static task automatic two_stage_flow(int seed, int span, output bit stopped);
+      int windows [PORTS] = '{1, 1, 2, 1, 2, 2, 22, 1};
+      int stall_limit = 2000;
+      int start;
+      int last;
+      int mark;
+      int busy;
+      logic [31:0] data;
+      string counts;
+      stopped = 0;
+      random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+      void'(random32());
+      clear_forwards();
+      config_write_queue(0, 3, depth, 7, 1, 0);
+      config_write_queue(0, 9, depth, 0, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(0, 'h100 + k, windows[k]);
+      config_barrier();
+      fwd_map[0][3] = 9;
+      consumers(1000, 0, 2);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 4'b0001, 3, 3, 0, FLOWS - 1, 300, -1);
+
+      // traffic for span cycles, then a drain, with a watchdog on deliveries throughout
+      start = cycle;
+      last = cycle;
+      mark = delivered;
+      forever begin
+        busy = live;
+        for (int p = 0; p < PORTS; p++)
+          busy += pend_have[p] + (gen_on[p] && gen_left[p] != 0);
+        if (cycle - start >= span) begin
+          traffic_off();
+          if (busy == 0)
+            break;
+        end
+        @(posedge clk);
+        if (delivered != mark) begin
+          mark = delivered;
+          last = cycle;
+        end else if (live > 0 && cycle - last >= stall_limit) begin
+          stopped = 1;
+          break;
+        end
+      end
+      if (!stopped) begin
+        note($sformatf("two-stage flow, seed %0d: every event dispatched and answered by cycle %0d", seed, cycle));
+        return;
+      end
+
+      fail($sformatf("two-stage flow, seed %0d: deliveries stopped for good at cycle %0d, %0d cycles after the start, with %0d events in the block and none delivered for %0d cycles",
+                     seed, last, last - start, live, cycle - last));
+      report_state();
+      counts = "";
+      for (int k = 0; k < PORTS; k++) begin
+        config_read(0, 'h300 + k, data);
+        counts = {counts, $sformatf(" %0d/%0d", data, windows[k])};
+      end
+      note($sformatf("two-stage flow, seed %0d: window_count/window of consumers 0 to 7:%s", seed, counts));
+      config_read(0, 'h200 + 3, data);
+      counts = $sformatf("queue_count 0.3 %0d", data);
+      config_read(0, 'h200 + 9, data);
+      note($sformatf("two-stage flow, seed %0d: %s, queue_count 0.9 %0d, forward room of group 0 %b", seed, counts,
+                     data, {prod_room_forward[28], prod_room_forward[24], prod_room_forward[20], prod_room_forward[16],
+                            prod_room_forward[12], prod_room_forward[8], prod_room_forward[4], prod_room_forward[0]}));
     endtask
 
     // port 3's release queue filled with releases for partition 0, whose lane serves all eight ports in turn,
