@@ -172,6 +172,7 @@ module evsched_tb;
   int gen_rate [PORTS];
   int gen_groups [PORTS];
   bit gen_rotate [PORTS];
+  bit gen_queue_rotate [PORTS] = '{PORTS{1'b0}};
   int gen_turn [PORTS];
   int gen_qlo [PORTS];
   int gen_qhi [PORTS];
@@ -687,7 +688,10 @@ module evsched_tb;
         return;
       g = gen_rotate[p] ? choices[0] : choices[range(0, choices.size() - 1)];
       pend_group[p] = g;
-      pend_queue[p] = range(gen_qlo[p], gen_qhi[p]);
+      if (gen_queue_rotate[p])
+        pend_queue[p] = gen_qlo[p] + (p + gen_count[p] / GROUPS) % (gen_qhi[p] - gen_qlo[p] + 1);
+      else
+        pend_queue[p] = range(gen_qlo[p], gen_qhi[p]);
       pend_flow[p] = gen_sequential[p] ? gen_flo[p] + gen_count[p] : range(gen_flo[p], gen_fhi[p]);
       pend_id[p] = next_id;
       if (next_id < MAX_EVENTS - 1)
@@ -728,6 +732,17 @@ module evsched_tb;
         gen_left[p]--;
       if (gen_rotate[p])
         gen_turn[p] = (pend_group[p] + 1) % GROUPS;
+    endfunction
+
+    // the next group in rotation order whose room bit is high
+    static function automatic void skip_to_room(int p);
+      for (int i = 1; i < GROUPS; i++) begin
+        int g = (pend_group[p] + i) % GROUPS;
+        if (gen_groups[p][g] && prod_room_new[4 * p + g] === 1'b1) begin
+          pend_group[p] = g;
+          return;
+        end
+      end
     endfunction
 
     static function automatic void returned(int p);
@@ -839,7 +854,9 @@ module evsched_tb;
       // new events; a switching producer draws again for a group whose room is low
       if (!pend_have[p] && gen_on[p] && gen_left[p] != 0)
         make_pending(p);
-      if (pend_have[p] && gen_switch[p] && prod_room_new[4 * p + pend_group[p]] !== 1'b1) begin
+      if (pend_have[p] && gen_switch[p] && gen_queue_rotate[p] && prod_room_new[4 * p + pend_group[p]] !== 1'b1)
+        skip_to_room(p);
+      if (pend_have[p] && gen_switch[p] && !gen_queue_rotate[p] && prod_room_new[4 * p + pend_group[p]] !== 1'b1) begin
         int choices [$];
         for (int g = 0; g < GROUPS; g++)
           if (gen_groups[p][g] && prod_room_new[4 * p + g] === 1'b1)
@@ -1629,6 +1646,7 @@ module evsched_tb;
       // the target lies 0.002 G/s under four enqueues a cycle, which allows 112 events of fill change here
       int window = 50000;
       real margin = 0.002;
+      real capacity_target = 3.57;
       int start;
       int finish;
       int enq0;
@@ -1642,16 +1660,27 @@ module evsched_tb;
       real enq_rate;
       real deq_rate;
       int sent [PORTS];
+
+      // four first-stage queues at levels 4 to 7 forward at once into four second-stage queues at levels 0 to 3
       clear_forwards();
-      stage_forwards(0, queues / 2, queues / 2);
+      for (int g = 0; g < GROUPS; g++)
+        for (int i = 0; i < 4; i++) begin
+          fwd_map[g][i] = 4 + i;
+          config_write_queue(g, i, depth, 4 + i, 1, 0);
+          config_write_queue(g, 4 + i, depth, i, 1, 0);
+        end
+      config_barrier();
       consumers(1000, 0, 0);
 
-      // a producer moves its next event on to a group with room, which keeps the new virtual queues full
+      // Each producer keeps its new virtual queues full, sends answers first, and takes its targets in turn over
+      // the groups and the first-stage queues, passing over a group without room. The windows stay at their reset
+      // value.
       for (int p = 0; p < PORTS; p++) begin
-        producer(p, 4'b1111, 0, queues / 2 - 1, 0, FLOWS - 1, 1000, -1, 1);
+        producer(p, 4'b1111, 0, 3, 0, FLOWS - 1, 1000, -1, 1);
+        gen_queue_rotate[p] = 1;
         gen_switch[p] = 1;
       end
-      wait_cycles(1500);
+      wait_cycles(3000);
       for (int p = 0; p < PORTS; p++)
         sent[p] = port_accepts[p];
       ingress_fill(start, enq0, low0, high0);
@@ -1666,6 +1695,12 @@ module evsched_tb;
       note($sformatf("ingress fill %0d to %0d events at the start, %0d to %0d at the end", low0, high0, low1, high1));
       if (finish - start != window)
         fail($sformatf("bench: capacity window of %0d cycles, %0d planned", finish - start, window));
+      if (enq_rate < capacity_target)
+        fail($sformatf("capacity: %.3f G enqueues/s on rotating targets at the reset windows, at least %.2f required",
+                       enq_rate, capacity_target));
+      if (deq_rate < capacity_target)
+        fail($sformatf("capacity: %.3f G dequeues/s on rotating targets at the reset windows, at least %.2f required",
+                       deq_rate, capacity_target));
 
       // the fill change must move the figure by less than the margin
       bound = high1 - low0 > high0 - low1 ? high1 - low0 : high0 - low1;
@@ -1679,6 +1714,8 @@ module evsched_tb;
       for (int p = 0; p < PORTS; p++)
         if (sent[p] * 4 * PORTS < sent.sum())
           fail($sformatf("producer %0d: %0d new events of %0d in a symmetric load", p, sent[p], sent.sum()));
+      for (int p = 0; p < PORTS; p++)
+        gen_queue_rotate[p] = 0;
       final_checks();
     endtask
 
