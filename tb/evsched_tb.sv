@@ -1727,8 +1727,13 @@ module evsched_tb;
       config_barrier();
     endtask
 
+    // The producers offer 1.193 G new events/s, each dispatched twice. The events inside the block change by far
+    // fewer than 2% of the window's 10,700 dispatches between its ends, so the figure stays within 2% of 2.38.
     static task automatic run_workload();
       int window = 4000;
+      real rated = 2.38;
+      real tolerance = 0.02;
+      real rate;
       int deq0;
       clear_forwards();
       stage_forwards(0, queues / 2, queues / 2, 4'b1111, 1);
@@ -1740,7 +1745,11 @@ module evsched_tb;
       $display("FIGURE workload_start_ns %.1f", $realtime);
       wait_cycles(window);
       $display("FIGURE workload_end_ns %.1f", $realtime);
-      $display("FIGURE workload_gevents_per_s %.3f", real'(dequeues - deq0) / (window * period_ns));
+      rate = real'(dequeues - deq0) / (window * period_ns);
+      $display("FIGURE workload_gevents_per_s %.3f", rate);
+      if (rate < rated * (1.0 - tolerance) || rate > rated * (1.0 + tolerance))
+        fail($sformatf("workload: %.3f G events/s dispatched, %.2f within %.0f%% expected at the rated rate", rate, rated,
+                       tolerance * 100.0));
       final_checks();
     endtask
 
