@@ -173,6 +173,9 @@ module evsched_tb;
   int gen_groups [PORTS];
   bit gen_rotate [PORTS];
   bit gen_queue_rotate [PORTS] = '{PORTS{1'b0}};
+  bit gen_paced [PORTS] = '{PORTS{1'b0}};
+  int gen_phase [PORTS] = '{PORTS{0}};
+  int gen_due [PORTS] = '{PORTS{0}};
   int gen_turn [PORTS];
   int gen_qlo [PORTS];
   int gen_qhi [PORTS];
@@ -734,6 +737,17 @@ module evsched_tb;
         gen_turn[p] = (pend_group[p] + 1) % GROUPS;
     endfunction
 
+    // a paced producer owes gen_rate new events per 1000 cycles, whatever else its port sends
+    static function automatic void pace(int p);
+      if (!gen_on[p] || gen_left[p] == 0)
+        return;
+      gen_phase[p] += gen_rate[p];
+      if (gen_phase[p] >= 1000) begin
+        gen_phase[p] -= 1000;
+        gen_due[p]++;
+      end
+    endfunction
+
     // the next group in rotation order whose room bit is high
     static function automatic void skip_to_room(int p);
       for (int i = 1; i < GROUPS; i++) begin
@@ -765,6 +779,8 @@ module evsched_tb;
       end
       if (quiet)
         return 0;
+      if (gen_paced[p])
+        pace(p);
       if (drop_flood && p != 0) begin
         word = make_config(0, TOP, 'h040, 0, 0);
         drops_expected++;
@@ -866,9 +882,11 @@ module evsched_tb;
           pend_queue[p] = range(gen_qlo[p], gen_qhi[p]);
         end
       end
-      if (pend_have[p] && chance(gen_rate[p]) && prod_room_new[4 * p + pend_group[p]] === 1'b1
-          && cycle - gen_last >= gen_gap) begin
+      if (pend_have[p] && (gen_paced[p] ? gen_due[p] > 0 : chance(gen_rate[p]))
+          && prod_room_new[4 * p + pend_group[p]] === 1'b1 && cycle - gen_last >= gen_gap) begin
         gen_last = cycle;
+        if (gen_paced[p])
+          gen_due[p]--;
         word = make_event(OP_NEW, pend_group[p], pend_queue[p], pend_flow[p], p, 0, payload_of(pend_id[p]));
         accept_new(p);
         return 1;
@@ -1738,8 +1756,14 @@ module evsched_tb;
       clear_forwards();
       stage_forwards(0, queues / 2, queues / 2, 4'b1111, 1);
       consumers(950, 0, 6);
-      for (int p = 0; p < PORTS; p++)
+
+      // new events at the rated rate, sent in the cycles that answers leave free
+      for (int p = 0; p < PORTS; p++) begin
         producer(p, 4'b1111, 0, queues / 2 - 1, 0, FLOWS - 1, 167, -1);
+        gen_paced[p] = 1;
+        gen_phase[p] = range(0, 999);
+        gen_due[p] = 0;
+      end
       wait_cycles(1000);
       deq0 = dequeues;
       $display("FIGURE workload_start_ns %.1f", $realtime);
@@ -1750,6 +1774,8 @@ module evsched_tb;
       if (rate < rated * (1.0 - tolerance) || rate > rated * (1.0 + tolerance))
         fail($sformatf("workload: %.3f G events/s dispatched, %.2f within %.0f%% expected at the rated rate", rate, rated,
                        tolerance * 100.0));
+      for (int p = 0; p < PORTS; p++)
+        gen_paced[p] = 0;
       final_checks();
     endtask
 
