@@ -156,7 +156,7 @@ for {set band 0} {$band < $bands} {incr band} {
 # south as the top's logic lies along that channel: control and configuration, the port buses and their slot
 # frees, clock and reset, credits and releases, egress, then the test ports towards the TAP.
 set pin_groups {
-  {group_index mbist_start flush mbist_done mbist_fail busy}
+  {mbist_start flush mbist_done mbist_fail busy}
   {cfg_valid cfg_write cfg_addr cfg_wdata cfg_rvalid cfg_rdata}
   {enq_valid enq_event}
   {enq_free_new enq_free_forward}
@@ -189,6 +189,12 @@ foreach group $pin_groups {
   }
   lappend ordered $names
 }
+# group_index, which the top ties, sits in the gap below the first group, so that it moves no other pin
+set gap_names {}
+foreach bit [lsort -integer -index 0 -decreasing [dict get $ports group_index]] {
+  lappend gap_names [lindex $bit 1]
+}
+dict unset ports group_index
 if {[dict size $ports] > 0} {
   error "floorplan: ports without a place in the pin order: [dict keys $ports]"
 }
@@ -203,6 +209,12 @@ foreach names $ordered {
     place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list $die_width $y] -force_to_die_boundary
     set y [expr {$y - $pin_pitch}]
   }
+  set gap_y [expr {$y - $pin_pitch}]
+  foreach name $gap_names {
+    place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list $die_width $gap_y] -force_to_die_boundary
+    set gap_y [expr {$gap_y - $pin_pitch}]
+  }
+  set gap_names {}
   set y [expr {$y - $group_gap * $pin_pitch}]
 }
 puts [format "floorplan: %d pins on the east edge, %.3f um apart" $pin_count $pin_pitch]
