@@ -10,7 +10,7 @@ in the first layout of the top, and row n the one found in its static IR
 drop. The revision that moved the enqueue slots into the partitions was
 reviewed in the same way: rows 20 to 26 are the faults found in the revised
 plan, and rows o to t those found when the revised specification was worked
-through once more. Each row gives the failing case, its severity, the fix or the reason
+through once more. Rows v to z are the faults found in release 1.0. Each row gives the failing case, its severity, the fix or the reason
 for none, the testbench run, assertion or project check that covers it, and where the fix stands (in the
 design as built, in the testbench, a rule for the DPU or its software,
 accepted without a fix, or open). The table records no results of the runs.
@@ -283,9 +283,10 @@ specification*, section Verification figures).
        and the top took a test as running from the start level. With start
        bits left high, ``prod_ready`` stayed low after the core reset.
      - serious
-     - The top's copy of each start bit passes a core reset unchanged, and a
-       partition test counts as running from the start edge that the top
-       passes to the partition to the partition's done edge.
+     - A partition's start pin is low through a core reset and rises only on
+       a start edge that the top sees after the reset, so a start bit left
+       high gives no edge. A partition test counts as running from that edge
+       to the partition's done edge (row w).
      - run ``mbist``
      - in the design
    * - l
@@ -470,4 +471,68 @@ specification*, section Verification figures).
        partition, which the interface states.
      - run ``egress``, a stalled consumer beside a ready one in one
        partition
+     - in the design
+   * - v
+     - Two stages under the configuration rules, with every consumer's window
+       held by first-stage events. A queue with a held event was not
+       eligible, so the scheduler picked lower levels while second-stage
+       events waited in the hold buffer, and the hold buffer and the pipeline
+       gave freed windows to first-stage events. Deliveries stopped for good
+       in about four runs of ten of 8,000 cycles.
+     - serious
+     - Stage one counts a held event in choosing the level. While an event is
+       held, no lower priority is picked or dispatched, and the hold buffer
+       releases the highest priority first, so a freed window goes to the
+       later stage.
+     - run ``deadlock``, two-stage traffic under the configuration rules
+     - in the design
+   * - w
+     - The top counted a partition's test from its own view of the start
+       edge, one cycle ahead of the partition, which leaves reset two
+       registered stages later. A start edge in the top's first cycle out of
+       a core reset was counted but never run, and ``prod_ready`` stayed low
+       until the next core reset. An edge in the three cycles before a
+       partition's done reached the top was run but not counted.
+     - serious
+     - The top drives each partition's start pin from a register that rises
+       only on an edge that it counts, never while it counts a test there.
+     - run ``resets``, ``rst_n`` released around the Update-DR edge of a
+       start
+     - in the design
+   * - x
+     - After a write to a pool, a config read in the next cycle or the one
+       after sampled the port's registered copy of the pool before the new
+       value reached it, and returned the old value.
+     - moderate
+     - The configuration unit waits one cycle after every write to a top
+       register before it takes the next packet.
+     - run ``config``, every register read back one to four cycles after its
+       write and behind another packet
+     - in the design
+   * - y
+     - Every partition reset its tie order of equal consumer loads to the same
+       consumer and advanced it every cycle, so at equal windows all four
+       picked the same consumer in the same cycle. The egress allocator
+       grants a consumer to one partition a cycle, so with enough load the
+       output queues fill, events go to the hold buffer and picks stop.
+     - serious
+     - Each partition starts its tie order at consumer 2 x ``group_index``,
+       an input that the top ties to the partition's number.
+     - run ``capacity``, targets rotating over the groups at the reset
+       windows, which does not show the loss on the design before the fix
+       (a pending item)
+     - in the design
+   * - z
+     - Shift and capture held ``scan_en`` by case analysis and the layout's
+       constraints left its paths out, so nothing timed it to the scan
+       flops, the clock gates' test enables or the partitions' pins, and the
+       hand-off constraints left it out too. Timed from its pin, it missed
+       setup into the falling-edge ``tdo`` flop.
+     - serious
+     - Both scan modes and the layout time ``scan_en`` against its 2.5 ns
+       budget. The tester changes it only in a scan cycle without a clock
+       pulse (integration notes, Scan test), so the falling-edge ``tdo`` flop
+       takes it at the next pulse, a multicycle path with its reason in the
+       constraints.
+     - sign-off modes ``shift`` and ``capture``
      - in the design
