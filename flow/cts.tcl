@@ -291,6 +291,33 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+# scan_en hold
+# The enable reaches every scan flop through one tree from its pin, so it must come a whole clock latency
+# after the edge. Placement parasitics give the clock less delay than the global route does, so buffers go in
+# front of the tree until its worst hold slack at the fast corner reaches SCAN_EN_HOLD_MARGIN.
+if {[info exists ::env(SCAN_EN_HOLD_MARGIN)]} {
+  proc enable_hold_slack {port} {
+    set worst 1e9
+    foreach path [find_timing_paths -from $port -path_delay min -corner fast -sort_by_slack] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+  }
+  set enable_port [get_ports scan_en]
+  set inserted 0
+  while {$inserted < 40 && [enable_hold_slack $enable_port] < $::env(SCAN_EN_HOLD_MARGIN)} {
+    set loads [get_pins -of_objects [get_nets -of_objects $enable_port] -filter "direction == input"]
+    set box [[sta::sta_to_db_inst [get_property [lindex $loads 0] instance]] getBBox]
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $loads \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name scan_en_delay -net_name scan_en_delay
+    incr inserted
+    estimate_parasitics -placement
+  }
+  puts "cts: $inserted buffers in front of the scan_en tree, worst hold slack\
+    [format %.1f [enable_hold_slack $enable_port]] ps"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

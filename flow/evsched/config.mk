@@ -75,6 +75,9 @@ export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_MARGIN = 15
+# The global route's clock reached the gated bus rows up to 185 ps later than placement parasitics had it, which left
+# scan_en 63 ps short of hold on 574 flops at the fast corner (runs/r21).
+export SCAN_EN_HOLD_MARGIN = 130
 
 # routing
 # With a quarter of every layer held back, the channels overflowed on 62,000 gcell edges after the clock tree;
