@@ -15,9 +15,10 @@ proc extract_layout {rules} {
 
 # repair of setup and hold on the routed layout
 # Each round repairs on extracted wires, routes the changed nets again and keeps the round only if it gains.
-proc repair_on_routes {setup_margin rules route_args} {
+# With timing_only, no round repairs slew and load.
+proc repair_on_routes {setup_margin rules route_args {timing_only 0}} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin 0 \
-    -extract_args [list -ext_model_file $rules] -route_args $route_args
+    -extract_args [list -ext_model_file $rules] -route_args $route_args {*}[expr {$timing_only ? "-skip_design" : ""}]
 }
 
 # GDS of the routed layout, the cells' layouts merged from the kit's files; the cells named by the pattern
