@@ -11,20 +11,22 @@ tee -file $::env(OUT_CONGESTION) \
   "global_route -verbose $congestion -congestion_report_file [file rootname $::env(OUT_CONGESTION)]_cells.rpt"
 
 # repair on the routes
-# A trial that goes on with congestion skips it: its detours would have the repair chase delays that a
-# routable layout does not have.
+# A route that goes on with congestion gets hold repair alone. Its detours would have the repair of slew
+# and setup chase delays that a routable layout does not have (repair_design buffered 59,000 nets on the
+# top), but its clock wires are as they will be built, and they put the gated bus rows' clock up to 185 ps
+# later than placement parasitics had it (runs/r21).
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+global_route -start_incremental
 if {$congestion eq ""} {
-  global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  detailed_placement
-  check_placement -verbose
-  tee -file $::env(OUT_CONGESTION) -append "global_route -end_incremental -verbose"
 }
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+tee -file $::env(OUT_CONGESTION) -append "global_route -end_incremental -verbose $congestion"
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -87,6 +87,10 @@ export ROUTING_ADJUSTMENT = 0
 # the pass reaches GDS with its violations counted, and the repair on global-route wires is skipped.
 export ROUTE_ALLOW_CONGESTION = 1
 export ROUTE_ITERATIONS = 64
+# The routed repair's slew and load targets on the top count edges sharpened for coupling on nets over the
+# partitions (15,900 pins), far beyond the sign-off's slew limit (11 pins in R20); a round that met them kept
+# setup at -303 ps where it had been -166 ps (runs/r21).
+export ECO_TIMING_ONLY = 1
 export ROUTE_TIME_LIMIT = 2400
 export GDS_EMPTY = fakeregfile_64x64 fakeregfile_128x64
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
