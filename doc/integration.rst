@@ -2,7 +2,7 @@
 Event scheduler chip integration notes
 =======================================
 
-``evsched`` is a hard block of 222.4 x 317.3 um in ASAP7 that schedules
+``evsched`` is a hard block of 223.1 x 318.4 um in ASAP7 that schedules
 events between eight producer ports and eight consumer ports of the DPU
 fabric at 893 MHz. It contains four ``qgroup`` partitions and 28 SRAM macros,
 has a single supply, and is tested by full scan and by MBIST through its own
@@ -135,10 +135,12 @@ Timing exceptions
      - func, mbist
      - The clocks are asynchronous and the synchronizers resolve the
        crossings.
-   * - ``set_max_delay`` 1,119.8 ps from ``rst_n``, no hold check
+   * - ``set_max_delay`` 1,119.8 ps from ``rst_n`` to the reset
+       synchronizer's flops, no hold check
      - func, mbist
      - ``rst_n`` asserts asynchronously and the reset synchronizer resolves its
-       release. The bound replaces recovery and removal.
+       release. The bound replaces recovery and removal. The pin's path into
+       the test-mode select carries nothing while ``test_mode`` is 0.
    * - ``set_max_delay`` 12 ns from ``trst_n``, no hold check
      - func, mbist
      - The asynchronous TAP reset gets the 60% of the ``tck`` period that
