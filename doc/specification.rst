@@ -300,21 +300,21 @@ in pick order.
 Area
 ----
 
-A partition holds 27,600 cells after synthesis (run R16), 7,553 of them flops.
+A partition holds 27,860 cells after synthesis (run R21), 7,582 of them flops.
 With every flop at the area of its scan twin (``SDFHx1``, 0.3645
-um\ :sup:`2`) the cells take 4,669 um\ :sup:`2`, and the five macros take
+um\ :sup:`2`) the cells take 4,711 um\ :sup:`2`, and the five macros take
 5 x 8.36 x 33.6 = 1,404 um\ :sup:`2`. The clock tree, hold and port buffers
 add about 13% to the cells after the floorplan, so at 52% utilization the
-core needs (4,669 x 1.13 + 1,404) / 0.52 = 12,846 um\ :sup:`2`. Drawn 1.51
-times taller than wide inside a margin of 0.54 um, the partition is 93.2 x
-140.7 um.
+core needs (4,711 x 1.13 + 1,404) / 0.52 = 12,938 um\ :sup:`2`. Drawn 1.51
+times taller than wide inside a margin of 0.54 um, the partition is 93.5 x
+141.2 um.
 
 Four partitions in a 2x2 array with 12 um channels between them and at the
-die edges give a die of 3 x 12 + 2 x 93.2 = 222.4 um by 3 x 12 + 2 x 140.7 =
-317.3 um, or 0.0706 mm\ :sup:`2`, well under twice as wide as tall. The
-channels take 70,570 - 4 x 13,111 = 18,126 um\ :sup:`2`. The eight ingress
+die edges give a die of 3 x 12 + 2 x 93.5 = 223.1 um by 3 x 12 + 2 x 141.2 =
+318.4 um, or 0.0710 mm\ :sup:`2`, well under twice as wide as tall. The
+channels take 71,016 - 4 x 13,207 = 18,188 um\ :sup:`2`. The eight ingress
 macros (8.36 x 28 um each) stand in one column in the west channel and take
-224 um of its 317 um and 1,873 um\ :sup:`2`.
+224 um of its 318 um and 1,873 um\ :sup:`2`.
 
 The top holds 34,900 cells after synthesis, 9,073 of them flops, which take
 about 5,500 um\ :sup:`2` before the port, repair and hold buffers of the
@@ -431,7 +431,7 @@ central channel, and reach the pins of both partitions of the row there. No
 bus runs from one row's pins to the other's, where the wires of all four
 partitions' pin edges meet. The egress data (eight ports of 64 bits with
 valid, about 530 wires) crosses the east partitions to the east edge on their
-bands. A partition is 140.7 um tall, which gives about 2,200 horizontal M6
+bands. A partition is 141.2 um tall, which gives about 2,200 horizontal M6
 tracks at the 64 nm pitch, of which half are left free in six bands. A
 partition has 747 pins on its pin edge, 0.18 um apart on M4.
 
@@ -939,9 +939,9 @@ state. The codes and the register layout are given in the interface document
 Floorplan
 =========
 
-The die is 222.4 x 317.3 um (0.0706 mm\ :sup:`2`). The four partitions sit in
+The die is 223.1 x 318.4 um (0.0710 mm\ :sup:`2`). The four partitions sit in
 a 2x2 array with 12 um channels between them and at the die edges. Each
-partition is 93.2 x 140.7 um, sized for 52% utilization with the growth that
+partition is 93.5 x 141.2 um, sized for 52% utilization with the growth that
 clock tree, hold and port buffers bring, with all its pins on the vertical
 edge that faces the central channel. The west partitions are placed R0, so
 their pin edge is the east edge of the partition layout, and the east
