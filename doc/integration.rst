@@ -395,15 +395,15 @@ netlist.
      - contents
    * - ``qgroup``
      - 8
-     - 944 to 945
-     - 7,553 flops on ``scan_in[7:0]`` and ``scan_out[7:0]``
+     - 947 to 948
+     - 7,582 flops on ``scan_in[7:0]`` and ``scan_out[7:0]``
    * - ``evsched``
      - 40
-     - 982 to 983
+     - 985 to 986
      - 9,073 top flops (86 of them on ``tck``), 32 partition chains and 33
        lockup latches on ``scan_in[39:0]`` and ``scan_out[39:0]``
 
-The chain order files of release 1.0 are committed in ``doc/chains`` as the
+The chain order files of run R21 are committed in ``doc/chains`` as the
 test floor's reference; they are generated files and ``make handoff`` writes
 them again.
 
@@ -500,7 +500,7 @@ VDD and VSS alternating, which land on the block's M9 straps. The outline
 holds 35 bump sites (5 by 7). The block's drop analysis takes a 16 um pad
 at each bump, touching the M9 straps of its net under it along its whole
 width; a chip that lands smaller pads, or fewer, should expect more drop. The block's
-full-load power is estimated at about 150 mW, of which the 28 SRAM macros take
+full-load power is about 160 mW (161 mW at the rated workload in run R21), of which the 28 SRAM macros take
 84 mW at 3 mW each; the workload run gives the measured activity, and the
 routed block's power on it is given in the README with the run that measured
 it. The macros' clocks are gated by their

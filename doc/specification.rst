@@ -410,12 +410,12 @@ also gives the first design's counts by unit).
 Scan chains
 -----------
 
-The block holds 9,073 + 4 x 7,553 = 39,285 flops after synthesis, so chains of
+The block holds 9,073 + 4 x 7,582 = 39,401 flops after synthesis (run R21), so chains of
 at most 1,000 flops need at least 40 chains. Each partition cuts its flops into
-``SCAN_CHAINS_QGROUP`` chains of 944. Of the ``SCAN_CHAINS_TOP`` chains at the
+``SCAN_CHAINS_QGROUP`` chains of 948. Of the ``SCAN_CHAINS_TOP`` chains at the
 top pins, 32 each continue through one partition chain and the other eight
 hold top flops only. Balanced, a chain through a partition adds about 38 top
-flops to its 944, and a top chain holds about 982 top flops, so every chain
+flops to its 948, and a top chain holds about 985 top flops, so every chain
 lies within 5% of the others and under 1,000. The flow sizes the top segments
 after placement by the same rule.
 
@@ -1000,8 +1000,8 @@ add, so the top takes 1.8% and each partition 0.6%. Each SRAM macro counts
 3 mW while active, 84 mW for the 28 macros. The macros' timing model adds
 1.345 pJ on each edge of each of its two clock pins, 4.8 mW a macro if it were
 clocked on every cycle, so the wrappers gate each clock pin with its access
-enable. At about 150 mW on
-0.071 mm\ :sup:`2` the block runs near 2.1 W/mm\ :sup:`2`, so the grid is
+enable. At about 160 mW on
+0.071 mm\ :sup:`2` the block runs near 2.3 W/mm\ :sup:`2`, so the grid is
 designed for the drop and not taken from the platform. SLVT cells are at most
 28% of all cells.
 

@@ -199,3 +199,12 @@ parasitics, "sign-off" the sign-off command's run.
      - 2 gcell edges (top)
      - top 84 (router), 66 LVS shorts; qgroup 0
      - top 34,713 cells; horizontal channels 53 to 64% filled at placement
+   * - R21
+     - both, the four mends of release 1.0's faults (``make signoff`` at ``0e4e138``)
+     - GDS, ``make signoff``; hold repair on the top's global route, ``scan_en`` timed
+     - qgroup +69.5, top -127.6 (sign-off, 198 ends)
+     - top -9,578 (sign-off)
+     - qgroup +6.1, top +2.3 (sign-off)
+     - 0 gcell edges (top)
+     - top 91 (router), 52 LVS shorts; qgroup 0
+     - top 34,864 cells, die 223.1 x 318.4 um; horizontal channels 53 to 63% filled at placement
