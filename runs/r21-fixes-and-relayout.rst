@@ -4,8 +4,8 @@ R21: four design faults mended, scan_en timed, both levels laid out again
 Release 1.0 had four design faults (design review rows v to y) and three weak sign-off items: the top's
 static drop was measured on the bump map of an older, smaller die, the workload run offered three quarters
 of the rated traffic, and ``scan_en`` was timed in no mode (row z). The RTL of both levels changed, so both
-were laid out again from synthesis. The record ends with the ``make signoff`` run of commit ``0e4e138`` in a
-clean clone, whose figures the README gives.
+were laid out again from synthesis. The record ends with the ``make signoff`` run of commit ``0e4e138``, whose
+figures the README gives.
 
 Testbench
 ---------
@@ -128,3 +128,69 @@ and holds them to the bump grid of the outline. The check was seen to fail on th
 
 With the 35 bumps and the rated workload, the first sign-off read VDD 1.380% and VSS 1.614% (limit 1.8%) at
 160.9 mW, where R20 read 1.785% and 1.814% at 150.6 mW on 24 bumps.
+
+Sign-off
+--------
+
+``make signoff`` at commit ``0e4e138`` ran in a clone under ``/work`` whose build reran the stages whose
+inputs had changed: the top from its floorplan on, the constraints being inputs of every stage, with the
+same result as before at eight threads (91 router violations). Its status file reads ``evsched floorplan
+check failed`` and ``own checks failed``.
+
+.. code-block:: text
+
+   SIGNOFF PASS qgroup: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN evsched (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical
+   fail setup/func/SS: -0.12756 ns, g_ingress[3].u_ingress.u_sram.bypass_q$_DFF_P_/QN to u_mbist.mismatch[3]$_SDFF_PP0_/D; 198 of 21030 endpoints miss, by 9.578 ns in all
+   fail output_setup/func/SS: -0.083339 ns, u_egress_alloc.g_buffer[6].u_buffer.filled[1]$_SDFF_PP0_/QN to cons_event[427]; 171 of 602 endpoints miss
+   fail recovery/func/SS: -0.022065 ns, rst_n to u_reset_sync.released$_DFF_PN0_/RESETN; 2 of 88 endpoints miss
+   fail slew/func/SS: 27 pins over; worst load_slew23821/A 0.777 ns (at most 0.32)
+   fail shorts: 52 shorts (lvs); Short/M6: 59 (routing)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R20
+     - R21
+   * - qgroup setup, hold
+     - +59.4 ps, +9.2 ps
+     - +69.5 ps, +6.1 ps
+   * - qgroup power, static drop
+     - 26.2 mW, 0.180%
+     - 27.8 mW, 0.201%
+   * - top setup (func, SS), output setup
+     - -124.2 ps, -15.6 ps
+     - -127.6 ps, -83.3 ps
+   * - top hold (FF)
+     - -69.2 ps (347 ends)
+     - +2.3 ps
+   * - top router violations, LVS shorts
+     - 84, 66
+     - 91, 52
+   * - top power, drop VDD / VSS
+     - 150.6 mW, 1.785% / 1.814% (24 bumps)
+     - 160.9 mW, 1.380% / 1.614% (35 bumps)
+   * - top slew pins over at SS
+     - 11
+     - 27
+   * - port registers' skew, clock-pin slew at TT
+     - 58.1 ps, 72.4 ps
+     - 27.0 ps, 51.6 ps
+   * - workload dispatched
+     - 1.779 G/s
+     - 2.384 G/s
+
+Most of the 198 setup ends lie in the egress allocator, from the registered consumer ready to the match and
+the output buffers, and the consumer event pins; the hold repair on the global route swapped output buffers
+there for hold cells (``output22697``, an ``HB1xp67``, 66 ps on ``cons_event[427]``). That trade, the reset
+bound's 22.1 ps and the slew pins, which the routed repair no longer takes on, are the next work.
+
+The project's checks: scan shift passes through all chains of both levels (947 to 948 and 985 to 986
+cycles), gate-level MBIST passes (2,500 cycles of ``clk`` at the top), the four-state reset check passes,
+flat timing of the partition passes (+66.5 ps, +6.2 ps). Flat timing of the assembled block fails: setup
+-282.1 ps on the reset bound, which it reads 237 ps longer than the sign-off does, -178.2 ps at the consumer
+event pins, and hold -15.6 ps on 135 ends at FF, where the sign-off with the partition's views reads +2.3 ps.
+Why the two disagree by that much was not traced. The top's floorplan check fails on the horizontal
+channels (56.1%, 63.1% and 52.8%) and the small-targets check on the partition's utilization (57.5%).
+Neither the partition views' report nor ``signoff run --release`` was run on this layout.
