@@ -182,8 +182,8 @@ check failed`` and ``own checks failed``.
      - 2.384 G/s
 
 Most of the 198 setup ends lie in the egress allocator, from the registered consumer ready to the match and
-the output buffers, and the consumer event pins; the hold repair on the global route swapped output buffers
-there for hold cells (``output22697``, an ``HB1xp67``, 66 ps on ``cons_event[427]``). That trade, the reset
+the output buffers, and the consumer event pins; a hold repair resized the output buffers
+there to hold cells (``output22697``, an ``HB1xp67``, 66 ps on ``cons_event[427]``). That trade, the reset
 bound's 22.1 ps and the slew pins, which the routed repair no longer takes on, are the next work.
 
 The project's checks: scan shift passes through all chains of both levels (947 to 948 and 985 to 986
