@@ -786,8 +786,8 @@ Resets and MBIST in mid-traffic
      - ``prod_ready`` falls a few cycles after the start bit reaches
        ``core_clk`` and stays low while any controller runs. The top clears
        its virtual, release and config queues, so transfers accepted before
-       ``prod_ready`` falls are lost, except that a config read among them is
-       either answered or lost. It flushes every partition whose
+       ``prod_ready`` falls are lost, except that a config packet among them
+       is either carried out or lost. It flushes every partition whose
        controller is not running, and every partition clears its queue state,
        hold buffer, output queues and window counts, so the events in the
        partitions are lost too. Every pool returns to ``POOL_RESET``. The
