@@ -73,7 +73,10 @@ module qgroup
   logic [63:0]                           table_rdata;
   logic [QUEUES-1:0]                     enqueue_hit;
   logic [QUEUES-1:0]                     blocked;
+  logic [QUEUES-1:0]                     forward_waiting;
+  logic [QUEUES-1:0]                     pressed;
   logic                                  permit;
+  logic                                  permit_pressed;
   logic                                  pick_valid;
   logic [QUEUES-1:0]                     pick;
   logic [QUEUES-1:0][COUNT_BITS-1:0]     limit;
@@ -183,7 +186,8 @@ module qgroup
     .enqueue_event         (enqueue_event),
     .enqueue_producer      (enqueue_producer),
     .enq_free_new          (enq_free_new),
-    .enq_free_forward      (enq_free_forward)
+    .enq_free_forward      (enq_free_forward),
+    .forward_waiting       (forward_waiting)
   );
 
   // queue state, rings and ring read
@@ -229,11 +233,14 @@ module qgroup
     .rst_n       (state_rst_n),
     .enqueue_hit (enqueue_hit),
     .blocked     (blocked),
+    .forward_waiting (forward_waiting),
     .permit      (permit),
+    .permit_pressed (permit_pressed),
     .level       (level),
     .weight      (weight),
     .pick_valid  (pick_valid),
-    .pick        (pick)
+    .pick        (pick),
+    .pressed     (pressed)
   );
 
   // flow table
@@ -302,8 +309,10 @@ module qgroup
     .window           (window),
     .level_code       (level_code),
     .tie_start        ({group_index_q, 1'b0}),
+    .pressed          (pressed),
     .pick_valid       (pick_valid),
     .permit           (permit),
+    .permit_pressed   (permit_pressed),
     .blocked          (blocked),
     .room_choice      (room_choice),
     .room_any         (room_any),

@@ -23,8 +23,10 @@ module qgroup_dispatch
   input  logic [CONSUMERS-1:0][COUNT_BITS-1:0]      window,
   input  logic [QUEUES-1:0][2:0]                    level_code,
   input  logic [CONSUMER_BITS-1:0]                  tie_start,
+  input  logic [QUEUES-1:0]                         pressed,
   input  logic                                      pick_valid,
   output logic                                      permit,
+  output logic                                      permit_pressed,
   output logic [QUEUES-1:0]                         blocked,
   output logic [CONSUMERS-1:0]                      room_choice,
   output logic                                      room_any,
@@ -58,10 +60,13 @@ module qgroup_dispatch
   logic [1:0]                        load_kind;
   logic [5:0]                        load_queue;
   logic [2:0]                        load_level;
+  logic                              load_pressed;
   logic [2:0]                        dispatch_level;
+  logic                              dispatch_pressed;
   logic [5:0]                        dispatch_queue;
   logic                              dispatch_blocked;
   logic [CONSUMERS-1:0]              dispatch_bound;
+  logic [CONSUMERS-1:0]              claimed;
   logic [CONSUMERS-1:0]              open;
   logic [CONSUMERS-1:0]              open_choice;
   logic                              dispatch_go;
@@ -72,14 +77,18 @@ module qgroup_dispatch
   logic [HOLD_DEPTH-1:0][1:0]        hold_kind;
   logic [HOLD_DEPTH-1:0][CONSUMER_BITS-1:0] hold_consumer;
   logic [HOLD_DEPTH-1:0][2:0]        hold_level;
+  logic [HOLD_DEPTH-1:0]             hold_pressed;
+  logic [HOLD_DEPTH-1:0]             queue_pressed;
   logic [HOLD_DEPTH-1:0]             hold_retrying;
   logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] ahead;
   logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] same_queue;
   logic [HOLD_DEPTH-1:0]             same_as_held;
+  logic [HOLD_DEPTH-1:0]             held_parallel;
   logic [HOLD_DEPTH-1:0]             outranks;
   logic [HOLD_DEPTH-1:0]             dispatch_first;
   logic [HOLD_DEPTH-1:0]             front;
   logic [HOLD_DEPTH-1:0]             ready;
+  logic [HOLD_DEPTH-1:0]             contender;
   logic [HOLD_DEPTH-1:0]             first_ready;
   logic [HOLD_DEPTH-1:0]             allocate;
   logic [HOLD_DEPTH-1:0]             hold_free_first;
@@ -171,8 +180,10 @@ module qgroup_dispatch
 
   always_comb begin
     load_level = '0;
+    load_pressed = 1'b0;
     for (int queue = 0; queue < QUEUES; queue++) begin
       load_level = load_level | (level_code[queue] & {3{load_queue == 6'(queue)}});
+      load_pressed = load_pressed | (pressed[queue] & (load_queue == 6'(queue)));
     end
   end
 
@@ -197,6 +208,7 @@ module qgroup_dispatch
   always_ff @(posedge clk) begin
     dispatch_kind <= load_kind;
     dispatch_level <= load_level;
+    dispatch_pressed <= load_pressed;
     dispatch_consumer <= result_consumer;
   end
 
@@ -213,16 +225,30 @@ module qgroup_dispatch
   // dispatch decision
   assign dispatch_queue = dispatch_event[QUEUE_MSB:QUEUE_LSB];
 
-  // A held event of the same queue or of a higher priority sends the event to the hold buffer, so that a
-  // freed window goes to the higher priority first.
+  // A held event of the same queue sends the event to the hold buffer, and so does a held event of a higher rank
+  // that any consumer could take. A held event of a higher rank for one consumer only keeps that consumer's
+  // window from the event. Pressed queues rank above every level.
   always_comb begin
     for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
       same_as_held[entry] = (hold_event[entry][QUEUE_MSB:QUEUE_LSB] == dispatch_queue);
-      outranks[entry] = (hold_level[entry] < dispatch_level);
+      outranks[entry] = (hold_pressed[entry] & ~dispatch_pressed)
+                      | ((hold_pressed[entry] == dispatch_pressed) & (hold_level[entry] < dispatch_level));
     end
   end
 
-  assign dispatch_blocked = |(hold_valid & (same_as_held | outranks));
+  assign dispatch_blocked = |(hold_valid & (same_as_held | (outranks & held_parallel)));
+
+  always_comb begin
+    claimed = '0;
+    for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
+      for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
+        if (hold_valid[entry] && front[entry] && outranks[entry] && hold_kind[entry] == BOUND
+            && hold_consumer[entry] == CONSUMER_BITS'(consumer)) begin
+          claimed[consumer] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
@@ -231,7 +257,7 @@ module qgroup_dispatch
   end
 
   // the consumer of a planned hold release is kept for it even if the release fails
-  assign open = room & ~(plan_consumer & {CONSUMERS{plan_valid}});
+  assign open = room & ~(plan_consumer & {CONSUMERS{plan_valid}}) & ~claimed;
 
   always_comb begin
     for (int consumer = 0; consumer < CONSUMERS; consumer++) begin
@@ -257,6 +283,12 @@ module qgroup_dispatch
   assign to_hold = dispatch_valid & ~dispatch_go;
 
   // hold buffer
+  always_comb begin
+    for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
+      held_parallel[entry] = (hold_kind[entry] == PARALLEL);
+    end
+  end
+
   qgroup_find_first #(.WIDTH(HOLD_DEPTH)) u_hold_free (
     .request (~hold_valid),
     .first   (hold_free_first)
@@ -281,12 +313,14 @@ module qgroup_dispatch
     end
   end
 
-  // release order: priority, then age
+  // release order: pressed queues, then priority, then age
+  assign contender = (|(ready & hold_pressed)) ? (ready & hold_pressed) : ready;
+
   always_comb begin
     for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
-      first_ready[entry] = ready[entry];
+      first_ready[entry] = contender[entry];
       for (int other = 0; other < HOLD_DEPTH; other++) begin
-        if (other != entry && ready[other] && ahead[other][entry]) begin
+        if (other != entry && contender[other] && ahead[other][entry]) begin
           first_ready[entry] = 1'b0;
         end
       end
@@ -404,6 +438,22 @@ module qgroup_dispatch
     end
   end
 
+  // rank of each entry, which follows its queue's pressed bit
+  always_comb begin
+    for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
+      queue_pressed[entry] = 1'b0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        queue_pressed[entry] = queue_pressed[entry] | (pressed[queue] & (hold_event[entry][QUEUE_MSB:QUEUE_LSB] == 6'(queue)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
+      hold_pressed[entry] <= (hold_free_first[entry] && dispatch_valid) ? dispatch_pressed : queue_pressed[entry];
+    end
+  end
+
   for (genvar entry = 0; entry < HOLD_DEPTH; entry++) begin : g_hold
     clock_gate u_hold_gate (.clk(clk), .enable(allocate[entry]), .test_enable(scan_en), .gated_clk(hold_clock[entry]));
 
@@ -440,9 +490,11 @@ module qgroup_dispatch
     if (!rst_n) begin
       reserved <= '0;
       permit <= 1'b0;
+      permit_pressed <= 1'b0;
     end else begin
       reserved <= reserved_next;
       permit <= (reserved_next < HOLD_LIMIT - 4'd1);
+      permit_pressed <= (reserved_next < HOLD_LIMIT);
     end
   end
 

@@ -16,7 +16,8 @@ module qgroup_enqueue
   output logic [63:0]                       enqueue_event,
   output logic [PRODUCER_BITS-1:0]          enqueue_producer,
   output logic [PRODUCERS-1:0]              enq_free_new,
-  output logic [PRODUCERS-1:0]              enq_free_forward
+  output logic [PRODUCERS-1:0]              enq_free_forward,
+  output logic [QUEUES-1:0]                 forward_waiting
 );
 
   // slot s holds new events of port s and forwards of port s - PRODUCERS
@@ -48,6 +49,7 @@ module qgroup_enqueue
   logic [63:0]                            selected_event;
   logic [PRODUCER_BITS-1:0]               selected_port;
   logic                                   event_gated_clk;
+  logic [QUEUES-1:0]                      forward_head;
 
   // slot writes, straight from the port buses
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -167,6 +169,26 @@ module qgroup_enqueue
         end
       end
       decrement_room <= (forward_any & selected_atomic) ? decrement_room_two_next : decrement_room_next;
+    end
+  end
+
+  // queues whose ring holds back a forward at a slot head
+  always_comb begin
+    forward_head = '0;
+    for (int p = 0; p < PRODUCERS; p++) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        if (head_valid[PRODUCERS+p] && head_queue[PRODUCERS+p] == QUEUE_BITS'(queue)) begin
+          forward_head[queue] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_waiting <= '0;
+    end else begin
+      forward_waiting <= forward_head & ~forward_room;
     end
   end
 

@@ -5,14 +5,18 @@ module qgroup_scheduler
   input  logic                    rst_n,
   input  logic [QUEUES-1:0]       enqueue_hit,
   input  logic [QUEUES-1:0]       blocked,
+  input  logic [QUEUES-1:0]       forward_waiting,
   input  logic                    permit,
+  input  logic                    permit_pressed,
   input  logic [QUEUES-1:0][7:0]  level,
   input  logic [QUEUES-1:0][7:0]  weight,
   output logic                    pick_valid,
-  output logic [QUEUES-1:0]       pick
+  output logic [QUEUES-1:0]       pick,
+  output logic [QUEUES-1:0]       pressed
 );
 
   localparam int LEVELS = 8;
+  localparam int CLASSES = LEVELS + 1;
 
   logic [QUEUES-1:0][COUNT_BITS-1:0] available;
   logic [QUEUES-1:0][COUNT_BITS-1:0] available_next;
@@ -24,13 +28,15 @@ module qgroup_scheduler
   logic [QUEUES-1:0]                 served;
   logic [QUEUES-1:0]                 served_below;
   logic                              served_stays;
-  logic [LEVELS-1:0]                 level_served;
-  logic [LEVELS-1:0]                 level_open;
+  logic [CLASSES-1:0]                level_served;
+  logic [CLASSES-1:0]                level_open;
   logic [QUEUES-1:0]                 nonempty;
+  logic [QUEUES-1:0]                 go;
   logic [QUEUES-1:0]                 eligible;
-  logic [LEVELS-1:0][QUEUES-1:0]     member;
-  logic [LEVELS-1:0]                 level_any;
-  logic [LEVELS-1:0]                 level_first;
+  logic [QUEUES-1:0]                 pressed_next;
+  logic [CLASSES-1:0][QUEUES-1:0]    member;
+  logic [CLASSES-1:0]                level_any;
+  logic [CLASSES-1:0]                level_first;
   logic [QUEUES-1:0]                 eligible_level;
   logic [QUEUES-1:0]                 in_level_next;
   logic [QUEUES-1:0]                 in_level;
@@ -62,16 +68,31 @@ module qgroup_scheduler
 
   // eligibility, counting the pick of the previous cycle; the level decision also counts the
   // enqueue in the input register, which the selection sees one cycle later through the count
+  // A pressed queue may also take the hold buffer's last entry, so that events held for closed windows never
+  // stop the later stage that those windows wait on.
   assign nonempty = ~available_zero & ~(available_one & pick);
-  assign eligible = nonempty & ~blocked & {QUEUES{permit}};
+  assign go = {QUEUES{permit}} | (pressed & {QUEUES{permit_pressed}});
+  assign eligible = nonempty & ~blocked & go;
+  assign eligible_level = (nonempty | enqueue_hit) & ~blocked & go;
 
-  // A queue with a held event still counts for the level decision, so that no lower priority is picked while
-  // the held event waits for a window.
-  assign eligible_level = (nonempty | enqueue_hit | blocked) & {QUEUES{permit}};
+  // pressed queues: a forward waits for ring room, until every event of the ring is picked
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      pressed_next[queue] = forward_waiting[queue] | (pressed[queue] & (available_next[queue] != '0));
+    end
+  end
 
-  // stage one: highest level with an eligible queue or a held event
-  // The level served now is passed over when its only queue holds a single event, which this cycle's pick
-  // takes; otherwise the next cycle would find the level empty and pick nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pressed <= '0;
+    end else begin
+      pressed <= pressed_next;
+    end
+  end
+
+  // stage one: pressed queues first, then the highest level with an eligible queue
+  // The class served now is passed over when its only queue holds a single event, which this cycle's pick
+  // takes; otherwise the next cycle would find the class empty and pick nothing.
   assign effective_one = (available_one & ~pick) | (available_two & pick);
   assign single = candidate & effective_one & ~enqueue_hit;
   assign served = eligible_level & in_level;
@@ -84,24 +105,28 @@ module qgroup_scheduler
   assign served_stays = (|(served & ~single)) | (|(served & served_below));
 
   always_comb begin
+    member[0] = pressed;
     for (int level_index = 0; level_index < LEVELS; level_index++) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        member[level_index][queue] = level[queue][level_index];
+        member[level_index + 1][queue] = level[queue][level_index] & ~pressed[queue];
       end
-      level_any[level_index] = |(eligible_level & member[level_index]);
+    end
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      level_any[class_index] = |(eligible_level & member[class_index]);
     end
   end
 
-  assign level_open = level_any & ~(level_served & {LEVELS{~served_stays}});
+  assign level_open = level_any & ~(level_served & {CLASSES{~served_stays}});
 
-  qgroup_find_first #(.WIDTH(LEVELS)) u_level_first (
+  qgroup_find_first #(.WIDTH(CLASSES)) u_level_first (
     .request (level_open),
     .first   (level_first)
   );
 
   always_comb begin
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      in_level_next[queue] = |(level_first & level[queue]);
+    in_level_next = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      in_level_next = in_level_next | (member[class_index] & {QUEUES{level_first[class_index]}});
     end
   end
 
