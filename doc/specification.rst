@@ -559,12 +559,16 @@ consumer's window count and, when ``rel_atomic`` is set, pushes a flow
 decrement. Counts saturate at zero.
 
 The scheduler picks one queue per cycle in two stages. Stage one chooses the
-highest priority level with an eligible queue or a held event, counting an
-enqueue still in the enqueue register. Stage two picks among the eligible
-queues of that level. A queue is eligible when it holds an event not yet
-picked, has no held event, and the held entries plus the picks in flight are
-at most ``HOLD_DEPTH`` - 2. Priority is strict between eight levels (level 0
-highest), and queues of one level share by weighted round robin. Each queue has
+pressed queues if one of them is eligible, and otherwise the highest priority
+level with an eligible queue, counting an enqueue still in the enqueue
+register. Stage two picks among the eligible queues of that choice. A queue
+is pressed from the cycle after a forward at the head of its slot waits for
+the queue's ring room, until every event in its ring has been picked. A queue
+is eligible when it holds an event not yet picked and has no held event, and
+the held entries plus the picks in flight are at most ``HOLD_DEPTH`` - 2, or
+``HOLD_DEPTH`` - 1 for a pressed queue. Priority is strict between eight
+levels (level 0 highest), and queues of one level share by weighted round
+robin. Each queue has
 a deficit count, which resets to 0. A pick lowers its queue's deficit by one,
 and when no eligible queue of the level has deficit left, every eligible queue
 of the level reloads from its weight (a weight of 0 acts as 1), the picked
@@ -605,11 +609,15 @@ and the planned consumer is kept for it. Up to two events enter the output
 queues per cycle, one from the hold buffer and one from the pipeline, for
 different consumers.
 
-A freed window goes to the highest priority that waits for it, so that the
-later stage of the configuration rules is served first. While an event is
-held, no queue of a lower priority is picked and an event of a lower priority
-that reaches dispatch is held as well, and the hold buffer releases the
-highest priority first and the oldest event first within a priority.
+A freed window goes to the highest rank that waits for it. Pressed queues
+rank above every level, and other queues rank by priority. The hold buffer
+releases the highest rank first and the oldest event first within a rank. An
+event that reaches dispatch goes to the hold buffer while a parallel event of
+a higher rank is held, since that event takes the next window of any
+consumer. It may not take the window of a consumer for which a bound event of
+a higher rank waits at the front of its queue, and it may take every other
+consumer's window. Picks go on while events are held, so a held event holds
+back nothing that a consumer it cannot use could take.
 
 Egress
 ------
@@ -690,6 +698,13 @@ the configuration rules below.
   never refused or lost.
 * A fresh atomic flow binds only to a consumer with room, so no flow is pinned
   to a consumer whose window never opens.
+* A forward that waits for ring room presses its target queue, which then
+  ranks above every level in picks, at dispatch and in the hold buffer, and
+  may take the hold buffer's last entry. Each pick of the pressed queue lets a
+  waiting forward into its ring, whose release half frees a window, and the
+  pressed queue's events take freed windows first. The later stage therefore
+  drains whatever ranks above it and however many events are held for
+  closed windows.
 
 Configuration rules
 -------------------
@@ -720,7 +735,9 @@ Software must follow these rules.
      - An atomic queue that receives forwards of the flows it shares with its
        feeders can send those flows only to their pinned consumer, whose
        window may be full of feeder events that wait to forward into it. A
-       higher priority gives a freed window to the later stage first.
+       higher priority lets the later stage take freed windows ahead of its
+       feeders' next events, so forwards seldom wait for its ring, and one
+       that waits presses the queue (see Deadlock freedom).
    * - Give every consumer a window of at least 1 where atomic flows are in
        use.
      - A flow pinned to a consumer waits for that consumer's window.
