@@ -10,7 +10,8 @@ in the first layout of the top, and row n the one found in its static IR
 drop. The revision that moved the enqueue slots into the partitions was
 reviewed in the same way: rows 20 to 26 are the faults found in the revised
 plan, and rows o to t those found when the revised specification was worked
-through once more. Rows v to z are the faults found in release 1.0. Each row gives the failing case, its severity, the fix or the reason
+through once more. Rows v to z are the faults found in release 1.0, and rows
+aa to ac those found in the design that followed it. Each row gives the failing case, its severity, the fix or the reason
 for none, the testbench run, assertion or project check that covers it, and where the fix stands (in the
 design as built, in the testbench, a rule for the DPU or its software,
 accepted without a fix, or open). The table records no results of the runs.
@@ -480,10 +481,10 @@ specification*, section Verification figures).
        gave freed windows to first-stage events. Deliveries stopped for good
        in about four runs of ten of 8,000 cycles.
      - serious
-     - Stage one counts a held event in choosing the level. While an event is
-       held, no lower priority is picked or dispatched, and the hold buffer
-       releases the highest priority first, so a freed window goes to the
-       later stage.
+     - A queue whose ring holds back a forward is pressed and ranks above
+       every level in picks, at dispatch and in the hold buffer, so a freed
+       window goes to the later stage (see row ac). Each pick of the pressed
+       queue lets a waiting forward in, which frees the next window.
      - run ``deadlock``, two-stage traffic under the configuration rules
      - in the design
    * - w
@@ -535,4 +536,40 @@ specification*, section Verification figures).
        takes it at the next pulse, a multicycle path with its reason in the
        constraints.
      - sign-off modes ``shift`` and ``capture``
+     - in the design
+   * - aa
+     - An atomic event held for one consumer whose window was full counted in
+       stage one as if any consumer could take it, so no lower priority was
+       picked. That consumer's oldest answer was a forward into a later stage
+       at a lower priority, whose ring was full, and the later stage was never
+       picked although seven windows were empty. Nothing moved again.
+     - serious
+     - A held event does not count in stage one. A held bound event keeps only
+       its own consumer's window from lower ranks, and the later stage, which
+       is pressed, takes the other windows.
+     - run ``deadlock``, a pinned flow beside a later stage, with the later
+       stage filled by forwards and by new events
+     - in the design
+   * - ab
+     - An event into an empty queue waited beside seven idle consumers until
+       an atomic event of a higher priority, held for the eighth consumer,
+       left. It was not valid at a consumer pin within 400 cycles, against
+       the latency limit of 20.
+     - serious
+     - Picks go on while events are held, and an event at dispatch goes to any
+       consumer that no held event of a higher rank waits for.
+     - run ``latency``, an event into an empty queue beside a pinned flow
+     - in the design
+   * - ac
+     - A third queue above the later stage of the configuration rules took
+       every window that an accepted forward freed, while the consumers'
+       oldest answers waited on forwards into the later stage's full ring.
+       Nothing moved again, in release 1.0 too, since the rule that the later
+       stage ranks above its feeders says nothing of other queues.
+     - serious
+     - A queue whose ring holds back a forward is pressed until every event of
+       its ring is picked. A pressed queue ranks above every level and may
+       take the hold buffer's last entry, so the later stage drains whatever
+       ranks above it.
+     - run ``deadlock``, a third queue above a later stage
      - in the design

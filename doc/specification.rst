@@ -562,8 +562,9 @@ The scheduler picks one queue per cycle in two stages. Stage one chooses the
 pressed queues if one of them is eligible, and otherwise the highest priority
 level with an eligible queue, counting an enqueue still in the enqueue
 register. Stage two picks among the eligible queues of that choice. A queue
-is pressed from the cycle after a forward at the head of its slot waits for
-the queue's ring room, until every event in its ring has been picked. A queue
+is pressed from the second cycle after a forward at the head of its slot
+waits for the queue's ring room, until every event in its ring has been
+picked. A queue
 is eligible when it holds an event not yet picked and has no held event, and
 the held entries plus the picks in flight are at most ``HOLD_DEPTH`` - 2, or
 ``HOLD_DEPTH`` - 1 for a pressed queue. Priority is strict between eight
