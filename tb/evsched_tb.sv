@@ -1854,6 +1854,9 @@ module evsched_tb;
         config_write_queue(g, q, depth, 0, 1, 0);
       end
 
+      // a lone event beside a held one
+      held_empty_queue("event into an empty queue beside a pinned flow");
+
       // three events at once into every empty queue at the lowest priority: room is judged exactly, so they are
       // selected in consecutive cycles, and the level search passes over the seven empty levels above without
       // losing a cycle
@@ -2473,6 +2476,14 @@ module evsched_tb;
       clear_forwards();
       release_lanes();
       two_stage_flows();
+
+      // partition 1 holds events for a full consumer beside queues that idle consumers could take. A case whose
+      // deliveries stop resets the block, so that the next case still reports.
+      watchdog = cycle + 30000;
+      consumers(1000, 0, 0);
+      held_pinned_flow(31, 37, 0, "pinned flow beside a second stage");
+      held_pinned_flow(20, 26, 1, "pinned flow beside a full second stage");
+      held_third_stage("third queue above a second stage");
       final_checks();
     endtask
 
@@ -2656,6 +2667,243 @@ module evsched_tb;
       hold_min[p] = 0;
       hold_max[p] = 0;
       drain();
+    endtask
+
+    // one new event from a port
+    static task automatic send_event(int p, int g, int q, int flow, output int id, input string what);
+      int waited = 0;
+      producer(p, 1 << g, q, q, flow, flow, 1000, 1);
+      while (gen_left[p] != 0 && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (gen_left[p] != 0)
+        fail($sformatf("%s: port %0d did not send its event into queue %0d.%0d in %0d cycles", what, p, g, q, waited));
+      id = pend_id[p];
+    endtask
+
+    static task automatic wait_delivered(int id, int limit);
+      int waited = 0;
+      while (rec_state[id] == IN_BLOCK && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+    endtask
+
+    static task automatic hold_all(bit hold);
+      for (int k = 0; k < PORTS; k++)
+        hold_stop[k] = hold;
+    endtask
+
+    // until every event is answered or deliveries stop
+    static task automatic held_watch(string what, int shown [$], output bit stopped);
+      int stall_limit = 1000;
+      int g = 1;
+      int last = cycle;
+      int mark = delivered;
+      int busy;
+      logic [31:0] data;
+      logic [7:0] room;
+      string counts;
+      stopped = 0;
+      forever begin
+        busy = live;
+        for (int p = 0; p < PORTS; p++)
+          busy += pend_have[p] + (gen_on[p] && gen_left[p] != 0);
+        if (busy == 0)
+          break;
+        @(posedge clk);
+        if (delivered != mark) begin
+          mark = delivered;
+          last = cycle;
+        end else if (cycle - last >= stall_limit) begin
+          stopped = 1;
+          break;
+        end
+      end
+      if (!stopped) begin
+        note($sformatf("%s: every event dispatched and answered by cycle %0d", what, cycle));
+        return;
+      end
+
+      fail($sformatf("%s: deliveries stopped at cycle %0d with %0d events in the block, none delivered for %0d cycles",
+                     what, last, live, cycle - last));
+      report_state();
+      counts = "";
+      foreach (shown[i]) begin
+        config_read(g, 'h200 + shown[i], data);
+        counts = {counts, $sformatf(" %0d.%0d %0d", g, shown[i], data)};
+      end
+      note($sformatf("%s: queue_count%s", what, counts));
+      counts = "";
+      for (int k = 0; k < PORTS; k++) begin
+        config_read(g, 'h300 + k, data);
+        counts = {counts, $sformatf(" %0d/%0d", data, window_now[g][k])};
+      end
+      note($sformatf("%s: window_count/window of consumers 0 to 7:%s", what, counts));
+      for (int p = 0; p < PORTS; p++)
+        room[p] = prod_room_forward[4 * p + g];
+      note($sformatf("%s: forward room of group %0d on ports 7 to 0 %b", what, g, room));
+    endtask
+
+    // reset configuration, or a core reset after a stop
+    static task automatic held_end(bit stopped, int touched [$]);
+      int g = 1;
+      if (!stopped) begin
+        drain();
+        stopped = live > 0;
+      end
+      if (stopped) begin
+        traffic_off();
+        core_reset(4);
+        wait_ready(2000);
+      end else begin
+        foreach (touched[i])
+          config_write_queue(g, touched[i], depth, 0, 1, 0);
+        for (int k = 0; k < PORTS; k++)
+          config_write(g, 'h100 + k, block_case[4]);
+        config_barrier();
+      end
+      clear_forwards();
+      consumers(1000, 0, 0);
+    endtask
+
+    // consumer 4 holds the first stage and the first event of a flow whose next event then waits for it in the
+    // hold buffer. The forwards that free consumer 4 need room in queue 7, which only the idle consumers can make.
+    static task automatic held_pinned_flow(int window, int first_stage, bit fill_second, string what);
+      int g = 1;
+      int flow = 359;
+      int pinned = 4;
+      int first;
+      int second;
+      int mark;
+      bit stopped;
+      config_write_queue(g, 14, depth, 0, 1, 1);
+      config_write_queue(g, 25, depth, 7, 1, 0);
+      config_write_queue(g, 7, depth, 3, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, k == pinned ? window : 1);
+      config_barrier();
+      fwd_map[g][25] = 7;
+      hold_all(1);
+
+      // first stage
+      mark = arrivals[g][25];
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 1 << g, 25, 25, 0, FLOWS - 1, 1000, first_stage / PORTS + (p < first_stage % PORTS ? 1 : 0));
+      wait_arrivals(g, 25, mark + first_stage, 1000, $sformatf("%s, first stage", what));
+
+      // flow 359 fills the window
+      send_event(1, g, 14, flow, first, what);
+      wait_delivered(first, 200);
+      if (rec_state[first] != AT_CONSUMER || rec_consumer[first] != pinned)
+        fail($sformatf("%s: the first event of flow %0d is not at consumer %0d, the only one with window room", what,
+                       flow, pinned));
+      wait_cycles(2);
+      send_event(1, g, 14, flow, second, what);
+      if (fill_second) begin
+        wait_cycles(20);
+        for (int p = 0; p < PORTS; p++)
+          producer(p, 1 << g, 7, 7, 0, FLOWS - 1, 1000, depth / PORTS);
+      end
+      wait_cycles(160);
+
+      // more of the flow, then answers
+      producer(1, 1 << g, 14, 14, flow, flow, 1000, 32);
+      wait_cycles(19);
+      hold_all(0);
+      held_watch(what, '{7, 14, 25}, stopped);
+      held_end(stopped, '{7, 14, 25});
+    endtask
+
+    // the held second event of a pinned flow must not delay a lone event of a lower priority, which has seven
+    // idle consumers
+    static task automatic held_empty_queue(string what);
+      int g = 1;
+      int flow = 438;
+      int latency_limit = 20;
+      int first;
+      int second;
+      int lone;
+      int pinned;
+      int latency;
+      config_write_queue(g, 14, depth, 0, 1, 1);
+      config_write_queue(g, 15, depth, 5, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 1);
+      config_barrier();
+      hold_all(1);
+
+      // flow 438 fills one window
+      send_event(1, g, 14, flow, first, what);
+      wait_delivered(first, 200);
+      if (rec_state[first] != AT_CONSUMER)
+        fail($sformatf("%s: the first event of flow %0d did not reach a consumer", what, flow));
+      pinned = rec_consumer[first];
+      wait_cycles(2);
+      send_event(1, g, 14, flow, second, what);
+      wait_cycles(60);
+
+      // lone event into queue 15
+      send_event(3, g, 15, 0, lone, what);
+      wait_delivered(lone, 400);
+      if (rec_state[lone] == IN_BLOCK) begin
+        fail($sformatf("%s: event %0d into queue %0d.15 not valid at any consumer pin within 400 cycles of its transfer, while consumer %0d holds flow %0d",
+                       what, lone, g, pinned, flow));
+      end else begin
+        latency = rec_arrived[lone] - rec_born[lone] - 1;
+        if (latency > latency_limit)
+          fail($sformatf("%s: event %0d into queue %0d.15 valid at consumer %0d %0d cycles after its transfer, at most %0d",
+                         what, lone, g, rec_consumer[lone], latency, latency_limit));
+        else
+          note($sformatf("%s: event %0d valid at consumer %0d %0d cycles after its transfer", what, lone,
+                         rec_consumer[lone], latency));
+      end
+
+      // the flow's consumer answers
+      hold_all(0);
+      if (rec_state[lone] == IN_BLOCK) begin
+        wait_delivered(lone, 400);
+        if (rec_state[lone] != IN_BLOCK)
+          note($sformatf("%s: event %0d reached consumer %0d %0d cycles after its transfer, once consumer %0d answered",
+                         what, lone, rec_consumer[lone], rec_arrived[lone] - rec_born[lone] - 1, pinned));
+      end
+      held_end(0, '{14, 15});
+    endtask
+
+    // queue 0 ranks above the second stage but is not part of it. The windows that the forwards free must not
+    // all go to queue 0, or queue 14 fills and no forward enters again.
+    static task automatic held_third_stage(string what);
+      int g = 1;
+      int window = 16;
+      int lone;
+      int mark;
+      bit stopped;
+      config_write_queue(g, 0, depth, 0, 1, 0);
+      config_write_queue(g, 10, depth, 7, 1, 0);
+      config_write_queue(g, 14, depth, 3, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, window);
+      config_barrier();
+      fwd_map[g][10] = 14;
+      hold_all(1);
+
+      // first stage into every window
+      mark = arrivals[g][10];
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 1 << g, 10, 10, 0, FLOWS - 1, 1000, window);
+      wait_arrivals(g, 10, mark + PORTS * window, 2000, $sformatf("%s, first stage", what));
+      wait_cycles(60);
+
+      // queue 0 held, then filled
+      send_event(0, g, 0, 0, lone, what);
+      wait_cycles(60);
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 1 << g, 0, 0, 0, FLOWS - 1, 1000, window - 1);
+      wait_cycles(19);
+      hold_all(0);
+      held_watch(what, '{0, 10, 14}, stopped);
+      held_end(stopped, '{0, 10, 14});
     endtask
 
     static task automatic run_limits();
@@ -3041,8 +3289,7 @@ module evsched_tb;
     // a forward of an atomic flow waits in its slot behind a full ring while the next event of the flow is
     // picked: the flow stays pinned to consumer k until the forward is in its ring, and the later event follows
     // the forward into the next stage. k's window is closed under its one event, so nothing has room when the
-    // later event is picked, and consumer other opens only after that. Both stages share level 0, since a held
-    // event of the next stage at a higher priority would stop every pick of the first stage.
+    // later event is picked, and consumer other opens only after that.
     static task automatic forward_in_slot(int g, int k, int other);
       int first_stage = 20;
       int next_stage = 21;
@@ -3051,7 +3298,7 @@ module evsched_tb;
       int second;
       int sent;
       clear_forwards();
-      config_write_queue(g, first_stage, depth, 0, 1, 1);
+      config_write_queue(g, first_stage, depth, 1, 1, 1);
       config_write_queue(g, next_stage, depth, 0, 1, 0);
       for (int c = 0; c < PORTS; c++)
         config_write(g, 'h100 + c, c == k ? 8 : 0);
@@ -4319,7 +4566,7 @@ module evsched_tb;
     case (test)
       "capacity": watchdog = 80000;
       "workload": watchdog = 30000;
-      "latency": watchdog = 10000;
+      "latency": watchdog = 15000;
       "mbist": watchdog = 60000;
       "resets": watchdog = 60000;
       default: watchdog = 50000;
