@@ -1055,7 +1055,8 @@ are estimates.
    * - ``FIGURE idle_latency_cycles``
      - ``latency``: one event into an empty queue with an idle consumer,
        cycles between the transfer at the producer pins and the first cycle
-       valid at the consumer pins
+       valid at the consumer pins. The run also holds a lone event beside an
+       event held for another, full consumer to the same limit.
      - at most 20
    * - ``FIGURE config_read_worst_cycles``
      - ``config``: cycles from a read's transfer, or from the previous
@@ -1082,7 +1083,10 @@ targets. The other runs check behaviour.
        left high, one partition's controller in traffic
    * - ``deadlock``
      - full rings, exhausted pools and stalled consumers together, releases
-       and a config write behind a blocked new event on the same port
+       and a config write behind a blocked new event on the same port, the
+       two-stage flow of the configuration rules over six seeds, an event
+       held for one full consumer beside a later stage that idle consumers
+       can drain, and a third queue above a later stage whose forwards wait
    * - ``limits``
      - a chain of eight queues of limit 2 over the four groups, each group
        forwarding once and passing its events to the next group by a release
