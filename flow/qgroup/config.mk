@@ -14,6 +14,9 @@ export CORE_UTILIZATION = 0.52
 export CELL_GROWTH = 1.13
 export CORE_ASPECT = 1.514
 export CORE_MARGIN = 0.54
+# The core of R21, 93.528 x 141.210 um with the margin, on whose pin places the top routes; a partition that
+# grew by 1.0 x 1.35 um moved every pin, and the top's route ended with 3,047 violations in place of 91 (R22).
+export CORE_SIZE = 92.448 140.130
 export MACRO_HALO = 1.0
 export MACRO_CHANNEL = 8.0
 export PIN_LAYER = M4

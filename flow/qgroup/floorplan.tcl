@@ -39,6 +39,19 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area * $::env(CELL_GROWTH) + $macro_area) / $::env(CORE_UTILIZATION)}]
 set core_width [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# fixed core
+# The top's floorplan and routing rest on the partition's outline and pin places, so a core size given in the
+# settings holds them while the partition's logic changes, as long as the cells stay within the target
+# utilization there.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  set fixed_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {$fixed_utilization > $::env(CORE_UTILIZATION)} {
+    error [format "floorplan: %.1f%% utilization in the fixed core %.3f x %.3f um, above the target %.1f%%" \
+      [expr {100 * $fixed_utilization}] $core_width $core_height [expr {100 * $::env(CORE_UTILIZATION)}]]
+  }
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
