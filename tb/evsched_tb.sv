@@ -1856,6 +1856,7 @@ module evsched_tb;
 
       // a lone event beside a held one
       held_empty_queue("event into an empty queue beside a pinned flow");
+      held_claim("event of a lower priority as the pinned consumer's window opens");
 
       // three events at once into every empty queue at the lowest priority: room is judged exactly, so they are
       // selected in consecutive cycles, and the level search passes over the seven empty levels above without
@@ -2869,6 +2870,97 @@ module evsched_tb;
                          what, lone, rec_consumer[lone], rec_arrived[lone] - rec_born[lone] - 1, pinned));
       end
       held_end(0, '{14, 15});
+    endtask
+
+    // An event held for its pinned consumer keeps that consumer's next window from an event of a lower priority,
+    // which reaches dispatch as the window opens and has no other consumer. The lone event is sent at a range of
+    // offsets from the release that opens the window, since the two paths differ by a few cycles.
+    static task automatic held_claim(string what);
+      int g = 2;
+      int k = 4;
+      int bound = 9;
+      int lower = 17;
+      int flow = 613;
+      int fillers [3] = '{1, 3, 6};
+      config_write_queue(g, bound, depth, 1, 1, 1);
+      config_write_queue(g, lower, depth, 5, 1, 0);
+      foreach (fillers[i])
+        config_write_queue(g, 21 + i, depth, 6, 1, 1);
+      for (int c = 0; c < PORTS; c++)
+        config_write(g, 'h100 + c, 0);
+      config_barrier();
+      consumers(1000, 0, 0);
+      hold_all(1);
+
+      // Flows pinned to three other full consumers, each with its next event held, fill the first entries of the
+      // hold buffer, so that the claim is checked from an entry behind them.
+      foreach (fillers[i]) begin
+        int id;
+        config_write(g, 'h100 + fillers[i], 1);
+        config_barrier();
+        send_event(0, g, 21 + i, 620 + i, id, what);
+        wait_delivered(id, 200);
+        if (rec_state[id] != AT_CONSUMER || rec_consumer[id] != fillers[i])
+          fail($sformatf("%s: flow %0d is not pinned to consumer %0d, the only one with room", what, 620 + i,
+                         fillers[i]));
+      end
+      foreach (fillers[i]) begin
+        int id;
+        send_event(0, g, 21 + i, 620 + i, id, what);
+        wait_cycles(30);
+      end
+      config_write(g, 'h100 + k, 1);
+      config_barrier();
+      for (int offset = -13; offset <= 3; offset++) begin
+        int first;
+        int second;
+        int lone;
+        int answered;
+
+        // the flow fills k's window, and its next event waits for k
+        hold_all(1);
+        send_event(0, g, bound, flow, first, what);
+        wait_delivered(first, 200);
+        if (rec_state[first] != AT_CONSUMER || rec_consumer[first] != k)
+          fail($sformatf("%s: the first event of flow %0d is not at consumer %0d, the only one with room", what,
+                         flow, k));
+        send_event(0, g, bound, flow, second, what);
+        wait_cycles(40);
+
+        // k answers, and the lone event comes offset cycles later
+        answered = -1;
+        for (int step = 0; step < 200; step++) begin
+          if (step == (offset < 0 ? -offset : 0))
+            hold_stop[k] = 0;
+          if (step == (offset < 0 ? 0 : offset))
+            producer(3, 1 << g, lower, lower, 0, 0, 1000, 1);
+          if (answered < 0 && rec_state[first] == DONE)
+            answered = release_cycle[k][g];
+          if (answered >= 0 && step > (offset < 0 ? -offset : offset) && gen_left[3] == 0)
+            break;
+          @(posedge clk);
+        end
+        lone = pend_id[3];
+        wait_delivered(second, 300);
+        wait_delivered(lone, 300);
+        if (rec_state[second] == IN_BLOCK || rec_state[lone] == IN_BLOCK)
+          fail($sformatf("%s, offset %0d: event %0d of flow %0d or lone event %0d not at consumer %0d after its window opened",
+                         what, offset, second, flow, lone, k));
+        else if (rec_arrived[lone] < rec_arrived[second])
+          fail($sformatf("%s: event %0d of queue %0d.%0d, sent in cycle %0d with consumer %0d's release in cycle %0d, reached it in cycle %0d, before event %0d of queue %0d.%0d held for it at a higher priority (cycle %0d)",
+                         what, lone, g, lower, rec_born[lone], k, answered, rec_arrived[lone], second, g, bound,
+                         rec_arrived[second]));
+        wait_cycles(20);
+      end
+      hold_all(0);
+      drain();
+      config_write_queue(g, bound, depth, 0, 1, 0);
+      config_write_queue(g, lower, depth, 0, 1, 0);
+      foreach (fillers[i])
+        config_write_queue(g, 21 + i, depth, 0, 1, 0);
+      for (int c = 0; c < PORTS; c++)
+        config_write(g, 'h100 + c, block_case[4]);
+      config_barrier();
     endtask
 
     // queue 0 ranks above the second stage but is not part of it. The windows that the forwards free must not
