@@ -4171,6 +4171,41 @@ module evsched_tb;
       next = base + 3 + 2 * count;
     endtask
 
+    // queue high at priority 4 fills under closed windows and is kept backlogged once they open. A lone event of
+    // queue low at priority 6 then waits until high is empty.
+    static task automatic strict_levels(int g, int high, int low);
+      int wait_limit = 150;
+      int lone;
+      int mark;
+      clear_forwards();
+      consumers(1000, 0, 0);
+      config_write_queue(g, high, depth, 4, 1, 0);
+      config_write_queue(g, low, depth, 6, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 0);
+      config_barrier();
+      for (int p = 1; p < PORTS; p++)
+        producer(p, 1 << g, high, high, 0, 1023, 1000, -1);
+      wait_cycles(100);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, block_case[4]);
+      wait_cycles(100);
+
+      send_event(0, g, low, 0, lone, "strict priority");
+      mark = arrivals[g][high];
+      wait_cycles(wait_limit);
+      note($sformatf("partition %0d: %0d events of queue %0d at priority 4 passed a lone event of queue %0d at priority 6 in %0d cycles",
+                     g, arrivals[g][high] - mark, high, low, wait_limit));
+      if (rec_state[lone] != IN_BLOCK)
+        fail($sformatf("strict priority: event %0d of queue %0d.%0d at priority 6 reached consumer %0d %0d cycles after its transfer, while queue %0d.%0d at priority 4 stayed backlogged",
+                       lone, g, low, rec_consumer[lone], rec_arrived[lone] - rec_born[lone], g, high));
+      traffic_off();
+      drain();
+      config_write_queue(g, high, depth, 0, 1, 0);
+      config_write_queue(g, low, depth, 0, 1, 0);
+      config_barrier();
+    endtask
+
     // A write, then a read transferred spacing cycles after it, or with spacing 0 two cycles after it behind a
     // read of the id register. Both go on producer port 0, with the configuration unit idle before the write.
     static task automatic read_after_write(int target, int address, logic [31:0] data, int read_target,
@@ -4450,6 +4485,7 @@ module evsched_tb;
       base = 1;
       for (int s = 0; s < schedule_case[0]; s++)
         run_schedule(base, base);
+      strict_levels(2, 20, 11);
 
       // a pool far from its reset value borrows and carries through every bit
       config_write(TOP, 4 * 3 + 1, 32'h8000);
