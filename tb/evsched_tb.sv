@@ -2485,6 +2485,8 @@ module evsched_tb;
       held_pinned_flow(31, 37, 0, "pinned flow beside a second stage");
       held_pinned_flow(20, 26, 1, "pinned flow beside a full second stage");
       held_third_stage("third queue above a second stage");
+      held_pressed_rank(8, 2, "held events of a pressed queue and of a higher priority");
+      held_pressed_rank(4, 4, "held events of a pressed queue and of a higher priority behind four others");
       final_checks();
     endtask
 
@@ -2996,6 +2998,75 @@ module evsched_tb;
       hold_all(0);
       held_watch(what, '{0, 10, 14}, stopped);
       held_end(stopped, '{0, 10, 14});
+    endtask
+
+    // The second stage is pressed by a forward that waits for its full ring, and it and queue 0 each have an event
+    // held while every window is full. The one window that then opens goes to the second stage, which ranks above
+    // every level. The given number of lower-priority queues hold one event each first, so that the second stage's
+    // event takes a later entry of the hold buffer.
+    static task automatic held_pressed_rank(int second, int fillers, string what);
+      int g = 1;
+      int window = 2;
+      int source = 2;
+      int opening = 5;
+      int first_filler = 20;
+      int touched [$] = '{0, 10, second};
+      int mark;
+      int last;
+      bit stopped;
+      config_write_queue(g, 0, depth, 0, 1, 0);
+      config_write_queue(g, second, depth, 3, 1, 0);
+      config_write_queue(g, 10, depth, 7, 1, 0);
+      for (int i = 0; i < fillers; i++) begin
+        config_write_queue(g, first_filler + i, depth, 7, 1, 0);
+        touched.push_back(first_filler + i);
+      end
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, window);
+      config_barrier();
+      fwd_map[g][10] = second;
+      hold_all(1);
+
+      // first stage into every window
+      mark = arrivals[g][10];
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 1 << g, 10, 10, 0, FLOWS - 1, 1000, window);
+      wait_arrivals(g, 10, mark + PORTS * window, 1000, $sformatf("%s, first stage", what));
+
+      // held events in order: the fillers, the second stage with a full ring behind it, then queue 0
+      for (int i = 0; i < fillers; i++) begin
+        int id;
+        send_event(3, g, first_filler + i, 0, id, what);
+        wait_cycles(20);
+      end
+      producer(1, 1 << g, second, second, 0, FLOWS - 1, 1000, depth + 4);
+      wait_cycles(30);
+      producer(3, 1 << g, 0, 0, 0, FLOWS - 1, 1000, 4);
+      wait_cycles(100);
+      expect_read(g, 'h200 + second, depth, 32'h3F, $sformatf("%s, queue_count of the full second stage", what));
+
+      // one consumer forwards into the full ring. Its window is closed first, so that the forwards' release halves
+      // open no window.
+      config_write(g, 'h100 + source, 0);
+      config_barrier();
+      hold_stop[source] = 0;
+      wait_cycles(60);
+
+      // one window opens
+      mark = consumer_arrivals[g][opening];
+      config_write(g, 'h100 + opening, window + 1);
+      wait_held(g, opening, window + 1, 300, what);
+      if (consumer_arrivals[g][opening] > mark) begin
+        last = held[opening][g][held[opening][g].size() - 1];
+        if (rec_queue[last] != second)
+          fail($sformatf("%s: the window opened at consumer %0d went to event %0d of queue %0d.%0d in cycle %0d, ahead of the held event of pressed queue %0d.%0d",
+                         what, opening, last, g, rec_queue[last], rec_arrived[last], g, second));
+      end
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, block_case[4]);
+      hold_all(0);
+      held_watch(what, touched, stopped);
+      held_end(stopped, touched);
     endtask
 
     static task automatic run_limits();
