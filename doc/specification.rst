@@ -1056,7 +1056,9 @@ are estimates.
      - ``latency``: one event into an empty queue with an idle consumer,
        cycles between the transfer at the producer pins and the first cycle
        valid at the consumer pins. The run also holds a lone event beside an
-       event held for another, full consumer to the same limit.
+       event held for another, full consumer to the same limit, and checks
+       that a held bound event takes its consumer's next window ahead of a
+       lower priority that reaches dispatch as the window opens.
      - at most 20
    * - ``FIGURE config_read_worst_cycles``
      - ``config``: cycles from a read's transfer, or from the previous
@@ -1086,7 +1088,9 @@ targets. The other runs check behaviour.
        and a config write behind a blocked new event on the same port, the
        two-stage flow of the configuration rules over six seeds, an event
        held for one full consumer beside a later stage that idle consumers
-       can drain, and a third queue above a later stage whose forwards wait
+       can drain, a third queue above a later stage whose forwards wait, and
+       held events of a pressed queue that take an opened window ahead of
+       held events of a higher priority
    * - ``limits``
      - a chain of eight queues of limit 2 over the four groups, each group
        forwarding once and passing its events to the next group by a release
@@ -1125,7 +1129,8 @@ targets. The other runs check behaviour.
        round robin against the reference model up to a weight of 130, and
        each queue's count in every window of arrivals within the range that
        the scheduling rule gives, widened by the 29 picks by which an
-       arrival can lead or trail its pick
+       arrival can lead or trail its pick, and a lone event of a lower
+       priority that waits while a higher one stays backlogged
    * - ``mbist``
      - MBIST through the TAP, MBIST entered in mid-traffic, the top's
        controller alone in traffic, traffic after the run, a core reset with
