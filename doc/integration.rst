@@ -395,15 +395,15 @@ netlist.
      - contents
    * - ``qgroup``
      - 8
-     - 947 to 948
-     - 7,582 flops on ``scan_in[7:0]`` and ``scan_out[7:0]``
+     - 957 to 958
+     - 7,657 flops on ``scan_in[7:0]`` and ``scan_out[7:0]``
    * - ``evsched``
      - 40
-     - 985 to 986
+     - 992 to 993
      - 9,073 top flops (86 of them on ``tck``), 32 partition chains and 33
        lockup latches on ``scan_in[39:0]`` and ``scan_out[39:0]``
 
-The chain order files of run R21 are committed in ``doc/chains`` as the
+The chain order files of run R22 are committed in ``doc/chains`` as the
 test floor's reference; they are generated files and ``make handoff`` writes
 them again.
 

@@ -300,14 +300,16 @@ in pick order.
 Area
 ----
 
-A partition holds 27,860 cells after synthesis (run R21), 7,582 of them flops.
+A partition holds 28,803 cells after synthesis (run R22), 7,657 of them flops.
 With every flop at the area of its scan twin (``SDFHx1``, 0.3645
-um\ :sup:`2`) the cells take 4,711 um\ :sup:`2`, and the five macros take
-5 x 8.36 x 33.6 = 1,404 um\ :sup:`2`. The clock tree, hold and port buffers
-add about 13% to the cells after the floorplan, so at 52% utilization the
-core needs (4,711 x 1.13 + 1,404) / 0.52 = 12,938 um\ :sup:`2`. Drawn 1.51
-times taller than wide inside a margin of 0.54 um, the partition is 93.5 x
-141.2 um.
+um\ :sup:`2`) the cells take 4,838 um\ :sup:`2`, and the five macros take
+5 x 8.36 x 33.6 = 1,404 um\ :sup:`2`. The partition keeps a fixed core of
+92.448 x 140.130 um inside a margin of 0.54 um, 93.5 x 141.2 um in all,
+since the top's floorplan and routing rest on its outline and pin places.
+The cells and macros fill (4,838 + 1,404) / 12,955 = 48.2% of that core at
+the floorplan and 50.4% after placement (run R22), against the 52%
+utilization target, and the clock tree, hold and port buffers add about 13%
+to the cells after the floorplan.
 
 Four partitions in a 2x2 array with 12 um channels between them and at the
 die edges give a die of 3 x 12 + 2 x 93.5 = 223.1 um by 3 x 12 + 2 x 141.2 =
@@ -410,12 +412,12 @@ also gives the first design's counts by unit).
 Scan chains
 -----------
 
-The block holds 9,073 + 4 x 7,582 = 39,401 flops after synthesis (run R21), so chains of
+The block holds 9,073 + 4 x 7,657 = 39,701 flops after synthesis (run R22), so chains of
 at most 1,000 flops need at least 40 chains. Each partition cuts its flops into
-``SCAN_CHAINS_QGROUP`` chains of 948. Of the ``SCAN_CHAINS_TOP`` chains at the
+``SCAN_CHAINS_QGROUP`` chains of 957 or 958. Of the ``SCAN_CHAINS_TOP`` chains at the
 top pins, 32 each continue through one partition chain and the other eight
-hold top flops only. Balanced, a chain through a partition adds about 38 top
-flops to its 948, and a top chain holds about 985 top flops, so every chain
+hold top flops only. Balanced, a chain through a partition adds about 35 top
+flops to its 958, and a top chain holds about 992 top flops, so every chain
 lies within 5% of the others and under 1,000. The flow sizes the top segments
 after placement by the same rule.
 
