@@ -208,3 +208,13 @@ parasitics, "sign-off" the sign-off command's run.
      - 0 gcell edges (top)
      - top 91 (router), 52 LVS shorts; qgroup 0
      - top 34,864 cells, die 223.1 x 318.4 um; horizontal channels 53 to 63% filled at placement
+   * - R22
+     - both, held events and freed windows mended (``make signoff`` at ``41f2a67``, the top signed off again
+       at ``2c18092``)
+     - GDS, ``make signoff``; the partition in a fixed core, first at its computed size
+     - qgroup +38.7, top -123.2 (sign-off, 92 ends)
+     - top -2,334 (sign-off)
+     - qgroup +8.5, top +8.3 (sign-off)
+     - 2 gcell edges (top; 3 at the computed size)
+     - top 66 (router), 45 LVS shorts; 3,047 at the computed size; qgroup 0
+     - qgroup 28,803 cells in R21's 93.5 x 141.2 um, top 34,864 cells, die 223.1 x 318.4 um
