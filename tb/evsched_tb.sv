@@ -2487,6 +2487,7 @@ module evsched_tb;
       held_third_stage("third queue above a second stage");
       held_pressed_rank(8, 2, "held events of a pressed queue and of a higher priority");
       held_pressed_rank(4, 4, "held events of a pressed queue and of a higher priority behind four others");
+      held_last_entry("two pressed picks for the last hold entry");
       final_checks();
     endtask
 
@@ -2750,8 +2751,7 @@ module evsched_tb;
     endtask
 
     // reset configuration, or a core reset after a stop
-    static task automatic held_end(bit stopped, int touched [$]);
-      int g = 1;
+    static task automatic held_end(bit stopped, int touched [$], int g = 1);
       if (!stopped) begin
         drain();
         stopped = live > 0;
@@ -3067,6 +3067,98 @@ module evsched_tb;
       hold_all(0);
       held_watch(what, touched, stopped);
       held_end(stopped, touched);
+    endtask
+
+    // Seven events wait in partition 3's hold buffer for closed windows when a forward into the full ring of
+    // queue 21 presses it. The hold buffer then has room for one pick of queue 21 only, and no event may be lost.
+    static task automatic held_last_entry(string what);
+      int g = 3;
+      int first_stage = 11;
+      int second = 21;
+      int touched [$] = '{first_stage, second};
+      int stall_limit = 1000;
+      int start = next_id;
+      int first;
+      int keeper;
+      int forwarded_at;
+      int last;
+      int mark;
+      bit stopped;
+      config_write_queue(g, first_stage, depth, 7, 1, 0);
+      config_write_queue(g, second, depth, 3, 1, 0);
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 1);
+      config_barrier();
+      fwd_map[g][first_stage] = second;
+      hold_all(1);
+
+      // one event of the first stage, kept by its consumer
+      send_event(1, g, first_stage, 0, first, what);
+      wait_delivered(first, 200);
+      if (rec_state[first] != AT_CONSUMER)
+        fail($sformatf("%s: event %0d of queue %0d.%0d did not reach a consumer with every window at 1", what, first,
+                       g, first_stage));
+      keeper = rec_consumer[first];
+
+      // seven events held for closed windows
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, 0);
+      for (int q = 25; q <= 31; q++) begin
+        config_write_queue(g, q, depth, 7, 1, 0);
+        touched.push_back(q);
+      end
+      config_barrier();
+      for (int q = 31; q >= 25; q--) begin
+        int id;
+        send_event(3, g, q, 0, id, what);
+      end
+      wait_cycles(40);
+      for (int q = 25; q <= 31; q++)
+        expect_read(g, 'h200 + q, 0, 32'h3F, $sformatf("%s, queue_count of queue %0d.%0d, whose event has a hold entry",
+                                                       what, g, q));
+
+      // the second stage fills its ring behind the hold buffer's bound
+      for (int p = 0; p < PORTS; p++)
+        producer(p, 1 << g, second, second, 0, FLOWS - 1, 1000, depth / PORTS + (p < depth % PORTS ? 1 : 0));
+      wait_cycles(100);
+      expect_read(g, 'h200 + second, depth, 32'h3F, $sformatf("%s, queue_count of the full second stage", what));
+
+      // the kept event is forwarded into the full ring, which presses queue 21
+      hold_stop[keeper] = 0;
+      wait_cycles(60);
+      if (rec_op[first] != OP_FORWARD)
+        fail($sformatf("%s: consumer %0d did not forward event %0d into queue %0d.%0d", what, keeper, first, g,
+                       second));
+      forwarded_at = rec_born[first];
+
+      // every window opens, and every event must come out
+      for (int k = 0; k < PORTS; k++)
+        config_write(g, 'h100 + k, block_case[4]);
+      hold_all(0);
+      last = cycle;
+      mark = delivered;
+      while (live > 0 && cycle - last < stall_limit) begin
+        @(posedge clk);
+        if (delivered != mark) begin
+          mark = delivered;
+          last = cycle;
+        end
+      end
+      stopped = live > 0;
+      for (int id = start; id < next_id; id++)
+        if (rec_state[id] == IN_BLOCK)
+          fail($sformatf("%s: %s %0d of queue %0d.%0d, accepted in cycle %0d, never reached a consumer after the forward into its full ring in cycle %0d, while every other event was delivered by cycle %0d",
+                         what, rec_op[id] == OP_FORWARD ? "forward" : "new event", id, rec_group[id], rec_queue[id],
+                         rec_born[id], forwarded_at, last));
+      if (stopped)
+        report_state();
+      else
+        note($sformatf("%s: every event dispatched and answered by cycle %0d", what, last));
+      foreach (touched[i])
+        expect_read(g, 'h200 + touched[i], 0, 32'h3F, $sformatf("%s, queue_count at the end", what));
+      for (int k = 0; k < PORTS; k++)
+        expect_read(g, 'h300 + k, 0, 32'h3F, $sformatf("%s, window_count at the end", what));
+      held_end(stopped, touched, g);
     endtask
 
     static task automatic run_limits();
