@@ -77,6 +77,7 @@ module qgroup
   logic [QUEUES-1:0]                     pressed;
   logic                                  permit;
   logic                                  permit_pressed;
+  logic                                  pick_next;
   logic                                  pick_valid;
   logic [QUEUES-1:0]                     pick;
   logic [QUEUES-1:0][COUNT_BITS-1:0]     limit;
@@ -238,6 +239,7 @@ module qgroup
     .permit_pressed (permit_pressed),
     .level       (level),
     .weight      (weight),
+    .pick_next   (pick_next),
     .pick_valid  (pick_valid),
     .pick        (pick),
     .pressed     (pressed)
@@ -310,6 +312,7 @@ module qgroup
     .level_code       (level_code),
     .tie_start        ({group_index_q, 1'b0}),
     .pressed          (pressed),
+    .pick_next        (pick_next),
     .pick_valid       (pick_valid),
     .permit           (permit),
     .permit_pressed   (permit_pressed),

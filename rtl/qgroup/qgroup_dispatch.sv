@@ -24,6 +24,7 @@ module qgroup_dispatch
   input  logic [QUEUES-1:0][2:0]                    level_code,
   input  logic [CONSUMER_BITS-1:0]                  tie_start,
   input  logic [QUEUES-1:0]                         pressed,
+  input  logic                                      pick_next,
   input  logic                                      pick_valid,
   output logic                                      permit,
   output logic                                      permit_pressed,
@@ -482,8 +483,9 @@ module qgroup_dispatch
     end
   end
 
-  // The registered permit assumes a pick in the next cycle, so picks in flight plus held entries never
-  // exceed the hold buffer.
+  // The count takes a pick from the pick register, a cycle late for the next permit, so the permits add the
+  // pick made in this cycle. A pick then never finds the hold buffer full, and only a pressed queue's pick
+  // takes its last entry.
   assign reserved_next = reserved + {3'd0, pick_valid} - {3'd0, dispatch_go} - {3'd0, execute};
 
   always_ff @(posedge clk) begin
@@ -493,8 +495,8 @@ module qgroup_dispatch
       permit_pressed <= 1'b0;
     end else begin
       reserved <= reserved_next;
-      permit <= (reserved_next < HOLD_LIMIT - 4'd1);
-      permit_pressed <= (reserved_next < HOLD_LIMIT);
+      permit <= pick_next ? (reserved_next < HOLD_LIMIT - 4'd2) : (reserved_next < HOLD_LIMIT - 4'd1);
+      permit_pressed <= pick_next ? (reserved_next < HOLD_LIMIT - 4'd1) : (reserved_next < HOLD_LIMIT);
     end
   end
 

@@ -10,6 +10,7 @@ module qgroup_scheduler
   input  logic                    permit_pressed,
   input  logic [QUEUES-1:0][7:0]  level,
   input  logic [QUEUES-1:0][7:0]  weight,
+  output logic                    pick_next,
   output logic                    pick_valid,
   output logic [QUEUES-1:0]       pick,
   output logic [QUEUES-1:0]       pressed
@@ -189,6 +190,7 @@ module qgroup_scheduler
   assign any_masked = |(candidate & mask);
   assign any_candidate = |candidate;
   assign reload = any_candidate & ~any_deficit;
+  assign pick_next = any_candidate;
 
   // The prefix of the chosen request marks the queues after the pick, which is the next mask.
   always_comb begin
