@@ -16,6 +16,10 @@ place: synth
 # on, so that the sign-off command still judges the layout; a layout stage that fails stops the run.
 SIGNOFF_STATUS = build/signoff/status.txt
 signoff: synth
+	$(MAKE) signoff-levels
+
+.PHONY: signoff-levels
+signoff-levels:
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_STATUS)
 	$(MAKE) -f flow/flow.mk qgroup-final qgroup-abstract qgroup-handoff
@@ -26,6 +30,22 @@ signoff: synth
 	signoff run signoff/evsched.toml -j 8 --record || echo "evsched signoff exit $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) -k checks-qgroup checks-evsched sim-reset-check || echo "own checks failed" >> $(SIGNOFF_STATUS)
 	@if [ -s $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
+
+# layout by ECO: the routed databases of commit ECO_COMMIT's build (ECO_BASE_BUILD, which eco-base builds in a work
+# tree of that commit) take each level's ECO script, and sign-off then runs as in make signoff
+ECO_COMMIT = 41f2a67
+ECO_TREE = build/eco_base
+ECO_BASE_BUILD ?= $(CURDIR)/$(ECO_TREE)/build
+ECO_SCRIPTS = ECO_SCRIPT_qgroup=flow/qgroup/eco_hold_permits.tcl
+.PHONY: eco-base eco-signoff
+eco-base:
+	test -d $(ECO_TREE) || git worktree add --detach $(ECO_TREE) $(ECO_COMMIT)
+	$(MAKE) -C $(ECO_TREE) synth
+	$(MAKE) -C $(ECO_TREE) -f flow/flow.mk qgroup-route evsched-route
+
+eco-signoff: synth
+	$(MAKE) -f flow/flow.mk qgroup-eco evsched-eco ECO_BASE=$(ECO_BASE_BUILD) $(ECO_SCRIPTS)
+	$(MAKE) signoff-levels ECO_BASE=$(ECO_BASE_BUILD)
 
 # hand-off views of each level, all from the database that the sign-off run reads: GDS, DEF, LEF, Liberty at
 # each corner, netlist, parasitics at each corner, constraints by mode and the scan chain order, with a manifest

@@ -12,7 +12,7 @@ STAGE = $(PYTHON) $(FLOW_DIR)/stage.py
 PNR_HOOKS = $(ROOT)/tools/pnr_hooks.tcl
 
 LEVELS = qgroup evsched
-STAGES = floorplan scan gpl stitch place report cts grt route_raw route final sources timing abstract handoff check
+STAGES = floorplan scan gpl stitch place report cts grt route_raw route eco final sources timing abstract handoff check
 LEVEL_TARGETS = $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 .PHONY: $(LEVEL_TARGETS) $(STAGES)
@@ -57,6 +57,11 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 $(RESULTS)/synth/$(LEVEL).v:
 	$(MAKE) -C $(ROOT) synth-$(LEVEL)
 	$(if $(filter $(ROOT)/build,$(BUILD)),,mkdir -p $(@D) && cp $(ROOT)/build/$(LEVEL)/synth/$(LEVEL).v $@)
+
+# A layout made by an ECO on the routed database of another build (ECO_BASE) starts the stages after routing,
+# and the floorplan check, from the files in place.
+ROUTED = $(if $(ECO_BASE),,route)
+PLACED = $(if $(ECO_BASE),,report)
 
 # floorplan: die, macros, pins, taps, grid
 floorplan: $(BLOCK_TARGETS) $(NETLIST)
@@ -148,8 +153,24 @@ route: route_raw
 	  CORNERS="$(ROUTE_CORNERS)" PNR_HOOKS=$(PNR_HOOKS) \
 	  $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/route.log $(FLOW_DIR)/eco.tcl
 
+# eco: the routed database of ECO_BASE with the level's ECO script (ECO_SCRIPT_<level>) applied, or as it stands
+# for a level without one, and the placement and chain files that the later stages read
+ECO_SCRIPT = $(ECO_SCRIPT_$(LEVEL))
+ECO_FILES = place.def scan_chains.txt
+eco:
+	@test -n "$(ECO_BASE)" || (echo "eco: ECO_BASE names no build"; exit 1)
+	@mkdir -p $(LOGS) $(KEYS) $(REPORTS)
+	$(foreach file,$(ECO_FILES),cp $(ECO_BASE)/$(LEVEL)/$(file) $(RESULTS)/$(file);)
+	$(if $(ECO_SCRIPT),$(STAGE) --key $(KEYS)/eco \
+	  --inputs $(ECO_BASE)/$(LEVEL)/route.odb $(OPEN) $(ROOT)/$(ECO_SCRIPT) \
+	  --outputs $(RESULTS)/route.odb $(REPORTS)/route_drc.rpt -- \
+	  env IN_DB=$(ECO_BASE)/$(LEVEL)/route.odb OUT_DB=$(RESULTS)/route.odb OUT_DRC=$(REPORTS)/route_drc.rpt \
+	  CORNERS="$(ROUTE_CORNERS)" $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/eco.log $(ROOT)/$(ECO_SCRIPT),\
+	  cp $(ECO_BASE)/$(LEVEL)/route.odb $(RESULTS)/route.odb && \
+	  cp $(ECO_BASE)/$(LEVEL)/reports/route_drc.rpt $(REPORTS)/route_drc.rpt)
+
 # final: DEF and GDS for sign-off, routed picture, and the supply sources of a level with bumps
-final: route
+final: $(ROUTED)
 	@mkdir -p $(RESULTS)/final
 	$(STAGE) --key $(KEYS)/final \
 	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(GDS_FILES) $(GDS_TECH) $(PNR_HOOKS) $(FLOW_DIR)/final.tcl \
@@ -177,7 +198,7 @@ sources: final
 	  --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --check $(ROOT)/signoff/$(DESIGN).power.toml
 
 # timing: extracted timing at both corners, clock skew and latency, routing figures
-timing: route
+timing: $(ROUTED)
 	$(STAGE) --key $(KEYS)/timing \
 	  --inputs $(RESULTS)/route.odb $(OPEN) $(REPORTS)/route_drc.rpt $(FLOW_DIR)/report_route.tcl \
 	  --outputs $(REPORTS)/route_timing.rpt -- \
@@ -190,7 +211,7 @@ timing: route
 VIEW_RUN = env IN_DB=$(RESULTS)/route.odb SDC=$(VIEW_SDC) CORNERS=$(1) \
   OUT_LEF=$(if $(filter slow,$(1)),$(RESULTS)/$(DESIGN).lef) OUT_LIB=$(RESULTS)/$(DESIGN)_$(1).lib \
   $(TIMED) $(PNR) $(PNR_LOG) $(LOGS)/abstract_$(1).log $(FLOW_DIR)/abstract.tcl
-abstract: route
+abstract: $(ROUTED)
 	$(STAGE) --key $(KEYS)/abstract \
 	  --inputs $(RESULTS)/route.odb $(OPEN) $(VIEW_SDC) $(FLOW_DIR)/abstract.tcl \
 	  --outputs $(RESULTS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib) -- \
@@ -205,7 +226,7 @@ CHAIN_ORDER = $(RESULTS)/final/$(DESIGN)_chains.txt
 BLOCK_CHAIN_ORDER = $(if $(BLOCK),$(BUILD)/$(BLOCK)/final/$(BLOCK)_chains.txt)
 MODE_SDC_RUN = env IN_DB=$(RESULTS)/route.odb MODE_SDC=$(ROOT)/sdc/$(LEVEL)/$(1).sdc \
   OUT_SDC=$(RESULTS)/final/sdc/$(1).sdc $(PNR) $(PNR_LOG) $(LOGS)/handoff_$(1).log $(FLOW_DIR)/mode_sdc.tcl
-handoff: route $(if $(BLOCK),$(BLOCK)-handoff)
+handoff: $(ROUTED) $(if $(BLOCK),$(BLOCK)-handoff)
 	@mkdir -p $(RESULTS)/final/sdc
 	$(STAGE) --key $(KEYS)/handoff \
 	  --inputs $(RESULTS)/route.odb $(SETTINGS) $(SDC_FILES) $(BLOCK_CHAIN_ORDER) $(FLOW_DIR)/handoff.tcl \
@@ -219,7 +240,7 @@ handoff: route $(if $(BLOCK),$(BLOCK)-handoff)
 	    $(foreach mode,$(HANDOFF_MODES),$(call MODE_SDC_RUN,$(mode));)'
 
 # check: the placed design against the floorplan and scan targets
-check: report
+check: $(PLACED)
 	$(STAGE) --key $(KEYS)/check \
 	  --inputs $(RESULTS)/place.def $(RESULTS)/scan_chains.txt $(FLOW_DIR)/$(LEVEL)/config.mk \
 	    $(IMAGE_LEFS) $(FLOW_DIR)/check_floorplan.py \
