@@ -568,8 +568,10 @@ is pressed from the second cycle after a forward at the head of its slot
 waits for the queue's ring room, until every event in its ring has been
 picked. A queue
 is eligible when it holds an event not yet picked and has no held event, and
-the held entries plus the picks in flight are at most ``HOLD_DEPTH`` - 2, or
-``HOLD_DEPTH`` - 1 for a pressed queue. Priority is strict between eight
+the held entries plus the picks in flight, the previous cycle's pick among
+them, are at most ``HOLD_DEPTH`` - 2, or ``HOLD_DEPTH`` - 1 for a pressed
+queue. A pick therefore always finds a free entry in the hold buffer, and
+only a pressed queue's pick takes its last entry. Priority is strict between eight
 levels (level 0 highest), and queues of one level share by weighted round
 robin. Each queue has
 a deficit count, which resets to 0. A pick lowers its queue's deficit by one,
@@ -702,8 +704,10 @@ the configuration rules below.
 * A fresh atomic flow binds only to a consumer with room, so no flow is pinned
   to a consumer whose window never opens.
 * A forward that waits for ring room presses its target queue, which then
-  ranks above every level in picks, at dispatch and in the hold buffer, and
-  may take the hold buffer's last entry. Each pick of the pressed queue lets a
+  ranks above every level in picks, at dispatch and in the hold buffer. Picks
+  of other queues leave the hold buffer's last entry free, since they stop at
+  ``HOLD_DEPTH`` - 1 entries held or in flight, and the pressed queue is
+  eligible while one entry is free. Each pick of the pressed queue lets a
   waiting forward into its ring, whose release half frees a window, and the
   pressed queue's events take freed windows first. The later stage therefore
   drains whatever ranks above it and however many events are held for
