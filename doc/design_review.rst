@@ -11,7 +11,7 @@ drop. The revision that moved the enqueue slots into the partitions was
 reviewed in the same way: rows 20 to 26 are the faults found in the revised
 plan, and rows o to t those found when the revised specification was worked
 through once more. Rows v to z are the faults found in release 1.0, and rows
-aa to ac those found in the design that followed it. Each row gives the failing case, its severity, the fix or the reason
+aa to ad those found in the design that followed it. Each row gives the failing case, its severity, the fix or the reason
 for none, the testbench run, assertion or project check that covers it, and where the fix stands (in the
 design as built, in the testbench, a rule for the DPU or its software,
 accepted without a fix, or open). The table records no results of the runs.
@@ -572,4 +572,16 @@ specification*, section Verification figures).
        take the hold buffer's last entry, so the later stage drains whatever
        ranks above it.
      - run ``deadlock``, a third queue above a later stage
+     - in the design
+   * - ad
+     - A pressed queue was picked in two consecutive cycles while seven
+       events were held for closed windows. The second event found no free
+       entry in the hold buffer and was lost, although every configuration
+       rule held.
+     - serious
+     - The hold buffer's permits count the pick made in the same cycle. A
+       queue is eligible while the held entries plus every pick in flight
+       are at most ``HOLD_DEPTH`` - 2, or ``HOLD_DEPTH`` - 1 for a pressed
+       queue, so any pick finds a free entry.
+     - run ``deadlock``, two pressed picks for the last hold entry
      - in the design

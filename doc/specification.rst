@@ -1094,9 +1094,10 @@ targets. The other runs check behaviour.
        and a config write behind a blocked new event on the same port, the
        two-stage flow of the configuration rules over six seeds, an event
        held for one full consumer beside a later stage that idle consumers
-       can drain, a third queue above a later stage whose forwards wait, and
+       can drain, a third queue above a later stage whose forwards wait,
        held events of a pressed queue that take an opened window ahead of
-       held events of a higher priority
+       held events of a higher priority, and two picks of a pressed queue in
+       consecutive cycles with seven events held for closed windows
    * - ``limits``
      - a chain of eight queues of limit 2 over the four groups, each group
        forwarding once and passing its events to the next group by a release
