@@ -500,7 +500,7 @@ VDD and VSS alternating, which land on the block's M9 straps. The outline
 holds 35 bump sites (5 by 7). The block's drop analysis takes a 16 um pad
 at each bump, touching the M9 straps of its net under it along its whole
 width; a chip that lands smaller pads, or fewer, should expect more drop. The block's
-full-load power is about 160 mW (162 mW at the rated workload in run R22), of which the 28 SRAM macros take
+full-load power is about 160 mW (162 mW at the rated workload in run R23), of which the 28 SRAM macros take
 84 mW at 3 mW each; the workload run gives the measured activity, and the
 routed block's power on it is given in the README with the run that measured
 it. The macros' clocks are gated by their

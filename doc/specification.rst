@@ -300,7 +300,9 @@ in pick order.
 Area
 ----
 
-A partition holds 28,803 cells after synthesis (run R22), 7,657 of them flops.
+A partition's layout holds the 28,803 cells of run R22's synthesis, 7,657 of
+them flops, with the three cells of run R23's ECO in place of two. Its RTL
+now synthesizes to 28,863 cells (run R23).
 With every flop at the area of its scan twin (``SDFHx1``, 0.3645
 um\ :sup:`2`) the cells take 4,838 um\ :sup:`2`, and the five macros take
 5 x 8.36 x 33.6 = 1,404 um\ :sup:`2`. The partition keeps a fixed core of

@@ -218,3 +218,13 @@ parasitics, "sign-off" the sign-off command's run.
      - 2 gcell edges (top; 3 at the computed size)
      - top 66 (router), 45 LVS shorts; 3,047 at the computed size; qgroup 0
      - qgroup 28,803 cells in R21's 93.5 x 141.2 um, top 34,864 cells, die 223.1 x 318.4 um
+   * - R23
+     - qgroup, the hold buffer's permits (``make eco-signoff`` at ``8ae3e3c`` on R22's build); a new run of
+       both levels on the RTL of ``920f45b``, stopped
+     - GDS by ECO on R22's routed partition; the new run to the top's detailed route
+     - qgroup +30.0, top -123.2 (sign-off, 92 ends)
+     - top -2,334 (sign-off)
+     - qgroup +8.5, top +8.3 (sign-off)
+     - R22's top; 89 gcell edges in the new run
+     - qgroup 0, top 66 (router, R22's route), 45 LVS shorts; the new run 5,389 when stopped
+     - qgroup 28,803 cells with three in and two out (28,863 at synthesis), top as R22
