@@ -172,5 +172,12 @@ levels (957 to 958 and 992 to 993 cycles) and gate-level MBIST passes (1,800 and
 four-state reset check passes, and flat timing of the partition passes (+29.5 ps, +8.5 ps). Flat timing of
 the assembled block fails on the reset bound (-131.6 ps; hold +8.3 ps passes), the top's floorplan check on
 the horizontal channels (56.1%, 63.9% and 54.4%), and the small-targets check on the partition's
-utilization (59.0%). The chain order files equal R22's. Neither the partition views' report, ``make
-handoff`` nor ``signoff run --release`` was run on this layout.
+utilization (59.0%). The chain order files equal R22's.
+
+After the run, ``make handoff ECO_BASE=...`` on the same build collected the 30 hand-off files without
+laying anything out again. The partition views' report (``make check-views-evsched``), last run in R20,
+fails: in shift and capture the views read the inputs' setup lower than flat timing, 358.4 against 408.0 ps at
+SS (49.6 ps, margin 10), 986.2 against 1032.6 ps at TT and 1347.7 against 1390.7 ps at FF, with 39,336 ends
+inside the partitions by flat timing against the views' 2,272 pins. The views err on the safe side there, and
+the functional and MBIST modes agree within 1.5 ps. The cause is not traced; scan_en has been timed in those
+modes since R21. ``signoff run --release`` was not run on this layout.
