@@ -160,7 +160,7 @@ ECO_FILES = place.def scan_chains.txt
 eco:
 	@test -n "$(ECO_BASE)" || (echo "eco: ECO_BASE names no build"; exit 1)
 	@mkdir -p $(LOGS) $(KEYS) $(REPORTS)
-	$(foreach file,$(ECO_FILES),cp $(ECO_BASE)/$(LEVEL)/$(file) $(RESULTS)/$(file);)
+	cp $(addprefix $(ECO_BASE)/$(LEVEL)/,$(ECO_FILES)) $(RESULTS)/
 	$(if $(ECO_SCRIPT),$(STAGE) --key $(KEYS)/eco \
 	  --inputs $(ECO_BASE)/$(LEVEL)/route.odb $(OPEN) $(ROOT)/$(ECO_SCRIPT) \
 	  --outputs $(RESULTS)/route.odb $(REPORTS)/route_drc.rpt -- \
