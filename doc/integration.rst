@@ -414,7 +414,8 @@ top flops only.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels and collects them under
+``make handoff`` builds the views of both levels of the layout of record, the
+one that ``make signoff`` signs off, and collects them under
 ``build/handoff``, one folder a level, with ``manifest.txt``. Every view is
 written from the routed database of its level, from which the layout flow
 also writes the DEF and GDS that the sign-off run reads. The netlist, the

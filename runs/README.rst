@@ -228,3 +228,13 @@ parasitics, "sign-off" the sign-off command's run.
      - R22's top; 89 gcell edges in the new run
      - qgroup 0, top 66 (router, R22's route), 45 LVS shorts; the new run 5,389 when stopped
      - qgroup 28,803 cells with three in and two out (28,863 at synthesis), top as R22
+   * - R24
+     - both, ``make signoff`` from clean clones: at ``fb75e18`` (A, a new layout from synthesis) and at
+       ``a611fb8`` (C, the layout of record)
+     - GDS, ``make signoff``; A's chain is ``make signoff-new``
+     - C: qgroup +30.0, top -123.2 (sign-off, as R23); A: qgroup +51.7, top -244.0 (sign-off, 223 ends)
+     - C: top -2,334; A: top -8,858 (sign-off)
+     - C: qgroup +8.5, top +8.3; A: qgroup +8.5, top +7.8 (sign-off)
+     - A: 89 gcell edges before the extra passes, 0 after
+     - C: as R23; A: top 4,918 (router), 1,197 shorts by the sign-off's route check, 486 LVS shorts
+     - C: as R23; A: qgroup 28,863 cells, top 34,864 logic cells
