@@ -688,7 +688,10 @@ Concurrent requests
    * - a bind that finds a flow count of 31, or that loses its table cycle
      - the event is not bound, waits unbound in the hold buffer and retries
        in a later table cycle that nothing else uses. Its queue is not picked
-       meanwhile.
+       meanwhile. Unbound events retry in no set order, so a count that a
+       decrement frees can bind a younger held event of the flow. That event
+       still leaves only after the older held events of its queue, so the
+       flow's next event can need further decrements.
    * - a bind of a fresh flow while no consumer has window room and
        output-queue space
      - the flow is not pinned. The event waits unbound in the hold buffer and
